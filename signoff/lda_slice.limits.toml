@@ -1,0 +1,30 @@
+# lda_slice: one slice partition, hardened once and placed four times
+kind = "block"
+kit = "asap7"
+cells = 44000                  # twice the estimate of 22,000 cells
+
+[limits]
+ir_drop_pct = 0.75             # the slice's share of the 3% limit; the top has 2.25%
+
+[routing]
+top_layer = "M5"
+top_supply_layer = "M5"
+
+[[timing.clock]]
+name = "*"
+modes = ["func", "bist"]
+period_ns = 0.889
+uncertainty_ns = [0.008, 0.025]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.025]
+
+[power]
+macro_mw.fakeregfile_128x64 = 3.0   # each macro at full rate, an estimate
+
+[[goal]]
+figure = "macro_area_um2"
+min = 2247.0                   # eight 128x64 macros of 8.36 x 33.6 um
