@@ -334,7 +334,8 @@ Register block
 AXI4-Lite on ``aclk``, 12-bit byte addresses, 32-bit data. One write and one read are accepted at a time. A write
 takes effect at the ``aclk`` edge that accepts its data, in the byte lanes whose ``wstrb`` bit is set. A read and a
 write of one register accepted at the same edge return the value from before the write. Responses are OKAY, and
-SLVERR for an address that holds no register (the write is then ignored and the read returns 0).
+SLVERR for an address that holds no register (the write is then ignored and the read returns 0). Address bits 1:0
+are ignored. A write to a read-only register is ignored and answered OKAY.
 
 .. list-table::
    :header-rows: 1
@@ -409,7 +410,8 @@ SLVERR for an address that holds no register (the write is then ignored and the 
      - ``EXPORT_CYCLES(s)``
      - RO
      - 0
-     - cycles of the last export sweep of slice ``s``, less its stalled cycles
+     - cycles of the last export sweep of slice ``s``: the cycles that its ``exp_done`` was low, less its
+       ``exp_stall`` pulses and less the fixed start delay ``SWEEP_START_DELAY``
 
 ``CTRL``, ``EPOCH_NS`` and ``GUARD_NS`` are reset by ``aresetn``. Every other register lives in the ``clk``
 domain, is reset by ``rst_n`` and is read as one snapshot of all its bits, taken at the ``aclk`` edge that accepts
@@ -421,8 +423,8 @@ Macro ``k`` of a slice is ``4 side + 2 row + parity``, with side 0 for ingress.
 BIST
 ----
 
-Writing ``CTRL.BIST_START`` requests a march of all 33 macros. The request is accepted only when no epoch is open, no
-guard or export is in progress, every slice has finished its export, and the receive buffers, the divider, the DMA
+Writing ``CTRL.BIST_START`` requests a march of all 33 macros. The request is accepted only when no BIST run or clear
+is in progress, no epoch is open, no guard or export is in progress, every slice has finished its export, and the receive buffers, the divider, the DMA
 buffer and the output register are empty. Otherwise ``STATUS.BIST_REFUSED`` is set and nothing else changes. An
 accepted run clears ``BIST_REFUSED``, ``BIST_DONE`` and the fail bits and sets ``BIST_BUSY``.
 
