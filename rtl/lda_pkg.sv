@@ -13,6 +13,9 @@ package lda_pkg;
   localparam int BUCKETS = 128;
   localparam int INDEX_BITS = 7;
   localparam logic [COUNT_BITS-1:0] COUNT_MAX = 15'h7fff;
+  localparam int BUCKET_SUM_LSB = COUNT_BITS;
+  localparam int BUCKET_FLOW_LSB = BUCKET_SUM_LSB + SUM_BITS;
+  localparam int BUCKET_FLAG = BUCKET_FLOW_LSB + FLOW_BITS;
 
   // slice record: delay, loss, count, flow
   localparam int DELAY_BITS = 30;
@@ -21,6 +24,9 @@ package lda_pkg;
   // export queue and credits
   localparam int EXPORT_QUEUE_DEPTH = 16;
   localparam int RX_CREDITS = 8;
+
+  // slice port register to the first sweep read, in edges
+  localparam int SWEEP_START_DELAY = 6;
 
   // bist command: parity, read enable, read address, read expect, write enable, write address, write data
   localparam int BIST_CMD_BITS = 19;
@@ -37,14 +43,14 @@ package lda_pkg;
   localparam int TOP_SCAN_CHAINS = 16;
   localparam int SCAN_CHAINS = TOP_SCAN_CHAINS + 4 * SLICE_SCAN_CHAINS;
 
-  // hash matrices, one 7-bit column per flow bit
-  localparam logic [6:0] HASH_ROW0 [16] = '{
-    7'h53, 7'h4A, 7'h58, 7'h6A, 7'h3A, 7'h25, 7'h5C, 7'h32,
-    7'h72, 7'h56, 7'h2D, 7'h03, 7'h79, 7'h3C, 7'h2E, 7'h16
+  // hash matrices, column k (flow bit k) at bits 7k+6:7k
+  localparam logic [16*7-1:0] HASH_ROW0 = {
+    7'h16, 7'h2E, 7'h3C, 7'h79, 7'h03, 7'h2D, 7'h56, 7'h72,
+    7'h32, 7'h5C, 7'h25, 7'h3A, 7'h6A, 7'h58, 7'h4A, 7'h53
   };
-  localparam logic [6:0] HASH_ROW1 [16] = '{
-    7'h5A, 7'h6D, 7'h22, 7'h43, 7'h2F, 7'h75, 7'h16, 7'h2E,
-    7'h63, 7'h1D, 7'h45, 7'h46, 7'h64, 7'h41, 7'h2B, 7'h52
+  localparam logic [16*7-1:0] HASH_ROW1 = {
+    7'h52, 7'h2B, 7'h41, 7'h64, 7'h46, 7'h45, 7'h1D, 7'h63,
+    7'h2E, 7'h16, 7'h75, 7'h2F, 7'h43, 7'h22, 7'h6D, 7'h5A
   };
 
 endpackage

@@ -1,0 +1,90 @@
+{
+  "top": "lda_slice",
+  "files": [
+    "rtl/lda_pkg.sv",
+    "rtl/lda_slice.sv",
+    "rtl/lda_port_stage.sv",
+    "rtl/lda_digest_port.sv",
+    "rtl/lda_hash.sv",
+    "rtl/lda_update_pipe.sv",
+    "rtl/lda_bist_collar.sv",
+    "rtl/lda_clear.sv",
+    "rtl/lda_export_engine.sv",
+    "rtl/lda_export_pair.sv",
+    "rtl/lda_export_queue.sv",
+    "rtl/lda_sram_128x64.sv",
+    "rtl/lda_clock_gate.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.889,
+      "target_ns": 0.889
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "lda_tb",
+    "files": [
+      "rtl/lda_arbiter.sv",
+      "rtl/lda_axil_regs.sv",
+      "rtl/lda_bist_ctrl.sv",
+      "rtl/lda_counters.sv",
+      "rtl/lda_digest_register.sv",
+      "rtl/lda_divider.sv",
+      "rtl/lda_dma_buffer.sv",
+      "rtl/lda_epoch_timer.sv",
+      "rtl/lda_rx_buffer.sv",
+      "rtl/lda_spine_station.sv",
+      "rtl/lda_stream_out.sv",
+      "rtl/lda_sync.sv",
+      "rtl/lda_top.sv",
+      "tb/lda_tb_pkg.sv",
+      "tb/lda_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases/*.hex"
+    ],
+    "seconds": 40,
+    "instance": "dut.u_slice0",
+    "plusargs": [
+      "+test=workload",
+      "+test=model",
+      "+test=hazards",
+      "+test=saturation",
+      "+test=epochs",
+      "+test=backpressure",
+      "+test=bist",
+      "+test=bist_fault +macro_fault",
+      "+test=resets",
+      "+test=axil"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/lda_model.py",
+  "macros": [
+    "fakeregfile_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/lda_slice/config.mk",
+    "sdc": [
+      "constraints/lda_slice/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "macro_area_um2",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,629 @@
+Specification
+=============
+
+magnolia-lda estimates per-flow latency and loss between the ingress and egress of the four packet pipes of a switch.
+Each pipe sends one ingress and one egress digest per packet to its own slice, which counts packets and sums timestamps
+in hashed buckets for the open epoch. When an epoch has been retired and its guard for late egress has passed, each
+slice pairs its ingress and egress buckets, keeps those that a single flow has hit, and sends loss and delay sums to the
+top. The top divides each delay sum by its packet count and streams 64-bit records to the telemetry DMA.
+
+The design has two levels. The slice ``lda_slice`` is hardened once and placed four times (``u_slice0`` to
+``u_slice3``), and the top ``lda_top`` holds the spine, the record path and the control. Pipe ``p`` feeds slice ``p``.
+The ports, registers, record formats and orderings are given in the interface specification and are not repeated here.
+The target is ASAP7 at 1.125 GHz (889 ps) at the slow corner (SS, 0.63 V, 100 C).
+
+Data flow
+---------
+
+A digest enters at the south edge, is registered there, and is carried north through the spine to one station register
+at the height of its slice pair. The slice registers it again at its port stage, rebases its time, hashes its flow into
+one bucket in each of two rows, and updates both buckets in the update pipelines of its side. Every side, row and epoch
+parity has its own ``fakeregfile_128x64`` macro (1R1W, 128 words of 64 bits), eight in each slice.
+
+At the end of an epoch's guard the export engine of each slice sweeps the retired parity, writes records into its export
+queue and sends them over ``rec_*`` under credits. The records come south through one station into a receive buffer for
+each slice. A round-robin arbiter takes one record a cycle into the divider, which computes the mean delay, and the
+result is written into the DMA buffer, a 33rd macro, which feeds ``m_axis``. After the four slices' end markers have
+passed the divider, the export of the epoch is closed by a trailer beat.
+
+.. list-table:: Register stages from the top's ports to the slices and back
+   :header-rows: 1
+
+   * - Path
+     - Stages
+   * - digest port to slice port register
+     - south input register, spine station, slice port register
+   * - epoch control and BIST command to the slice
+     - source register in the south band, spine station, slice port register
+   * - core reset to the slice
+     - synchronizer in the south band, spine station, then the slice's registers directly
+   * - slice record to the receive buffer
+     - slice output register, spine station, receive buffer entry
+   * - slice status, count pulses and BIST results to the top
+     - slice output register, spine station, then the top's logic
+   * - credit to the slice
+     - arbiter's credit register, spine station, slice port register
+
+Every slice sees the same number of stages on every path, whether it stands in the lower or the upper pair. Digests and
+the epoch control that judges them therefore reach a slice in the same cycle, and a digest is judged with the state that
+the epoch timer had when the top port sampled it.
+
+Slice
+-----
+
+Port stage
+~~~~~~~~~~
+
+The port stage registers the ingress and egress digests and the epoch control from the spine. It applies the acceptance
+rule of the interface specification with ``ep_tag``, ``ep_run``, ``ep_late_ok`` and ``ready``, and rebases the time of
+each digest against the base of its tag's parity to a 30-bit count of 4 ns units. Each sampled digest gives one pulse on
+``cnt_ig_ok``, ``cnt_eg_ok``, ``cnt_ig_drop`` or ``cnt_eg_drop``.
+
+The rebased value is exact modulo 2^30 whatever the base, including a digest stamped a few nanoseconds before its
+epoch's start (which rebases to just below 2^30) and a wrap of the time of day. Bucket sums are kept modulo 2^32 and the
+delay difference is taken modulo 2^30, which cancels those wraps while a bucket's true delay sum stays below 2^30 units
+(4.29 s).
+
+Hash units
+~~~~~~~~~~
+
+Four hash units, one for each side and row, map the 16-bit flow index to a 7-bit bucket index with the fixed H3 matrices
+of the interface specification. Both sides use the same matrix for a row. A flow therefore hits the same bucket index on
+the ingress and the egress side, and the pairing at export needs no search. The hash is a tree of XOR gates and sits in
+the port stage's cycle.
+
+Update pipelines
+~~~~~~~~~~~~~~~~
+
+Four update pipelines, one for each side and row, read, modify and write the buckets. Each owns the two macros of its
+side and row and selects one by bit 0 of the digest's tag.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - A
+     - the address and parity register drives the macro's read address
+   * - D
+     - the macro's read data passes the forwarding select and is registered in the read data register
+   * - U
+     - count, sum, flow and collision flag are updated, with a bypass from U's own result register, and the result
+       register drives the macro's write port
+   * - W
+     - the written result is held one more cycle for forwarding
+
+A digest that follows another to the same bucket (same parity and index) gets the earlier result from the source below.
+When several earlier digests match, the newest result is taken.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycles after the earlier digest
+     - Source of the bucket value
+   * - 1
+     - U's result register, through the bypass at U
+   * - 2
+     - U's result register, through the forwarding select at D
+   * - 3
+     - the W register, through the forwarding select at D, because the read and the earlier write share a clock edge
+   * - 4 or more
+     - the macro
+
+Each pipeline therefore takes one digest every cycle with no stall, a bucket's result feeds the next cycle's update to
+the same bucket, and the read data is registered directly behind the forwarding select. The macro model returns the
+inverted word when one address is read and written at the same edge, and a missing forward therefore fails in
+simulation.
+
+Export engine
+~~~~~~~~~~~~~
+
+``exp_start`` arrives together with the fall of ``ep_late_ok``. The engine then waits ``SWEEP_START_DELAY`` cycles, the
+depth from the slice's port register to W, so that every accepted digest of the retired epoch has been written. It then
+reads index ``i`` of the four retired macros in one cycle, for ``i`` from 0 to 127, and writes zero to the four words as
+it goes. The pairing registers of each row compare the ingress and the egress word and form at most one record per row
+and index by the rule of the interface specification. The sweep takes 128 cycles plus its pipeline, about 132, and
+stalls in any cycle in which the export queue has no room for the records of the next index. Each stalled cycle gives
+one pulse on ``exp_stall``.
+
+Once it has started, the sweep touches only the retired parity, which no accepted digest reaches again before the next
+switch, and the update pipelines touch only the open parity. The two never share a macro port.
+
+Export queue
+~~~~~~~~~~~~
+
+The export queue is a FIFO of ``EXPORT_QUEUE_DEPTH`` records. It is drained over ``rec_*`` at up to one beat a cycle
+while the slice holds a credit. After the last record the slice sends the end marker as a beat of its own
+(``rec_last``), which spends one credit like a record. ``exp_done`` rises once the last zero of the sweep is written.
+
+``EXPORT_QUEUE_DEPTH`` is the slice's sizing parameter. It is planned at 16 and may range from 8 to 24, and it is set at
+the first synthesis to bring the slice nearest its estimate of 22,000 cells.
+
+Clear
+~~~~~
+
+After the core reset and after a BIST run the macros hold unknown data. The slice writes zero to all eight macros
+through their write ports, one index a cycle for 128 cycles, and then raises ``ready``. The top opens no epoch until
+every slice is ready.
+
+BIST collars
+~~~~~~~~~~~~
+
+Each macro has a collar. While ``bist_en`` is high the collar drives the macro's addresses, write data and enables
+through the multiplexers that already choose between the update pipeline, the export engine and the clear. It reads
+through the read data register with the forwarding select forced to the macro of the parity named in ``bist_cmd``, and
+compares the registered word with the expected word one cycle later, outside the update loop. Only the macros of that
+parity compare. A mismatch sets the macro's sticky bit in ``bist_fail``.
+
+The collars add no register to the update loop or to the read data path. Their cost on the critical paths is one more
+input on the address and write multiplexers and one more term in the forwarding select's decode.
+
+Top
+---
+
+Spine stations
+~~~~~~~~~~~~~~
+
+The spine runs north between the two slice columns from the south band. Each slice has its station registers in the
+spine, next to its pin edge, so that every slice input is driven by a station register and every slice output is
+captured by one. The lower pair's stations are nearer the south band than the upper pair's, but both are one stage, and
+the latency is the same for the four slices. The longest hop is from the south band to the upper pair's stations, up to
+about 250 um, and it has a whole cycle.
+
+Receive buffers and credits
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each slice has a receive buffer of eight beats in the south band. A record and an end marker each take one entry. The
+arbiter returns one credit to the slice for each beat that it takes, the end marker included, and the slice starts with
+eight credits after reset. The credit loop (slice output register, station, buffer write, arbiter, credit register,
+station, slice port register, credit counter) is about seven cycles. Eight credits cover it and let a lone slice send
+one record every cycle.
+
+Epoch timer
+~~~~~~~~~~~
+
+The epoch timer works in the ``clk`` domain on the registered ``tod_ns``. At each switch it records the start time for
+the new parity (``ep_base0`` or ``ep_base1``), copies ``EPOCH_NS`` and ``GUARD_NS`` from the register block for the
+epoch that starts, drives ``epoch_out`` and ``ep_tag``, and raises ``ep_late_ok`` for the guard. When the guard ends it
+pulses ``exp_start`` and lowers ``ep_late_ok``, but not before the arbiter has taken all four end markers of the
+previous export. The records of two epochs therefore never interleave. A switch also waits until every slice has
+finished the previous export, because the new epoch reuses that export's macros, and a switch that waits is counted as
+an overrun.
+
+Clearing ``CTRL.ENABLE`` closes the open epoch by a normal switch to an idle tag that no slice accepts, with its guard
+and export as usual. Setting it again opens the tag after the idle one. After the core reset the idle tag is held for at
+least ``GUARD_NS`` of ``tod_ns`` before the first epoch opens, so that egress of packets stamped before the reset is not
+counted in a new epoch. The exact rules are in the interface specification (Epoch timer).
+
+Arbiter
+~~~~~~~
+
+The arbiter takes one beat a cycle from the four receive buffers in round-robin order. It takes a record only when the
+DMA buffer has room for it and for every record already in the divider, with one entry always kept back for the trailer.
+Once it has taken all four end markers of an export it takes no record of the next export until the trailer has been
+written. The markers pass the divider as flags with no record, so that the trailer follows the last record of the epoch.
+
+Divider
+~~~~~~~
+
+The divider computes the mean delay, the delay sum divided by the count, as 16 saturating quotient bits. It is a
+fixed-latency pipeline with no stall, about two quotient bits a stage, and the record's other fields and the marker flag
+travel along with it.
+
+DMA buffer
+~~~~~~~~~~
+
+The DMA buffer is one ``fakeregfile_128x64`` used as a FIFO of 128 beats, with a two-entry output register in front of
+``m_axis``. The output register reads ahead from the macro and acts as a skid buffer. ``m_axis_tready`` therefore drives
+only registers and ``m_axis_tvalid`` and ``m_axis_tdata`` leave registers. With the trailer entry kept back by the
+arbiter no beat is lost however long ``m_axis_tready`` stays low. The slices then stall their sweeps on full export
+queues and the timer counts overruns.
+
+Register block
+~~~~~~~~~~~~~~
+
+The register block is an AXI4-Lite slave on ``aclk``. ``CTRL``, ``EPOCH_NS`` and ``GUARD_NS`` are held in the ``aclk``
+domain. Status, counters, BIST results and the export cycle counts are held in the ``clk`` domain and are read over the
+timed synchronous path as one snapshot taken at the ``aclk`` edge that accepts the read. The digest counters count the
+slices' one-cycle pulses in the ``clk`` domain, because an ``aclk`` counter would miss every other pulse at full rate.
+``EXPORT_CYCLES`` is measured from ``exp_done`` and ``exp_stall`` by the rule of the interface specification.
+
+``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` stay low while the core reset is active as seen in the
+``aclk`` domain, so that no access reaches logic that is in reset.
+
+BIST controller
+~~~~~~~~~~~~~~~
+
+The BIST controller runs March C- on all 33 macros at once at 1.125 GHz. ``CTRL.BIST_START`` and ``CTRL.ENABLE`` are
+decided in one place in the ``clk`` domain. A start is taken only under the conditions of the interface specification
+(BIST), and otherwise refused and flagged. When both are requested together BIST goes first, and no epoch opens until
+the run and the clear after it have finished.
+
+The controller broadcasts ``bist_cmd`` to the slices through the spine with the same latency for all four, and sends the
+expected data with each read. In any cycle it reads and writes different addresses, so a march element with a read and a
+write (such as ``r0, w1``) takes one address a cycle, with the write trailing the read by one address. A slice has only
+four read data registers for its eight macros, and the march therefore runs twice, once for each parity. The parity bit
+of ``bist_cmd`` steers each pipeline's forwarding select to that parity's macro and enables only its comparisons, and
+every one of the eight macros is observed. The DMA buffer macro has its own collar in the top and is marched with them.
+A run takes six elements of 128 addresses for each parity, about 1,540 cycles, and the clear of 128 cycles follows.
+``BIST_DONE`` and the fail bits are read over AXI4-Lite.
+
+Clocking
+--------
+
+``clk`` (1.125 GHz) and ``aclk`` (562.5 MHz) come from the same source, and each rising edge of ``aclk`` coincides with
+every other rising edge of ``clk``. The two are defined on their own ports with a common waveform origin and are not
+grouped apart. Every path between them is therefore timed as a synchronous path. The tightest relation is 889 ps in
+either direction. The two trees are balanced against each other, because their skew enters every one of these paths. The
+slice has ``clk`` only. The AXI4-Lite ports are timed against ``aclk`` at the boundary.
+
+No one-cycle pulse crosses between the domains. A value that crosses is held for at least one ``aclk`` cycle, and the
+receiver acts on a change of the value. The BIST start request crosses as a toggle, ``CTRL.ENABLE``, ``EPOCH_NS`` and
+``GUARD_NS`` as levels, and counters and status as values sampled at the accepting ``aclk`` edge.
+
+The only asynchronous inputs are ``rst_n`` and ``aresetn``. Each enters a two-stage synchronizer (``lda_sync``) on its
+own clock, bounded by a maximum delay of 0.889 ns. There is no asynchronous clock domain.
+
+Clock gates are ``ICGx1_ASAP7_75t_R`` cells behind the wrapper ``lda_clock_gate``. The test enable of every gate is tied
+to ``test_mode``, which is high throughout shift and capture, and every gate is then open. In ``shift`` mode both clock
+ports run at 100 MHz.
+
+Resets
+------
+
+``rst_n`` resets the ``clk`` domain and ``aresetn`` the ``aclk`` domain. What each does alone and together, and each
+minimum low time, are given in the interface specification (Clocks and resets). Functional registers take a synchronous
+reset from the synchronizer's output, because the ASAP7 scan flops have no asynchronous reset. A domain's clock must
+therefore run during its reset. Datapath registers have no reset and are qualified by valid bits that are reset.
+
+The core reset reaches the four slices through the spine stations, with the same number of stages as the digests. The
+slices therefore enter and leave reset at the same edge, a fixed number of edges after the top's own core logic. The
+``aclk`` domain sees the core reset as a level held for at least the core reset's minimum length, and holds the
+AXI4-Lite ready outputs low while it is active.
+
+The minimum lengths suffice for these reasons:
+
+- ``rst_n`` must cover its synchronizer (2 edges), the spine's two register stages to the slices (2 edges), the slice
+  pipeline from the port register to W that the export waits for (6 edges), and the credit loop (about 7 cycles), so
+  that a beat or credit that was in flight when the reset began has been flushed at both ends. That is 17 edges, within
+  the interface's figure.
+- ``aresetn`` must cover its synchronizer (2 ``aclk`` edges), one edge to clear the channel registers, and one ``aclk``
+  cycle for the crossing values (the enable and the BIST request toggle) to settle in the ``clk`` domain. That is 4
+  ``aclk`` edges, within the interface's figure.
+
+Test
+----
+
+Every register is on a scan chain of ASAP7 scan flops. The chains have at most 300 flops each, and each chain is in one
+clock domain. A synchronizer's first stage never ends a chain, because its captured value comes from an asynchronous pin
+and would reach a ``scan_out`` port with no retiming. Chains are stitched within each floorplan region, and only the
+ends of the pipelines' chains cross the slice's corridor.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Chains
+     - Capacity at 300 flops
+     - Scan flops, estimate
+   * - ``lda_slice``
+     - 20
+     - 6,000
+     - about 4,000 (4,600 with a queue depth of 24)
+   * - ``lda_top``, own logic
+     - 16
+     - 4,800
+     - about 6,000
+
+The top brings out 96 chains, its own 16 and 20 from each slice.
+
+The top's estimate is larger than the capacity of its 16 chains. Its receive buffers alone hold 2,464 flops (four
+buffers of eight 77-bit beats), and the stations, the divider and the counters hold most of the rest. This is open. The
+flop count of the first synthesis decides the number of the top's chains, and with it the width of ``scan_in`` and
+``scan_out``.
+
+There are three modes. In ``func`` both clocks run at their full rates. ``bist`` differs from ``func`` only by case
+analysis on the BIST enable and is timed at 1.125 GHz. In ``shift`` the chains are loaded and unloaded with ``scan_en``
+and ``test_mode`` high.
+
+Floorplan
+---------
+
+Slice
+~~~~~
+
+The slice's core follows from its cell estimate and its macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Area (um^2)
+   * - 4,000 scan flops at 0.36 um^2
+     - 1,440
+   * - 18,000 other cells at 0.09 um^2
+     - 1,620
+   * - eight macros of 8.36 x 33.6 um
+     - 2,247
+   * - total
+     - 5,307
+   * - core at 54% utilization
+     - 9,828
+
+Two macros and a band of 14.9 um between them set the height, 2 x 33.6 + 14.9 = 82.1 um, which is 304 rows of 0.27 um
+(82.08 um). At 1.5:1 the width is 123.1 um. The core is therefore 123.1 x 82.08 um (10,104 um^2), on which the estimate
+gives 52.5%. The slice's outline is its core, with no margin, because the top's outline is derived from 10,100 um^2 per
+slice. The first synthesis corrects the width.
+
+The macros block M1 to M4 and the slice routes only up to M5, which is vertical, so no east-west wire can cross a macro.
+The eight macros therefore stand in a grid of two rows and four columns in the western half, flush with the north and
+south core edges, with a corridor of 14.9 um between the rows. The north row holds the two ingress pipelines and the
+south row the two egress pipelines, with hash row 0 to the west and hash row 1 to the east. Each row's ingress channel
+thus stands directly above its egress channel. The two epoch macros of each pipeline face each other across a channel of
+14 um that holds the pipeline's A, D, U and W stages, the left macro mirrored (MY) so that both pin edges face the
+channel. The two pipelines of one macro row stand back to back. The grid is 4 x 8.36 + 2 x 14 = 61.4 um wide.
+
+The pairing registers of each hash row sit where its two channels meet the corridor, so records rather than raw words
+cross the corridor. The eastern 61.7 um hold the port stage, the hash units, the export queue, the status and BIST
+control, and the pin edge.
+
+.. list-table:: Routing through the corridor and the channels
+   :header-rows: 1
+
+   * - Region
+     - Tracks
+     - Nets
+   * - corridor, 14.9 um of height (55 rows)
+     - 330 on M2 (six in each row beside the rail) and 310 on M4, about 500 usable after pin access and vias
+     - about 320, made of two digest buses of 49 bits shared by both rows and the address and accept bits of the four
+       pipelines (about 130 west), two records of about 80 bits (east), and about 30 control and status nets
+   * - channel, 14 um wide
+     - 388 on M3 and 291 on M5, less the M5 straps
+     - about 200 along the channel, made of the digest bus, the address and accept bits, the BIST command and the read
+       data that the sweep takes to the pairing registers
+
+The corridor is kept clear of cells except its repeaters and the pairing registers, and uses about two thirds of its
+usable tracks at its mouth. The four pipelines hold about 1,200 flops. With other cells in the estimate's ratio of 4.5
+to each flop they fill about 49% of the 1,882 um^2 of their channels.
+
+All slice ports are on the edge that faces the spine (east at R0), on M2 and M4.
+
+.. list-table:: Slice signal pins
+   :header-rows: 1
+
+   * - Group
+     - Pins
+   * - digests
+     - 102
+   * - epoch control
+     - 69
+   * - export
+     - 79
+   * - status
+     - 7
+   * - BIST
+     - 28
+   * - test
+     - 42
+   * - reset
+     - 1
+   * - total (with ``clk``, 329)
+     - 328
+
+On the 82.1 um edge that is one pin every 0.25 um, or one every 0.50 um on each of M2 and M4, which is one pin in about
+10 M4 tracks and 11 M2 tracks and uses under 10% of the tracks of either layer. The digest and export pins (181) stand
+in the middle, level with the corridor, with the epoch bases beside them, and the rest of the epoch control, status,
+BIST and scan above and below. Held to the middle 30 um, the digest and export pins still leave one pin every 0.33 um on
+each layer, about seven tracks.
+
+Top
+~~~
+
+The top's core holds the four slices, its own logic and the DMA buffer at 52%, which gives (4 x 10,100 + 2,300) / 0.52,
+about 82,100 um^2, or 327 x 251 um at 1.3:1. The slices count with their outlines, which equal their cores. The top's
+own logic area of 2,300 um^2 is the plan's estimate. The floorplan takes the core from the synthesized area at 52% and
+1.3:1, and the sizes below move with it. With the flop estimate of the Test section the top's own area comes nearer
+3,250 um^2 (6,000 flops, 9,000 other cells and the macro), which gives a core of about 330 x 254 um.
+
+The slices take the upper part in two columns. Slices 0 and 2 stand left of the spine in orientation R0, slices 1 and 3
+right of it in MY, which turns every slice's pin edge toward the spine. Slices 0 and 1 form the lower pair and 2 and 3
+the upper pair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Size
+     - Derivation
+   * - spine
+     - 80.8 um wide
+     - 327 - 2 x 123.1, with the slices flush with the west and east core edges
+   * - channel between stacked slices
+     - 4.32 um (16 rows)
+     - a plain channel, under the limit of 12 um, since no slice has pins on its north or south edge
+   * - slice stack
+     - 168.5 um
+     - 2 x 82.08 + 4.32, with the upper pair flush with the north core edge on a 2.16 um grid
+   * - south band
+     - about 82 um high
+     - 251 - 168.5, holding the digest input registers, the DMA buffer macro next to the ``m_axis`` pins, the receive
+       buffers, arbiter and divider below the spine, the epoch timer, the register block and the BIST controller
+
+The DMA buffer macro stands upright like the slice macros, so that its M4 pins are reached along M4's preferred
+direction. At the lower pair's height about 570 nets run along the spine to and from the upper pair (two pipes' digests,
+epoch control, BIST, records, status and scan), against about 1,680 M5 and 1,260 M7 tracks across the spine.
+
+Every port except the clocks and resets is on the south edge, in the pipe cluster's pin order for the digests, which the
+integration notes give.
+
+.. list-table:: South edge signal pins
+   :header-rows: 1
+
+   * - Group
+     - Pins
+   * - digests
+     - 408
+   * - ``epoch_out``
+     - 2
+   * - ``tod_ns``
+     - 32
+   * - ``m_axis_*``
+     - 67
+   * - ``s_axil_*``
+     - 106
+   * - scan and test
+     - 194
+   * - total
+     - 809
+
+On the 327 um edge that is one pin every 0.40 um, or one every 0.81 um on each of M5 and M7, which is one pin in about
+17 M5 tracks or 13 M7 tracks. If the 442 digest, epoch and time pins were held within the width of the spine, each layer
+would still carry only one pin every 0.37 um, about eight M5 tracks.
+
+Power
+-----
+
+The supply is VDD and VSS. The slice has rails on M1 and M2 and straps on M5, which cross the macros' M4 supply pins,
+and its supply pins are on M5. The strap pairs are at a pitch of at most 8 um, so that every macro, 8.36 um wide, is
+crossed by at least one VDD and one VSS strap. The top's mesh is on M8 and M9 and reaches the slices' M5 pins and its
+own rows through via stacks. Supply bumps at a pitch of at most 40 um are the sources of the drop check, and at least
+six bump sites stand over every slice.
+
+Each macro is taken at 3 mW at full rate, which is an estimate, and the figures that follow rest on it. A slice draws
+about 46 mW (eight macros at 3 mW and about 22 mW of logic) over 0.0101 mm^2, about 4.6 W/mm^2. The whole top, with four
+slices, the DMA buffer macro and about 15 mW of its own logic, draws about 200 mW, or 2.5 W/mm^2 on average. The slices
+thus run at about twice the average density.
+
+The static drop limit of 3% is shared out as 0.75% in the slice (4.7 mV) and 2.25% at the top (14.2 mV), because the
+drops of the two levels add. The top takes the larger share because its path from the bumps through M8 and M9 and the
+via stacks is the longer and carries the current of all four slices, while a slice's path from its M5 pins to its rails
+is short. The top's mesh is sized for the slices' density, not for its average.
+
+Timing
+------
+
+The clock period is 889 ps, with 25 ps setup and 8 ps hold uncertainty. Cells and nets are derated by 5% early and late.
+The macros have only a typical view (0.7 V, 25 C), which is used at every corner with a 10% derate. Every figure that
+rests on it is an estimate. The values below are read from the slow corner's Liberty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - scan flop clock to output (``SDFHx1``, 40 ps clock slew, 6 fF), with derate
+     - 130 ps
+   * - scan flop setup, taken for slower slews
+     - 50 ps
+   * - macro clock to read data, 218 ps with 10% derate (estimate)
+     - 240 ps
+   * - macro input setup, 50 ps with 10% derate (estimate)
+     - 55 ps
+
+A path between two registers thus has 889 - 130 - 50 - 25 = 684 ps for logic and wire. The critical paths and what they
+have are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Logic and wire allowed
+   * - macro read data through the forwarding select into the read data register (estimate)
+     - 889 - 240 - 50 - 25 = 574 ps
+   * - address, enable and write data through the collar multiplexers into the macro (estimate)
+     - 889 - 130 - 55 - 25 = 679 ps
+   * - the update at U (bypass select, 32-bit sum, saturating count, flow compare and result select)
+     - 684 ps
+   * - the rebasing subtractor (base select and 32-bit subtraction)
+     - 684 ps
+   * - a divider stage of two quotient bits
+     - 684 ps
+   * - a transfer between ``aclk`` and ``clk``
+     - 684 ps, less the skew between the two trees
+   * - the spine hop from the south band to the upper pair's stations, up to about 250 um
+     - 684 ps
+
+The macro's inputs also have a hold time of 50 ps (55 ps with derate, an estimate). At the fast corner a scan flop's
+clock to output is about 54 ps with derate, less than the 63 ps that the macro's hold and the hold uncertainty need, and
+the macro input paths need hold buffering.
+
+The top's port budgets are those of the statement of work (Requirements), counted from the mean clock arrival at the
+registers. What they leave inside includes the register's own setup or clock to output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Budget
+     - Left inside
+   * - ``ig*``, ``eg*`` (inputs)
+     - 400 ps
+     - 464 ps
+   * - ``epoch_out`` (output)
+     - 400 ps
+     - 464 ps
+   * - ``tod_ns`` (input)
+     - 445 ps
+     - 419 ps
+   * - ``m_axis_*`` (outputs and ``m_axis_tready``)
+     - 480 ps
+     - 384 ps
+   * - ``s_axil_*`` (both ways, on ``aclk``, 1778 ps)
+     - 800 ps
+     - 953 ps
+   * - ``scan_in``, ``scan_out`` (``shift``, 10 ns)
+     - 3.0 ns
+     - 6.975 ns
+
+The slice's port budgets follow from the spine stations. A slice input is driven by a station register at the slice's
+edge and a slice output is captured by one. Every slice input is registered at the port stage right behind its pin and
+every output leaves a register there, so the slice's side of a boundary path needs little more than a buffer and the
+wire from the pin edge, and the top's side gets the rest. Both directions are given 350 ps, which covers the station's
+share below with 100 ps to spare on inputs and 180 ps on outputs, and leaves the slice 514 ps inside. The budgets count
+from the mean clock arrival at the slice's registers, and they are the values that the slice's constraints use.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slice ports
+     - Station's share
+     - Maximum delay
+     - Left inside
+     - Minimum delay
+   * - inputs
+     - 250 ps (station clock to output 130 ps, buffer and wire from the station to the pin 80 ps, clock arrival margin
+       between the levels 40 ps)
+     - 350 ps
+     - 514 ps
+     - 40 ps
+   * - outputs
+     - 170 ps (buffer and wire from the pin to the station 80 ps, station setup 50 ps, clock arrival margin 40 ps)
+     - 350 ps
+     - 514 ps
+     - 0 ps
+
+The minimum input delay stays below the station's fastest clock to output, about 54 ps at the fast corner with derate,
+and the minimum output delay is 0 ps as at the top. Hold across the boundary is judged in flat timing.
+
+SLVT cells are at most 35% of the cells at each level, counted on each level's final netlist.
+
+Size
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cell estimate
+     - Ceiling in the sign-off limits
+   * - ``lda_slice``
+     - 22,000
+     - 44,000
+   * - ``lda_top``, own logic
+     - 15,000
+     - 30,000
+
+With four slices the design has about 103,000 cells and 33 macros. The estimates are the plan. The ``cells`` figure of
+the sign-off limits is a ceiling on the synthesized netlist, which synthesis settings alone can move by half, and not a
+target. The planned size is held by ``EXPORT_QUEUE_DEPTH``, by the first synthesis count reported against the estimate,
+and by the utilization targets of the floorplan.
