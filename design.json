@@ -5,6 +5,7 @@
     "rtl/lda_arbiter.sv",
     "rtl/lda_axil_regs.sv",
     "rtl/lda_bist_collar.sv",
+    "rtl/lda_bucket_bank.sv",
     "rtl/lda_bist_ctrl.sv",
     "rtl/lda_clear.sv",
     "rtl/lda_clock_gate.sv",

@@ -8,6 +8,7 @@
     "rtl/lda_hash.sv",
     "rtl/lda_update_pipe.sv",
     "rtl/lda_bist_collar.sv",
+    "rtl/lda_bucket_bank.sv",
     "rtl/lda_clear.sv",
     "rtl/lda_export_engine.sv",
     "rtl/lda_export_pair.sv",

@@ -2,7 +2,7 @@ Design review
 =============
 
 The plan was reviewed against the statement of work before design work began, and each finding was shown by a concrete
-case worked through it. Findings R1 to R12 came from that review and S1 to S6 from a second one. Every fix is in the
+case worked through it. Findings R1 to R12 came from that review, S1 to S6 from a second one, and S7 from the first synthesis. Every fix is in the
 plan, the interface specification and the specification. The bench runs are those of the top-level testbench
 (``+test=NAME``). A run or check marked open does not exist yet, and its finding stays unverified until it does.
 
@@ -136,6 +136,14 @@ a reachable special case or missed a target. Low means that a result could not b
      - ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` stay low while the core reset is active as seen on
        ``aclk``.
      - ``+test=resets`` with a read waiting on ``rst_n`` and an access in the first cycle after each reset
+   * - S7
+     - The first synthesis of the top gave 6,165 flops in its own logic, and the plan's 16 chains of at most 300 flops
+       hold 4,800.
+     - high
+     - The top has 24 chains of its own, so ``scan_in`` and ``scan_out`` are 104 bits wide, with slice ``s`` on chains
+       ``24 + 20 s`` to ``43 + 20 s``.
+     - the scan shift simulation through every chain and the chain-length check of the floorplan script (open until
+       the chains are stitched)
 
 One finding was not taken.
 

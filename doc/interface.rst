@@ -172,9 +172,9 @@ Every port except the clocks and resets is on the south edge. ``p`` is the pipe,
      - scan shift enable, test mode (holds every clock gate open)
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 96, 96
+     - 104, 104
      -
-     - chains 0 to 15 are the top's own; chains ``16 + 20 s`` to ``35 + 20 s`` are slice ``s``
+     - chains 0 to 23 are the top's own; chains ``24 + 20 s`` to ``43 + 20 s`` are slice ``s``
 
 In functional operation ``scan_en`` and ``test_mode`` are 0.
 

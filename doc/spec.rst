@@ -311,16 +311,13 @@ ends of the pipelines' chains cross the slice's corridor.
      - 6,000
      - about 4,000 (4,600 with a queue depth of 24)
    * - ``lda_top``, own logic
-     - 16
-     - 4,800
-     - about 6,000
+     - 24
+     - 7,200
+     - 6,165 at the first synthesis
 
-The top brings out 96 chains, its own 16 and 20 from each slice.
-
-The top's estimate is larger than the capacity of its 16 chains. Its receive buffers alone hold 2,464 flops (four
-buffers of eight 77-bit beats), and the stations, the divider and the counters hold most of the rest. This is open. The
-flop count of the first synthesis decides the number of the top's chains, and with it the width of ``scan_in`` and
-``scan_out``.
+The top brings out 104 chains, its own 24 and 20 from each slice. The plan's 16 chains for the top's own logic hold
+4,800 flops, fewer than the 6,165 of the first synthesis (the receive buffers alone hold 2,496), so the top has 24
+chains, with room for the scan flops that timing repair adds.
 
 There are three modes. In ``func`` both clocks run at their full rates. ``bist`` differs from ``func`` only by case
 analysis on the BIST enable and is timed at 1.125 GHz. In ``shift`` the chains are loaded and unloaded with ``scan_en``

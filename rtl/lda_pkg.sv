@@ -22,10 +22,10 @@ package lda_pkg;
   localparam int REC_BITS = DELAY_BITS + COUNT_BITS + COUNT_BITS + FLOW_BITS;
 
   // export queue and credits
-  localparam int EXPORT_QUEUE_DEPTH = 16;
+  localparam int EXPORT_QUEUE_DEPTH = 24;
   localparam int RX_CREDITS = 8;
 
-  // slice port register to the first sweep read, in edges
+  // edges from the port register sampling the last retired digest to the first sweep read
   localparam int SWEEP_START_DELAY = 6;
 
   // bist command: parity, read enable, read address, read expect, write enable, write address, write data
@@ -40,7 +40,7 @@ package lda_pkg;
 
   // scan
   localparam int SLICE_SCAN_CHAINS = 20;
-  localparam int TOP_SCAN_CHAINS = 16;
+  localparam int TOP_SCAN_CHAINS = 24;
   localparam int SCAN_CHAINS = TOP_SCAN_CHAINS + 4 * SLICE_SCAN_CHAINS;
 
   // hash matrices, column k (flow bit k) at bits 7k+6:7k
