@@ -192,8 +192,7 @@ edge. It has three phases: idle, open, and the guard after a switch.
 
 - **Open.** Epoch ``E`` opens when ``CTRL.ENABLE`` is set, every slice is ready, no BIST run or clear is in progress,
   and no guard or export is in progress. ``epoch_out`` then changes to the tag after the current one. The start time of
-  the epoch is the ``tod_ns`` value sampled at the edge that loads the new tag, which is the last edge at which
-  ``epoch_out`` is still sampled with the old tag. ``EPOCH_NS`` and
+  the epoch is the ``tod_ns`` value sampled one edge before the edge that loads the new tag into ``epoch_out``. ``EPOCH_NS`` and
   ``GUARD_NS`` are copied at that edge and serve epoch ``E`` and the guard after it.
 - **Switch.** When ``(tod_ns - start) mod 2^32 >= EPOCH_NS`` (copied value), the timer switches to the next tag, which
   opens epoch ``E+1`` if ``CTRL.ENABLE`` is still set and otherwise is the idle tag. A switch waits until the guard and
