@@ -31,16 +31,24 @@ module lda_arbiter
   logic       room;
   logic       freed;
 
-  // eligible heads: a record needs room for itself and the trailer
-  logic [3:0] eligible;
+  // end markers carry nothing into the divider, so every marker at a head is taken at once,
+  // beside one record, and a lone slice's stream keeps one record a cycle
+  logic [3:0] marker_ready;
+  logic [3:0] record_ready;
+  logic [3:0] markers_after;
+  logic       take_final;
 
   always_comb begin
     for (int s = 0; s < 4; s++) begin
-      eligible[s] = head_valid[s] && !trailer_pending && (head_last[s] || room);
+      marker_ready[s] = head_valid[s] && head_last[s] && !trailer_pending;
+      record_ready[s] = head_valid[s] && !head_last[s] && !trailer_pending && room;
     end
   end
 
-  // round robin, starting after the last grant
+  assign markers_after = marker_seen | marker_ready;
+  assign take_final = (marker_ready != 4'h0) && (markers_after == 4'hf);
+
+  // round robin over records, starting after the last grant
   logic       found;
   logic [1:0] grant;
   logic [1:0] candidate;
@@ -50,30 +58,25 @@ module lda_arbiter
     grant = 2'd0;
     for (int k = 1; k <= 4; k++) begin
       candidate = last_grant + 2'(k);
-      if (!found && eligible[candidate]) begin
+      if (!found && record_ready[candidate]) begin
         found = 1'b1;
         grant = candidate;
       end
     end
   end
 
+  // the fourth marker sends the trailer token, and no record of the next export goes with it
+  logic       take_record;
+  logic [7:0] used_next;
+
+  assign take_record = found && !take_final;
+
   always_comb begin
     for (int s = 0; s < 4; s++) begin
-      take[s] = found && (grant == 2'(s));
+      take[s] = marker_ready[s] || (take_record && (grant == 2'(s)));
     end
   end
 
-  // a marker completes the export when it is the fourth
-  logic       take_marker;
-  logic       take_record;
-  logic       take_final;
-  logic [3:0] markers_after;
-  logic [7:0] used_next;
-
-  assign take_marker = found && head_last[grant];
-  assign take_record = found && !head_last[grant];
-  assign markers_after = marker_seen | take;
-  assign take_final = take_marker && (markers_after == 4'hf);
   assign used_next = used + 8'(take_record) + 8'(take_final) - 8'(freed);
 
   // an entry leaving the fifo is returned one edge late, which keeps m_axis_tready off the
@@ -98,12 +101,12 @@ module lda_arbiter
       out_trailer <= 1'b0;
       markers_taken <= 1'b0;
     end else begin
-      if (found) begin
+      if (take_record) begin
         last_grant <= grant;
       end
       if (take_final) begin
         marker_seen <= 4'h0;
-      end else if (take_marker) begin
+      end else begin
         marker_seen <= markers_after;
       end
       if (take_final) begin

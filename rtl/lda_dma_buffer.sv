@@ -12,7 +12,7 @@ module lda_dma_buffer
 
   // toward the stream output register
   input  logic [1:0]               out_occupancy,
-  input  logic                     out_pop,
+  input  logic                     land_taken,
   output logic                     fifo_pop,
   output logic                     land_valid,
   output logic                     land_last,
@@ -35,7 +35,6 @@ module lda_dma_buffer
   logic [31:0]          epoch_seq;
   logic [31:0]          records;
   logic                 read_enable;
-  logic [1:0]           pending;
   logic [63:0]          fifo_data;
   logic [63:0]          macro_rd_data;
 
@@ -43,20 +42,10 @@ module lda_dma_buffer
   assign fifo_data = wr_trailer ? {epoch_seq, records} : wr_beat;
   assign trailer_written = wr_valid && wr_trailer;
 
-  // the macro is read whenever it holds a beat, and the read is kept only when the
-  // output register has room for it one edge later
+  // the macro's read data register holds a beat until the output register takes it, so a read
+  // is issued from registered state only and m_axis_tready never reaches the pointers
   assign read_enable = (count != '0);
-  assign pending = out_occupancy + 2'(land_valid) - 2'(out_pop);
-  assign fifo_pop = read_enable && (pending < 2'd2);
-
-  // both outcomes of the pop are prepared so that m_axis_tready only selects
-  logic [ADDR_BITS-1:0] rd_ptr_plus;
-  logic [ADDR_BITS:0]   count_after_write;
-  logic [ADDR_BITS:0]   count_after_pop;
-
-  assign rd_ptr_plus = rd_ptr + 1'b1;
-  assign count_after_write = count + (ADDR_BITS+1)'(wr_valid);
-  assign count_after_pop = count_after_write - 1'b1;
+  assign fifo_pop = read_enable && (!land_valid || (out_occupancy != 2'd2));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -71,20 +60,16 @@ module lda_dma_buffer
         wr_ptr <= wr_ptr + 1'b1;
       end
       if (fifo_pop) begin
-        rd_ptr <= rd_ptr_plus;
+        rd_ptr <= rd_ptr + 1'b1;
       end
-      if (fifo_pop) begin
-        count <= count_after_pop;
-      end else begin
-        count <= count_after_write;
-      end
+      count <= count + (ADDR_BITS+1)'(wr_valid) - (ADDR_BITS+1)'(fifo_pop);
       if (wr_valid && wr_trailer) begin
         epoch_seq <= epoch_seq + 1'b1;
         records <= '0;
       end else if (wr_valid) begin
         records <= records + 1'b1;
       end
-      land_valid <= fifo_pop;
+      land_valid <= fifo_pop || (land_valid && !land_taken);
     end
   end
 
@@ -93,7 +78,9 @@ module lda_dma_buffer
     if (wr_valid) begin
       last_flag[wr_ptr] <= wr_trailer;
     end
-    land_last <= last_flag[rd_ptr];
+    if (fifo_pop) begin
+      land_last <= last_flag[rd_ptr];
+    end
   end
 
   assign land_data = macro_rd_data;
@@ -139,7 +126,7 @@ module lda_dma_buffer
       macro_wr_addr = cmd_q[BIST_WR_ADDR +: ADDR_BITS];
       macro_wr_data = {64{cmd_q[BIST_WR_DATA]}};
     end else begin
-      macro_rd_en = read_enable;
+      macro_rd_en = fifo_pop;
       macro_rd_addr = rd_ptr;
       macro_wr_en = wr_valid;
       macro_wr_addr = wr_ptr;

@@ -6,7 +6,7 @@ module lda_stream_out (
   input  logic        land_last,
   input  logic [63:0] land_data,
   output logic [1:0]  occupancy,
-  output logic        pop,
+  output logic        land_taken,
 
   output logic [63:0] m_axis_tdata,
   output logic        m_axis_tvalid,
@@ -14,6 +14,7 @@ module lda_stream_out (
   input  logic        m_axis_tready
 );
 
+  logic        pop;
   logic [63:0] spare_data;
   logic        spare_last;
   logic [1:0]  occupancy_next;
@@ -21,12 +22,14 @@ module lda_stream_out (
   logic        head_from_spare;
   logic        spare_load;
 
-  // two entries: the head drives the port, the spare catches a beat behind it
+  // two entries: the head drives the port, the spare catches a beat behind it, and a beat
+  // waiting at the macro output moves in whenever an entry is free at the edge
   assign pop = m_axis_tvalid && m_axis_tready;
-  assign occupancy_next = occupancy + 2'(land_valid) - 2'(pop);
+  assign land_taken = land_valid && (pop || (occupancy != 2'd2));
+  assign occupancy_next = occupancy + 2'(land_taken) - 2'(pop);
   assign head_from_spare = pop && (occupancy == 2'd2);
-  assign head_load = head_from_spare || (land_valid && (pop || (occupancy == 2'd0)));
-  assign spare_load = land_valid && ((occupancy - 2'(pop)) == 2'd1);
+  assign head_load = head_from_spare || (land_taken && (pop || (occupancy == 2'd0)));
+  assign spare_load = land_taken && ((occupancy - 2'(pop)) == 2'd1);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

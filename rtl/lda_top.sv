@@ -625,7 +625,7 @@ module lda_top
   logic                land_last;
   logic [63:0]         land_data;
   logic [1:0]          out_occupancy;
-  logic                out_pop;
+  logic                land_taken;
 
   lda_arbiter u_arbiter (
     .clk             (clk),
@@ -664,7 +664,7 @@ module lda_top
     .wr_beat         (divider_beat),
     .trailer_written (trailer_written),
     .out_occupancy   (out_occupancy),
-    .out_pop         (out_pop),
+    .land_taken      (land_taken),
     .fifo_pop        (fifo_pop),
     .land_valid      (land_valid),
     .land_last       (land_last),
@@ -682,7 +682,7 @@ module lda_top
     .land_last     (land_last),
     .land_data     (land_data),
     .occupancy     (out_occupancy),
-    .pop           (out_pop),
+    .land_taken    (land_taken),
     .m_axis_tdata  (m_axis_tdata),
     .m_axis_tvalid (m_axis_tvalid),
     .m_axis_tlast  (m_axis_tlast),

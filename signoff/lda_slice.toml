@@ -2,7 +2,7 @@ include = "signoff/lda_slice.limits.toml"
 design = "designs/lda_slice.json"
 
 [files]
-synth = "build/lda_slice/results/asap7/lda_slice/base/1_synth.v"
+synth = "build/lda_slice/results/asap7/lda_slice/base/1_2_yosys.v"
 odb = "build/lda_slice/results/asap7/lda_slice/base/6_final.odb"
 gds = "build/lda_slice/results/asap7/lda_slice/base/6_final.gds"
 

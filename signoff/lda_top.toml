@@ -3,7 +3,7 @@ design = "design.json"
 related_clocks = [["clk", "aclk"]]
 
 [files]
-synth = "build/lda_top/results/asap7/lda_top/base/1_synth.v"
+synth = "build/lda_top/results/asap7/lda_top/base/1_2_yosys.v"
 odb = "build/lda_top/results/asap7/lda_top/base/6_final.odb"
 gds = "build/lda_top/results/asap7/lda_top/base/6_final.gds"
 

@@ -22,7 +22,7 @@ module lda_tb;
   logic rst_n;
   logic aresetn;
 
-  // digest ports: 0 to 3 ingress of pipe p, 4 to 7 egress of pipe p - 4
+  // digest ports, 0 to 3 ingress and 4 to 7 egress
   logic        port_valid [8];
   logic [15:0] port_flow [8];
   logic [31:0] port_stamp [8];
@@ -174,9 +174,7 @@ module lda_tb;
     $display("[%s] edge %0d: %s", test_name, edge_count, text);
   endfunction
 
-  // ---------------------------------------------------------------------------------------------
   // reference model state, updated by the monitor at every clk edge
-  // ---------------------------------------------------------------------------------------------
 
   // reset synchronizers as the reset table states them
   bit core_sync1;
@@ -233,7 +231,15 @@ module lda_tb;
   logic [1:0]  tag_of [$];
   logic [31:0] guard_of [$];
 
-  // buckets: slice, side, row, parity, index
+  // digests of the last edge
+  bit          sampled_judge;
+  logic [31:0] sampled_tod;
+  logic        sampled_valid [8];
+  logic [15:0] sampled_flow [8];
+  logic [31:0] sampled_stamp [8];
+  logic [1:0]  sampled_tag [8];
+
+  // buckets by slice, side, row, parity and index
   logic [63:0] buckets [4][2][2][2][128];
   longint      count_ok [4][2];
   longint      count_drop [4][2];
@@ -446,6 +452,10 @@ module lda_tb;
     logic [29:0] rebased;
     logic [6:0] index;
     accept = (running && tag == epoch_out) || (guard_on && tag == retired_tag);
+    if (trace && tag != epoch_out && !(guard_on && tag == retired_tag)) begin
+      note($sformatf("slice %0d side %0d tag %0d discarded, epoch_out %0d, running %0d", slice, side, tag, epoch_out,
+                     running));
+    end
     if (!accept) begin
       count_drop[slice][side]++;
       return;
@@ -459,13 +469,14 @@ module lda_tb;
     end
   endfunction
 
+  // digests sampled at edge e, judged after it with the timer state that edge registered
   function automatic void digests_edge(longint e);
     for (int p = 0; p < 8; p++) begin
-      if (port_valid[p]) begin
-        judge(p % 4, p / 4, port_flow[p], port_stamp[p], port_tag[p]);
+      if (sampled_valid[p]) begin
+        judge(p % 4, p / 4, sampled_flow[p], sampled_stamp[p], sampled_tag[p]);
       end
     end
-    if (guard_on && (tod_ns - retired_start) >= retired_guard) begin
+    if (guard_on && (sampled_tod - retired_start) >= retired_guard) begin
       guard_on = 1'b0;
       guard_end_edge = e;
       make_export(retired_seq, retired_tag[0]);
@@ -713,14 +724,22 @@ module lda_tb;
     guard_history[1] = guard_history[0];
     guard_history[0] = reg_guard_ns;
     core_reset_edge(e);
-    if (!core_active) begin
-      digests_edge(e);
-    end else if (monitor_armed && e >= core_start_edge + 2) begin
-      if (m_axis_tvalid) begin
-        fail("m_axis_tvalid high while rst_n is active");
-      end
-      if (epoch_out != 0) begin
-        fail($sformatf("epoch_out is %0d while rst_n is active", epoch_out));
+    sampled_judge = !core_active;
+    sampled_tod = tod_ns;
+    for (int p = 0; p < 8; p++) begin
+      sampled_valid[p] = port_valid[p];
+      sampled_flow[p] = port_flow[p];
+      sampled_stamp[p] = port_stamp[p];
+      sampled_tag[p] = port_tag[p];
+    end
+    if (core_active) begin
+      if (monitor_armed && e >= core_start_edge + 2) begin
+        if (m_axis_tvalid) begin
+          fail("m_axis_tvalid high while rst_n is active");
+        end
+        if (epoch_out != 0) begin
+          fail($sformatf("epoch_out is %0d while rst_n is active", epoch_out));
+        end
       end
     end
     stream_edge(e);
@@ -732,9 +751,7 @@ module lda_tb;
     tod_last = tod_ns;
   end
 
-  // ---------------------------------------------------------------------------------------------
   // stimulus: digests, tod_ns and m_axis_tready, driven at the falling edge of clk
-  // ---------------------------------------------------------------------------------------------
 
   scheduled_t schedule [8][$];
   scheduled_t egress_queue [4][$];
@@ -894,6 +911,10 @@ module lda_tb;
     if (!core_active) begin
       timer_edge(edge_count);
     end
+    if (sampled_judge) begin
+      digests_edge(edge_count);
+      sampled_judge = 1'b0;
+    end
     if (next == tod_load_edge) begin
       tod_ns = tod_load_value;
     end else begin
@@ -919,9 +940,7 @@ module lda_tb;
     endcase
   end
 
-  // ---------------------------------------------------------------------------------------------
   // top-port assertions
-  // ---------------------------------------------------------------------------------------------
 
   bit stream_check_off;
   bit axil_check_off;
@@ -957,9 +976,7 @@ module lda_tb;
     !$isunknown({s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_rvalid}))
     else $error("unknown value on an AXI4-Lite control output");
 
-  // ---------------------------------------------------------------------------------------------
   // register port master
-  // ---------------------------------------------------------------------------------------------
 
   bit write_busy;
   bit read_busy;
@@ -1113,9 +1130,7 @@ module lda_tb;
     end
   endtask
 
-  // ---------------------------------------------------------------------------------------------
   // test steps
-  // ---------------------------------------------------------------------------------------------
 
   task automatic wait_edges(int n);
     repeat (n) begin
@@ -1334,8 +1349,9 @@ module lda_tb;
     end
   endtask
 
-  // both resets from power-up; tod_ns runs on without a jump and shows tod_start at the first edge of the
-  // released core, because the timer measures its hold after release from a time taken during the reset
+  // both resets from power-up
+  // tod_ns runs on without a jump and reaches tod_start at the first edge of the released core. The timer measures
+  // its hold after release from a time taken during the reset, so a jump would shorten the hold.
   task automatic power_up(logic [31:0] tod_start, int cycles = 40);
     @(negedge clk);
     rst_n = 1'b0;
@@ -1355,8 +1371,8 @@ module lda_tb;
     reg_write(REG_GUARD_NS, guard_ns);
   endtask
 
-  // a point at which the previous export has finished and no timed switch is near, so that clearing the
-  // enable switches at once; a switch that has to wait would count an overrun
+  // wait for the previous export to finish and for no timed switch to be near
+  // Clearing the enable then switches at once. A switch that has to wait would count an overrun.
   task automatic wait_export_clear(int limit = 200000);
     int k;
     logic [31:0] remaining;
@@ -1446,9 +1462,7 @@ module lda_tb;
     end
   endtask
 
-  // ---------------------------------------------------------------------------------------------
   // runs
-  // ---------------------------------------------------------------------------------------------
 
   task automatic run_workload();
     logic [31:0] first_value [8];
@@ -1649,7 +1663,7 @@ module lda_tb;
       end
     end
 
-    // EPOCH_NS written around the switch edge; an odd length moves later switch edges onto aclk edges
+    // EPOCH_NS written around the switch edge, with odd lengths to move later switch edges onto aclk edges
     offsets = '{0, -2, 0, 2, 0, -2};
     hits = 0;
     for (int i = 0; i < 6; i++) begin
@@ -1681,7 +1695,7 @@ module lda_tb;
     set_enable(1'b1);
     wait_opens(13);
 
-    // aresetn alone in mid-epoch; the first access after it reads the reset GUARD_NS
+    // aresetn alone in mid-epoch, then a read of the reset GUARD_NS
     wait_until_edge(open_edge_of[12] + 500);
     wait_export_clear();
     no_loss_seqs.push_back(12);
@@ -2347,9 +2361,7 @@ module lda_tb;
     end
   endtask
 
-  // ---------------------------------------------------------------------------------------------
   // main
-  // ---------------------------------------------------------------------------------------------
 
   longint watchdog_edges;
 
@@ -2428,6 +2440,8 @@ module lda_tb;
     tod_last = '0;
     tod_last2 = '0;
     tod_last3 = '0;
+    sampled_judge = 1'b0;
+    sampled_tod = '0;
     seq_open = 0;
     start_open = '0;
     epoch_len_open = EPOCH_NS_RESET;

@@ -48,7 +48,7 @@ package lda_tb_pkg;
     logic [1:0]  tag;
   } scheduled_t;
 
-  // read answer expected from the register model; bits outside mask are not known to the bench
+  // read answer expected from the register model, known only within mask
   typedef struct packed {
     logic [11:0] address;
     logic [1:0]  response;
