@@ -201,8 +201,6 @@ module lda_tb;
   logic        enable_history [2];
   logic [31:0] epoch_history [2];
   logic [31:0] guard_history [2];
-  longint      bist_request_edge;
-  int          bist_requests;
   longint      enable_clear_edge;
 
   // epoch timer
@@ -221,8 +219,6 @@ module lda_tb;
   int          retired_seq;
   logic [31:0] retired_start;
   logic [31:0] retired_guard;
-  longint      retired_switch_edge;
-  longint      guard_end_edge;
   logic [31:0] base [2];
   int          overruns;
   bit          late_switch_allowed;
@@ -401,7 +397,6 @@ module lda_tb;
         retired_seq = seq_open;
         retired_start = start;
         retired_guard = guard_len_open;
-        retired_switch_edge = e;
         running = 1'b0;
         if (timeout) begin
           if ((tod_last3 - start_open) >= epoch_len_open) begin
@@ -478,7 +473,6 @@ module lda_tb;
     end
     if (guard_on && (sampled_tod - retired_start) >= retired_guard) begin
       guard_on = 1'b0;
-      guard_end_edge = e;
       make_export(retired_seq, retired_tag[0]);
     end
   endfunction
@@ -599,10 +593,6 @@ module lda_tb;
             enable_clear_edge = e;
           end
           reg_enable = data[0];
-          if (data[1]) begin
-            bist_request_edge = e;
-            bist_requests++;
-          end
         end
       end
       REG_EPOCH_NS: reg_epoch_ns = merge_bytes(reg_epoch_ns, data, strobe);
@@ -2435,8 +2425,6 @@ module lda_tb;
     epoch_history = '{EPOCH_NS_RESET, EPOCH_NS_RESET};
     guard_history = '{GUARD_NS_RESET, GUARD_NS_RESET};
     enable_clear_edge = -1000;
-    bist_request_edge = -1;
-    bist_requests = 0;
     tod_last = '0;
     tod_last2 = '0;
     tod_last3 = '0;
@@ -2450,8 +2438,6 @@ module lda_tb;
     retired_seq = 0;
     retired_start = '0;
     retired_guard = '0;
-    retired_switch_edge = 0;
-    guard_end_edge = 0;
     base = '{32'd0, 32'd0};
     late_switch_allowed = 1'b0;
     model_mode = 1'b0;
