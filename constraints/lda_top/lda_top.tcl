@@ -1,0 +1,83 @@
+# clocks
+create_clock -name clk -period $clk_period [get_ports clk]
+# aclk is clk divided by two outside the block: its rising edges fall on every other clk edge
+create_clock -name aclk -period $aclk_period -waveform [list 0 [expr {$aclk_period / 2.0}]] [get_ports aclk]
+set_clock_uncertainty -setup 25 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# mode
+if {$mode eq "shift"} {
+  # scan shift: chains are stitched through the scan inputs and every clock gate is open
+  set_case_analysis 1 [get_ports scan_en]
+  set_case_analysis 1 [get_ports test_mode]
+  # every flop takes its scan input in shift, so the functional inputs are held still and carry no budget
+  set_case_analysis 0 [get_ports {ig* eg* tod_ns* m_axis_tready}]
+  set_case_analysis 0 [get_ports -filter "direction == input" s_axil_*]
+} else {
+  # functional capture: scan and test controls are held off in operation
+  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports test_mode]
+  # scan data is read only while scan_en is high, which the shift mode times
+  set_case_analysis 0 [get_ports scan_in*]
+}
+# the bist mode differs from func only in this value: the BIST controller owns all 33 macros, and its enable
+# register and the spine stations' copies of it (which synthesis may merge) are held
+set bist_enable [get_pins -of_objects [get_nets $bist_enable_nets] -filter "direction == output"]
+set_case_analysis [expr {$mode eq "bist"}] $bist_enable
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+set_load 10 [get_ports -filter "direction == output" m_axis_*]
+set_load 6 [get_ports -filter "direction == output" s_axil_*]
+
+# derates
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+# the DMA buffer macro has only a typical view, so its delays carry 10%
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeregfile_128x64]
+
+source /opt/signoff/sdc.tcl
+set core_clock [at_mean_arrival clk]
+set register_clock [at_mean_arrival aclk]
+
+# functional ports are timed in func and bist only: shift mode has no budget for them
+if {$mode ne "shift"} {
+  # clk: digests from the pipe cluster
+  set digests [get_ports {ig* eg*}]
+  set_input_delay {*}$core_clock -max 400 $digests
+  set_input_delay {*}$core_clock -min 0 $digests
+
+  # clk: epoch tag to the ingress pipes, time of day
+  set_output_delay {*}$core_clock -max 400 [get_ports epoch_out*]
+  set_output_delay {*}$core_clock -min 0 [get_ports epoch_out*]
+  set_input_delay {*}$core_clock -max 445 [get_ports tod_ns*]
+  set_input_delay {*}$core_clock -min 0 [get_ports tod_ns*]
+
+  # clk: record stream to the telemetry DMA
+  set_input_delay {*}$core_clock -max 480 [get_ports m_axis_tready]
+  set_input_delay {*}$core_clock -min 0 [get_ports m_axis_tready]
+  set_output_delay {*}$core_clock -max 480 [get_ports -filter "direction == output" m_axis_*]
+  set_output_delay {*}$core_clock -min 0 [get_ports -filter "direction == output" m_axis_*]
+
+  # aclk: register port
+  set_input_delay {*}$register_clock -max 800 [get_ports -filter "direction == input" s_axil_*]
+  set_input_delay {*}$register_clock -min 0 [get_ports -filter "direction == input" s_axil_*]
+  set_output_delay {*}$register_clock -max 800 [get_ports -filter "direction == output" s_axil_*]
+  set_output_delay {*}$register_clock -min 0 [get_ports -filter "direction == output" s_axil_*]
+}
+
+# test: scan chains, timed against clk since both clocks run at one period in shift
+if {$mode eq "shift"} {
+  set_input_delay {*}$core_clock -max 3000 [get_ports scan_in*]
+  set_input_delay {*}$core_clock -min 0 [get_ports scan_in*]
+  set_output_delay {*}$core_clock -max 3000 [get_ports scan_out*]
+  set_output_delay {*}$core_clock -min 0 [get_ports scan_out*]
+}
+
+# resets
+# rst_n and aresetn are asynchronous and reach only their two-stage synchronizers: bound the wire into the
+# first stage instead of a port budget, and leave hold to the synchronizer
+set_max_delay 889 -ignore_clock_latency -from [get_ports {rst_n aresetn}]
+set_false_path -hold -from [get_ports {rst_n aresetn}]

@@ -1,0 +1,5 @@
+set mode shift
+set clk_period 10000
+set aclk_period 10000
+set bist_enable_nets {*bist_en}
+source constraints/lda_top/lda_top.tcl

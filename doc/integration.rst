@@ -1,0 +1,188 @@
+Integration notes
+=================
+
+``lda_top`` is delivered as one hard block with the four ``lda_slice`` partitions and the DMA buffer macro placed
+inside it. Chip integration places the block with its south edge against the pipe cluster, connects the signal pins
+along that edge, brings the clocks and resets to the west edge, and feeds the supply through bumps onto the block's M9
+straps. The block routes signals on M1 to M7 and uses M8 and M9 for power only.
+
+Outline
+-------
+
+The core is derived at the floorplan from the synthesized area at 52% utilization and 1.3:1, with every slice counted
+at its outline of 123.12 x 82.08 um. A margin of 2.16 um surrounds the core. The figures below are from the placement
+of the first synthesis, on a provisional slice view of the planned outline, and move with the synthesized area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Size (um)
+   * - die
+     - 336.90 x 260.14
+   * - core
+     - 332.53 x 255.69, origin at (2.16, 2.16)
+   * - spine between the slice columns
+     - 86.29
+   * - south band below the lower slices
+     - 86.40
+   * - channel between the lower and upper slice of a column
+     - 4.32
+
+Slices 0 and 2 stand against the west core edge in orientation R0, and slices 1 and 3 against the east core edge in
+MY, so that every slice's pins face the spine. Slices 0 and 1 form the lower pair. The upper pair stands within 2.16 um
+of the north core edge, because a slice's origin must lie on a multiple of 2.16 um for its M2 and M4 pins to meet the
+top's tracks. The DMA buffer macro (``u_dma_buffer.u_sram.u_macro``) stands upright in the south band, 8.64 um above
+the core edge, centred over the ``m_axis_tdata`` pins, with its pin edge facing west toward the divider.
+
+Pins
+----
+
+Every signal port except ``clk``, ``aclk``, ``rst_n`` and ``aresetn`` is on the south edge, spread evenly from 2 um
+inside the west die corner to 2 um inside the east one, and alternating between M5 and M7 on their own tracks. The
+committed pin-order file lists them one bit a line from west to east, and the floorplan reads it. Within each bus bit 0
+is westmost.
+
+.. list-table:: South edge, west to east
+   :header-rows: 1
+
+   * - Group
+     - Ports
+     - Pins
+   * - pipe 0 to pipe 3, in turn
+     - ``ig<p>_valid``, ``ig<p>_flow``, ``ig<p>_time``, ``ig<p>_epoch``, then the same for ``eg<p>``
+     - 408
+   * - epoch and time
+     - ``epoch_out``, ``tod_ns``
+     - 34
+   * - record stream
+     - ``m_axis_tdata``, ``m_axis_tvalid``, ``m_axis_tlast``, ``m_axis_tready``
+     - 67
+   * - register port
+     - ``s_axil_*`` in the order aw, w, b, ar, r
+     - 106
+   * - test
+     - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - 210
+   * - total
+     -
+     - 825
+
+The clocks and resets are on the west edge on M6, 2 um apart from north to south in the order ``clk``, ``aclk``,
+``rst_n``, ``aresetn``, at the middle of the south band, where the register block and the reset synchronizers sit.
+
+Clocks and resets
+-----------------
+
+``clk`` runs at 889 ps. ``aclk`` runs at 1,778 ps from the same source, and its rising edges must arrive at the block's
+pin together with every other rising edge of ``clk``. Every transfer between the two is a timed path, and the block
+balances their trees against each other, so the two pins must be driven with no skew beyond the budgets below. In scan
+shift both clocks run at 10 ns.
+
+``rst_n`` and ``aresetn`` are asynchronous and active low. Each reaches only its own two-stage synchronizer
+(``u_rst_sync`` in the ``clk`` domain, ``u_aresetn_sync`` in the ``aclk`` domain), and the path from the pin to the
+first stage is held to 889 ps. The minimum reset lengths are those of the interface specification.
+
+Port budgets
+------------
+
+Each budget is the part of the cycle that is spent outside the block, counted from the mean clock arrival at the
+block's registers. Inputs are driven by ``BUFx2_ASAP7_75t_R``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input (ps)
+     - Output (ps)
+     - Load (fF)
+   * - ``ig*``, ``eg*``
+     - ``clk``
+     - 400
+     -
+     -
+   * - ``epoch_out``
+     - ``clk``
+     -
+     - 400
+     - 4
+   * - ``tod_ns``
+     - ``clk``
+     - 445
+     -
+     -
+   * - ``m_axis_*``
+     - ``clk``
+     - 480
+     - 480
+     - 10
+   * - ``s_axil_*``
+     - ``aclk``
+     - 800
+     - 800
+     - 6
+   * - ``scan_in``, ``scan_out`` (shift only)
+     - ``clk`` at 10 ns
+     - 3,000
+     - 3,000
+     - 4
+
+Slice budgets
+-------------
+
+Every slice port is driven by a register of the spine station of its pipe (``g_pipe[p].u_station``) and every slice
+output is captured by a station register, so a slice budget covers one register's clock-to-output and the wire across
+the spine. The station of each pipe is meant to stand in the spine at the height of its slice pair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Direction
+     - Outside the slice, max (ps)
+     - Outside the slice, min (ps)
+   * - slice inputs
+     - 350
+     - 40
+   * - slice outputs
+     - 350
+     - 0
+
+The slice keeps 889 - 350 = 539 ps for the path from its pin into its port register, less the uncertainty of 25 ps.
+On the provisional placement the longest arrival at a slice input was 302 ps (into ``u_slice2/ep_run``), and the
+longest path from a slice output to its station register took 145 ps. Both fit the budgets, the first with only 48 ps
+to spare, because the placer puts some station registers between the south input registers and the slices rather than
+at the slice pair's height.
+
+Scan
+----
+
+The scan ports carry 104 chains, each of at most 300 flops and each in one clock domain. Both clocks run at 10 ns in
+shift, with ``scan_en`` and ``test_mode`` high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``scan_in`` / ``scan_out`` bits
+     - Chains
+   * - 0 to 23
+     - the top's own logic
+   * - 24 + 20 s to 43 + 20 s
+     - chains 0 to 19 of slice ``s``, passed straight through to the slice's pins
+
+The top's own chains are stitched by the flow after global placement. Until they are, the RTL ties ``scan_out[23:0]``
+low and leaves ``scan_in[23:0]`` unread.
+
+Power
+-----
+
+The block has one supply pair, VDD and VSS. Its supply pins are the M9 straps, 1.6 um wide, with a VDD and a VSS strap
+in every 10.8 um starting 2.7 um inside the core's west edge, running the full core height. The standard cell rows have
+M1 and M2 rails joined to the M9 straps by via stacks at every crossing, two cuts wide. Over each slice and over the
+DMA buffer macro, M8 straps of the same width and pitch cross the M9 straps, and via stacks join them to the slices'
+M5 supply pins and to M5 straps that cross the macro's M4 pins.
+
+Chip integration feeds the straps from bumps of 16 um at a pitch of 32.4 um for each net, with the VSS array shifted
+by half a pitch in both directions. The drop check takes these bumps as feed points on the straps under each pad, in
+steps of 4 um. The list is generated from the floorplan database into ``flow/lda_top/bumps.toml``. The top's share of
+the static drop limit is 2.25%, because the slices' 0.75% adds to it.

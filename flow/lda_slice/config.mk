@@ -1,0 +1,38 @@
+export DESIGN_NAME = lda_slice
+export DESIGN_NICKNAME = lda_slice
+export PLATFORM = asap7
+
+# synthesis
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_FILES = $(SLICE_RTL)
+export SDC_FILE = constraints/lda_slice/func.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 889
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+
+# floorplan
+# core 123.12 x 82.08 um (2280 sites by 304 rows). one row of margin north and south keeps the vias of the
+# outer supply rails inside the outline, which pdngen otherwise removes
+export DIE_AREA = 0 0 123.12 82.62
+export CORE_AREA = 0 0.27 123.12 82.35
+export POST_FLOORPLAN_TCL = flow/lda_slice/floorplan.tcl
+export SLICE_PIN_ORDER = flow/lda_slice/pin_order.txt
+export MACRO_ROWS_HALO_X = 1.0
+export MACRO_ROWS_HALO_Y = 0.54
+export PDN_TCL = flow/lda_slice/pdn.tcl
+
+# placement
+export PLACE_DENSITY = 0.68
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = flow/common/scan_stitch.tcl
+export SCAN_CHAINS = 20
+export SCAN_CHAIN_LIMIT = 300
+
+# routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M5

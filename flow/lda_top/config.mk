@@ -1,0 +1,43 @@
+export DESIGN_NAME = lda_top
+export DESIGN_NICKNAME = lda_top
+export PLATFORM = asap7
+
+# synthesis
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_FILES = $(TOP_RTL)
+export SDC_FILE = constraints/lda_top/func.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 889
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+# the slices are hardened blocks: their Liberty makes them black boxes in synthesis
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(SLICE_LEF)
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(SLICE_LIB)
+
+# floorplan
+# the core follows the synthesized area: 52% with the slices counted, 1.3:1 wide
+export CORE_UTILIZATION = 52
+export CORE_ASPECT_RATIO = 0.7692
+export CORE_MARGIN = 2.16
+export FOOTPRINT_TCL = flow/lda_top/pins.tcl
+export TOP_PIN_ORDER = flow/lda_top/south_pins.txt
+export MACRO_PLACEMENT_TCL = flow/lda_top/floorplan.tcl
+# slice origins snap to 2.16 um, so the channel between stacked slices is the least gap of at least this value that
+# keeps both on that grid, 3.78 um for a slice 82.62 um high, inside the row halos so that no row forms in it
+export TOP_SLICE_CHANNEL = 3.78
+export MACRO_ROWS_HALO_X = 2.16
+export MACRO_ROWS_HALO_Y = 2.16
+export PDN_TCL = flow/lda_top/pdn.tcl
+
+# placement
+export PLACE_DENSITY = 0.55
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# reports
+export PRE_FINAL_REPORT_TCL = flow/lda_top/layer_rc.tcl

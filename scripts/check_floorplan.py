@@ -1,0 +1,346 @@
+import argparse
+import os
+import re
+import sys
+
+import odb
+
+START_UTILIZATION = 54.0
+UTILIZATION_TOLERANCE = 2.0
+ASPECT_RATIO = 1.5
+MACRO_MASTER = "fakeregfile_128x64"
+MACRO_COUNT = 8
+CORRIDOR_UM = 14.9
+CHANNEL_UM = 14.0
+PIN_LAYERS = {"M2", "M4"}
+TOP_LAYER = "M5"
+CHAIN_LIMIT = 300
+TOLERANCE_UM = 0.05
+
+
+def read_settings(path):
+    settings = {}
+    with open(path) as handle:
+        for line in handle:
+            match = re.match(r"\s*export\s+(\w+)\s*[:?]?=\s*(.*?)\s*$", line)
+            if match:
+                settings[match.group(1)] = match.group(2)
+    return settings
+
+
+def load(path):
+    database = odb.dbDatabase.create()
+    if path.endswith(".odb"):
+        database = odb.read_db(database, path)
+    else:
+        raise SystemExit(f"check_floorplan: {path}: give an .odb database")
+    return database.getChip().getBlock()
+
+
+class Report:
+    def __init__(self):
+        self.failed = []
+
+    def item(self, name, passed, text):
+        print(f"{'PASS' if passed else 'FAIL'} {name}: {text}")
+        if not passed:
+            self.failed.append(name)
+
+
+def microns(block, value):
+    return value / block.getDbUnitsPerMicron()
+
+
+def area_of(block, master):
+    return microns(block, master.getWidth()) * microns(block, master.getHeight())
+
+
+def utilization(block):
+    core = block.getCoreArea()
+    cells = sum(area_of(block, inst.getMaster()) for inst in block.getInsts())
+    return 100.0 * cells / (microns(block, core.dx()) * microns(block, core.dy()))
+
+
+def macro_side(name):
+    match = re.search(r"u_pipe_(ig|eg)_r(\d)\.u_bank_p(\d)\.", name)
+    if not match:
+        return None
+    return match.group(1), int(match.group(2)), int(match.group(3))
+
+
+def pin_edge_x(block, inst):
+    # the macro's pins lie on the west edge of its master, so MY moves them to the east edge
+    box = inst.getBBox()
+    return box.xMax() if inst.getOrient() == "MY" else box.xMin()
+
+
+def check_macros(block, report):
+    core = block.getCoreArea()
+    macros = [inst for inst in block.getInsts() if inst.getMaster().getName() == MACRO_MASTER]
+    report.item("macro_count", len(macros) == MACRO_COUNT, f"{len(macros)} macros of {MACRO_MASTER}, expected {MACRO_COUNT}")
+    if not macros:
+        return macros
+
+    unplaced = [inst.getName() for inst in macros if not inst.isFixed()]
+    report.item("macro_fixed", not unplaced, "every macro fixed" if not unplaced else f"not fixed: {' '.join(unplaced)}")
+
+    north = [inst for inst in macros if inst.getBBox().yMax() == core.yMax()]
+    south = [inst for inst in macros if inst.getBBox().yMin() == core.yMin()]
+    flush = len(north) == MACRO_COUNT // 2 and len(south) == MACRO_COUNT // 2
+    report.item("macro_flush", flush, f"{len(north)} flush with the north core edge, {len(south)} with the south")
+    if north and south:
+        corridor = microns(block, min(m.getBBox().yMin() for m in north) - max(m.getBBox().yMax() for m in south))
+        report.item("corridor", abs(corridor - CORRIDOR_UM) <= TOLERANCE_UM,
+                    f"{corridor:.3f} um between the macro rows, target {CORRIDOR_UM}")
+
+    west_half = core.xMin() + core.dx() / 2
+    outside = [inst.getName() for inst in macros if inst.getBBox().xMax() > west_half]
+    report.item("macro_west_half", not outside, "all in the western half" if not outside else f"east of the middle: {' '.join(outside)}")
+
+    misplaced = []
+    for inst in macros:
+        side = macro_side(inst.getName())
+        if side is None:
+            misplaced.append(f"{inst.getName()} (unknown pipeline)")
+            continue
+        direction, _, parity = side
+        if (direction == "ig") != (inst in north):
+            misplaced.append(f"{inst.getName()} in the wrong row")
+        if inst.getOrient() != ("MY" if parity == 0 else "R0"):
+            misplaced.append(f"{inst.getName()} {inst.getOrient()}")
+    report.item("macro_rows", not misplaced, "ingress north, egress south, parity 0 MY and parity 1 R0"
+                if not misplaced else "; ".join(misplaced))
+
+    channels = []
+    for row in (north, south):
+        row = sorted(row, key=lambda inst: inst.getBBox().xMin())
+        for west, east in zip(row[0::2], row[1::2]):
+            if west.getOrient() != "MY" or east.getOrient() != "R0":
+                channels.append(None)
+                continue
+            channels.append(microns(block, pin_edge_x(block, east) - pin_edge_x(block, west)))
+    facing = all(width is not None and width >= CHANNEL_UM - TOLERANCE_UM for width in channels) and len(channels) == 4
+    text = ", ".join("pins not facing" if width is None else f"{width:.2f}" for width in channels)
+    report.item("macro_channels", facing, f"pins face across channels of {text} um, at least {CHANNEL_UM}")
+    return macros
+
+
+def check_keepouts(block, report, macros, settings):
+    halo_x = round(float(settings.get("MACRO_ROWS_HALO_X", "0")) * block.getDbUnitsPerMicron())
+    halo_y = round(float(settings.get("MACRO_ROWS_HALO_Y", "0")) * block.getDbUnitsPerMicron())
+    zones = []
+    for inst in macros:
+        box = inst.getBBox()
+        zones.append((box.xMin() - halo_x, box.yMin() - halo_y, box.xMax() + halo_x, box.yMax() + halo_y))
+    intruders = []
+    for inst in block.getInsts():
+        if inst.getMaster().isBlock():
+            continue
+        box = inst.getBBox()
+        for x1, y1, x2, y2 in zones:
+            if box.xMin() < x2 and box.xMax() > x1 and box.yMin() < y2 and box.yMax() > y1:
+                intruders.append(inst.getName())
+                break
+    report.item("keepout", not intruders and halo_x > 0 and halo_y > 0,
+                f"halo {microns(block, halo_x)} x {microns(block, halo_y)} um around each macro, "
+                f"{len(intruders)} cells inside" + (f" ({' '.join(intruders[:5])})" if intruders else ""))
+
+    soft = [blockage for blockage in block.getBlockages() if blockage.isSoft()]
+    others = []
+    for blockage in soft:
+        area = blockage.getBBox()
+        for inst in block.getInsts():
+            box = inst.getBBox()
+            master = inst.getMaster().getName()
+            if master.startswith(("BUF", "INV", "SDFH", "TAPCELL")) or inst.getMaster().isBlock():
+                continue
+            if box.xMin() < area.xMax() and box.xMax() > area.xMin() and box.yMin() < area.yMax() and box.yMax() > area.yMin():
+                others.append(inst.getName())
+    report.item("corridor_blockage", bool(soft) and not others,
+                f"{len(soft)} soft blockages in the corridor, {len(others)} cells in them other than repeaters and registers")
+
+
+def check_pins(block, report, settings):
+    die = block.getDieArea()
+    wrong_edge = []
+    wrong_layer = []
+    positions = {}
+    for bterm in block.getBTerms():
+        if bterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        boxes = [box for pin in bterm.getBPins() for box in pin.getBoxes()]
+        if not boxes:
+            wrong_edge.append(f"{bterm.getName()} (unplaced)")
+            continue
+        for box in boxes:
+            if box.xMax() != die.xMax():
+                wrong_edge.append(bterm.getName())
+            if box.getTechLayer().getName() not in PIN_LAYERS:
+                wrong_layer.append(f"{bterm.getName()} on {box.getTechLayer().getName()}")
+        positions[bterm.getName()] = (boxes[0].yMin() + boxes[0].yMax()) / 2
+    report.item("pin_edge", not wrong_edge, f"{len(positions)} signal pins on the east edge"
+                if not wrong_edge else f"off the east edge: {' '.join(sorted(set(wrong_edge))[:10])}")
+    report.item("pin_layers", not wrong_layer, "all on M2 or M4" if not wrong_layer else "; ".join(wrong_layer[:10]))
+
+    order_file = settings.get("SLICE_PIN_ORDER")
+    if order_file and os.path.isfile(order_file):
+        with open(order_file) as handle:
+            order = [line.strip() for line in handle if line.strip()]
+        placed = sorted(positions, key=lambda name: -positions[name])
+        report.item("pin_order", placed == order, f"north to south as in {order_file}"
+                    if placed == order else f"order differs from {order_file}")
+    else:
+        report.item("pin_order", False, f"no pin order file ({order_file})")
+
+
+def check_layers(block, report, settings):
+    setting = settings.get("MAX_ROUTING_LAYER", "")
+    tech = block.getTech()
+    top = tech.findLayer(TOP_LAYER).getRoutingLevel()
+    high = set()
+    for net in block.getNets():
+        wire = net.getWire()
+        if wire is not None:
+            for box in wire.getGeometry(False) if hasattr(wire, "getGeometry") else []:
+                layer = box.getTechLayer()
+                if layer is not None and layer.getRoutingLevel() > top:
+                    high.add(net.getName())
+        for swire in net.getSWires():
+            for box in swire.getWires():
+                layer = box.getTechLayer()
+                if layer is not None and layer.getRoutingLevel() > top:
+                    high.add(net.getName())
+    for bterm in block.getBTerms():
+        for pin in bterm.getBPins():
+            for box in pin.getBoxes():
+                if box.getTechLayer().getRoutingLevel() > top:
+                    high.add(bterm.getName())
+    passed = setting == TOP_LAYER and not high
+    report.item("routing_layers", passed, f"MAX_ROUTING_LAYER = {setting or 'unset'}, "
+                f"{len(high)} nets or pins above {TOP_LAYER}" + (f" ({' '.join(sorted(high)[:5])})" if high else ""))
+
+
+def follow(net, seen):
+    # scan flops and repeaters that a net feeds, as (flop, next net) pairs
+    found = []
+    for iterm in net.getITerms():
+        inst = iterm.getInst()
+        master = inst.getMaster().getName()
+        pin = iterm.getMTerm().getName()
+        if master.startswith("SDFH") and pin == "SI":
+            found.append(inst)
+        elif master.startswith("BUF") and iterm.isInputSignal():
+            for other in inst.getITerms():
+                if other.isOutputSignal() and other.getNet() is not None and other.getNet().getName() not in seen:
+                    seen.add(other.getNet().getName())
+                    found.extend(follow(other.getNet(), seen))
+    return found
+
+
+def reaches_port(net, port, seen):
+    if any(bterm.getName() == port for bterm in net.getBTerms()):
+        return True
+    for iterm in net.getITerms():
+        inst = iterm.getInst()
+        if inst.getMaster().getName().startswith("BUF") and iterm.isInputSignal():
+            for other in inst.getITerms():
+                if other.isOutputSignal() and other.getNet() is not None and other.getNet().getName() not in seen:
+                    seen.add(other.getNet().getName())
+                    if reaches_port(other.getNet(), port, seen):
+                        return True
+    return False
+
+
+def check_scan(block, report, settings):
+    flops = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("SDFH")]
+    plain = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("DFF")]
+    report.item("scan_flops", bool(flops) and not plain, f"{len(flops)} scan flops, {len(plain)} flops without scan")
+    claimed = int(settings.get("SCAN_CHAINS", "0") or 0)
+    stitched = [inst for inst in flops if inst.findITerm("SI").getNet() is not None]
+    if not stitched:
+        report.item("scan_chains", claimed == 0, "chains not yet stitched" + (f", but the flow claims {claimed}" if claimed else ""))
+        return
+
+    lengths = []
+    problems = []
+    member = set()
+    for chain in range(claimed):
+        port = block.findBTerm(f"scan_in[{chain}]")
+        if port is None or port.getNet() is None:
+            problems.append(f"scan_in[{chain}] drives nothing")
+            continue
+        net = port.getNet()
+        count = 0
+        while True:
+            following = follow(net, {net.getName()})
+            if len(following) > 1:
+                problems.append(f"chain {chain} forks at {net.getName()}")
+                break
+            if not following:
+                if not reaches_port(net, f"scan_out[{chain}]", {net.getName()}):
+                    problems.append(f"chain {chain} does not reach scan_out[{chain}]")
+                break
+            flop = following[0]
+            if flop.getName() in member:
+                problems.append(f"chain {chain} meets {flop.getName()} twice")
+                break
+            member.add(flop.getName())
+            count += 1
+            net = flop.findITerm("QN").getNet()
+            if net is None:
+                problems.append(f"chain {chain} stops at {flop.getName()}")
+                break
+        lengths.append(count)
+    missing = len(flops) - len(member)
+    passed = not problems and missing == 0 and claimed > 0 and max(lengths, default=0) <= CHAIN_LIMIT
+    text = f"{len(lengths)} chains of {min(lengths, default=0)} to {max(lengths, default=0)} flops (limit {CHAIN_LIMIT}), {missing} flops outside chains"
+    if problems:
+        text += "; " + "; ".join(problems[:5])
+    report.item("scan_chains", passed, text)
+
+
+def main():
+    parser = argparse.ArgumentParser(description="hold the slice's layout and flow settings to its floorplan and scan targets")
+    parser.add_argument("--odb", required=True, help="placed database")
+    parser.add_argument("--floorplan", help="floorplan database for the starting utilization (default: 2_floorplan.odb beside --odb)")
+    parser.add_argument("--config", required=True, help="the flow's config.mk")
+    argv = sys.argv[1:]
+    if argv[:1] == ["--"]:
+        argv = argv[1:]
+    args = parser.parse_args(argv)
+
+    settings = read_settings(args.config)
+    block = load(args.odb)
+    report = Report()
+
+    floorplan = args.floorplan or os.path.join(os.path.dirname(args.odb), "2_floorplan.odb")
+    if os.path.isfile(floorplan):
+        start = utilization(load(floorplan))
+        report.item("utilization", abs(start - START_UTILIZATION) <= UTILIZATION_TOLERANCE,
+                    f"{start:.1f}% at the floorplan, target {START_UTILIZATION}% +- {UTILIZATION_TOLERANCE}; "
+                    f"{utilization(block):.1f}% placed")
+    else:
+        report.item("utilization", False, f"no floorplan database {floorplan}")
+
+    die = block.getDieArea()
+    core = block.getCoreArea()
+    die_ratio = die.dx() / die.dy()
+    core_ratio = core.dx() / core.dy()
+    # the outline keeps one row of margin north and south for the outer supply rails, so it is 1.49:1
+    report.item("aspect_ratio", abs(die_ratio - ASPECT_RATIO) <= 0.01 * ASPECT_RATIO and abs(core_ratio - ASPECT_RATIO) <= 0.002 * ASPECT_RATIO,
+                f"outline {microns(block, die.dx()):.2f} x {microns(block, die.dy()):.2f} um ({die_ratio:.3f}), "
+                f"core {core_ratio:.3f}, target {ASPECT_RATIO} (outline within 1%)")
+
+    macros = check_macros(block, report)
+    check_keepouts(block, report, macros, settings)
+    check_pins(block, report, settings)
+    check_layers(block, report, settings)
+    check_scan(block, report, settings)
+
+    print(f"{'FAIL' if report.failed else 'PASS'} floorplan check: {len(report.failed)} items failed"
+          + (f" ({' '.join(report.failed)})" if report.failed else ""))
+    return 1 if report.failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
