@@ -63,6 +63,7 @@ slice-abstract: slice-place
 
 slice-check-floorplan: slice-place
 	openroad -no_init -exit -python scripts/check_floorplan.py -- \
-		--odb $(SLICE_RESULTS)/3_place.odb --config flow/lda_slice/config.mk
+		--odb $(SLICE_RESULTS)/3_place.odb --config flow/lda_slice/config.mk \
+		--pending signoff/pending --prefix slice_floorplan
 
 -include flow/lda_top/top.mk

@@ -38,13 +38,30 @@ def load(path):
 
 
 class Report:
-    def __init__(self):
+    def __init__(self, open_items=()):
         self.failed = []
+        self.open_items = set(open_items)
 
+    # an item on the pending list is printed as open, and a listed item that passes fails, so the list stays true
     def item(self, name, passed, text):
-        print(f"{'PASS' if passed else 'FAIL'} {name}: {text}")
-        if not passed:
+        if name in self.open_items:
+            verdict = "FAIL" if passed else "OPEN"
+            text += "; listed as pending" if not passed else "; listed as pending but passes, remove the row"
+        else:
+            verdict = "PASS" if passed else "FAIL"
+        print(f"{verdict} {name}: {text}")
+        if verdict == "FAIL":
             self.failed.append(name)
+
+
+def read_pending(path, prefix):
+    found = []
+    with open(path) as rows:
+        for row in rows:
+            words = row.split()
+            if words and words[0].startswith(prefix + "_"):
+                found.append(words[0][len(prefix) + 1:])
+    return found
 
 
 def microns(block, value):
@@ -304,6 +321,8 @@ def main():
     parser.add_argument("--odb", required=True, help="placed database")
     parser.add_argument("--floorplan", help="floorplan database for the starting utilization (default: 2_floorplan.odb beside --odb)")
     parser.add_argument("--config", required=True, help="the flow's config.mk")
+    parser.add_argument("--pending", help="pending list whose rows PREFIX_ITEM mark open items")
+    parser.add_argument("--prefix", default="slice_floorplan", help="key prefix of this check's rows in the pending list")
     argv = sys.argv[1:]
     if argv[:1] == ["--"]:
         argv = argv[1:]
@@ -311,7 +330,7 @@ def main():
 
     settings = read_settings(args.config)
     block = load(args.odb)
-    report = Report()
+    report = Report(read_pending(args.pending, args.prefix) if args.pending else ())
 
     floorplan = args.floorplan or os.path.join(os.path.dirname(args.odb), "2_floorplan.odb")
     if os.path.isfile(floorplan):
