@@ -1,0 +1,46 @@
+Runs
+====
+
+One row for each run that decided something. Timing after placement is at the slow corner with ideal clocks, 5%
+derates, 10% on the macros and 25 ps setup uncertainty. Overflow after placement comes from a trial global route that
+is not kept. The macro has only a typical timing view, so every timing figure here is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area
+   * - `slice_queue_depth <slice_queue_depth.rst>`_
+     - ``lda_slice``
+     - synthesis
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not run
+     - 4,399 um2 at depth 16, 4,825 um2 at depth 24
+   * - `slice_first_placement <slice_first_placement.rst>`_
+     - ``lda_slice``
+     - global placement
+     - +115.1
+     - 0
+     - not timed
+     - 1,428
+     - not run
+     - 51.1% of 10,106 um2
+   * - `top_first_placement <top_first_placement.rst>`_
+     - ``lda_top``
+     - global placement
+     - +9.0
+     - 0
+     - +14.7
+     - not measured
+     - not run
+     - 52.2% of 85,357 um2
