@@ -64,7 +64,8 @@
       "+test=bist",
       "+test=bist_fault +macro_fault",
       "+test=resets",
-      "+test=axil"
+      "+test=axil",
+      "+test=bist_fault +macro_fault=u_bank_p1"
     ],
     "timescale": "1ns/1ps"
   },

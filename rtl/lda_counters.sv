@@ -22,7 +22,8 @@ module lda_counters
   for (genvar s = 0; s < 4; s++) begin : g_slice
     logic        done_q;
     logic        sweeping;
-    logic [31:0] sweep_count;
+    logic [15:0] sweep_count;
+    logic [15:0] sweep_cycles;
 
     // digest counters
     always_ff @(posedge clk) begin
@@ -39,26 +40,29 @@ module lda_counters
       end
     end
 
-    // sweep length: cycles with exp_done low, less stalls and the start delay
+    // sweep length: cycles with exp_done low, less stalls and the start delay, which stays
+    // near 130 and so is kept in 16 bits
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         done_q <= 1'b1;
         sweeping <= 1'b0;
         sweep_count <= '0;
-        export_cycles[s] <= '0;
+        sweep_cycles <= '0;
       end else begin
         done_q <= exp_done[s];
         if (export_active && done_q && !exp_done[s]) begin
           sweeping <= 1'b1;
-          sweep_count <= 32'(!exp_stall[s]);
+          sweep_count <= 16'(!exp_stall[s]);
         end else if (sweeping && !exp_done[s]) begin
-          sweep_count <= sweep_count + 32'(!exp_stall[s]);
+          sweep_count <= sweep_count + 16'(!exp_stall[s]);
         end else if (sweeping && exp_done[s]) begin
           sweeping <= 1'b0;
-          export_cycles[s] <= sweep_count - 32'(SWEEP_START_DELAY);
+          sweep_cycles <= sweep_count - 16'(SWEEP_START_DELAY);
         end
       end
     end
+
+    assign export_cycles[s] = {16'd0, sweep_cycles};
   end
 
 endmodule

@@ -33,13 +33,13 @@ module lda_dma_buffer
   logic [ADDR_BITS:0]   count;
   logic [ENTRIES-1:0]   last_flag;
   logic [31:0]          epoch_seq;
-  logic [31:0]          records;
+  logic [10:0]          records;
   logic                 read_enable;
   logic [63:0]          fifo_data;
   logic [63:0]          macro_rd_data;
 
-  // trailer: sequence number and record count of the epoch
-  assign fifo_data = wr_trailer ? {epoch_seq, records} : wr_beat;
+  // trailer: sequence number and record count of the epoch, at most 4 x 128 x 2 records
+  assign fifo_data = wr_trailer ? {epoch_seq, 21'd0, records} : wr_beat;
   assign trailer_written = wr_valid && wr_trailer;
 
   // the macro's read data register holds a beat until the output register takes it, so a read

@@ -1781,6 +1781,29 @@ module lda_tb;
       fail($sformatf("lone slice export left %0d records", watch_left));
     end
     watch_seq = -1;
+
+    // many records in every slice against a stream that takes about one beat in eight
+    // Each export queue then stays full and moves on by one or two records at a time, so it is full with
+    // every one of its entries at the head and a record of both rows arrives whenever it has room.
+    for (int round = 0; round < 2; round++) begin
+      clear_flows();
+      for (int s = 0; s < 4; s++) begin
+        fresh_flows(s, 100 + 8 * round);
+      end
+      set_enable(1'b1);
+      wait_opens(epochs_opened + 1);
+      traffic_on();
+      wait_until_edge(open_edge_of[epochs_opened - 1] + 800);
+      set_enable(1'b0);
+      traffic_off();
+      tready_mode = 2;
+      tready_percent = 12;
+      wait_closed();
+      note($sformatf("export of %0d records at one beat in eight", export_records[export_records.size() - 1]));
+      wait_drained();
+      tready_mode = 0;
+    end
+
     reg_read(REG_OVERRUN_COUNT, value);
     if (value == 0) begin
       fail("no overrun counted with tready held low across a switch");
@@ -1908,26 +1931,54 @@ module lda_tb;
     check_counters("bist");
   endtask
 
+  function automatic bit text_contains(string text, string part);
+    for (int i = 0; i + part.len() <= text.len(); i++) begin
+      if (text.substr(i, i + part.len() - 1) == part) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // fail bits of the macros whose instance path contains the +macro_fault text, all of them without one
+  // Slice macro k = 4 side + 2 row + parity stands at u_pipe_<ig|eg>_r<row>.u_bank_p<parity>.
   task automatic run_bist_fault();
     logic [31:0] status;
     logic [31:0] value;
+    logic [31:0] expect_lo;
+    logic [31:0] expect_hi;
+    string pattern;
+    string path;
     if (!$test$plusargs("macro_fault")) begin
       fail("bench: +test=bist_fault needs +macro_fault");
+    end
+    expect_lo = 32'hffff_ffff;
+    expect_hi = 32'h1;
+    if ($value$plusargs("macro_fault=%s", pattern)) begin
+      expect_lo = '0;
+      for (int k = 0; k < 32; k++) begin
+        path = $sformatf("u_slice%0d.u_pipe_%s_r%0d.u_bank_p%0d.u_sram.u_macro", k / 8, (k % 8 >= 4) ? "eg" : "ig",
+                         (k / 2) % 2, k % 2);
+        expect_lo[k] = text_contains(path, pattern);
+      end
+      expect_hi[0] = text_contains("u_dma_buffer.u_sram.u_macro", pattern);
+      note($sformatf("stuck bits in the macros matching %s", pattern));
     end
     power_up(32'h0);
     wait_ready();
     reg_write(REG_CTRL, 32'd2);
     wait_bist_done(status);
-    if (!status[ST_BIST_FAIL]) begin
-      fail($sformatf("STATUS 0x%02h after a march on faulty macros, expected BIST_FAIL", status));
+    if (status[ST_BIST_FAIL] != (expect_lo != 0 || expect_hi != 0)) begin
+      fail($sformatf("STATUS 0x%02h after a march on faulty macros, BIST_FAIL expected %0d", status,
+                     expect_lo != 0 || expect_hi != 0));
     end
     reg_read(REG_BIST_FAIL_LO, value);
-    if (value != 32'hffff_ffff) begin
-      fail($sformatf("BIST_FAIL_LO is 0x%08h with a stuck bit in every macro, expected 0xffffffff", value));
+    if (value != expect_lo) begin
+      fail($sformatf("BIST_FAIL_LO is 0x%08h, expected 0x%08h", value, expect_lo));
     end
     reg_read(REG_BIST_FAIL_HI, value);
-    if (value != 32'h1) begin
-      fail($sformatf("BIST_FAIL_HI is 0x%08h with a stuck bit in every macro, expected 0x00000001", value));
+    if (value != expect_hi) begin
+      fail($sformatf("BIST_FAIL_HI is 0x%08h, expected 0x%08h", value, expect_hi));
     end
   endtask
 

@@ -12,7 +12,8 @@ module fakeregfile_128x64 (
 
   logic [63:0] mem [128];
 
-  // with +macro_fault each instance reads one bit stuck, at an address and bit taken from its own name
+  // with +macro_fault each instance reads one bit stuck, at an address and bit taken from its own name,
+  // and with +macro_fault=TEXT only the instances whose path contains TEXT
   logic       fault_on;
   logic [6:0] fault_address;
   logic [5:0] fault_bit;
@@ -21,6 +22,7 @@ module fakeregfile_128x64 (
 
   initial begin
     string name;
+    string pattern;
     int unsigned digest;
     name = $sformatf("%m");
     digest = 32'd2166136261;
@@ -28,6 +30,14 @@ module fakeregfile_128x64 (
       digest = (digest ^ 32'(name[i])) * 32'd16777619;
     end
     fault_on = $test$plusargs("macro_fault");
+    if ($value$plusargs("macro_fault=%s", pattern)) begin
+      fault_on = 1'b0;
+      for (int i = 0; i + pattern.len() <= name.len(); i++) begin
+        if (name.substr(i, i + pattern.len() - 1) == pattern) begin
+          fault_on = 1'b1;
+        end
+      end
+    end
     fault_address = digest[6:0];
     fault_bit = digest[12:7];
     fault_value = digest[13];
