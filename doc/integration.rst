@@ -10,8 +10,8 @@ Outline
 -------
 
 The core is derived at the floorplan from the synthesized area at 52% utilization and 1.3:1, with every slice counted
-at its outline of 123.12 x 82.08 um. A margin of 2.16 um surrounds the core. The figures below are from the placement
-of the first synthesis, on a provisional slice view of the planned outline, and move with the synthesized area.
+at its outline (123.12 x 82.62 um in the slice's first abstract). A margin of 2.16 um surrounds the core. The figures
+below are from a placement on that abstract, and move with the synthesized area and the slice outline.
 
 .. list-table::
    :header-rows: 1
@@ -19,20 +19,21 @@ of the first synthesis, on a provisional slice view of the planned outline, and 
    * - Item
      - Size (um)
    * - die
-     - 336.90 x 260.14
+     - 337.49 x 260.59
    * - core
-     - 332.53 x 255.69, origin at (2.16, 2.16)
+     - 333.13 x 256.23, origin at (2.16, 2.16)
    * - spine between the slice columns
-     - 86.29
+     - 86.89
    * - south band below the lower slices
      - 86.40
    * - channel between the lower and upper slice of a column
-     - 4.32
+     - 3.78
 
 Slices 0 and 2 stand against the west core edge in orientation R0, and slices 1 and 3 against the east core edge in
-MY, so that every slice's pins face the spine. Slices 0 and 1 form the lower pair. The upper pair stands within 2.16 um
-of the north core edge, because a slice's origin must lie on a multiple of 2.16 um for its M2 and M4 pins to meet the
-top's tracks. The DMA buffer macro (``u_dma_buffer.u_sram.u_macro``) stands upright in the south band, 8.64 um above
+MY, so that every slice's pins face the spine. Slices 0 and 1 form the lower pair. A slice's origin must lie on a multiple of 2.16 um for its M2 and
+M4 pins to meet the top's tracks, so the upper pair stands within 2.16 um of the north core edge and the channel is the
+least gap that keeps the lower pair on that grid. The channel lies inside the row halos of both slices, holds no row and
+carries no signal, since no slice has pins on its north or south edge. The DMA buffer macro (``u_dma_buffer.u_sram.u_macro``) stands upright in the south band, 8.64 um above
 the core edge, centred over the ``m_axis_tdata`` pins, with its pin edge facing west toward the divider.
 
 Pins
@@ -149,10 +150,9 @@ the spine. The station of each pipe is meant to stand in the spine at the height
      - 0
 
 The slice keeps 889 - 350 = 539 ps for the path from its pin into its port register, less the uncertainty of 25 ps.
-On the provisional placement the longest arrival at a slice input was 302 ps (into ``u_slice2/ep_run``), and the
-longest path from a slice output to its station register took 145 ps. Both fit the budgets, the first with only 48 ps
-to spare, because the placer puts some station registers between the south input registers and the slices rather than
-at the slice pair's height.
+After placement the longest arrival at a slice input is 328 ps (into ``u_slice1/eg_time[30]``), which leaves only
+22 ps of the input budget, because the placer puts some station registers between the south input registers and the
+slices rather than at the slice pair's height.
 
 Scan
 ----

@@ -53,7 +53,7 @@ at the ports can catch:
 
 - A fault in bits 2 to 31 of an epoch base register shifts every rebased time of that epoch by one constant, modulo
   2^30. The delay of a record is used only when its loss is zero, that is when its ingress and egress counts are equal,
-  and the shift then cancels. Bits 0 and 1 change the rounding and are caught.
+  and the shift then cancels. Bits 0 and 1 change the rounding and would show in the mean.
 - The arbiter's condition ``!trailer_pending`` in ``marker_ready`` never decides anything. A trailer is pending for
   the eight cycles of the divider, and the next export's markers cannot arrive earlier than its guard and sweep, more
   than 130 cycles later.

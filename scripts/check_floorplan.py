@@ -11,7 +11,6 @@ ASPECT_RATIO = 1.5
 MACRO_MASTER = "fakeregfile_128x64"
 MACRO_COUNT = 8
 CORRIDOR_UM = 14.9
-CHANNEL_UM = 14.0
 PIN_LAYERS = {"M2", "M4"}
 TOP_LAYER = "M5"
 CHAIN_LIMIT = 300
@@ -79,7 +78,7 @@ def utilization(block):
 
 
 def macro_side(name):
-    match = re.search(r"u_pipe_(ig|eg)_r(\d)\.u_bank_p(\d)\.", name)
+    match = re.search(r"u_pipe_(ig|eg)_r(\d)[./]u_bank_p(\d)[./]", name)
     if not match:
         return None
     return match.group(1), int(match.group(2)), int(match.group(3))
@@ -91,7 +90,7 @@ def pin_edge_x(block, inst):
     return box.xMax() if inst.getOrient() == "MY" else box.xMin()
 
 
-def check_macros(block, report):
+def check_macros(block, report, settings):
     core = block.getCoreArea()
     macros = [inst for inst in block.getInsts() if inst.getMaster().getName() == MACRO_MASTER]
     report.item("macro_count", len(macros) == MACRO_COUNT, f"{len(macros)} macros of {MACRO_MASTER}, expected {MACRO_COUNT}")
@@ -110,9 +109,16 @@ def check_macros(block, report):
         report.item("corridor", abs(corridor - CORRIDOR_UM) <= TOLERANCE_UM,
                     f"{corridor:.3f} um between the macro rows, target {CORRIDOR_UM}")
 
-    west_half = core.xMin() + core.dx() / 2
-    outside = [inst.getName() for inst in macros if inst.getBBox().xMax() > west_half]
-    report.item("macro_west_half", not outside, "all in the western half" if not outside else f"east of the middle: {' '.join(outside)}")
+    # the block's width follows from the channel setting, and the rest of the core to the east holds the logic
+    channel = float(settings.get("MACRO_CHANNEL", "0") or 0)
+    width = microns(block, macros[0].getMaster().getWidth())
+    block_east = max(inst.getBBox().xMax() for inst in macros)
+    expected = 4 * width + 2 * channel
+    west = min(inst.getBBox().xMin() for inst in macros) == core.xMin()
+    fits = microns(block, block_east - core.xMin()) <= expected + 0.2 and block_east < core.xMax()
+    report.item("macro_west", west and fits,
+                f"block from the west core edge to {microns(block, block_east - core.xMin()):.2f} um "
+                f"(4 macros and 2 channels of {channel} um), {microns(block, core.xMax() - block_east):.2f} um east of it")
 
     misplaced = []
     for inst in macros:
@@ -136,9 +142,9 @@ def check_macros(block, report):
                 channels.append(None)
                 continue
             channels.append(microns(block, pin_edge_x(block, east) - pin_edge_x(block, west)))
-    facing = all(width is not None and width >= CHANNEL_UM - TOLERANCE_UM for width in channels) and len(channels) == 4
+    facing = all(width is not None and width >= channel - TOLERANCE_UM for width in channels) and len(channels) == 4
     text = ", ".join("pins not facing" if width is None else f"{width:.2f}" for width in channels)
-    report.item("macro_channels", facing, f"pins face across channels of {text} um, at least {CHANNEL_UM}")
+    report.item("macro_channels", facing and channel > 0, f"pins face across channels of {text} um, at least {channel}")
     return macros
 
 
@@ -162,19 +168,48 @@ def check_keepouts(block, report, macros, settings):
                 f"halo {microns(block, halo_x)} x {microns(block, halo_y)} um around each macro, "
                 f"{len(intruders)} cells inside" + (f" ({' '.join(intruders[:5])})" if intruders else ""))
 
-    soft = [blockage for blockage in block.getBlockages() if blockage.isSoft()]
+    # fences: each pipeline in its channel, each hash row's pairing in its part of the corridor
+    regions = {region.getName(): region for region in block.getRegions()}
+    wanted = [f"pipe_{side}_r{row}" for side in ("ig", "eg") for row in (0, 1)] + ["pair_r0", "pair_r1"]
+    missing = [name for name in wanted if name not in regions]
+    outside = []
+    members = set()
+    for name in wanted:
+        if name in missing:
+            continue
+        boxes = regions[name].getBoundaries()
+        for group in regions[name].getGroups():
+            for inst in group.getInsts():
+                members.add(inst.getName())
+                box = inst.getBBox()
+                if not any(box.xMin() >= area.xMin() and box.xMax() <= area.xMax() and box.yMin() >= area.yMin()
+                           and box.yMax() <= area.yMax() for area in boxes):
+                    outside.append(inst.getName())
+    report.item("fences", not missing and not outside and bool(members),
+                f"{len(wanted) - len(missing)} of {len(wanted)} fences, {len(members)} cells, {len(outside)} outside their fence"
+                + (f" ({' '.join(outside[:5])})" if outside else "") + (f"; missing {' '.join(missing)}" if missing else ""))
+
+    # the corridor between the macro rows holds only the pairing, its repeaters and registers
+    core = block.getCoreArea()
+    north_low = min((inst.getBBox().yMin() for inst in macros if inst.getBBox().yMax() == core.yMax()), default=core.yMax())
+    south_high = max((inst.getBBox().yMax() for inst in macros if inst.getBBox().yMin() == core.yMin()), default=core.yMin())
+    block_east = max(inst.getBBox().xMax() for inst in macros)
+    pairing = set()
+    for name in ("pair_r0", "pair_r1"):
+        if name in regions:
+            for group in regions[name].getGroups():
+                pairing.update(inst.getName() for inst in group.getInsts())
     others = []
-    for blockage in soft:
-        area = blockage.getBBox()
-        for inst in block.getInsts():
-            box = inst.getBBox()
-            master = inst.getMaster().getName()
-            if master.startswith(("BUF", "INV", "SDFH", "TAPCELL")) or inst.getMaster().isBlock():
-                continue
-            if box.xMin() < area.xMax() and box.xMax() > area.xMin() and box.yMin() < area.yMax() and box.yMax() > area.yMin():
-                others.append(inst.getName())
-    report.item("corridor_blockage", bool(soft) and not others,
-                f"{len(soft)} soft blockages in the corridor, {len(others)} cells in them other than repeaters and registers")
+    for inst in block.getInsts():
+        box = inst.getBBox()
+        master = inst.getMaster().getName()
+        if inst.getMaster().isBlock() or inst.getName() in pairing or master.startswith(("BUF", "INV", "SDFH", "TAPCELL")):
+            continue
+        if box.xMin() < block_east and box.yMin() < north_low and box.yMax() > south_high:
+            others.append(inst.getName())
+    report.item("corridor_cells", bool(pairing) and not others,
+                f"{len(others)} cells in the corridor other than the pairing, repeaters and registers"
+                + (f" ({' '.join(others[:5])})" if others else ""))
 
 
 def check_pins(block, report, settings):
@@ -350,7 +385,7 @@ def main():
                 f"outline {microns(block, die.dx()):.2f} x {microns(block, die.dy()):.2f} um ({die_ratio:.3f}), "
                 f"core {core_ratio:.3f}, target {ASPECT_RATIO} (outline within 1%)")
 
-    macros = check_macros(block, report)
+    macros = check_macros(block, report, settings)
     check_keepouts(block, report, macros, settings)
     check_pins(block, report, settings)
     check_layers(block, report, settings)

@@ -19,6 +19,6 @@ if ! wait $flow_job; then
   tail -60 build/ci/flow.log
   exit 1
 fi
-make slice-check-floorplan
+make slice-check-floorplan NUM_CORES=8
 signoff run signoff/lda_slice.toml --early build/lda_slice/results/asap7/lda_slice/base/3_place.odb -j 4 --out build/signoff/ci-slice-early
 signoff run signoff/lda_top.toml --early build/lda_top/results/asap7/lda_top/base/1_2_yosys.v -j 4 --out build/signoff/ci-top-early

@@ -11,6 +11,11 @@ export CORNER = WC
 export ASAP7_USE_VT = LVT RVT SLVT
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
+# the pipelines, pairing, queue and port stage stay modules, so the floorplan fences them by name.
+# flat synthesis also merged the equal digest registers of the two hash rows' pipelines, which tied
+# the channels together across the macros
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 200
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 
@@ -23,6 +28,9 @@ export POST_FLOORPLAN_TCL = flow/lda_slice/floorplan.tcl
 export SLICE_PIN_ORDER = flow/lda_slice/pin_order.txt
 export MACRO_ROWS_HALO_X = 1.0
 export MACRO_ROWS_HALO_Y = 0.54
+# a pipeline of 318 um^2 fills a 14 um channel to 79% and spills east of its macros, so the channels
+# are widened, which leaves the eastern logic at about 40%
+export MACRO_CHANNEL = 18.0
 export PDN_TCL = flow/lda_slice/pdn.tcl
 
 # placement
@@ -30,6 +38,9 @@ export PLACE_DENSITY = 0.68
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = flow/common/scan_stitch.tcl
+export PRE_DETAIL_PLACE_TCL = flow/lda_slice/fences.tcl
+# improve_placement moves cells across fence edges (DPL-0008)
+export ENABLE_DPO = 0
 export SCAN_CHAINS = 20
 export SCAN_CHAIN_LIMIT = 300
 

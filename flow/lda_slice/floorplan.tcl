@@ -26,7 +26,7 @@ if {[llength $macros] != 8} {
 }
 set macro_width [ord::dbu_to_microns [[[lindex $macros 0] getMaster] getWidth]]
 set macro_height [ord::dbu_to_microns [[[lindex $macros 0] getMaster] getHeight]]
-set channel 14.0
+set channel $::env(MACRO_CHANNEL)
 
 set column_x {}
 set x 0.0
@@ -52,17 +52,50 @@ foreach inst $macros {
 }
 
 # corridor
-# only repeaters may stand in the corridor between the macro rows, except at the channel mouths,
-# where the pairing registers of each hash row sit
 set corridor_low [expr {$core_y + $macro_height}]
 set corridor_high $north_y
-foreach {west east} [list 0 0 1 2 3 3] {
-  set x1 [expr {$core_x + [lindex $column_x $west]}]
-  set x2 [expr {$core_x + [lindex $column_x $east] + $macro_width}]
-  set blockage [odb::dbBlockage_create $block \
-    [ord::microns_to_dbu $x1] [ord::microns_to_dbu $corridor_low] \
-    [ord::microns_to_dbu $x2] [ord::microns_to_dbu $corridor_high]]
-  $blockage setSoft
+set halo_x $::env(MACRO_ROWS_HALO_X)
+set halo_y $::env(MACRO_ROWS_HALO_Y)
+
+# fences
+# each pipeline is fenced into its channel beside its two macros, and the pairing of each hash row
+# where its channels meet the corridor. without them the placer spills the row 1 pipelines east of
+# their macros, and their macro buses then loop through the corridor mouth.
+proc fence {name x1 y1 x2 y2 prefix} {
+  set block [ord::get_db_block]
+  set region [odb::dbRegion_create $block $name]
+  odb::dbBox_create $region [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1] \
+    [ord::microns_to_dbu $x2] [ord::microns_to_dbu $y2]
+  set group [odb::dbGroup_create $region $name]
+  set members 0
+  foreach inst [$block getInsts] {
+    if {[string first $prefix [$inst getName]] == 0 && ![[$inst getMaster] isBlock]} {
+      $group addInst $inst
+      incr members
+    }
+  }
+  if {$members == 0} {
+    utl::error FLW 912 "floorplan: no cells under $prefix for fence $name"
+  }
+  utl::info FLW 913 [format "floorplan: fence %s holds %d cells in %.2f x %.2f um" $name $members \
+    [expr {$x2 - $x1}] [expr {$y2 - $y1}]]
 }
+
+set core_top [expr {$core_y + $core_height}]
+foreach row {0 1} {
+  set west [expr {$core_x + [lindex $column_x [expr {2 * $row}]] + $macro_width + $halo_x}]
+  set east [expr {$core_x + [lindex $column_x [expr {2 * $row + 1}]] - $halo_x}]
+  fence pipe_ig_r$row $west $north_y $east $core_top u_pipe_ig_r$row/
+  fence pipe_eg_r$row $west $core_y $east $corridor_low u_pipe_eg_r$row/
+}
+
+# the corridor is split between the pairing fences of the two hash rows at the back-to-back macros,
+# which also keeps all other cells out of it. a soft blockage there instead would count as fixed area
+# inside every fence during global placement, and overfill them (GPL-0301).
+set pair_low [expr {$corridor_low + $halo_y}]
+set pair_high [expr {$corridor_high - $halo_y}]
+set pair_split [expr {$core_x + [lindex $column_x 2]}]
+fence pair_r0 $core_x $pair_low $pair_split $pair_high u_engine/u_pair_r0/
+fence pair_r1 $pair_split $pair_low $macro_east $pair_high u_engine/u_pair_r1/
 
 source flow/lda_slice/pins.tcl
