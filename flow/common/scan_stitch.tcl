@@ -2,16 +2,44 @@ set block [ord::get_db_block]
 set chains $::env(SCAN_CHAINS)
 set chain_limit $::env(SCAN_CHAIN_LIMIT)
 
-set flops {}
+# flops by placement fence, those outside every fence under the empty name
+set fenced [dict create]
+set flop_count 0
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
     set box [$inst getBBox]
-    lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set group [$inst getGroup]
+    set fence [expr {$group eq "NULL" ? "" : [$group getName]}]
+    dict lappend fenced $fence [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    incr flop_count
   }
 }
-set length [expr {int(ceil(double([llength $flops]) / $chains))}]
-if {$length > $chain_limit} {
-  utl::error FLW 930 "scan stitch: [llength $flops] flops need chains of $length, over $chain_limit"
+set length [expr {int(ceil(double($flop_count) / $chains))}]
+
+# each fence gets its own chains, so that no chain runs between fences, and the flops outside the fences
+# take the chains that are left
+set chain_counts [dict create]
+set fenced_chains 0
+dict for {fence flops} $fenced {
+  if {$fence ne ""} {
+    set count [expr {max(1, int(round(double([llength $flops]) / $length)))}]
+    dict set chain_counts $fence $count
+    incr fenced_chains $count
+  }
+}
+if {[dict exists $fenced ""]} {
+  dict set chain_counts "" [expr {$chains - $fenced_chains}]
+}
+set total 0
+dict for {fence count} $chain_counts {
+  set flops [dict get $fenced $fence]
+  if {$count < 1 || [llength $flops] > $count * $chain_limit} {
+    utl::error FLW 930 "scan stitch: [llength $flops] flops of fence '$fence' do not fit $count chains of $chain_limit"
+  }
+  incr total $count
+}
+if {$total != $chains} {
+  utl::error FLW 933 "scan stitch: the fences need $total chains, the flow has $chains"
 }
 
 # a port net as seen past the buffer that the flow may have put at the port
@@ -74,31 +102,37 @@ proc drive_scan_output {bterm net} {
 }
 
 # chains by location
-# the flops are cut into horizontal bands of equal count. each chain runs west through the upper half of its
-# band and back east through the lower half, so both ends stay near the scan ports on the east edge.
-set flops [lsort -integer -decreasing -index 2 $flops]
-for {set chain 0} {$chain < $chains} {incr chain} {
-  set band [lrange $flops [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
-  if {![llength $band]} {
-    utl::error FLW 931 "scan stitch: chain $chain would be empty"
-  }
-  set half [expr {[llength $band] / 2}]
-  set order [concat \
-    [lsort -integer -decreasing -index 1 [lrange $band 0 [expr {$half - 1}]]] \
-    [lsort -integer -increasing -index 1 [lrange $band $half end]]]
-
-  set previous [inner_input_net [$block findBTerm "scan_in\[$chain\]"]]
-  foreach entry $order {
-    set inst [lindex $entry 0]
-    set scan_input [$inst findITerm SI]
-    $scan_input disconnect
-    $scan_input connect $previous
-    set previous [[$inst findITerm QN] getNet]
-    if {$previous eq "NULL"} {
-      set previous [odb::dbNet_create $block [$inst getName]_scan]
-      [$inst findITerm QN] connect $previous
+# within a fence the flops are cut into horizontal bands of equal count. each chain runs west through the
+# upper half of its band and back east through the lower half, so both ends stay near the scan ports on
+# the east edge.
+set chain 0
+dict for {fence count} $chain_counts {
+  set flops [lsort -integer -decreasing -index 2 [dict get $fenced $fence]]
+  set band_length [expr {int(ceil(double([llength $flops]) / $count))}]
+  for {set band_index 0} {$band_index < $count} {incr band_index} {
+    set band [lrange $flops [expr {$band_index * $band_length}] [expr {($band_index + 1) * $band_length - 1}]]
+    if {![llength $band]} {
+      utl::error FLW 931 "scan stitch: chain $chain would be empty"
     }
+    set half [expr {[llength $band] / 2}]
+    set order [concat \
+      [lsort -integer -decreasing -index 1 [lrange $band 0 [expr {$half - 1}]]] \
+      [lsort -integer -increasing -index 1 [lrange $band $half end]]]
+
+    set previous [inner_input_net [$block findBTerm "scan_in\[$chain\]"]]
+    foreach entry $order {
+      set inst [lindex $entry 0]
+      set scan_input [$inst findITerm SI]
+      $scan_input disconnect
+      $scan_input connect $previous
+      set previous [[$inst findITerm QN] getNet]
+      if {$previous eq "NULL"} {
+        set previous [odb::dbNet_create $block [$inst getName]_scan]
+        [$inst findITerm QN] connect $previous
+      }
+    }
+    drive_scan_output [$block findBTerm "scan_out\[$chain\]"] $previous
+    utl::info FLW 932 "scan stitch: chain $chain has [llength $order] flops[expr {$fence eq "" ? "" : " in fence $fence"}]"
+    incr chain
   }
-  drive_scan_output [$block findBTerm "scan_out\[$chain\]"] $previous
-  utl::info FLW 932 "scan stitch: chain $chain has [llength $order] flops"
 }

@@ -90,12 +90,19 @@ foreach row {0 1} {
 }
 
 # the corridor is split between the pairing fences of the two hash rows at the back-to-back macros,
-# which also keeps all other cells out of it. a soft blockage there instead would count as fixed area
-# inside every fence during global placement, and overfill them (GPL-0301).
+# which also keeps all other cells out of it. the mouth over the last macro column carries every net
+# between the macro block and the eastern logic, so it stays clear of cells under a soft blockage.
+# global placement counts a soft blockage as fixed area inside every fence (GPL-0301), which this
+# short one leaves room for.
 set pair_low [expr {$corridor_low + $halo_y}]
 set pair_high [expr {$corridor_high - $halo_y}]
 set pair_split [expr {$core_x + [lindex $column_x 2]}]
+set mouth [expr {$core_x + [lindex $column_x 3]}]
 fence pair_r0 $core_x $pair_low $pair_split $pair_high u_engine/u_pair_r0/
-fence pair_r1 $pair_split $pair_low $macro_east $pair_high u_engine/u_pair_r1/
+fence pair_r1 $pair_split $pair_low $mouth $pair_high u_engine/u_pair_r1/
+set blockage [odb::dbBlockage_create $block \
+  [ord::microns_to_dbu $mouth] [ord::microns_to_dbu $corridor_low] \
+  [ord::microns_to_dbu $macro_east] [ord::microns_to_dbu $corridor_high]]
+$blockage setSoft
 
 source flow/lda_slice/pins.tcl
