@@ -2,9 +2,10 @@ Design review
 =============
 
 The plan was reviewed against the statement of work before design work began, and each finding was shown by a concrete
-case worked through it. Findings R1 to R12 came from that review, S1 to S6 from a second one, and S7 from the first synthesis. Every fix is in the
-plan, the interface specification and the specification. The bench runs are those of the top-level testbench
-(``+test=NAME``). A run or check marked open does not exist yet, and its finding stays unverified until it does.
+case worked through it. Findings R1 to R12 came from that review, S1 to S6 from a second one, S7 from the first
+synthesis and S8 from the first placement. Every fix is in the interface specification and the
+specification. The bench runs are those of the top-level testbench (``+test=NAME``). A run or check marked open does
+not exist yet, and its finding stays unverified until it does.
 
 High means that the design could not be built or gave wrong results in normal operation. Medium means that it failed in
 a reachable special case or missed a target. Low means that a result could not be interpreted.
@@ -144,6 +145,14 @@ a reachable special case or missed a target. Low means that a result could not b
        ``24 + 20 s`` to ``43 + 20 s``.
      - the scan shift simulation through every chain and the chain-length check of the floorplan script (open until
        the chains are stitched)
+   * - S8
+     - At the first placement a pipeline of about 317 um^2 filled its 14 um channel to 79%, the row-1 pipelines spilled
+       east of their macros, and a trial global route overflowed 1,428 times at the corridor's mouth.
+     - high
+     - Channels of 18 um (59% full), a fence for each pipeline in its channel and for each pairing in the corridor,
+       hierarchical synthesis so that the fences find their cells, and scan chains stitched within each fence.
+     - ``lda_slice`` trial global route after placement: 20 overflowed edges, all in the corridor (open until routing
+       has none)
 
 One finding was not taken.
 

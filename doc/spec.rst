@@ -357,11 +357,16 @@ The eight macros therefore stand in a grid of two rows and four columns in the w
 south core edges, with a corridor of 14.9 um between the rows. The north row holds the two ingress pipelines and the
 south row the two egress pipelines, with hash row 0 to the west and hash row 1 to the east. Each row's ingress channel
 thus stands directly above its egress channel. The two epoch macros of each pipeline face each other across a channel of
-14 um that holds the pipeline's A, D, U and W stages, the left macro mirrored (MY) so that both pin edges face the
-channel. The two pipelines of one macro row stand back to back. The grid is 4 x 8.36 + 2 x 14 = 61.4 um wide.
+18 um that holds the pipeline's A, D, U and W stages, the left macro mirrored (MY) so that both pin edges face the
+channel. The two pipelines of one macro row stand back to back. The grid is 4 x 8.36 + 2 x 18 = 69.4 um wide.
+
+The plan's channel of 14 um is too narrow. A pipeline synthesizes to about 317 um^2, which fills a 14 um channel to 79%,
+and at placement the row-1 pipelines spilled east of their macros, so that their macro buses went round through the
+corridor's mouth. At 18 um a pipeline fills 59% of its channel. Each pipeline is fenced in its channel and each
+pairing in the corridor, and synthesis keeps these modules so that the fences can find their cells.
 
 The pairing registers of each hash row sit where its two channels meet the corridor, so records rather than raw words
-cross the corridor. The eastern 61.7 um hold the port stage, the hash units, the export queue, the status and BIST
+cross the corridor. The eastern 53.6 um hold the port stage, the hash units, the export queue, the status and BIST
 control, and the pin edge.
 
 .. list-table:: Routing through the corridor and the channels
@@ -374,14 +379,14 @@ control, and the pin edge.
      - 330 on M2 (six in each row beside the rail) and 310 on M4, about 500 usable after pin access and vias
      - about 320, made of two digest buses of 49 bits shared by both rows and the address and accept bits of the four
        pipelines (about 130 west), two records of about 80 bits (east), and about 30 control and status nets
-   * - channel, 14 um wide
-     - 388 on M3 and 291 on M5, less the M5 straps
+   * - channel, 18 um wide
+     - 500 on M3 and 375 on M5, less the M5 straps
      - about 200 along the channel, made of the digest bus, the address and accept bits, the BIST command and the read
        data that the sweep takes to the pairing registers
 
 The corridor is kept clear of cells except its repeaters and the pairing registers, and uses about two thirds of its
 usable tracks at its mouth. The four pipelines hold about 1,200 flops. With other cells in the estimate's ratio of 4.5
-to each flop they fill about 49% of the 1,882 um^2 of their channels.
+to each flop they fill about 40% of the 2,420 um^2 of their channels; the synthesized pipelines fill 59%.
 
 All slice ports are on the edge that faces the spine (east at R0), on M2 and M4.
 

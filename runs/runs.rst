@@ -35,6 +35,15 @@ is not kept. The macro has only a typical timing view, so every timing figure he
      - 1,428
      - not run
      - 51.1% of 10,106 um2
+   * - `slice_fenced_placement <slice_fenced_placement.rst>`_
+     - ``lda_slice``
+     - global placement
+     - +147.7
+     - 0
+     - not timed
+     - 20
+     - not run
+     - 54.1% of 10,106 um2
    * - `top_first_placement <top_first_placement.rst>`_
      - ``lda_top``
      - global placement

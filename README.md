@@ -15,7 +15,7 @@ and the whole sign-off run are the next work.
 
 ## Targets and results
 
-Figures come from commit `COMMIT` unless a row names another run. Timing figures after placement use ideal clocks at
+Figures come from commit `67694b7` (the slice run, repeated from a clean checkout by `make ci`) unless a row names another run. Timing figures after placement use ideal clocks at
 the slow corner with 5% derates, 10% on the macros and 25 ps setup uncertainty; they are not sign-off figures. Every
 figure that rests on the macro's abstract or typical-only timing view is an estimate.
 
@@ -24,16 +24,16 @@ figure that rests on the macro's abstract or typical-only timing view is an esti
 | throughput | 8 digests per cycle | 8.00 | bench `+test=workload` (`FIGURE digests_per_cycle`) |
 | export sweep | at most 136 cycles, stalls excluded | 126 | bench `+test=workload` (`FIGURE export_cycles`) |
 | march test over AXI4-Lite on all 33 macros | passes in netlist simulation | passes on RTL; all 33 fail bits set with one stuck bit per macro; netlist simulation not run | bench `+test=bist`, `+test=bist_fault` |
-| slice timing at 889 ps | WNS no worse than -44 ps at placement | +115.1 ps, TNS 0 | [runs/slice_first_placement.rst](runs/slice_first_placement.rst) |
-| top timing at 889 ps | WNS no worse than -44 ps at placement | +9.0 ps, TNS 0, hold +14.7 ps | [runs/top_first_placement.rst](runs/top_first_placement.rst) |
-| slice cells | estimate 22,000, ceiling 44,000 | 20,353 at synthesis, 19,800 placed | queue depth 24, [runs/slice_queue_depth.rst](runs/slice_queue_depth.rst) |
+| slice timing at 889 ps | WNS no worse than -44 ps at placement | +147.7 ps, TNS 0 | [runs/slice_fenced_placement.rst](runs/slice_fenced_placement.rst) |
+| top timing at 889 ps | WNS no worse than -44 ps at placement | +9.0 ps, TNS 0, hold +14.7 ps, on the first slice abstract | [runs/top_first_placement.rst](runs/top_first_placement.rst) |
+| slice cells | estimate 22,000, ceiling 44,000 | 20,353 at flat synthesis, 21,868 placed (hierarchical synthesis) | queue depth 24, [runs/slice_queue_depth.rst](runs/slice_queue_depth.rst) |
 | top's own cells | estimate 15,000, ceiling 30,000 | 25,000 at synthesis | [runs/top_first_placement.rst](runs/top_first_placement.rst) |
-| slice outline | 1.5:1, start utilization 54% | core 123.12 x 82.08 um (1.500:1), 51.7% (**open**) | floorplan check |
+| slice outline | 1.5:1, start utilization 54% | core 123.12 x 82.08 um (1.500:1), 54.9% | floorplan check |
 | top outline | 1.3:1, start utilization 52% | core 333.13 x 256.23 um (1.300:1), 52.2% | top floorplan check |
 | channel between stacked slices | at most 12 um | 3.78 um | top floorplan check |
-| SLVT share | at most 35% at each level | slice 4.7%, top 6.8% (placed) | placement reports |
-| scan chains | at most 300 flops | slice: 20 chains of 179 to 190; top: not stitched yet | floorplan check |
-| slice global route | no overflow | 1,428 at a trial route after placement (**open**) | [runs/slice_first_placement.rst](runs/slice_first_placement.rst) |
+| SLVT share | at most 35% at each level | slice 25.9%, top 6.8% (placed) | placement reports |
+| scan chains | at most 300 flops | slice: 20 chains of 201 to 217; top: not stitched yet | floorplan check |
+| slice global route | no overflow | 20 at a trial route after placement, down from 1,428 (**open**) | [runs/slice_fenced_placement.rst](runs/slice_fenced_placement.rst) |
 | IR drop | 0.75% slice, 2.25% top | not run | |
 | setup and hold in all modes, both corners, extracted | no violation | not run | |
 | DRC and LVS | clean | not run | |
@@ -41,19 +41,18 @@ figure that rests on the macro's abstract or typical-only timing view is an esti
 ## Closed and open
 
 Closed: the specification and interface (`doc/`), the review table, the reference model with its case files, the RTL of
-both levels at full size, the top-level testbench (ten runs, all passing, under 3 s of simulation), `signoff run
+both levels at full size, the top-level testbench (eleven runs, all passing, about 3 s of simulation), `signoff run
 --only lock,design,bench,mutants,coverage` at both levels, and both levels through global placement on designed
-floorplans.
+floorplans. The slice's channels are 18 um, not the plan's 14 um (review finding S8).
 
 Open (each with its figure in `signoff/pending` where it is a miss):
-- the slice's start utilization, 51.7% against 54%, with the outline fixed by two macros, the corridor and 1.5:1;
-- global-route overflow at the slice's corridor mouth, where logic of the hash-row-1 pipelines spills east of its
-  macros;
+- 20 overflowed edges in the slice's corridor at a trial global route after placement (review findings R1 and S8);
 - three early `constrained` items at the top, where the locked limits budget the functional outputs in `func` and
   `bist` only and `scan_out` in `shift` only;
-- surviving mutants: the bars pass, but every survivor needs a better test or a stated reason;
-- scan stitching at the top, clock trees, routing, GDS, the slice abstract's fast and typical views at placement, flat
-  timing, IR drop, DRC, LVS and netlist simulation: none has run yet.
+- four surviving mutants, which pass the bars and which no test at the ports can catch (reasons in `doc/verification.rst`);
+- the top's placement was run on the first slice abstract (14 um channels) and has not been repeated on the current one;
+- scan stitching at the top, clock trees, routing, GDS, flat timing, IR drop, DRC, LVS, netlist and scan shift
+  simulation, and the four-state check: none has run yet.
 
 ## Tools
 
@@ -65,7 +64,8 @@ Icarus Verilog, KLayout and Python 3 with pytest (`.ci/run` installs pytest).
 
 The test command is `make ci`, which `.ci/run` calls after installing what it needs. It runs `signoff run --only
 lock,design,bench,mutants` at both levels, the model's tests, the slice through global placement with its floorplan
-check, and `signoff run --early` on the placed slice and the synthesized top.
+check, and `signoff run --early` on the placed slice and the synthesized top. It took 14 minutes on this machine at
+commit `67694b7`.
 
 | command | what it does |
 |---|---|
