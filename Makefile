@@ -67,3 +67,4 @@ slice-check-floorplan: slice-place
 		--pending signoff/pending --prefix slice_floorplan
 
 -include flow/lda_top/top.mk
+-include $(sort $(wildcard mk/*.mk))

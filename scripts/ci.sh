@@ -7,9 +7,9 @@ mkdir -p build/ci
 make top-synth NUM_CORES=8 >build/ci/flow.log 2>&1 &
 flow_job=$!
 
-# sources, bench and mutants at both levels
-signoff run signoff/lda_top.toml --only lock,design,bench,mutants -j 4 --out build/signoff/ci-top
-signoff run signoff/lda_slice.toml --only lock,design,bench,mutants -j 4 --out build/signoff/ci-slice
+# sources, bench, mutants and coverage at both levels
+signoff run signoff/lda_top.toml --only lock,design,bench,mutants,coverage -j 4 --out build/signoff/ci-top
+signoff run signoff/lda_slice.toml --only lock,design,bench,mutants,coverage -j 4 --out build/signoff/ci-slice
 
 # model
 python3 -m pytest -q -p no:cacheprovider tests
