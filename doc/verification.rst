@@ -64,10 +64,138 @@ at the ports can catch:
   cycles the bit follows its upstream valid, which is reset, so it clears one cycle later, and the clear after the
   reset overwrites every bucket. The proof of equivalence did not finish in one of two runs, so it stays a survivor.
 
+Scan shift simulation
+---------------------
+
+``scripts/scan_shift.py`` writes a level's netlist from its database with OpenROAD (``write_verilog``) and shifts a
+pattern through every chain in Icarus. The cells are the PDK's Verilog models in
+``$FLOW_HOME/platforms/asap7/verilog/stdcell``, the macro is a stub whose read data is unknown, and every functional
+input is left open, so a chain that depends on anything but its scan path shows unknown bits. ``scan_en`` and
+``test_mode`` are high and both clocks run at 100 MHz. At the top, the slice's netlist, written from its own database,
+stands for each of the four instances.
+
+The PDK has models for the RVT cells only. The script writes a library into its work folder in which the LVT and SLVT
+cells take the RVT model of the same function. The models have no delays, so a flop clocked behind a clock gate or a
+clock buffer could sample its neighbour's new value in the same time step, depending on the simulator's order of
+events. Every flop output in that library is therefore delayed by 20 ps. On the placed slice, which has clock gates
+but no clock tree, the run also passed without the delay.
+
+Each chain first gets 320 cycles of 0, then 428 cycles of its own pattern: a 1, the chain number in eight bits, pairs
+and alternating bits, then an LFSR seeded by the chain number. The cycle at which the leading 1 reaches ``scan_out``
+gives the chain's length. ``SDFHx*`` has only a ``QN`` output, so a chain of odd length inverts, and the flushed value
+must match the length's parity. Every later bit is compared with the pattern, inverted for an odd length. A chain
+fails when its ``scan_out`` is unknown, when nothing arrives within the window, when any bit differs, or when it holds
+more than 300 flops. The lengths must then add up to the level's scan flops, with a block's flops counted once for
+each instance, and no flop without a scan input may remain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Database
+     - Result
+     - Time
+   * - ``make scan-shift-slice``
+     - slice, ``3_place.odb``
+     - 20 of 20 chains pass, two of 201 flops, four of 209, five of 210 and nine of 217. All 4,241 scan flops are on
+       the chains.
+     - 27 s
+   * - ``make scan-shift-top``
+     - top, ``3_place.odb``, with the slice's ``3_place.odb``
+     - 104 of 104 chains pass. The top's own chain 0 (``aclk``) holds 116 flops, chains 1 to 22 hold 257 or 258 and
+       chain 23 holds 246. The 80 slice chains have the slice's lengths. All 22,981 scan flops are on the chains.
+     - 2 min 49 s
+   * - ``make scan-shift-fault``
+     - slice, ``3_place.odb``, with the scan input of the 100th flop of chain 6 left open in the netlist
+     - fails with ``FAIL chain 6: scan_out is x after 320 cycles of 0``, and the other 19 chains pass
+     - 23 s
+   * - ``scripts/scan_shift.py --cut-chain 1`` on the top's ``3_place.odb``
+     - top, with the scan input of the 100th flop of chain 1 left open in the netlist
+     - fails with ``FAIL chain 1: scan_out is x after 320 cycles of 0``, and the other 103 chains pass
+     - 2 min 54 s
+
+The fault is made in the netlist that the script writes, never in the database. ``make scan-shift-fault`` passes only
+when the run fails with exactly the cut chain listed. The databases default to ``6_final.odb`` where it exists and to
+``3_place.odb`` otherwise, and ``SCAN_SLICE_ODB`` and ``SCAN_TOP_ODB`` name others.
+
+Four-state simulation
+---------------------
+
+``tb/xcheck/xcheck_tb.sv`` drives ``lda_top`` in Icarus, which starts every register and macro word unknown. No
+register is initialized by the testbench. ``scripts/four_state.py`` builds it from the RTL of ``design.json`` with the
+macro model ``tb/models/fakeregfile_128x64.sv`` and the PDK's ``ICGx1`` model, or from netlists with the cell library
+of the scan shift simulation.
+
+Both resets are low from time 0 for their minimum lengths from the interface specification: ``aresetn`` for 8
+``aclk`` cycles and ``rst_n`` for 32 ``clk`` cycles. The design then idles while the slices clear their macros and the
+epoch timer holds the idle tag. Register writes set ``GUARD_NS`` to 400, ``EPOCH_NS`` to 2,400 and ``CTRL.ENABLE``,
+and ``tod_ns`` advances 8 ns a cycle. For 160 cycles of the first epoch every digest port carries digests of a few
+flows, and the export of that epoch and of the next runs to its trailers. ``m_axis_tready`` is low about one cycle in
+eight. A register is read every 60 cycles, and one read goes to an unmapped address. The run lasts 1,200 ``clk``
+cycles.
+
+.. list-table:: Outputs checked at every rising edge of ``clk``
+   :header-rows: 1
+
+   * - Output
+     - Checked
+   * - ``s_axil_awready``, ``s_axil_wready``, ``s_axil_bvalid``, ``s_axil_bresp``, ``s_axil_arready``,
+       ``s_axil_rvalid``, ``s_axil_rresp``
+     - from cycle 17, the first edge after ``aresetn`` rises
+   * - ``s_axil_rdata``
+     - while ``s_axil_rvalid`` is high
+   * - ``epoch_out``, ``m_axis_tvalid``, ``m_axis_tlast``
+     - from cycle 33, the first edge after ``rst_n`` rises
+   * - ``m_axis_tdata``
+     - while ``m_axis_tvalid`` is high
+   * - ``rec_valid``, ``rec_last``, ``ready``, ``exp_done``, ``exp_stall``, ``cnt_ig_ok``, ``cnt_eg_ok``,
+       ``cnt_ig_drop``, ``cnt_eg_drop``, ``bist_fail`` of each slice instance
+     - from cycle 33
+   * - ``rec_data`` of each slice instance
+     - while its ``rec_valid`` is high
+
+The run fails on any unknown bit, on a register access that is not answered within 200 ``aclk`` cycles, and when no
+record or trailer reaches ``m_axis``. ``scan_out`` is not checked in ``func``, because it shows the last flop of each
+chain, which may be an unreset datapath register. In the RTL an unknown ``if`` condition takes the ``else`` branch, which
+can hide an unknown. The netlist runs have no such optimism.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Design
+     - Result
+     - Time
+   * - ``make four-state``
+     - RTL
+     - pass with no unknown bit, after 669 digests, 120 cycles of slice records, 114 beats with 2 trailers and 15
+       register reads
+     - 1 s
+   * - ``make four-state-netlist``
+     - synthesized top (``1_2_yosys.v``) with the synthesized slice
+     - pass, with the same figures
+     - 39 s
+   * - ``make four-state-layout``
+     - top's ``3_place.odb`` with the slice's ``3_place.odb``, both with their scan flops
+     - pass, with the same figures
+     - 61 s
+   * - ``make four-state-fault``
+     - RTL, ``aresetn`` left out
+     - fails with ``s_axil_bvalid`` and ``s_axil_rvalid`` unknown from cycle 17, 8,231 unknown samples in all
+     - 1 s
+   * - ``scripts/four_state.py --omit-reset rst_n`` on the synthesized netlists
+     - ``rst_n`` left out
+     - fails with ``epoch_out``, ``m_axis_tvalid`` and the slices' outputs unknown from cycle 33, 31,554 unknown
+       samples in all
+     - 58 s
+
+``make four-state-fault`` passes only when the run fails with an unknown ``s_axil_*`` output. The final netlists of
+both levels have not been simulated yet. ``make four-state-layout`` and both scan targets take them once
+``6_final.odb`` exists.
+
 Not run yet
 -----------
 
-Gate-level simulation of the synthesized and final netlists, the scan shift simulation through every chain, and the
-four-state simulation in which no control output is unknown after reset. The review's rule that no update and sweep use
-one macro port in the same cycle cannot be asserted from the ports; it rests on the late-egress cases of
-``+test=epochs`` and ``+test=model``.
+The testbench on the synthesized and final netlists, and both simulations above on the final databases. The
+review's rule that no update and sweep use one macro port in the same cycle cannot be asserted from the ports; it rests
+on the late-egress cases of ``+test=epochs`` and ``+test=model``.
