@@ -1,0 +1,348 @@
+Project checks
+==============
+
+The sign-off command judges each level on its own. Two scripts of the project cover what it does not measure: the
+targets of the statement of work that have no check there, and timing across both levels with the slices' internals in
+place. Both read the databases that the flow has built and change nothing. An item that fails is a failure of its make
+target unless ``signoff/pending`` lists it under the key given below, with its figure and cause.
+
+Targets
+-------
+
+``scripts/check_targets.py`` runs in ``openroad -python`` on one level's database and prints one line per target with
+its figure, its limit and ``PASS``, ``FAIL`` or ``OPEN``. ``make check-targets-slice`` and ``make check-targets-top``
+read each level's ``6_final.odb``, and ``TARGETS_STAGE=3_place`` (or ``SLICE_TARGETS_ODB`` and ``TOP_TARGETS_ODB``)
+names another database. The floorplan and synthesized databases are taken from the same folder. The top's check also
+reads the slice's database, because the chains through the slices are counted there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 62
+
+   * - Item
+     - Limit
+     - Figure
+   * - ``utilization``
+     - slice 54%, top 52%, each within 2 points
+     - Area of the cells, macros and slices over the core area, on the floorplan database (``2_floorplan.odb``), which
+       holds the synthesized netlist with its scan flops. Tap cells, fillers and decaps are not counted. This is the
+       specification's definition, in which the slices count with their outlines. The line also gives the cells alone
+       over the core less the macros and slices, and the figure on the judged database.
+   * - ``aspect_ratio``
+     - slice 1.5:1, top 1.3:1, within 1%
+     - Width over height of the outline (die area). The slice's outline is one row taller than its core, so it reads
+       1.490:1. The core's ratio is printed beside it.
+   * - ``channels`` (top)
+     - 12 um
+     - Vertical gap between each pair of stacked slices, with the number of cells inside it. The spine between the
+       columns is printed but not judged, since it is not a plain channel.
+   * - ``slvt``
+     - 35% of the cells
+     - Cells with an ``_SL`` master over all cells of the level, macros, slices, taps, fillers and decaps aside.
+   * - ``scan_chains``
+     - 300 flops, slice 20 chains, top 24 own and 80 through the slices
+     - Each chain is traced in the database from ``scan_in[i]`` through buffers, inverters, delay cells and lockup
+       latches to the scan input of the next flop or slice, until it reaches ``scan_out[i]``. A chain that forks,
+       stops, meets a flop twice or ends at another port fails, and so does any scan flop outside every chain or any
+       flop without scan. A chain that enters a slice at ``scan_in[j]`` must leave it at ``scan_out[j]`` and counts
+       that slice chain's flops.
+   * - ``cells``
+     - twice the estimate (22,000 slice, 15,000 top's own logic)
+     - Cells in the synthesized database (``1_synth.odb``) against the ceiling, which the specification sets on the
+       synthesized netlist. The count in the judged database, with repair and clock tree buffers, is printed with its
+       ratio but not judged. The top counts its own cells only.
+
+Open items use the keys ``slice_targets_ITEM`` and ``top_targets_ITEM``. A listed item that passes fails, so that the
+list stays true.
+
+Flat timing
+-----------
+
+``scripts/flat_sta.tcl`` times ``lda_top`` with its four slices in OpenSTA, one session for each mode and corner. It
+reads the ASAP7 Liberty of the corner (``SS`` for slow, ``FF`` for fast, LVT, RVT and SLVT), the macro's only view,
+which carries the SDC's 10% derate at both corners, the slice's netlist and the top's, and links ``lda_top``. It then
+reads the top's SPEF and the slice's SPEF four times with ``-path u_slice0`` to ``u_slice3``, and sources
+``constraints/lda_top/MODE.sdc`` with propagated clocks. ``scripts/flat_sta.py`` runs the six sessions, three at a
+time, and writes ``summary.txt`` with one row per mode and corner and the worst paths in ``MODE_CORNER/timing.txt``.
+
+``make flat-sta`` reads ``layout/final.v`` and ``parasitics/CORNER.spef`` of each level's sign-off run under
+``build/signoff``. The variables ``FLAT_TOP_NETLIST``, ``FLAT_SLICE_NETLIST``, ``FLAT_TOP_SPEF`` and
+``FLAT_SLICE_SPEF`` name others, such as the flow's ``6_final.v``, and a SPEF path may hold ``{corner}``.
+``make flat-sta-place`` writes the netlists of the placed levels with parasitics estimated from placement and times
+them with ideal clocks, which serves only until the levels are routed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Item
+     - Fails when
+   * - ``run``, ``log``
+     - the session does not finish, or its log has any warning or error, such as an unread SPEF line or an SDC
+       command that matches nothing
+   * - ``link``
+     - a cell other than a tap, filler or decap has no timing view, or a slice is not linked
+   * - ``parasitics``
+     - a driver with loads has no parasitics or only some of them, or the parasitics are estimated rather than
+       extracted
+   * - ``slice_modes``
+     - the case analysis of the top's SDC does not reach the slices' ``scan_en``, ``test_mode`` and ``bist_en``
+       loads with the value of the mode, which the slices' own SDC would set
+   * - ``gates`` (shift)
+     - a clock gate is not reached from ``test_mode``
+   * - ``unconstrained``
+     - a register or macro pin has no timing check (an input bounded by ``set_max_delay`` counts as timed)
+   * - ``unconstrained_ports``
+     - an output port has no output delay
+   * - ``checks``
+     - ``check_setup`` finds an unclocked register, a loop or a generated-clock problem
+   * - ``setup``, ``hold``
+     - the worst slack is negative
+
+Every transfer across the slice boundary is timed with the wires on both sides, because OpenSTA joins the top's and
+the slice's parasitic networks at the slice's pins. The port budgets of the top's SDC count from the mean clock
+arrival at every register of the flat design, slices included, and the summary names the reference register of each
+clock. In ``shift`` the clock gates are open, since ``test_mode`` holds their SE pins high. OpenSTA passes no clock
+through an ICG whose SE is held at 1 or whose ENA is held at 0, so in that mode the script disconnects ENA and SE of
+every gate that ``test_mode`` reaches before it reads the SDC, and these pins are not counted as unconstrained. The
+same edit made after the SDC left most gates without a clock edge. Open items use the keys
+``flat_sta_MODE_CORNER_ITEM``, in which ``*`` may stand for any part.
+
+Fault runs
+----------
+
+Each check was seen to fail on a bad input, and the runs stay in the make fragment. ``make check-targets-faults``
+tightens one limit at a time with ``--limit NAME=VALUE`` and doctors copies of the databases with
+``scripts/fault_targets.py``, and it fails unless every run prints ``FAIL`` for its item. ``make flat-sta-faults``
+doctors copies of the views that ``make flat-sta-place`` wrote and times ``func`` at the slow corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 46 20
+
+   * - Bad input
+     - Line printed
+     - Item
+   * - ``--limit utilization=60`` (slice), ``48`` (top)
+     - ``54.4% at the floorplan ..., target 60.0% +- 2.0``
+     - ``utilization``
+   * - ``--limit aspect_ratio=1.55`` (slice), ``1.33`` (top)
+     - ``1.490:1 (3.86% off), target 1.55:1 within 1.0%``
+     - ``aspect_ratio``
+   * - ``u_slice0`` moved 10 um south
+     - ``13.78 um between u_slice0 and u_slice2``
+     - ``channels``
+   * - ``--limit slvt_pct=20`` (slice), ``2`` (top)
+     - ``5669 of 21983 cells SLVT in 3_place (25.8%), limit 20.0%``
+     - ``slvt``
+   * - scan input of the 100th flop of slice chain 3 cut
+     - ``chain 3 ends at net u_pipe_eg_r0/_0395_``, 110 scan flops outside the chains
+     - ``scan_chains``
+   * - ``--limit chain_flops=200``, ``--limit chains=21`` (slice)
+     - ``limit 200``; ``scan_in[20] drives nothing``
+     - ``scan_chains``
+   * - ``--limit cell_estimate=10000`` (slice), ``12000`` (top)
+     - ``22355 at synthesis (2.24 of the estimate of 10000)``
+     - ``cells``
+   * - a slice SPEF line naming a net that does not exist
+     - ``Warning 1650: ... net no_such_net__000_ not found.``
+     - ``log``, ``parasitics``
+   * - one buffer of the top's netlist given a master without a view
+     - ``1 cells without a timing view``
+     - ``link``
+   * - one net left out of the slice's SPEF
+     - ``4 drivers unannotated``
+     - ``parasitics``
+
+The missing output delays were seen on the real design (below), and so were unconstrained pins: with the clock gates
+opened after the SDC had been read, 13,283 register pins in ``shift`` had no clock edge. A pending row that passes was
+seen to fail with a scratch pending list.
+
+Results
+-------
+
+The first runs were on placed databases: ``lda_slice`` built from the
+working tree at commit ``9ec4830``, and ``lda_top`` placed on the slice abstract that was then in
+``build/lda_slice/abstract``. The target runs were ``make check-targets-slice`` and ``make check-targets-top`` with
+``SLICE_TARGETS_ODB`` and ``TOP_TARGETS_ODB`` set to copies of those ``3_place.odb``, and every target passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - ``lda_slice``
+     - ``lda_top``
+   * - starting utilization
+     - 54.4% (53.7% placed)
+     - 52.5% (52.9% placed)
+   * - outline
+     - 123.12 x 82.62 um, 1.490:1
+     - 337.49 x 260.59 um, 1.295:1
+   * - channels between stacked slices
+     -
+     - 3.78 um in both columns, no cell; spine 86.89 um
+   * - SLVT, placed
+     - 25.8% of 21,983
+     - 6.6% of 26,397
+   * - scan chains
+     - 20 of 201 to 217 flops
+     - 24 own of 116 to 258, 80 through the slices of 201 to 217
+   * - cells at synthesis, placed
+     - 22,355 (1.02 of the estimate), 21,983
+     - 25,000 (1.67), 26,397
+
+``scripts/flat_sta.py`` with ``--top-odb`` and ``--slice-odb`` on the same databases, as ``make flat-sta-place`` runs
+it, gave the figures below. They rest on ideal clocks, parasitics estimated from placement and the macro's typical
+view, so they are estimates and no sign-off figure, and hold was not yet repaired. Every driver with loads had
+parasitics, no cell lacked a timing view, and the slices' test and BIST pins took the value of each mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup WNS (ps)
+     - Setup TNS (ps)
+     - Hold WNS (ps)
+     - Hold TNS (ps)
+     - Unconstrained pins and ports
+   * - ``func``
+     - slow
+     - -18.1
+     - -120.5
+     - +20.9
+     - 0
+     - 0 and 104
+   * - ``func``
+     - fast
+     - +184.2
+     - 0
+     - -14.9
+     - -3,117.4
+     - 0 and 104
+   * - ``bist``
+     - slow
+     - -18.1
+     - -120.5
+     - +20.9
+     - 0
+     - 0 and 104
+   * - ``bist``
+     - fast
+     - +184.2
+     - 0
+     - -14.9
+     - -3,117.4
+     - 0 and 104
+   * - ``shift``
+     - slow
+     - +695.7
+     - 0
+     - +13.1
+     - 0
+     - 0 and 107
+   * - ``shift``
+     - fast
+     - +772.9
+     - 0
+     - -14.9
+     - -3,117.4
+     - 0 and 107
+
+The 17 failing setup endpoints lie in the top's own logic, the worst from ``g_pipe[2].u_rx_buffer.rd_ptr[0]`` to
+``u_arbiter.out_data[44]``. The worst hold path ends at a slice macro's read address pin
+(``u_slice0/u_pipe_ig_r1/u_bank_p0/u_sram/u_macro/raddr_in[1]``), which needs the hold buffers that the flow adds after
+the clock tree. The unconstrained ports are the outputs that the locked budgets leave without a delay in a mode,
+``scan_out`` in ``func`` and ``bist`` and the functional outputs in ``shift``, as the early sign-off already lists at
+the top. In ``shift`` all 148 clock gates were opened.
+
+A trial after the clock trees, with propagated clocks, ran the same script with ``--top-odb`` and ``--slice-odb`` on
+copies of each level's ``4_cts.odb``. The top's tree had been built on the abstract of an earlier slice placement,
+neither level had its hold repair, and the wires were estimated, so these figures are estimates too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup WNS (ps)
+     - Setup TNS (ps)
+     - Hold WNS (ps)
+     - Hold TNS (ps)
+   * - ``func``, ``bist``
+     - slow
+     - -188.1
+     - -26,346.7
+     - -205.9
+     - -52,748.7
+   * - ``func``, ``bist``
+     - fast
+     - -10.4
+     - -140.0
+     - -213.3
+     - -91,976.5 (``bist`` -92,043.0)
+   * - ``shift``
+     - slow
+     - +701.2
+     - 0
+     - -205.9
+     - -50,656.5
+   * - ``shift``
+     - fast
+     - +774.8
+     - 0
+     - -213.3
+     - -88,661.4
+
+The worst hold path crosses into a slice, from the spine station register ``g_pipe[1].u_station.u_ig.out_valid`` to
+``u_slice1/u_port.u_ingress/valid_q``. The clock reaches the station register at 420.7 ps and the slice's port register
+at 760.6 ps (slow corner), so the slice's own tree is not balanced by the top's, which only flat timing shows. The worst
+setup paths start at ``m_axis_tready``, whose budget counts from the mean arrival at every register, and that mean now
+lies inside the slices (reference register ``u_slice2/u_engine/sweep_wr_en`` at the slow corner).
+
+The routed top came next: the flow's ``6_final.v`` and ``6_final.spef`` of ``lda_top``, with the slice of the trial
+above (``4_cts.odb``, estimated wires) under it. The top's netlist and its extracted SPEF were read with no warning,
+every driver with loads had parasitics, and every cell linked. ``make check-targets-top`` on the same routed database
+with ``TOP_TARGETS_ODB`` set to a copy of it passed every target, with 32,557 of the top's own cells in ``6_final`` (2.17 of the estimate, against 25,000 at
+synthesis) and 6.1% of them SLVT.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup WNS (ps)
+     - Setup TNS (ps)
+     - Hold WNS (ps)
+     - Hold TNS (ps)
+   * - ``func``, ``bist``
+     - slow
+     - -131.9
+     - -14,565.2
+     - -184.9
+     - -23,066.1
+   * - ``func``, ``bist``
+     - fast
+     - +39.6
+     - 0
+     - -166.5
+     - -46,587.1 (``bist`` -46,600.9)
+   * - ``shift``
+     - slow
+     - +747.4
+     - 0
+     - -184.9
+     - -22,648.8
+   * - ``shift``
+     - fast
+     - +811.0
+     - 0
+     - -166.5
+     - -44,912.0
+
+The worst hold path again crosses into a slice, from ``g_pipe[3].u_station.u_eg.out_time[13]`` to
+``u_slice3/u_port.u_egress/time_q[13]``, with the clock at 292.2 ps at the station and 594.7 ps at the slice's
+register (slow corner).
+
+Not run: flat timing with both levels routed and both SPEF files extracted, and ``make flat-sta`` on the sign-off
+run's views, since no sign-off run with layout and timing has been made.
