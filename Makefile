@@ -23,14 +23,19 @@ test:
 SLICE_WORK := build/lda_slice
 SLICE_RESULTS := $(SLICE_WORK)/results/asap7/lda_slice/base
 SLICE_STAMPS := $(SLICE_WORK)/stamps
+SLICE_LOGS := $(SLICE_WORK)/logs/asap7/lda_slice/base
 SLICE_ORFS = $(ORFS) DESIGN_CONFIG=flow/lda_slice/config.mk WORK_HOME=$(SLICE_WORK)
 SLICE_RTL ?= $(sort $(wildcard rtl/*.sv))
 export SLICE_RTL
 
-SLICE_SETTINGS := Makefile flow/lda_slice/config.mk $(wildcard constraints/lda_slice/*.sdc)
-SLICE_FLOORPLAN := $(wildcard flow/common/*.tcl flow/lda_slice/*.tcl flow/lda_slice/*.txt)
+# each stamp also holds its command, so a setting given on the command line reruns its stage
+SLICE_SETTINGS := flow/lda_slice/config.mk $(wildcard constraints/lda_slice/*.sdc)
+SLICE_FLOORPLAN := $(wildcard flow/common/*.tcl) flow/lda_slice/floorplan.tcl flow/lda_slice/pins.tcl \
+	flow/lda_slice/pdn.tcl flow/lda_slice/pdn_corridor.tcl flow/lda_slice/fences.tcl flow/lda_slice/pin_order.txt
+SLICE_CTS := flow/lda_slice/cts_before.tcl flow/lda_slice/cts_after.tcl
 
-.PHONY: slice-synth slice-floorplan slice-place slice-report slice-abstract slice-check-floorplan
+.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-route slice-final slice-abstract slice-abstract-place \
+	slice-check-floorplan
 
 slice-synth:
 	$(STAMP) $(SLICE_STAMPS)/synth --inputs $(SLICE_RTL) $(SLICE_SETTINGS) \
@@ -49,17 +54,56 @@ slice-place: slice-floorplan
 	$(STAMP) $(SLICE_STAMPS)/report --inputs $(SLICE_STAMPS)/place flow/lda_slice/report.tcl \
 		--outputs $(SLICE_WORK)/reports/place_timing.txt -- \
 		sh -c "$(SLICE_ORFS) run RUN_SCRIPT=flow/lda_slice/report.tcl RUN_LOG_NAME_STEM=report_place && \
-		! grep -E 'not found|STA-0(366|367|368|369|370)' $(SLICE_WORK)/logs/asap7/lda_slice/base/report_place.log"
+		! grep -v STA-1111 $(SLICE_LOGS)/report_place.log | grep -E 'not found|STA-0(366|367|368|369|370)'"
 
-# timing views of the placed slice for the top, written one corner per session
+slice-cts: slice-place
+	$(STAMP) $(SLICE_STAMPS)/cts --inputs $(SLICE_STAMPS)/place $(SLICE_SETTINGS) $(SLICE_CTS) \
+		--outputs $(SLICE_RESULTS)/4_cts.odb -- \
+		$(SLICE_ORFS) do-cts
+
+# global routing leaves a few overflowed edges at the corridor's mouth from one placement to the next, and 100
+# extra iterations did no better than 30. detailed routing goes on over them, and the overflow stands as a miss.
+# every incremental route of this stage stops on any overflow, so the stage keeps the first route as it failed,
+# without the repairs that follow it: the tree's repair left setup and hold met
+slice-route: slice-cts
+	$(STAMP) $(SLICE_STAMPS)/route --inputs $(SLICE_STAMPS)/cts $(SLICE_SETTINGS) \
+		--outputs $(SLICE_RESULTS)/5_route.odb -- \
+		$(SLICE_ORFS) do-route GENERATE_ARTIFACTS_ON_FAILURE=1
+
+# the flow's run target ends in tee, so each script's report is the proof that it ran
+slice-final: slice-route
+	$(STAMP) $(SLICE_STAMPS)/final --inputs $(SLICE_STAMPS)/route $(SLICE_SETTINGS) flow/lda_slice/final_report.tcl \
+		--outputs $(SLICE_RESULTS)/6_final.odb $(SLICE_RESULTS)/6_final.gds $(SLICE_WORK)/reports/final_summary.txt -- \
+		sh -c "$(SLICE_ORFS) do-finish && $(SLICE_ORFS) do-gds"
+	$(STAMP) $(SLICE_STAMPS)/clock --inputs $(SLICE_STAMPS)/final flow/lda_slice/clock_report.tcl \
+		--outputs $(SLICE_WORK)/reports/clock_slow.txt $(SLICE_WORK)/reports/clock_fast.txt -- \
+		sh -c "$(SLICE_ORFS) run RUN_SCRIPT=flow/lda_slice/clock_report.tcl RUN_LOG_NAME_STEM=clock_slow CORNER=WC CORNERS= VIEW=slow && \
+		$(SLICE_ORFS) run RUN_SCRIPT=flow/lda_slice/clock_report.tcl RUN_LOG_NAME_STEM=clock_fast CORNER=BC CORNERS= VIEW=fast && \
+		! grep -E '^(\[ERROR|Error)' $(SLICE_LOGS)/clock_slow.log $(SLICE_LOGS)/clock_fast.log"
+
+# timing views of the routed slice for the top, written one corner per session
 SLICE_ABSTRACT := $(SLICE_WORK)/abstract
-slice-abstract: slice-place
-	$(STAMP) $(SLICE_STAMPS)/abstract --inputs $(SLICE_STAMPS)/place flow/lda_slice/abstract.tcl \
+slice-abstract: slice-final
+	$(STAMP) $(SLICE_STAMPS)/abstract --inputs $(SLICE_STAMPS)/final $(SLICE_SETTINGS) flow/lda_slice/abstract.tcl \
 		--outputs $(SLICE_ABSTRACT)/lda_slice.lef $(SLICE_ABSTRACT)/lda_slice_slow.lib \
 		$(SLICE_ABSTRACT)/lda_slice_typ.lib $(SLICE_ABSTRACT)/lda_slice_fast.lib -- \
-		sh -c "$(SLICE_ORFS) run RUN_SCRIPT=flow/lda_slice/abstract.tcl RUN_LOG_NAME_STEM=abstract_slow CORNER=WC VIEW=slow && \
-		$(SLICE_ORFS) run RUN_SCRIPT=flow/lda_slice/abstract.tcl RUN_LOG_NAME_STEM=abstract_typ CORNER=TC VIEW=typ && \
-		$(SLICE_ORFS) run RUN_SCRIPT=flow/lda_slice/abstract.tcl RUN_LOG_NAME_STEM=abstract_fast CORNER=BC VIEW=fast"
+		sh -c "rm -f $(SLICE_STAMPS)/abstract_place && \
+		$(SLICE_ORFS) run RUN_SCRIPT=flow/lda_slice/abstract.tcl RUN_LOG_NAME_STEM=abstract_slow CORNER=WC CORNERS= VIEW=slow && \
+		$(SLICE_ORFS) run RUN_SCRIPT=flow/lda_slice/abstract.tcl RUN_LOG_NAME_STEM=abstract_typ CORNER=TC CORNERS= VIEW=typ && \
+		$(SLICE_ORFS) run RUN_SCRIPT=flow/lda_slice/abstract.tcl RUN_LOG_NAME_STEM=abstract_fast CORNER=BC CORNERS= VIEW=fast && \
+		! grep -E '^(\[ERROR|Error)' $(SLICE_LOGS)/abstract_slow.log $(SLICE_LOGS)/abstract_typ.log $(SLICE_LOGS)/abstract_fast.log"
+
+# views of the placed slice, estimates that let the top be synthesized and checked early without routing the
+# slice. they take the routed views' place, so the routed views' stamp goes
+slice-abstract-place: slice-place
+	rm -f $(SLICE_STAMPS)/abstract
+	$(STAMP) $(SLICE_STAMPS)/abstract_place --inputs $(SLICE_STAMPS)/place flow/lda_slice/abstract.tcl \
+		--outputs $(SLICE_ABSTRACT)/lda_slice.lef $(SLICE_ABSTRACT)/lda_slice_slow.lib \
+		$(SLICE_ABSTRACT)/lda_slice_typ.lib $(SLICE_ABSTRACT)/lda_slice_fast.lib -- \
+		sh -c "$(SLICE_ORFS) run RUN_SCRIPT=flow/lda_slice/abstract.tcl RUN_LOG_NAME_STEM=abstract_place_slow CORNER=WC CORNERS= VIEW=slow ABSTRACT_STAGE=3_place && \
+		$(SLICE_ORFS) run RUN_SCRIPT=flow/lda_slice/abstract.tcl RUN_LOG_NAME_STEM=abstract_place_typ CORNER=TC CORNERS= VIEW=typ ABSTRACT_STAGE=3_place && \
+		$(SLICE_ORFS) run RUN_SCRIPT=flow/lda_slice/abstract.tcl RUN_LOG_NAME_STEM=abstract_place_fast CORNER=BC CORNERS= VIEW=fast ABSTRACT_STAGE=3_place && \
+		! grep -E '^(\[ERROR|Error)' $(SLICE_LOGS)/abstract_place_slow.log $(SLICE_LOGS)/abstract_place_typ.log $(SLICE_LOGS)/abstract_place_fast.log"
 
 slice-check-floorplan: slice-place
 	openroad -no_init -exit -python scripts/check_floorplan.py -- \

@@ -53,3 +53,57 @@ is not kept. The macro has only a typical timing view, so every timing figure he
      - not measured
      - not run
      - 52.2% of 85,357 um2
+   * - `slice_first_route <slice_first_route.rst>`_
+     - ``lda_slice``
+     - global route (failed, ``GRT-0116``)
+     - +83.0 after the tree
+     - 0
+     - +9.7 after the tree
+     - 26
+     - not run
+     - 58.5% of 10,106 um2 after the tree
+   * - `slice_macro_pin_access <slice_macro_pin_access.rst>`_
+     - ``lda_slice``
+     - detailed route (failed, ``DRT-0255``)
+     - +83.0 after the tree
+     - 0
+     - +9.7 after the tree
+     - 0
+     - not reached
+     - 59.3% of 10,106 um2 after global route
+   * - `top_route_placed_views <top_route_placed_views.rst>`_, first run
+     - ``lda_top``
+     - GDS, final report stopped (DMA buffer's ground off the mesh)
+     - +27.0
+     - 0
+     - +0.5
+     - 0
+     - 0
+     - 54% of 85,357 um2
+   * - `top_route_placed_views <top_route_placed_views.rst>`_
+     - ``lda_top``
+     - GDS (slice cells empty)
+     - +18.8
+     - 0
+     - -4.0
+     - 0
+     - 0
+     - 54% of 85,357 um2
+   * - `slice_detailed_route <slice_detailed_route.rst>`_
+     - ``lda_slice``
+     - detailed route, stopped at 10,568 violations after five iterations
+     - +82.5 after the tree
+     - 0
+     - +9.9 after the tree
+     - 0
+     - 10,598 (router, fifth iteration)
+     - 54.2% of 10,106 um2 placed
+   * - `slice_detailed_route <slice_detailed_route.rst>`_ (M4 tracks through the macro pins)
+     - ``lda_slice``
+     - global route (failed, ``GRT-0116``)
+     - +73.7 after the tree
+     - 0
+     - +9.7 after the tree
+     - 13
+     - not reached
+     - 54.2% of 10,106 um2 placed

@@ -3,8 +3,8 @@ set -euo pipefail
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
 
-# slice through global placement and its views, then the top's synthesis, in the background
-make top-synth NUM_CORES=8 >build/ci/flow.log 2>&1 &
+# slice through global placement and its placed views, then the top's synthesis on them, in the background
+(make slice-abstract-place NUM_CORES=8 && make top-synth NUM_CORES=8 TOP_ONLY=1) >build/ci/flow.log 2>&1 &
 flow_job=$!
 
 # sources, bench, mutants and coverage at both levels

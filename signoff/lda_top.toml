@@ -28,6 +28,16 @@ name = "lda_slice"
 lef = "build/lda_slice/abstract/lda_slice.lef"
 lib = { slow = "build/lda_slice/abstract/lda_slice_slow.lib", typical = "build/lda_slice/abstract/lda_slice_typ.lib", fast = "build/lda_slice/abstract/lda_slice_fast.lib" }
 
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
+reason = "the register port answers OKAY or SLVERR only, so bit 0 of each response is always 0 (interface specification, section Register block)"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
+reason = "registers are 32-bit words, and address bits 1:0 are ignored (interface specification, section Register block)"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "aresetn"]

@@ -13,7 +13,7 @@ if {$mode eq "shift"} {
   # every flop takes its scan input in shift, so the functional inputs are held still and carry no budget
   set_case_analysis 0 [get_ports {ig* eg* tod_ns* m_axis_tready}]
   set_case_analysis 0 [get_ports -filter "direction == input" s_axil_*]
-} else {
+} elseif {$mode ne "flow"} {
   # functional capture: scan and test controls are held off in operation
   set_case_analysis 0 [get_ports scan_en]
   set_case_analysis 0 [get_ports test_mode]
@@ -22,8 +22,10 @@ if {$mode eq "shift"} {
 }
 # the bist mode differs from func only in this value: the BIST controller owns all 33 macros, and its enable
 # register and the spine stations' copies of it (which synthesis may merge) are held
-set bist_enable [get_pins -of_objects [get_nets $bist_enable_nets] -filter "direction == output"]
-set_case_analysis [expr {$mode eq "bist"}] $bist_enable
+if {$mode ne "flow"} {
+  set bist_enable [get_pins -of_objects [get_nets $bist_enable_nets] -filter "direction == output"]
+  set_case_analysis [expr {$mode eq "bist"}] $bist_enable
+}
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
@@ -73,6 +75,14 @@ if {$mode eq "shift"} {
   set_input_delay {*}$core_clock -max 3000 [get_ports scan_in*]
   set_input_delay {*}$core_clock -min 0 [get_ports scan_in*]
   set_output_delay {*}$core_clock -max 3000 [get_ports scan_out*]
+  set_output_delay {*}$core_clock -min 0 [get_ports scan_out*]
+}
+# the flow times the chains at the core clock, with the shift mode's hold budget, so that hold repair covers
+# every scan path
+if {$mode eq "flow"} {
+  set_input_delay {*}$core_clock -max 200 [get_ports scan_in*]
+  set_input_delay {*}$core_clock -min 0 [get_ports scan_in*]
+  set_output_delay {*}$core_clock -max 200 [get_ports scan_out*]
   set_output_delay {*}$core_clock -min 0 [get_ports scan_out*]
 }
 

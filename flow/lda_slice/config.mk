@@ -5,7 +5,7 @@ export PLATFORM = asap7
 # synthesis
 export SYNTH_HDL_FRONTEND = slang
 export VERILOG_FILES = $(SLICE_RTL)
-export SDC_FILE = constraints/lda_slice/func.sdc
+export SDC_FILE = constraints/lda_slice/flow.sdc
 export ABC_CLOCK_PERIOD_IN_PS = 889
 export CORNER = WC
 export ASAP7_USE_VT = LVT RVT SLVT
@@ -18,6 +18,15 @@ export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 200
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+
+# corners
+# from placement on, repair sees the slow and the fast corner in one session. the macro has only its
+# typical view, which serves both
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export HOLD_SLACK_MARGIN = 10
+export SKIP_REPORT_METRICS = 1
 
 # floorplan
 # core 123.12 x 82.08 um (2280 sites by 304 rows). one row of margin north and south keeps the vias of the
@@ -32,6 +41,7 @@ export MACRO_ROWS_HALO_Y = 0.54
 # are widened, which leaves the eastern logic at about 40%
 export MACRO_CHANNEL = 18.0
 export PDN_TCL = flow/lda_slice/pdn.tcl
+export POST_PDN_TCL = flow/lda_slice/pdn_corridor.tcl
 
 # placement
 export PLACE_DENSITY = 0.68
@@ -44,6 +54,18 @@ export ENABLE_DPO = 0
 export SCAN_CHAINS = 20
 export SCAN_CHAIN_LIMIT = 300
 
+# clock tree
+# the port budgets count from the registers' mean clock arrival, so timing is repaired only once the tree
+# is built and the SDC is read again
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = flow/lda_slice/cts_before.tcl
+export POST_CTS_TCL = flow/lda_slice/cts_after.tcl
+export SLICE_FLOW_SDC = $(SDC_FILE)
+
 # routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M5
+
+# final
+export POST_FINAL_REPORT_TCL = flow/lda_slice/final_report.tcl
+export GDS_ALLOW_EMPTY = fake.*

@@ -45,6 +45,9 @@ foreach blockage [$block getBlockages] {
     continue
   }
   set area [$blockage getBBox]
+  # the first site east of the macro block, so that legalization does not put the cell back inside it
+  set site [[[lindex [$block getRows] 0] getSite] getWidth]
+  set east [expr {(([$area xMax] + $site - 1) / $site) * $site}]
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [string match BUF* $master] || [string match INV* $master]} {
@@ -52,7 +55,7 @@ foreach blockage [$block getBlockages] {
     }
     lassign [$inst getLocation] x y
     if {$x >= [$area xMin] && $x < [$area xMax] && $y >= [$area yMin] && $y < [$area yMax]} {
-      $inst setLocation [$area xMax] $y
+      $inst setLocation $east $y
       incr moved
     }
   }

@@ -28,12 +28,50 @@ set macro_width [ord::dbu_to_microns [[[lindex $macros 0] getMaster] getWidth]]
 set macro_height [ord::dbu_to_microns [[[lindex $macros 0] getMaster] getHeight]]
 set channel $::env(MACRO_CHANNEL)
 
+# the macro's pins are 24 nm squares on M4 at one edge, off the M4 tracks. the router reached them along
+# M4 where they stood between two M5 tracks, and failed (DRT-0255) on the two columns where an M5 track
+# crossed them, so the columns are moved east, by less than a track, until their pins stand midway between
+# two M5 tracks. the first column stays flush with the core's west edge, where its pins already stand
+# between two tracks.
+set master [[lindex $macros 0] getMaster]
+set pin_low ""
+set pin_high ""
+foreach mterm [$master getMTerms] {
+  if {[$mterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      set pin_low [expr {$pin_low eq "" ? [$box xMin] : min($pin_low, [$box xMin])}]
+      set pin_high [expr {$pin_high eq "" ? [$box xMax] : max($pin_high, [$box xMax])}]
+    }
+  }
+}
+set tracks [$block findTrackGrid [[ord::get_db_tech] findLayer M5]]
+lassign [$tracks getGridPatternX 0] track_origin track_count track_pitch
+proc between_tracks {x orient} {
+  upvar master master pin_low pin_low pin_high pin_high track_origin track_origin track_pitch track_pitch
+  set x [ord::microns_to_dbu $x]
+  if {$orient eq "MY"} {
+    set centre [expr {$x + [$master getWidth] - ($pin_low + $pin_high) / 2}]
+  } else {
+    set centre [expr {$x + ($pin_low + $pin_high) / 2}]
+  }
+  set offset [expr {($centre - $track_origin - $track_pitch / 2) % $track_pitch}]
+  return [ord::dbu_to_microns [expr {$x + ($track_pitch - $offset) % $track_pitch}]]
+}
+
 set column_x {}
 set x 0.0
+set column 0
 foreach gap [list 0.0 $channel 0.0 $channel] {
   set x [snap_up [expr {$x + $gap}] $site_width]
+  if {$column > 0} {
+    set x [expr {[between_tracks [expr {$core_x + $x}] [expr {$column % 2 ? "R0" : "MY"}]] - $core_x}]
+  }
   lappend column_x $x
   set x [expr {$x + $macro_width}]
+  incr column
 }
 set macro_east [expr {$core_x + [lindex $column_x 3] + $macro_width}]
 set north_y [expr {$core_y + $core_height - $macro_height}]
@@ -49,6 +87,28 @@ foreach inst $macros {
   set y [expr {$side == 0 ? $north_y : $core_y}]
   set orient [expr {$parity == 0 ? "MY" : "R0"}]
   place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
+}
+
+# M4 tracks
+# the macro's M4 pins stand 30 nm off the platform's M4 tracks in both macro rows, so the router could reach them
+# only by vias from M5, whose stubs broke the end-of-line rules at every pin, about 1,300 markers a macro. the M4
+# tracks are laid again through the pins' centres, which both rows share since the rows stand a whole number of
+# tracks apart
+set m4 [[ord::get_db_tech] findLayer M4]
+set m4_grid [$block findTrackGrid $m4]
+lassign [$m4_grid getGridPatternX 0] m4_x_origin m4_x_count m4_x_pitch
+lassign [$m4_grid getGridPatternY 0] m4_y_origin m4_y_count m4_y_pitch
+set pin [[lindex $macros 0] findITerm {rdata_out[0]}]
+set pin_box [$pin getBBox]
+set pin_centre [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+odb::dbTrackGrid_destroy $m4_grid
+make_tracks M4 -x_offset [ord::dbu_to_microns $m4_x_origin] -x_pitch [ord::dbu_to_microns $m4_x_pitch] \
+  -y_offset [ord::dbu_to_microns [expr {$pin_centre % $m4_y_pitch}]] -y_pitch [ord::dbu_to_microns $m4_y_pitch]
+foreach inst $macros {
+  set box [[$inst findITerm {rdata_out[0]}] getBBox]
+  if {(([$box yMin] + [$box yMax]) / 2 - $pin_centre) % $m4_y_pitch} {
+    utl::error FLW 917 "floorplan: the pins of [$inst getName] are off the M4 tracks"
+  }
 }
 
 # corridor

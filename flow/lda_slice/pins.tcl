@@ -54,8 +54,9 @@ foreach pin $pins {
 
 set row_height 0.27
 set m2_offset 0.045
-set m4_offset 0.012
-set m4_pitch 0.048
+lassign [[$block findTrackGrid [[ord::get_db_tech] findLayer M4]] getGridPatternY 0] m4_offset m4_count m4_pitch
+set m4_offset [ord::dbu_to_microns $m4_offset]
+set m4_pitch [ord::dbu_to_microns $m4_pitch]
 proc m4_track {y offset pitch} {
   return [expr {$offset + round(($y - $offset) / $pitch) * $pitch}]
 }

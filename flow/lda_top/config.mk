@@ -5,7 +5,8 @@ export PLATFORM = asap7
 # synthesis
 export SYNTH_HDL_FRONTEND = slang
 export VERILOG_FILES = $(TOP_RTL)
-export SDC_FILE = constraints/lda_top/func.sdc
+# scan_en, test_mode and the BIST enable stay free in the flow's own mode, which the signoff modes never read
+export SDC_FILE = constraints/lda_top/flow.sdc
 export ABC_CLOCK_PERIOD_IN_PS = 889
 export CORNER = WC
 export ASAP7_USE_VT = LVT RVT SLVT
@@ -29,15 +30,28 @@ export TOP_SLICE_CHANNEL = 3.78
 export MACRO_ROWS_HALO_X = 2.16
 export MACRO_ROWS_HALO_Y = 2.16
 export PDN_TCL = flow/lda_top/pdn.tcl
+export POST_FLOORPLAN_TCL = flow/lda_top/scan_swap.tcl
+
+# timing corners
+# both corners take the slice views of their own corner, so hold is repaired at the fast one
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(SLICE_LIB)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(SLICE_FAST_LIB)
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 10
 
 # placement
 export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export PRE_GLOBAL_PLACE_TCL = flow/lda_top/place_before.tcl
+export POST_GLOBAL_PLACE_TCL = flow/lda_top/scan_stitch.tcl
+export SCAN_CHAINS = $(shell sed -n 's/.*TOP_SCAN_CHAINS = \([0-9]*\);.*/\1/p' rtl/lda_pkg.sv)
+export SCAN_CHAIN_LIMIT = 300
 
 # routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
-# reports
-export PRE_FINAL_REPORT_TCL = flow/lda_top/layer_rc.tcl
+# clock tree, routing and GDS
+include flow/lda_top/backend.mk

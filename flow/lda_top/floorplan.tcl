@@ -58,8 +58,12 @@ foreach inst [$block getInsts] {
   }
   set width [expr {[[$inst getMaster] getWidth] / double($dbu)}]
   set center [expr {([tcl::mathfunc::min {*}$stream_x] + [tcl::mathfunc::max {*}$stream_x]) / 2.0 / $dbu}]
-  place_macro -macro_name [$inst getName] -location [list [expr {$center - $width / 2}] [expr {$core_south + 8.64}]] \
-    -orientation R0
+  # the macro's M8 straps end at its edges and reach the mesh only where an M9 strap crosses it. The M9 straps of
+  # the two nets alternate every 5.4 um from 2.7 um past the core's west edge, so the 8.36 um macro starts 1.48 um
+  # west of one strap's center and spans that strap and the next one, of the other net
+  set strap [expr {round(($center - $width / 2 + 1.48 - $core_west - 2.7) / 5.4)}]
+  set x [expr {$core_west + 2.7 + 5.4 * $strap - 1.48}]
+  place_macro -macro_name [$inst getName] -location [list $x [expr {$core_south + 8.64}]] -orientation R0
 }
 
 foreach inst [$block getInsts] {

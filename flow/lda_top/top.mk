@@ -13,18 +13,35 @@ export TOP_RTL
 SLICE_VIEWS ?= $(SLICE_ABSTRACT)
 SLICE_LEF := $(SLICE_VIEWS)/lda_slice.lef
 SLICE_LIB := $(SLICE_VIEWS)/lda_slice_slow.lib
-export SLICE_LEF SLICE_LIB
-TOP_VIEWS := $(if $(filter $(SLICE_ABSTRACT),$(SLICE_VIEWS)),slice-abstract)
+SLICE_FAST_LIB := $(SLICE_VIEWS)/lda_slice_fast.lib
+export SLICE_LEF SLICE_LIB SLICE_FAST_LIB
+# TOP_ONLY=1 takes the views as they stand, without running the slice's stages
+TOP_VIEWS := $(if $(TOP_ONLY),,$(if $(filter $(SLICE_ABSTRACT),$(SLICE_VIEWS)),slice-abstract))
+
+# the top's GDS takes the routed slice's GDS once it exists; until then the slice cells stay empty in it
+SLICE_GDS := $(wildcard $(SLICE_RESULTS)/6_final.gds)
+TOP_GDS_ALLOW_EMPTY := fake.*$(if $(SLICE_GDS),,|lda_slice)
+export SLICE_GDS
 
 TOP_ORFS = $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile NUM_CORES=$(TOP_CORES) \
 	DONT_USE_CELLS='$(DONT_USE_CELLS)' DESIGN_CONFIG=flow/lda_top/config.mk WORK_HOME=$(TOP_WORK)
-TOP_SETTINGS := Makefile flow/lda_top/top.mk flow/lda_top/config.mk $(wildcard constraints/lda_top/*)
-TOP_FLOORPLAN := $(wildcard flow/lda_top/*.tcl flow/lda_top/*.txt)
+# each stamp also holds its command, so a setting given on the command line reruns its stage
+TOP_SETTINGS := flow/lda_top/config.mk $(wildcard constraints/lda_top/*)
+TOP_FLOORPLAN := flow/lda_top/floorplan.tcl flow/lda_top/pins.tcl flow/lda_top/pdn.tcl flow/lda_top/scan_swap.tcl \
+	flow/lda_top/south_pins.txt
+TOP_PLACE := flow/lda_top/place_before.tcl flow/lda_top/scan_stitch.tcl
+TOP_BACKEND := flow/lda_top/backend.mk
+TOP_CLOCK := flow/lda_top/cts_before.tcl flow/lda_top/cts_after.tcl flow/lda_top/slice_view.tcl \
+	flow/lda_top/clock_report.tcl
+TOP_ROUTE := flow/lda_top/route_report.tcl
+TOP_FINAL := flow/lda_top/layer_rc.tcl flow/lda_top/final_report.tcl flow/lda_top/slice_view.tcl \
+	flow/lda_top/clock_report.tcl $(SLICE_GDS)
+TOP_REPORTS := $(TOP_WORK)/reports/asap7/lda_top/base
 
-.PHONY: top-synth top-floorplan top-place top-bumps top-check-floorplan
+.PHONY: top-synth top-floorplan top-place top-bumps top-check-floorplan top-cts top-route top-final
 
 top-synth: $(TOP_VIEWS)
-	$(STAMP) $(TOP_STAMPS)/synth --inputs $(TOP_RTL) $(TOP_SETTINGS) $(SLICE_LEF) $(SLICE_LIB) \
+	$(STAMP) $(TOP_STAMPS)/synth --inputs $(TOP_RTL) $(TOP_SETTINGS) $(SLICE_LEF) $(SLICE_LIB) $(SLICE_FAST_LIB) \
 		--outputs $(TOP_RESULTS)/1_synth.odb -- \
 		$(TOP_ORFS) do-yosys-canonicalize do-yosys do-1_synth
 
@@ -34,7 +51,7 @@ top-floorplan: top-synth
 		$(TOP_ORFS) do-floorplan
 
 top-place: top-floorplan
-	$(STAMP) $(TOP_STAMPS)/place --inputs $(TOP_STAMPS)/floorplan $(TOP_SETTINGS) $(TOP_FLOORPLAN) \
+	$(STAMP) $(TOP_STAMPS)/place --inputs $(TOP_STAMPS)/floorplan $(TOP_SETTINGS) $(TOP_PLACE) \
 		--outputs $(TOP_RESULTS)/3_place.odb -- \
 		$(TOP_ORFS) do-place
 	$(STAMP) $(TOP_STAMPS)/report --inputs $(TOP_STAMPS)/place flow/lda_top/report.tcl \
@@ -51,3 +68,27 @@ top-bumps: top-floorplan
 top-check-floorplan: top-place
 	openroad -no_init -exit -threads $(TOP_CORES) -python scripts/check_floorplan_top.py -- \
 		--odb $(TOP_RESULTS)/3_place.odb --config flow/lda_top/config.mk --pins flow/lda_top/south_pins.txt
+
+# clock trees, with the macros' clock pins on the register tree, and their skew and insertion delay
+top-cts: top-place
+	$(STAMP) $(TOP_STAMPS)/cts --inputs $(TOP_STAMPS)/place $(TOP_SETTINGS) $(TOP_BACKEND) $(TOP_CLOCK) \
+		--outputs $(TOP_RESULTS)/4_cts.odb $(TOP_REPORTS)/clock_cts.txt -- \
+		sh -c "$(TOP_ORFS) do-cts && \
+		$(TOP_ORFS) run RUN_SCRIPT=flow/lda_top/clock_report.tcl RUN_LOG_NAME_STEM=clock_cts TOP_STAGE=cts"
+
+# global and detailed routing, antenna repair and fill
+top-route: top-cts
+	$(STAMP) $(TOP_STAMPS)/route --inputs $(TOP_STAMPS)/cts $(TOP_SETTINGS) $(TOP_BACKEND) $(TOP_ROUTE) \
+		--outputs $(TOP_RESULTS)/5_route.odb $(TOP_REPORTS)/route.txt -- \
+		sh -c "$(TOP_ORFS) do-route && \
+		$(TOP_ORFS) run RUN_SCRIPT=flow/lda_top/route_report.tcl RUN_LOG_NAME_STEM=route_report"
+
+# final database and GDS with the slice's GDS merged, then timing and clocks on the extracted layout
+top-final: top-route
+	$(STAMP) $(TOP_STAMPS)/final --inputs $(TOP_STAMPS)/route $(TOP_SETTINGS) $(TOP_BACKEND) $(TOP_FINAL) \
+		--outputs $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds $(TOP_REPORTS)/final_timing.txt \
+		$(TOP_REPORTS)/clock_final.txt -- \
+		sh -c "$(TOP_ORFS) do-final && $(TOP_ORFS) GDS_ALLOW_EMPTY='$(TOP_GDS_ALLOW_EMPTY)' do-gds && \
+		$(TOP_ORFS) run RUN_SCRIPT=flow/lda_top/final_report.tcl RUN_LOG_NAME_STEM=final_timing && \
+		$(TOP_ORFS) run RUN_SCRIPT=flow/lda_top/clock_report.tcl RUN_LOG_NAME_STEM=clock_final TOP_STAGE=final"
+

@@ -1,0 +1,122 @@
+set block [ord::get_db_block]
+
+# macro clock pins on the register tree
+# each macro clock pin joins the leaf net, near its pin, whose registers' arrival at the slow corner is
+# closest to the mean of all registers. a macro clocked late by its nearest leaf would lose setup on its read
+# path and need more hold buffers on its inputs. only leaves that the root drives through buffers alone
+# qualify, so that no clock gate's enable reaches a macro.
+proc ungated_leaf {net} {
+  set start $net
+  while {![llength [$net getBTerms]]} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      return 0
+    }
+    set net [[$inst findITerm A] getNet]
+    if {$net eq "NULL"} {
+      return 0
+    }
+  }
+  return [expr {$net ne $start}]
+}
+
+proc pin_centre {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# latest rising arrival at a pin over both corners, which is the slow one's
+proc late_arrival {iterm} {
+  set vertex [lindex [[sta::find_pin [$iterm getName /]] vertices] 0]
+  set latest 0.0
+  set paths [$vertex path_iterator rise max]
+  while {[$paths has_next]} {
+    set latest [expr {max($latest, [sta::time_sta_ui [[$paths next] arrival]])}]
+  }
+  $paths finish
+  return $latest
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+
+set leaves [dict create]
+set total 0.0
+set count 0
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set clock [$inst findITerm CLK]
+  set net [$clock getNet]
+  set arrival [late_arrival $clock]
+  set total [expr {$total + $arrival}]
+  incr count
+  if {![dict exists $leaves [$net getName]]} {
+    dict set leaves [$net getName] [list [ungated_leaf $net] {} {}]
+  }
+  lassign [dict get $leaves [$net getName]] ungated locations arrivals
+  dict set leaves [$net getName] [list $ungated [lappend locations [pin_centre $clock]] [lappend arrivals $arrival]]
+}
+set target [expr {$total / $count}]
+utl::info FLW 955 [format "clock tree: registers' mean arrival %.1f ps at the slow corner" $target]
+
+set reach [ord::microns_to_dbu 30]
+foreach entry $::macro_clock_pins {
+  lassign $entry inst_name pin_name
+  set iterm [[$block findInst $inst_name] findITerm $pin_name]
+  lassign [pin_centre $iterm] pin_x pin_y
+  set best ""
+  set best_score -1
+  dict for {name leaf} $leaves {
+    lassign $leaf ungated locations arrivals
+    if {!$ungated} {
+      continue
+    }
+    set distance -1
+    foreach location $locations {
+      lassign $location x y
+      set here [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$distance < 0 || $here < $distance} {
+        set distance $here
+      }
+    }
+    if {$distance > $reach} {
+      continue
+    }
+    # about 0.5 ps for each um of wire to the macro
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set score [expr {abs($mean - $target) + 0.5 * [ord::dbu_to_microns $distance]}]
+    if {$best_score < 0 || $score < $best_score} {
+      set best $name
+      set best_score $score
+      set best_mean $mean
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 953 "clock tree: no ungated leaf net within 30 um of $inst_name/$pin_name"
+  }
+  $iterm connect [$block findNet $best]
+  utl::info FLW 954 [format "clock tree: %s/%s joins %s, whose registers arrive at %.1f ps, %.1f um away" \
+    $inst_name $pin_name $best $best_mean [ord::dbu_to_microns $best_distance]]
+}
+
+# timing repair on the built tree
+# the SDC is read again so that the port budgets count from the registers' mean clock arrival
+set ::clock_tree_built 1
+estimate_parasitics -placement
+source $::env(SLICE_FLOW_SDC)
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_tns

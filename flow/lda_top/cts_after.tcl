@@ -1,0 +1,242 @@
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+# built tree: the port budgets now count from the registers' mean arrival
+set ::clock_tree_built 1
+estimate_parasitics -placement
+source $::env(TOP_FLOW_SDC)
+
+# arrival of a clock's rising edge at a pin, midway between early and late, in ps at the slow corner
+proc slow_arrival {pin_name clock} {
+  sta::worst_slack_cmd max
+  set pin [sta::find_pin $pin_name]
+  if {$pin eq "NULL" || $pin eq ""} {
+    utl::error FLW 967 "clock tree: no pin $pin_name"
+  }
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  if {![dict exists $times $clock slow]} {
+    utl::error FLW 961 "clock tree: $clock does not reach $pin_name"
+  }
+  return [sta::time_sta_ui [dict get $times $clock slow]]
+}
+
+proc slow_mean {clock} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  return [sta::time_sta_ui [dict get $means slow]]
+}
+
+# aclk's mean arrival less clk's, averaged over the slow and fast corners
+proc clock_difference {} {
+  lassign [::clock_arrival::measure aclk] name pins aclk_means
+  lassign [::clock_arrival::measure clk] name pins clk_means
+  set sum 0.0
+  foreach corner {slow fast} {
+    set sum [expr {$sum + [dict get $aclk_means $corner] - [dict get $clk_means $corner]}]
+  }
+  return [sta::time_sta_ui [expr {$sum / 2}]]
+}
+
+# the nets of a clock's tree above its clock gates, with the pin that drives each
+proc tree_nets {port} {
+  set block [ord::get_db_block]
+  set found {}
+  set queue [list [list [[$block findBTerm $port] getNet] $port]]
+  while {[llength $queue]} {
+    set queue [lassign $queue entry]
+    lappend found $entry
+    foreach iterm [[lindex $entry 0] getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+        set output [$inst findITerm Y]
+        if {[$output getNet] ne "NULL"} {
+          lappend queue [list [$output getNet] "[$inst getName]/Y"]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+proc pin_location {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [list $x $y]
+}
+
+source flow/lda_top/slice_view.tcl
+
+# most common buffer master of the built tree
+set masters [dict create]
+foreach entry [tree_nets clk] {
+  foreach iterm [[lindex $entry 0] getITerms] {
+    set name [[[$iterm getInst] getMaster] getName]
+    if {[string match BUF* $name]} {
+      dict incr masters $name
+    }
+  }
+}
+set tree_master [lindex [lsort -stride 2 -index 1 -integer -decreasing $masters] 0]
+
+# macro clock pins on the register tree
+# each macro gets a buffer of its own, hung on the tree net whose arrival brings the macro's registers level with
+# the top's: the DMA buffer at the registers' mean arrival, and each slice earlier by the latency that its view
+# gives. Candidates are ranked by an estimate of buffer and wire delay and the best few are timed
+lassign [view_clock_pin $::env(SLICE_LIB)] view_latency included slice_capacitance
+set slice_latency [expr {$included ? $view_latency : 0.0}]
+utl::info FLW 968 [format "clock tree: slice view latency %.1f ps, %s its arcs, clock pin %.1f fF" $view_latency \
+  [expr {$included ? "included in" : "left out of"}] $slice_capacitance]
+set macros [dict create]
+foreach entry $::macro_clock_pins {
+  lassign $entry inst_name pin_name clock
+  dict lappend macros $inst_name [list $pin_name $clock]
+}
+dict for {inst_name pins} $macros {
+  set inst [$block findInst $inst_name]
+  set clock [lindex $pins 0 1]
+  set is_slice [expr {[[$inst getMaster] getName] eq "lda_slice"}]
+  set latency [expr {$is_slice ? $slice_latency : 0.0}]
+  set target [expr {[slow_mean $clock] - $latency}]
+
+  set master [$db findMaster $tree_master]
+  if {$is_slice && $slice_capacitance > 100} {
+    # the view of a slice without its own tree loads the pin with the whole clock net
+    set master [$db findMaster BUFx24_ASAP7_75t_L]
+  }
+  set buffer [odb::dbInst_create $block $master clkmacro_$inst_name]
+  set net [odb::dbNet_create $block clkmacro_${inst_name}_net]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  foreach entry $pins {
+    [$inst findITerm [lindex $entry 0]] connect $net
+  }
+  lassign [pin_location [$inst findITerm [lindex $pins 0 0]]] pin_x pin_y
+  $buffer setLocation $pin_x $pin_y
+  $buffer setPlacementStatus PLACED
+  set sink "$inst_name/[lindex $pins 0 0]"
+
+  # rank the candidates by driver arrival, about 2 ps for each 10 um of M5 and an offset for the buffer and its
+  # load, which each timed candidate corrects
+  set estimates {}
+  foreach entry [tree_nets $clock] {
+    lassign $entry candidate driver
+    if {[string match clkmacro_* [$candidate getName]]} {
+      continue
+    }
+    if {$driver eq $clock} {
+      set box [[lindex [[$block findBTerm $clock] getBPins] 0] getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      set driver_arrival 0.0
+    } else {
+      lassign [pin_location [[$block findInst [lindex [split $driver /] 0]] findITerm Y]] x y
+      set driver_arrival [slow_arrival $driver $clock]
+    }
+    set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
+    lappend estimates [list [expr {$driver_arrival + 0.2 * $distance}] $candidate $driver $x $y]
+  }
+  set offset 20.0
+  set best {}
+  for {set trial 0} {$trial < 4 && [llength $estimates]} {incr trial} {
+    set target [expr {[slow_mean $clock] - $latency}]
+    set ranked [lsort -real -index 0 [lmap entry $estimates {
+      list [expr {abs([lindex $entry 0] + $offset - $target)}] {*}$entry
+    }]]
+    lassign [lindex $ranked 0] -> estimate candidate driver x y
+    set estimates [lmap entry $estimates {
+      if {[lindex $entry 1] eq $candidate} continue
+      set entry
+    }]
+    # the buffer stands beside the tree net's driver and carries the long wire itself, so that the registers
+    # on that net see only its input
+    $buffer setLocation $x $y
+    [$buffer findITerm A] connect $candidate
+    estimate_parasitics -placement
+    set arrival [slow_arrival $sink $clock]
+    set offset [expr {$arrival - $estimate}]
+    if {![llength $best] || abs($arrival - $target) < abs([lindex $best 0] - $target)} {
+      set best [list $arrival $candidate $driver $x $y]
+    }
+    [$buffer findITerm A] disconnect
+  }
+  lassign $best arrival candidate driver x y
+  $buffer setLocation $x $y
+  [$buffer findITerm A] connect $candidate
+  utl::info FLW 963 [format "clock tree: %s hung below %s, clock pin at %.1f ps for %.1f ps (latency %.1f ps)" \
+    $inst_name $driver $arrival $target $latency]
+}
+estimate_parasitics -placement
+
+# clk and aclk
+# every transfer between the two clocks is timed, so the earlier tree gets a chain of small buffers at its root
+# until the mean arrivals meet, averaged over both corners since the chain and the trees scale apart. The first
+# buffer can make the root faster, since it unloads the port's driver, so the chain is judged only once the sign
+# of the difference changes
+proc insert_root_buffer {port name} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $port]
+  set root [$bterm getNet]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  foreach iterm [$root getITerms] {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  [$buffer findITerm A] connect $root
+  [$buffer findITerm Y] connect $net
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  $buffer setLocation [expr {[$box xMax] + 1000}] [$box yMin]
+  $buffer setPlacementStatus PLACED
+}
+
+proc remove_root_buffer {port name} {
+  set block [ord::get_db_block]
+  set root [[$block findBTerm $port] getNet]
+  set buffer [$block findInst $name]
+  set net [[$buffer findITerm Y] getNet]
+  odb::dbInst_destroy $buffer
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $root
+  }
+  odb::dbNet_destroy $net
+}
+
+set difference [clock_difference]
+utl::info FLW 964 [format "clock tree: aclk mean arrival %+.1f ps from clk, over both corners, before balancing" \
+  $difference]
+set early [expr {$difference < 0 ? "aclk" : "clk"}]
+set count 0
+while {abs($difference) > 3.0 && $count < 40} {
+  set name clkbalance_${early}_$count
+  insert_root_buffer $early $name
+  estimate_parasitics -placement
+  set previous $difference
+  set difference [clock_difference]
+  incr count
+  if {$difference * $previous < 0} {
+    if {abs($difference) > abs($previous)} {
+      remove_root_buffer $early $name
+      estimate_parasitics -placement
+      set difference $previous
+      incr count -1
+    }
+    break
+  }
+}
+utl::info FLW 966 [format "clock tree: aclk mean arrival %+.1f ps from clk after %d buffers at the root of %s" \
+  $difference $count $early]
+
+# timing repair on the built tree
+source $::env(TOP_FLOW_SDC)
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
