@@ -63,12 +63,13 @@ slice-cts: slice-place
 
 # global routing leaves a few overflowed edges at the corridor's mouth from one placement to the next, and 100
 # extra iterations did no better than 30. detailed routing goes on over them, and the overflow stands as a miss.
-# every incremental route of this stage stops on any overflow, so the stage keeps the first route as it failed,
-# without the repairs that follow it: the tree's repair left setup and hold met
+# every incremental route of the global route stage stops on any overflow, so that stage keeps its database as it
+# failed, without the repairs that follow (the tree's repair left setup and hold met), and detailed routing routes
+# it again with the overflow allowed
 slice-route: slice-cts
-	$(STAMP) $(SLICE_STAMPS)/route --inputs $(SLICE_STAMPS)/cts $(SLICE_SETTINGS) \
+	$(STAMP) $(SLICE_STAMPS)/route --inputs $(SLICE_STAMPS)/cts $(SLICE_SETTINGS) flow/lda_slice/route_guides.tcl \
 		--outputs $(SLICE_RESULTS)/5_route.odb -- \
-		$(SLICE_ORFS) do-route GENERATE_ARTIFACTS_ON_FAILURE=1
+		$(SLICE_ORFS) do-route GENERATE_ARTIFACTS_ON_FAILURE=1 PRE_DETAIL_ROUTE_TCL=flow/lda_slice/route_guides.tcl
 
 # the flow's run target ends in tee, so each script's report is the proof that it ran
 slice-final: slice-route

@@ -28,7 +28,10 @@ if {$mode ne "flow"} {
 }
 
 # drivers and loads
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# a timing view leaves the driver out, because write_timing_model would count it into every arc
+if {![info exists abstract_view]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 set_load 10 [get_ports -filter "direction == output" m_axis_*]
 set_load 6 [get_ports -filter "direction == output" s_axil_*]
