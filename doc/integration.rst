@@ -170,8 +170,8 @@ shift, with ``scan_en`` and ``test_mode`` high.
    * - 24 + 20 s to 43 + 20 s
      - chains 0 to 19 of slice ``s``, passed straight through to the slice's pins
 
-The top's own chains are stitched by the flow after global placement. Until they are, the RTL ties ``scan_out[23:0]``
-low and leaves ``scan_in[23:0]`` unread.
+The top's own chains are stitched by the flow after global placement, one chain of ``aclk`` flops (116) and 23 of
+``clk`` flops (246 to 258). In the RTL ``scan_out[23:0]`` is tied low and ``scan_in[23:0]`` is unread until then.
 
 Power
 -----
@@ -186,3 +186,16 @@ Chip integration feeds the straps from bumps of 16 um at a pitch of 32.4 um for 
 by half a pitch in both directions. The drop check takes these bumps as feed points on the straps under each pad, in
 steps of 4 um. The list is generated from the floorplan database into ``flow/lda_top/bumps.toml``. The top's share of
 the static drop limit is 2.25%, because the slices' 0.75% adds to it.
+
+Hand-off views
+--------------
+
+``make handoff`` writes each level's views into ``build/handoff/lda_slice`` and ``build/handoff/lda_top``: the GDS, a
+LEF abstract, Liberty at the slow, typical and fast corners, the netlist, the extracted SPEF and one SDC for each mode
+(``func``, ``bist``, ``shift``). Each Liberty view is written in a session with one corner loaded, with propagated
+clocks and without a driving cell on the inputs, so that its arcs hold the block's own clock latency and no driver
+delay. The slice's Liberty views are those of ``make slice-abstract`` and cover every mode. The top's views model ``func``.
+The SDC files are written out by the timing tool after the project's constraints are read, so they name the
+reference registers of the port budgets and need no project script. The macro's timing view is typical only, so every
+timing view is an estimate.
+

@@ -67,7 +67,7 @@ time, and writes ``summary.txt`` with one row per mode and corner and the worst 
 
 ``make flat-sta`` reads ``layout/final.v`` and ``parasitics/CORNER.spef`` of each level's sign-off run under
 ``build/signoff``. The variables ``FLAT_TOP_NETLIST``, ``FLAT_SLICE_NETLIST``, ``FLAT_TOP_SPEF`` and
-``FLAT_SLICE_SPEF`` name others, such as the flow's ``6_final.v``, and a SPEF path may hold ``{corner}``.
+``FLAT_SLICE_SPEF`` name others, such as the flow's ``6_final.v``, and a SPEF path may hold ``{corner}`` (slow, fast) or ``{process}`` (SS, FF), as sign-off names its files.
 ``make flat-sta-place`` writes the netlists of the placed levels with parasitics estimated from placement and times
 them with ideal clocks, which serves only until the levels are routed.
 

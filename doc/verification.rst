@@ -189,13 +189,25 @@ can hide an unknown. The netlist runs have no such optimism.
        samples in all
      - 58 s
 
-``make four-state-fault`` passes only when the run fails with an unknown ``s_axil_*`` output. The final netlists of
-both levels have not been simulated yet. ``make four-state-layout`` and both scan targets take them once
-``6_final.odb`` exists.
+``make four-state-fault`` passes only when the run fails with an unknown ``s_axil_*`` output.
+
+On the routed databases (``6_final.odb`` of both levels, the top's built on the placed slice's views),
+``make four-state-layout`` passed with no unknown bit and the same figures, ``make scan-shift-slice`` passed 20 of 20
+chains (201 to 217 flops) and ``make scan-shift-top`` passed 104 of 104 (longest 258 flops), with all 22,981 scan
+flops of the top and its four slices on the chains. The clock trees' buffers and the hold buffers on the scan links
+are in these netlists.
+
+Netlist simulation
+------------------
+
+The sign-off ``gatesim`` check runs all eleven testbench runs on the synthesized and the final netlists of each level,
+from three random start states and from all ones: at the top with the slices as RTL, at the slice with the slice's
+netlist inside the top's RTL. All passed in the whole sign-off runs recorded in ``runs/signoff.csv``, including the
+march test started over AXI4-Lite (``+test=bist``) and both fault runs. At the top the final netlist was the one built
+on the placed slice's views.
 
 Not run yet
 -----------
 
-The testbench on the synthesized and final netlists, and both simulations above on the final databases. The
-review's rule that no update and sweep use one macro port in the same cycle cannot be asserted from the ports; it rests
-on the late-egress cases of ``+test=epochs`` and ``+test=model``.
+The review's rule that no update and sweep use one macro port in the same cycle cannot be asserted from the ports; it
+rests on the late-egress cases of ``+test=epochs`` and ``+test=model``.

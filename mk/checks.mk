@@ -50,8 +50,8 @@ check-targets-faults:
 FLAT_SIGNOFF ?= build/signoff
 FLAT_TOP_NETLIST ?= $(FLAT_SIGNOFF)/lda_top/layout/final.v
 FLAT_SLICE_NETLIST ?= $(FLAT_SIGNOFF)/lda_slice/layout/final.v
-FLAT_TOP_SPEF ?= $(FLAT_SIGNOFF)/lda_top/parasitics/{corner}.spef
-FLAT_SLICE_SPEF ?= $(FLAT_SIGNOFF)/lda_slice/parasitics/{corner}.spef
+FLAT_TOP_SPEF ?= $(FLAT_SIGNOFF)/lda_top/parasitics/{process}.spef
+FLAT_SLICE_SPEF ?= $(FLAT_SIGNOFF)/lda_slice/parasitics/{process}.spef
 
 flat-sta:
 	python3 scripts/flat_sta.py --out $(CHECKS_WORK)/flat_sta --jobs $(CHECKS_CORES) --pending signoff/pending \

@@ -4,6 +4,8 @@ Runs
 One row for each run that decided something. Timing after placement is at the slow corner with ideal clocks, 5%
 derates, 10% on the macros and 25 ps setup uncertainty. Overflow after placement comes from a trial global route that
 is not kept. The macro has only a typical timing view, so every timing figure here is an estimate.
+``signoff.csv`` holds the main figures of the last whole sign-off run of each level, written by ``signoff run
+--record``.
 
 .. list-table::
    :header-rows: 1
@@ -107,3 +109,22 @@ is not kept. The macro has only a typical timing view, so every timing figure he
      - 13
      - not reached
      - 54.2% of 10,106 um2 placed
+   * - `slice_routed <slice_routed.rst>`_
+     - ``lda_slice``
+     - GDS, whole sign-off run
+     - -59 (sign-off, SS)
+     - see ``runs/signoff.csv``
+     - -22 (sign-off, FF)
+     - 13, routed over
+     - 0 router violations
+     - 58.2% of 10,106 um2
+   * - `top_route_placed_views <top_route_placed_views.rst>`_, whole sign-off run
+     - ``lda_top``
+     - GDS on the placed slice views, whole sign-off run
+     - -5,662 (sign-off, FF)
+     - see ``runs/signoff.csv``
+     - -6,185 (sign-off, FF)
+     - 0
+     - 0 router violations, 193 deck markers
+     - 53.9% of 85,357 um2
+

@@ -208,3 +208,35 @@ Not checked
   13 outputs of ``u_stream_out``'s ``m_axis_tdata`` register reach 354 to 422 ps against 320 ps.
 - The DMA buffer is clocked 50 ps after the registers' mean at the fast corner.
 - Detailed routing took 22.3 GB, over the 18 GB planned for it.
+
+Whole sign-off run
+------------------
+
+``signoff run signoff/lda_top.toml -j 4 --record`` on this run's database, in ``func``, ``bist`` and ``shift``, took
+35 minutes. Sign-off reads the slice's own placed views, not the copies with the 10 fF clock pin. Of 28 checks, 23
+passed (among them equivalence, structure, crossings, LVS, routing, the bench on the synthesized and final netlists,
+coverage and mutants), and five failed:
+
+.. code-block:: text
+
+   FAIL  electrical   slew/func/SS: 17 pins over; worst wire12372/Y 5.034 ns (at most 0.32)
+                      capacitance/func/SS: 4 pins over; worst clkmacro_u_slice2/Y 1587 fF (at most 1475)
+   FAIL  slack        setup/func/FF: -5.662 ns, u_slice3/bist_fail[5] to g_pipe[3].u_station.bist_fail[5]$_DFF_P_/D
+                      hold/func/FF: -6.1818 ns, g_pipe[3].u_station.u_ig.out_flow[0]$_DFF_P_/QN to u_slice3/ig_flow[0]
+   FAIL  ir           drop/VDD: 27.004 % (at most 2.25), 189 mV at clkmacro_u_slice3 (153.306, 125.55)
+   FAIL  drc          rule/M6.W.2: 162 of 'Max. vertical width of M6 : 640nm' at (187.47, 40.50) ...
+                      rule/V7.M7.EN.1: 31 of 'Min. enclosure of V7 by M7 on at least two opposite sides : 11nm'
+   FAIL  constrained  output_delay/func: 104 outputs have no set_output_delay: scan_out[0] ...
+                      endpoints/func: 1 endpoints are unconstrained: scan_out[1]
+
+``wire12372`` drives ``u_slice0/scan_en`` alone, and the placed view gives that pin the slice's whole unbuffered
+scan-enable net, 5,155 fF. The clock buffers of the slices drive the placed views' 1,566 fF clock pins. The slack
+misses sit at the slices' pins, where the placed views' arcs come from unbuffered nets. All three go with the routed
+slice's views, whose clock pin carries 15.3 fF (slow) and whose ``scan_en`` carries 1.3 fF.
+
+The deck's markers are the pads of the power grid's via stacks from M5 to M8 over the slices and the DMA buffer: their
+M6 pads are as tall as an M8 strap is wide, 1.54 um against a limit of 0.64 um. ``levels`` was not judged, because
+the slice's ``[[macro]]`` names no GDS while the top's database rests on the placed views. The first run of this
+database with the configuration before the structure allowances also failed ``structure`` on the register port's
+constant response bit 0 and its unread address bits 1:0, which the interface specification defines, so they are
+listed under ``[[allow]]``.

@@ -8,6 +8,8 @@ import sys
 
 MODES = ("func", "bist", "shift")
 CORNERS = ("slow", "fast")
+# the Liberty process of each corner, as sign-off names its parasitics
+PROCESS = {"slow": "SS", "fast": "FF"}
 SCRIPT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "flat_sta.tcl")
 
 # netlist and placement parasitics of a placed level, before any routed database exists
@@ -61,8 +63,8 @@ def run(mode, corner, args, timeout):
                        FLAT_OUT=folder,
                        FLAT_TOP_NETLIST=args.top_netlist,
                        FLAT_SLICE_NETLIST=args.slice_netlist,
-                       FLAT_TOP_SPEF=args.top_spef.format(corner=corner) if args.top_spef else "",
-                       FLAT_SLICE_SPEF=args.slice_spef.format(corner=corner) if args.slice_spef else "",
+                       FLAT_TOP_SPEF=args.top_spef.format(corner=corner, process=PROCESS[corner]) if args.top_spef else "",
+                       FLAT_SLICE_SPEF=args.slice_spef.format(corner=corner, process=PROCESS[corner]) if args.slice_spef else "",
                        FLAT_PARASITICS=args.parasitics,
                        FLAT_CLOCKS=args.clocks)
     log = os.path.join(folder, "sta.log")
@@ -160,8 +162,8 @@ def main():
     missing = [path for path in (args.top_netlist, args.slice_netlist) if not path or not os.path.isfile(path)]
     for corner in args.corners:
         for pattern in (args.top_spef, args.slice_spef):
-            if pattern and not os.path.isfile(pattern.format(corner=corner)):
-                missing.append(pattern.format(corner=corner))
+            if pattern and not os.path.isfile(pattern.format(corner=corner, process=PROCESS[corner])):
+                missing.append(pattern.format(corner=corner, process=PROCESS[corner]))
     spef_given = bool(args.top_spef and args.slice_spef)
     pending = read_pending(args.pending)
     summary_path = os.path.join(args.out, "summary.txt")
