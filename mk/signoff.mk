@@ -19,9 +19,10 @@ own-checks:
 	done; \
 	exit $$status
 
+# the slice's sign-off runs beside the top's flow, which needs only the slice's views
 signoff:
 	status=0; \
-	$(MAKE) --no-print-directory signoff-slice || status=1; \
+	$(MAKE) --no-print-directory -k -j2 signoff-slice top-final || status=1; \
 	$(MAKE) --no-print-directory signoff-top || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status

@@ -1,4 +1,4 @@
-include = "signoff/lda_top.limits.toml"
+include = ["signoff/lda_top.limits.toml", "flow/lda_top/bumps.toml"]
 design = "design.json"
 related_clocks = [["clk", "aclk"]]
 
@@ -26,6 +26,7 @@ model = ["tb/models/fakeregfile_128x64.sv"]
 [[macro]]
 name = "lda_slice"
 lef = "build/lda_slice/abstract/lda_slice.lef"
+gds = "build/lda_slice/results/asap7/lda_slice/base/6_final.gds"
 lib = { slow = "build/lda_slice/abstract/lda_slice_slow.lib", typical = "build/lda_slice/abstract/lda_slice_typ.lib", fast = "build/lda_slice/abstract/lda_slice_fast.lib" }
 
 [[allow]]

@@ -10,8 +10,12 @@ if {$mode eq "shift"} {
   # scan shift: chains are stitched through the scan inputs and every clock gate is open
   set_case_analysis 1 [get_ports scan_en]
   set_case_analysis 1 [get_ports test_mode]
-  # every flop takes its scan input in shift, so the functional inputs are held still and carry no budget
-  set_case_analysis 0 [get_ports {ig* eg* tod_ns* m_axis_tready}]
+  # every flop takes its scan input in shift, so the functional inputs are held still and carry no budget.
+  # the valid inputs are held high: each enables its input stage's payload clock gate, and with its enable held
+  # low the timer takes the gate as shut although its test enable is high, which left the gated flops unclocked
+  # and scan_out[1], the end of a chain behind the gate of pipe 0, untimed
+  set_case_analysis 0 [get_ports {ig*_flow* ig*_time* ig*_epoch* eg*_flow* eg*_time* eg*_epoch* tod_ns* m_axis_tready}]
+  set_case_analysis 1 [get_ports {ig*_valid eg*_valid}]
   set_case_analysis 0 [get_ports -filter "direction == input" s_axil_*]
 } elseif {$mode ne "flow"} {
   # functional capture: scan and test controls are held off in operation

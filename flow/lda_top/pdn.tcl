@@ -18,15 +18,18 @@ add_pdn_connect -grid top -layers {M2 M9} -max_columns 2 -cut_pitch 0.114
 # M8 straps run only over the macros: pdngen takes M8 in the core grid for the rails' partner layer, finds
 # every row between two M8 straps unconnected and stops (PDN-0179)
 define_pdn_grid -name slice -macro -cells lda_slice -voltage_domains CORE -halo {0 0 0 0}
-add_pdn_stripe -grid slice -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.7
-add_pdn_connect -grid slice -layers {M5 M8} -cut_pitch 0.078
+# the via stacks from M5 take the M8 strap's height for their M6 pads, and 1.6 um straps broke the deck's 0.64 um
+# limit on M6 (M6.W.2), so the M8 straps are 0.576 um wide. V7 cuts at a strap's edge lacked their M7 enclosure
+# (V7.M7.EN.1), so the stacks keep four rows of cuts at the strap's middle
+add_pdn_stripe -grid slice -layer M8 -width 0.576 -spacing 4.824 -pitch 10.8 -offset 2.7
+add_pdn_connect -grid slice -layers {M5 M8} -cut_pitch 0.078 -max_rows 4
 add_pdn_connect -grid slice -layers {M8 M9} -cut_pitch 0.114
 
 # DMA buffer
 # the macro's supply pins run east-west on M4: M5 straps cross them and reach the mesh through M8
 define_pdn_grid -name buffer -macro -cells fakeregfile_128x64 -voltage_domains CORE -halo {2.16 2.16 2.16 2.16}
 add_pdn_stripe -grid buffer -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
-add_pdn_stripe -grid buffer -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid buffer -layer M8 -width 0.576 -spacing 4.824 -pitch 10.8 -offset 2.7
 add_pdn_connect -grid buffer -layers {M4 M5}
-add_pdn_connect -grid buffer -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid buffer -layers {M5 M8} -cut_pitch 0.078 -max_rows 4
 add_pdn_connect -grid buffer -layers {M8 M9} -cut_pitch 0.114
