@@ -158,7 +158,9 @@ Scan
 ----
 
 The scan ports carry 104 chains, each of at most 300 flops and each in one clock domain. Both clocks run at 10 ns in
-shift, with ``scan_en`` and ``test_mode`` high.
+shift, with ``scan_en`` and ``test_mode`` high and the functional inputs held still. The shift mode's constraints hold
+the ``ig*_valid`` and ``eg*_valid`` inputs high and the other functional inputs low: the clock gates pass the clock
+with ``test_mode`` high whatever their enables, but the timer takes a gate whose enable is held low as shut.
 
 .. list-table::
    :header-rows: 1
@@ -168,7 +170,7 @@ shift, with ``scan_en`` and ``test_mode`` high.
    * - 0 to 23
      - the top's own logic
    * - 24 + 20 s to 43 + 20 s
-     - chains 0 to 19 of slice ``s``, passed straight through to the slice's pins
+     - chains 0 to 19 of slice ``s``, through a buffer at each port and at each slice ``scan_out`` pin
 
 The top's own chains are stitched by the flow after global placement, one chain of ``aclk`` flops (116) and 23 of
 ``clk`` flops (246 to 258). In the RTL ``scan_out[23:0]`` is tied low and ``scan_in[23:0]`` is unread until then.
@@ -178,9 +180,10 @@ Power
 
 The block has one supply pair, VDD and VSS. Its supply pins are the M9 straps, 1.6 um wide, with a VDD and a VSS strap
 in every 10.8 um starting 2.7 um inside the core's west edge, running the full core height. The standard cell rows have
-M1 and M2 rails joined to the M9 straps by via stacks at every crossing, two cuts wide. Over each slice and over the
-DMA buffer macro, M8 straps of the same width and pitch cross the M9 straps, and via stacks join them to the slices'
-M5 supply pins and to M5 straps that cross the macro's M4 pins.
+M1 and M2 rails joined to the M9 straps by via stacks at every crossing, two cuts wide. Over the rows, M8 straps 1.6 um
+wide, a VDD and a VSS strap in every 10.8 um, join the M9 straps of their net and stop 1 um short of every block. Over
+each slice and over the DMA buffer macro, M8 straps 0.576 um wide at the same pitch cross the M9 straps, and via stacks
+of four rows of cuts join them to the slices' M5 supply pins and to M5 straps that cross the macro's M4 pins.
 
 Chip integration feeds the straps from bumps of 16 um at a pitch of 32.4 um for each net, with the VSS array shifted
 by half a pitch in both directions. The drop check takes these bumps as feed points on the straps under each pad, in

@@ -30,6 +30,7 @@ export TOP_SLICE_CHANNEL = 3.78
 export MACRO_ROWS_HALO_X = 2.16
 export MACRO_ROWS_HALO_Y = 2.16
 export PDN_TCL = flow/lda_top/pdn.tcl
+export POST_PDN_TCL = flow/lda_top/pdn_mesh.tcl
 export POST_FLOORPLAN_TCL = flow/lda_top/scan_swap.tcl
 
 # timing corners

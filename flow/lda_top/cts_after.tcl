@@ -95,10 +95,17 @@ foreach entry $::macro_clock_pins {
   lassign $entry inst_name pin_name clock
   dict lappend macros $inst_name [list $pin_name $clock]
 }
+# a slice whose view carries its tree's latency wants its clock pin that much before the top's registers, earlier
+# than any net of the register tree near it can give, so it gets a feed of its own below
+set feed_slices {}
 dict for {inst_name pins} $macros {
   set inst [$block findInst $inst_name]
   set clock [lindex $pins 0 1]
   set is_slice [expr {[[$inst getMaster] getName] eq "lda_slice"}]
+  if {$is_slice && $included} {
+    lappend feed_slices [list $inst_name [lindex $pins 0 0] $clock]
+    continue
+  }
   set latency [expr {$is_slice ? $slice_latency : 0.0}]
   set target [expr {[slow_mean $clock] - $latency}]
 
@@ -170,6 +177,144 @@ dict for {inst_name pins} $macros {
     $inst_name $driver $arrival $target $latency]
 }
 estimate_parasitics -placement
+
+# slice clock feeds
+# each slice's clock pin is fed from the clock port by a chain of the tree's buffers, one every 140 um at most, along
+# the channel south of the slices and up the spine, so that it arrives before the top's registers by the latency
+# that the slice's view gives. At the slow corner a stage took 37 ps for 55 um and 72 ps for 127 um, as the M5 wire
+# and the next buffer's input come to outweigh the buffer's own delay. The feeds still arrive late, so the register
+# tree is delayed at its root by buffers until the latest feed meets its target, and each earlier feed then gets
+# buffers at its start until it meets its own.
+# The targets lead the estimate by 75 ps. On the first build with these feeds the registers' mean arrival fell from
+# 573 ps at this stage to 480 ps after extraction at the slow corner while the feeds' arrivals held within 3 ps, which
+# left the slices' registers 30 to 55 ps after the top's at the slow corner and 65 to 100 ps after them at the fast
+# one, and 119 of their input pins missed hold at sign-off by up to 20 ps
+set feed_lead 75.0
+proc point_along {points distance} {
+  for {set i 1} {$i < [llength $points]} {incr i} {
+    lassign [lindex $points [expr {$i - 1}]] x0 y0
+    lassign [lindex $points $i] x1 y1
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    if {$distance <= $length || $i == [llength $points] - 1} {
+      set fraction [expr {$length > 0 ? min(1.0, double($distance) / $length) : 0.0}]
+      return [list [expr {round($x0 + ($x1 - $x0) * $fraction)}] [expr {round($y0 + ($y1 - $y0) * $fraction)}]]
+    }
+    set distance [expr {$distance - $length}]
+  }
+}
+
+proc new_clock_buffer {master name x y} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+proc build_feed {inst_name pin_name clock master} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set inst [$block findInst $inst_name]
+  set root [[$block findBTerm $clock] getNet]
+  set box [[lindex [[$block findBTerm $clock] getBPins] 0] getBBox]
+  set start_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set start_x [expr {[[$block getCoreArea] xMin] + $dbu}]
+  lassign [pin_location [$inst findITerm $pin_name]] pin_x pin_y
+  set spine_x [expr {$pin_x + ([$inst getOrient] eq "R0" ? 3 : -3) * $dbu}]
+  set points [list [list $start_x $start_y] [list $spine_x $start_y] [list $spine_x $pin_y] [list $pin_x $pin_y]]
+  set length [expr {abs($spine_x - $start_x) + abs($pin_y - $start_y) + abs($pin_x - $spine_x)}]
+  set count [expr {max(1, int(ceil($length / (140.0 * $dbu))))}]
+  set driver_net $root
+  for {set i 0} {$i < $count} {incr i} {
+    lassign [point_along $points [expr {$i * $length / double($count)}]] x y
+    set buffer [new_clock_buffer $master clkfeed_${inst_name}_$i $x $y]
+    [$buffer findITerm A] connect $driver_net
+    set driver_net [[$buffer findITerm Y] getNet]
+  }
+  [$inst findITerm $pin_name] connect $driver_net
+  utl::info FLW 969 [format "clock tree: %s fed by %d buffers over %.0f um" $inst_name $count \
+    [expr {$length / double($dbu)}]]
+}
+
+# a buffer at a net's start: it takes over the net's loads, or all but the feeds
+proc insert_at_start {net master name keep_feeds} {
+  set block [ord::get_db_block]
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL"} {
+    lassign [pin_location $driver] x y
+  } else {
+    set box [[lindex [[lindex [$net getBTerms] 0] getBPins] 0] getBBox]
+    set x [expr {[[$block getCoreArea] xMin] + [$block getDbUnitsPerMicron]}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  set buffer [new_clock_buffer $master $name $x $y]
+  set new_net [[$buffer findITerm Y] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] || [$iterm getInst] eq $buffer} {
+      continue
+    }
+    if {$keep_feeds && [string match clkfeed_* [[$iterm getInst] getName]]} {
+      continue
+    }
+    $iterm disconnect
+    $iterm connect $new_net
+  }
+  [$buffer findITerm A] connect $net
+}
+
+if {[llength $feed_slices]} {
+  foreach entry $feed_slices {
+    lassign $entry inst_name pin_name clock
+    build_feed $inst_name $pin_name $clock $tree_master
+  }
+  estimate_parasitics -placement
+  set late 0.0
+  foreach entry $feed_slices {
+    lassign $entry inst_name pin_name clock
+    set late [expr {max($late, [slow_arrival $inst_name/$pin_name $clock] - ([slow_mean $clock] - $slice_latency - $feed_lead))}]
+  }
+  set count 0
+  while {$late > 5.0 && $count < 30} {
+    set clock [lindex $feed_slices 0 2]
+    insert_at_start [[$block findBTerm $clock] getNet] $tree_master clkdelay_${clock}_$count 1
+    estimate_parasitics -placement
+    incr count
+    set late 0.0
+    foreach entry $feed_slices {
+      lassign $entry inst_name pin_name clock
+      set late [expr {max($late, [slow_arrival $inst_name/$pin_name $clock] - ([slow_mean $clock] - $slice_latency - $feed_lead))}]
+    }
+  }
+  utl::info FLW 970 [format "clock tree: register tree delayed by %d buffers at its root, latest feed %+.1f ps" \
+    $count $late]
+  foreach entry $feed_slices {
+    lassign $entry inst_name pin_name clock
+    set first [$block findInst clkfeed_${inst_name}_0]
+    set added 0
+    while {$added < 20} {
+      set early [expr {[slow_mean $clock] - $slice_latency - $feed_lead - [slow_arrival $inst_name/$pin_name $clock]}]
+      if {$early < 8.0} {
+        break
+      }
+      set net [[$first findITerm A] getNet]
+      set buffer [new_clock_buffer BUFx2_ASAP7_75t_L clkfeed_${inst_name}_early$added \
+        {*}[pin_location [$first findITerm A]]]
+      [$first findITerm A] disconnect
+      [$first findITerm A] connect [[$buffer findITerm Y] getNet]
+      [$buffer findITerm A] connect $net
+      set first $buffer
+      estimate_parasitics -placement
+      incr added
+    }
+    set arrival [slow_arrival $inst_name/$pin_name $clock]
+    set target [expr {[slow_mean $clock] - $slice_latency - $feed_lead}]
+    utl::info FLW 963 [format "clock tree: %s fed with %d added buffers, clock pin at %.1f ps for %.1f ps (latency %.1f ps)" \
+      $inst_name $added $arrival $target $slice_latency]
+  }
+}
 
 # clk and aclk
 # every transfer between the two clocks is timed, so the earlier tree gets a chain of small buffers at its root

@@ -15,8 +15,9 @@ add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M9} -max_columns 2 -cut_pitch 0.114
 
 # slices
-# M8 straps run only over the macros: pdngen takes M8 in the core grid for the rails' partner layer, finds
-# every row between two M8 straps unconnected and stops (PDN-0179)
+# pdngen's M8 straps run only over the macros: it takes M8 in the core grid for the rails' partner layer, finds
+# every row between two M8 straps unconnected and stops (PDN-0179). flow/lda_top/pdn_mesh.tcl draws the M8 straps
+# over the rows after it
 define_pdn_grid -name slice -macro -cells lda_slice -voltage_domains CORE -halo {0 0 0 0}
 # the via stacks from M5 take the M8 strap's height for their M6 pads, and 1.6 um straps broke the deck's 0.64 um
 # limit on M6 (M6.W.2), so the M8 straps are 0.576 um wide. V7 cuts at a strap's edge lacked their M7 enclosure

@@ -95,6 +95,21 @@ proc scan_port_net {bterm} {
   return $net
 }
 
+# a buffer of the scan ports' own, in the core at the port: the flow buffers ports before the chains exist, and a
+# scan port that the RTL leaves unread or tied gets none
+proc port_buffer {bterm} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - 1000)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - 1000)}]
+  set name [string map {[ _ ] _} scanport_[$bterm getName]]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R] $name]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
 proc inner_input_net {bterm} {
   set net [scan_port_net $bterm]
   set loads [$net getITerms]
@@ -103,6 +118,13 @@ proc inner_input_net {bterm} {
     if {[string match BUF* [[$buffer getMaster] getName]]} {
       return [[$buffer findITerm Y] getNet]
     }
+  }
+  if {[llength $loads] == 0} {
+    set buffer [port_buffer $bterm]
+    set inner [odb::dbNet_create [ord::get_db_block] [$buffer getName]_net]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+    return $inner
   }
   return $net
 }
@@ -123,8 +145,12 @@ proc drive_scan_output {bterm net} {
     $buffer_input disconnect
     $buffer_input connect $net
   } else {
+    set buffer [port_buffer $bterm]
+    set outer [odb::dbNet_create [ord::get_db_block] [$buffer getName]_net]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $outer
     $bterm disconnect
-    $bterm connect $net
+    $bterm connect $outer
   }
   if {$target_net eq "NULL"} {
     return
@@ -202,3 +228,46 @@ foreach domain [lsort [dict keys $chain_counts]] {
 if {$chain != $chains} {
   utl::error FLW 945 "scan stitch: $chain chains stitched, the flow asks for $chains"
 }
+
+# slice scan outputs
+# a slice drives each scan_out pin from a register with no buffer, and the slew reached 0.45 ns at the top's first
+# buffer 20 to 35 um away, so each such pin gets a buffer of its own beside it, in the spine
+set added 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "lda_slice"} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || ![string match scan_out* [[$iterm getMTerm] getName]] \
+          || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      set box [$iterm getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    set x [expr {$x + ([$inst getOrient] eq "R0" ? 1000 : -2000)}]
+    set name [string map {[ _ ] _} slicescan_[$inst getName]_[[$iterm getMTerm] getName]]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R] $name]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set outer [odb::dbNet_create $block ${name}_net]
+    foreach load [$net getITerms] {
+      if {$load ne $iterm} {
+        $load disconnect
+        $load connect $outer
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      $bterm disconnect
+      $bterm connect $outer
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $outer
+    incr added
+  }
+}
+utl::info FLW 946 "scan stitch: $added slice scan outputs buffered at the pin"

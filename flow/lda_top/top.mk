@@ -18,16 +18,20 @@ export SLICE_LEF SLICE_LIB SLICE_FAST_LIB
 # TOP_ONLY=1 takes the views as they stand, without running the slice's stages
 TOP_VIEWS := $(if $(TOP_ONLY),,$(if $(filter $(SLICE_ABSTRACT),$(SLICE_VIEWS)),slice-abstract))
 
-# the top's GDS takes the routed slice's GDS once it exists; until then the slice cells stay empty in it
+# the top's GDS takes the routed slice's GDS once it exists, merged by flow/lda_top/merge_slice.py after the flow's
+# own merge has left the slice cells empty; until then they stay empty
 SLICE_GDS := $(wildcard $(SLICE_RESULTS)/6_final.gds)
-TOP_GDS_ALLOW_EMPTY := fake.*$(if $(SLICE_GDS),,|lda_slice)
+TOP_GDS_ALLOW_EMPTY := fake.*|lda_slice
+TOP_MERGE_SLICE := $(if $(SLICE_GDS),&& $(or $(PYTHON_EXE),python3) flow/lda_top/merge_slice.py \
+	$(TOP_RESULTS)/6_final.gds $(SLICE_GDS))
 export SLICE_GDS
 
 TOP_ORFS = $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile NUM_CORES=$(TOP_CORES) \
 	DONT_USE_CELLS='$(DONT_USE_CELLS)' DESIGN_CONFIG=flow/lda_top/config.mk WORK_HOME=$(TOP_WORK)
 # each stamp also holds its command, so a setting given on the command line reruns its stage
 TOP_SETTINGS := flow/lda_top/config.mk $(wildcard constraints/lda_top/*)
-TOP_FLOORPLAN := flow/lda_top/floorplan.tcl flow/lda_top/pins.tcl flow/lda_top/pdn.tcl flow/lda_top/scan_swap.tcl \
+TOP_FLOORPLAN := flow/lda_top/floorplan.tcl flow/lda_top/pins.tcl flow/lda_top/pdn.tcl flow/lda_top/pdn_mesh.tcl \
+	flow/lda_top/scan_swap.tcl \
 	flow/lda_top/south_pins.txt
 TOP_PLACE := flow/lda_top/place_before.tcl flow/lda_top/scan_stitch.tcl
 TOP_BACKEND := flow/lda_top/backend.mk
@@ -35,7 +39,7 @@ TOP_CLOCK := flow/lda_top/cts_before.tcl flow/lda_top/cts_after.tcl flow/lda_top
 	flow/lda_top/clock_report.tcl
 TOP_ROUTE := flow/lda_top/route_report.tcl
 TOP_FINAL := flow/lda_top/layer_rc.tcl flow/lda_top/final_report.tcl flow/lda_top/slice_view.tcl \
-	flow/lda_top/clock_report.tcl $(SLICE_GDS)
+	flow/lda_top/clock_report.tcl flow/lda_top/merge_slice.py $(SLICE_GDS)
 TOP_REPORTS := $(TOP_WORK)/reports/asap7/lda_top/base
 
 .PHONY: top-synth top-floorplan top-place top-bumps top-check-floorplan top-cts top-route top-final
@@ -88,7 +92,7 @@ top-final: top-route
 	$(STAMP) $(TOP_STAMPS)/final --inputs $(TOP_STAMPS)/route $(TOP_SETTINGS) $(TOP_BACKEND) $(TOP_FINAL) \
 		--outputs $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds $(TOP_REPORTS)/final_timing.txt \
 		$(TOP_REPORTS)/clock_final.txt -- \
-		sh -c "$(TOP_ORFS) do-final && $(TOP_ORFS) GDS_ALLOW_EMPTY='$(TOP_GDS_ALLOW_EMPTY)' do-gds && \
+		sh -c "$(TOP_ORFS) do-final && $(TOP_ORFS) GDS_ALLOW_EMPTY='$(TOP_GDS_ALLOW_EMPTY)' do-gds $(TOP_MERGE_SLICE) && \
 		$(TOP_ORFS) run RUN_SCRIPT=flow/lda_top/final_report.tcl RUN_LOG_NAME_STEM=final_timing && \
 		$(TOP_ORFS) run RUN_SCRIPT=flow/lda_top/clock_report.tcl RUN_LOG_NAME_STEM=clock_final TOP_STAGE=final"
 
