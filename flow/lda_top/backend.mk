@@ -9,4 +9,5 @@ export TOP_FLOW_SDC = constraints/lda_top/flow.sdc
 # final
 export PRE_FINAL_REPORT_TCL = flow/lda_top/layer_rc.tcl
 export SKIP_REPORT_METRICS = 1
-# GDS_ALLOW_EMPTY comes from flow/lda_top/top.mk, which merges the slice's GDS after the flow's own merge
+# the slice's GDS, and GDS_ALLOW_EMPTY, come from flow/lda_top/top.mk
+export ADDITIONAL_GDS = $(SLICE_GDS)

@@ -19,7 +19,7 @@ export SLICE_LEF SLICE_LIB SLICE_FAST_LIB
 TOP_VIEWS := $(if $(TOP_ONLY),,$(if $(filter $(SLICE_ABSTRACT),$(SLICE_VIEWS)),slice-abstract))
 
 # the top's GDS takes the routed slice's GDS once it exists, merged by flow/lda_top/merge_slice.py after the flow's
-# own merge has left the slice cells empty; until then they stay empty
+# own merge, which is given no ADDITIONAL_GDS and leaves the slice cells empty; until then they stay empty
 SLICE_GDS := $(wildcard $(SLICE_RESULTS)/6_final.gds)
 TOP_GDS_ALLOW_EMPTY := fake.*|lda_slice
 TOP_MERGE_SLICE := $(if $(SLICE_GDS),&& $(or $(PYTHON_EXE),python3) flow/lda_top/merge_slice.py \
@@ -92,7 +92,7 @@ top-final: top-route
 	$(STAMP) $(TOP_STAMPS)/final --inputs $(TOP_STAMPS)/route $(TOP_SETTINGS) $(TOP_BACKEND) $(TOP_FINAL) \
 		--outputs $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds $(TOP_REPORTS)/final_timing.txt \
 		$(TOP_REPORTS)/clock_final.txt -- \
-		sh -c "$(TOP_ORFS) do-final && $(TOP_ORFS) GDS_ALLOW_EMPTY='$(TOP_GDS_ALLOW_EMPTY)' do-gds $(TOP_MERGE_SLICE) && \
+		sh -c "$(TOP_ORFS) do-final && $(TOP_ORFS) GDS_ALLOW_EMPTY='$(TOP_GDS_ALLOW_EMPTY)' ADDITIONAL_GDS= do-gds $(TOP_MERGE_SLICE) && \
 		$(TOP_ORFS) run RUN_SCRIPT=flow/lda_top/final_report.tcl RUN_LOG_NAME_STEM=final_timing && \
 		$(TOP_ORFS) run RUN_SCRIPT=flow/lda_top/clock_report.tcl RUN_LOG_NAME_STEM=clock_final TOP_STAGE=final"
 
