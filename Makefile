@@ -34,8 +34,8 @@ SLICE_FLOORPLAN := $(wildcard flow/common/*.tcl) flow/lda_slice/floorplan.tcl fl
 	flow/lda_slice/pdn.tcl flow/lda_slice/pdn_corridor.tcl flow/lda_slice/fences.tcl flow/lda_slice/pin_order.txt
 SLICE_CTS := flow/lda_slice/cts_before.tcl flow/lda_slice/cts_after.tcl
 
-.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-route slice-final slice-abstract slice-abstract-place \
-	slice-check-floorplan
+.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-route slice-final slice-eco slice-abstract \
+	slice-abstract-place slice-check-floorplan
 
 slice-synth:
 	$(STAMP) $(SLICE_STAMPS)/synth --inputs $(SLICE_RTL) $(SLICE_SETTINGS) \
@@ -81,6 +81,22 @@ slice-final: slice-route
 		sh -c "$(SLICE_ORFS) run RUN_SCRIPT=flow/lda_slice/clock_report.tcl RUN_LOG_NAME_STEM=clock_slow CORNER=WC CORNERS= VIEW=slow && \
 		$(SLICE_ORFS) run RUN_SCRIPT=flow/lda_slice/clock_report.tcl RUN_LOG_NAME_STEM=clock_fast CORNER=BC CORNERS= VIEW=fast && \
 		! grep -E '^(\[ERROR|Error)' $(SLICE_LOGS)/clock_slow.log $(SLICE_LOGS)/clock_fast.log"
+
+# eco on the routed slice: port buffers, slew, setup, hold and clock slew repair, then the whole slice routed again,
+# into the flow variant eco. it still misses hold and slew at sign-off (runs/slice_eco.rst), so the slice's views, its
+# sign-off and the top still take the base variant. the router's result follows its thread count, so the eco runs on
+# six threads whatever NUM_CORES says
+SLICE_ECO_RESULTS := $(SLICE_WORK)/results/asap7/lda_slice/eco
+SLICE_ECO_LOGS := $(SLICE_WORK)/logs/asap7/lda_slice/eco
+SLICE_ECO_ORFS = $(SLICE_ORFS) FLOW_VARIANT=eco NUM_CORES=6
+slice-eco: slice-final
+	$(STAMP) $(SLICE_STAMPS)/eco --inputs $(SLICE_STAMPS)/final $(SLICE_SETTINGS) flow/lda_slice/eco.tcl \
+		flow/lda_slice/eco_report.tcl \
+		--outputs $(addprefix $(SLICE_ECO_RESULTS)/6_final,.odb .gds .spef .v) $(SLICE_WORK)/reports/eco_summary.txt -- \
+		sh -c "rm -f $(SLICE_ECO_RESULTS)/5_route.odb $(SLICE_ECO_RESULTS)/6_final.* && \
+		$(SLICE_ECO_ORFS) run RUN_SCRIPT=flow/lda_slice/eco.tcl RUN_LOG_NAME_STEM=5_eco ECO_SOURCE=$(SLICE_RESULTS) && \
+		test -f $(SLICE_ECO_RESULTS)/5_route.odb && ! grep -E '^Error' $(SLICE_ECO_LOGS)/5_eco.log && \
+		$(SLICE_ECO_ORFS) do-finish POST_FINAL_REPORT_TCL=flow/lda_slice/eco_report.tcl && $(SLICE_ECO_ORFS) do-gds"
 
 # timing views of the routed slice for the top, written one corner per session
 SLICE_ABSTRACT := $(SLICE_WORK)/abstract

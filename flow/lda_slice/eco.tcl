@@ -1,0 +1,296 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+
+# routed slice with its extracted parasitics
+set source_dir $::env(ECO_SOURCE)
+read_db $source_dir/6_final.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
+foreach corner {slow fast} {
+  read_spef -corner $corner $source_dir/6_final.spef
+}
+
+# functional mode, as sign-off times it. the flow's own mode leaves scan_en free at the core period, and its
+# paths into the scan enables are timed at 10 ns in shift mode only
+set ::clock_tree_built 1
+source constraints/lda_slice/func.sdc
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+source $::env(FASTROUTE_TCL)
+
+set block [ord::get_db_block]
+set out $::env(REPORTS_DIR)
+
+proc report_state {label} {
+  utl::info FLW 960 [format "eco %s: setup %s ps, hold %s ps (slow corner %s ps), slew violations %d, capacitance violations %d" \
+    $label [sta::format_time [sta::worst_slack_scene [sta::find_scene slow] max] 1] \
+    [sta::format_time [sta::worst_slack_scene [sta::find_scene fast] min] 1] \
+    [sta::format_time [sta::worst_slack_scene [sta::find_scene slow] min] 1] \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+}
+report_state "before"
+
+# placement before the edits
+# a cell that keeps its master and its place is locked while the new and resized cells are legalized
+remove_fillers
+set placed [dict create]
+foreach inst [$block getInsts] {
+  dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+}
+
+# clock slew at the register clock pins
+# a leaf buffer that reaches a second group of sinks far from it, across a macro or a channel, gives those
+# sinks a slow edge. a copy of the leaf buffer on the same parent net drives the far group from its centre,
+# so the far sinks keep about the same latency
+proc pin_centre {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc pin_slew {iterm} {
+  return [get_property [sta::find_pin [$iterm getName /]] slew_max]
+}
+
+set clock_slew_limit 55.0
+set worst_leaves [dict create]
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set clock [$inst findITerm CLK]
+  set slew [pin_slew $clock]
+  if {$slew > $clock_slew_limit} {
+    set net [$clock getNet]
+    if {![dict exists $worst_leaves [$net getName]] || $slew > [dict get $worst_leaves [$net getName]]} {
+      dict set worst_leaves [$net getName] $slew
+    }
+  }
+}
+set split 0
+dict for {name slew} $worst_leaves {
+  set net [$block findNet $name]
+  set driver [$net getFirstOutput]
+  set leaf_buffer [$driver getInst]
+  if {![string match BUF* [[$leaf_buffer getMaster] getName]]} {
+    utl::warn FLW 961 "eco: clock net $name is driven by [$leaf_buffer getName], not by a buffer, and is left as it is"
+    continue
+  }
+  lassign [pin_centre $driver] driver_x driver_y
+  set sinks {}
+  set total 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    lassign [pin_centre $iterm] x y
+    set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    lappend sinks [list $iterm $x $y $distance]
+    incr total $distance
+  }
+  set mean [expr {$total / [llength $sinks]}]
+  set far {}
+  set far_x 0
+  set far_y 0
+  foreach sink $sinks {
+    lassign $sink iterm x y distance
+    if {$distance > $mean} {
+      lappend far $iterm
+      incr far_x $x
+      incr far_y $y
+    }
+  }
+  incr split
+  set copy [odb::dbInst_create $block [$leaf_buffer getMaster] clkbuf_eco_$split]
+  $copy setLocation [expr {$far_x / [llength $far]}] [expr {$far_y / [llength $far]}]
+  $copy setPlacementStatus PLACED
+  set far_net [odb::dbNet_create $block clknet_eco_$split]
+  $far_net setSigType CLOCK
+  [$copy findITerm A] connect [[$leaf_buffer findITerm A] getNet]
+  [$copy findITerm Y] connect $far_net
+  foreach iterm $far {
+    $iterm disconnect
+    $iterm connect $far_net
+  }
+  utl::info FLW 962 [format "eco: %s (%.1f ps) gives %d of its %d sinks, %.1f um from its buffer on average, to %s" \
+    $name $slew [llength $far] [llength $sinks] [ord::dbu_to_microns $mean] [$copy getName]]
+}
+report_state "after the clock splits"
+
+# port buffers
+# a port that meets logic directly takes its wire and load into the flop behind it. buffer_ports skips the
+# scan inputs, and insert_buffer stops on a database read without its hierarchy, so the buffers are made here
+set port_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set buffered 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set iterms [$net getITerms]
+  set driver [$net getFirstOutput]
+  if {[$bterm getIoType] eq "INPUT"} {
+    if {[llength $iterms] == 1 && [string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+      continue
+    }
+  } elseif {[llength $iterms] == 1 && $driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  incr buffered
+  set buffer [odb::dbInst_create $block $port_buffer port_buffer_eco_$buffered]
+  set inner [odb::dbNet_create $block port_net_eco_$buffered]
+  lassign [pin_centre $bterm] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  if {[$bterm getIoType] eq "INPUT"} {
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $inner
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+  } else {
+    $bterm disconnect
+    $bterm connect $inner
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+  }
+}
+utl::info FLW 963 "eco: $buffered ports buffered"
+report_state "after the port buffers"
+
+# slew, capacitance and fanout
+# the scan enables were left with the placement's buffering and routed long
+repair_design -slew_margin 10 -cap_margin 10 -verbose
+report_state "after repair_design"
+
+# the resizer times the nets that it builds with no wire, and so leaves the nets whose routed wire alone breaks
+# the slew limit. each such net drives its loads through new buffers, one for each group of at most 16 loads
+# near the group's centre, or halfway along the wire where a few loads lie far from the driver
+proc load_groups {loads size} {
+  if {[llength $loads] <= $size} {
+    return [list $loads]
+  }
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $loads]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [load_groups [lrange $sorted 0 [expr {$half - 1}]] $size] [load_groups [lrange $sorted $half end] $size]]
+}
+
+set slew_report [file join $out eco_slew_before_buffering.txt]
+report_check_types -max_slew -violators > $slew_report
+set long_nets [dict create]
+set handle [open $slew_report]
+foreach line [split [read $handle] \n] {
+  if {![regexp {^(\S+)/(\w+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $line -> inst_name pin_name]} {
+    continue
+  }
+  set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+  if {$inst eq "NULL"} {
+    continue
+  }
+  set net [[$inst findITerm $pin_name] getNet]
+  if {[$net getSigType] eq "SIGNAL" && [$net getFirstOutput] ne "NULL"} {
+    dict set long_nets [$net getName] $net
+  }
+}
+close $handle
+set repeater [[ord::get_db] findMaster BUFx6f_ASAP7_75t_R]
+set repeaters 0
+dict for {name net} $long_nets {
+  set driver [$net getFirstOutput]
+  lassign [pin_centre $driver] driver_x driver_y
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [pin_centre $iterm] x y
+      lappend loads [list $iterm $x $y]
+    }
+  }
+  foreach group [load_groups $loads 16] {
+    set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / [llength $group]}]
+    if {[llength $loads] <= 4} {
+      set x [expr {($x + $driver_x) / 2}]
+      set y [expr {($y + $driver_y) / 2}]
+    }
+    incr repeaters
+    set buffer [odb::dbInst_create $block $repeater slew_buffer_eco_$repeaters]
+    set inner [odb::dbNet_create $block slew_net_eco_$repeaters]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    foreach load $group {
+      set iterm [lindex $load 0]
+      $iterm disconnect
+      $iterm connect $inner
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+  }
+}
+utl::info FLW 967 "eco: [dict size $long_nets] nets over the slew limit on their routed wire take $repeaters buffers"
+report_state "after the wire buffers"
+
+# setup on the reset paths into the collars, then hold with the margin that the top's flat timing takes off.
+# hold binds at the fast corner (90 endpoints below 0 ps, 443 below 10 ps), hardly at the slow one (worst 1.4 ps)
+repair_timing -setup -setup_margin 10 -verbose
+repair_timing -hold -hold_margin 6 -verbose
+report_state "after repair_timing"
+
+# legalize the new and resized cells only
+# a new cell abutting a routed one can leave the router no access point on the old cell's pins (DRT-1231), so
+# the moving cells keep a site clear on each side
+set moving {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $placed $name]} {
+    lappend moving $inst
+    continue
+  }
+  lassign [dict get $placed $name] master location status
+  if {$status eq "PLACED" && [[$inst getMaster] getName] eq $master && [$inst getLocation] eq $location} {
+    $inst setPlacementStatus LOCKED
+  } elseif {$status eq "PLACED"} {
+    lappend moving $inst
+  }
+}
+set_placement_padding -instances [lmap inst $moving {get_cells [$inst getName]}] -left 1 -right 1
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+check_placement -verbose
+
+# routing
+# with the old wires kept, the router still ripped up and routed the whole slice (8,420 violations after its
+# first pass) and broke an untouched net's old wire (DRT-0206). every signal wire goes instead, and the slice
+# is routed from a fresh global route, as its first route was
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -congestion_iterations 30 -allow_congestion -verbose -congestion_report_file $out/congestion_eco.rpt
+detailed_route -output_drc $out/5_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log -droute_end_iter 64 \
+  -verbose 1 -drc_report_iter_step 5
+set violations [drt::detailed_route_num_drvs]
+if {$violations > 0} {
+  utl::error FLW 965 "eco: detailed routing ended with $violations violations"
+}
+if {![design_is_routed]} {
+  utl::error FLW 966 "eco: nets are left unrouted"
+}
+check_antennas -report_file $out/eco_antennas.log
+
+# fill and supplies
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+
+report_design_area
+write_db $::env(RESULTS_DIR)/5_route.odb
+file copy -force $source_dir/5_route.sdc $::env(RESULTS_DIR)/5_route.sdc

@@ -1,0 +1,335 @@
+Slice ECO after routing
+=======================
+
+The routed slice of ``slice_routed`` failed sign-off on setup from ``rst_n``, hold on the scan links, data slew on
+the scan enables, port buffers, clock slew at 19 register clock pins and static IR drop. All but the drop came from
+the repairs of the global route stage, which that run left out so that detailed routing could start over the
+corridor's overflow. ``make slice-eco`` repairs the routed database in one scripted round
+(``flow/lda_slice/eco.tcl``), removes every signal wire and routes the slice again from a fresh global route. Its
+result is the flow variant ``eco``, checked by its own sign-off configuration ``signoff/lda_slice_eco.toml``.
+
+Commands
+--------
+
+.. code-block:: text
+
+   make slice-eco NUM_CORES=6
+   signoff run signoff/lda_slice_eco.toml --only slack,clocks,electrical,ir,routing,antenna,drc,lvs -j 4 --out build/signoff/slice-eco
+
+The stage reads ``base/6_final.odb`` with ``6_final.spef`` at both corners, times the functional mode
+(``constraints/lda_slice/func.sdc``), writes ``eco/5_route.odb`` and then runs the flow's own finish and GDS steps for
+the variant, which write ``6_final.odb``, ``.gds``, ``.spef`` and ``.v`` there. The router runs on six threads.
+``signoff/lda_slice_eco.toml`` is ``signoff/lda_slice.toml`` with the database and GDS of the ``eco`` variant.
+
+.. image:: images/lda_slice_eco.png
+
+Edits
+-----
+
+The stage works on the extracted parasitics of the routed slice. Read in one session with ``func.sdc``, they gave
+-54.6 ps of setup and 876 slew violations at the slow corner and -21.7 ps of hold at the fast one, against
+sign-off's -59.5 ps, 871 and -21.7 ps.
+
+**Clock slew.** Each failing register clock pin sits on a leaf net that reaches a second group of sinks away from its
+buffer. The worst, ``clknet_leaf_63_clk_regs``, drives six flops of ``u_pipe_ig_r1`` beside its buffer at x = 44 um and
+five of ``u_pipe_ig_r0`` at x = 20 to 24 um, across the macro column. Resizing cannot help, since every leaf buffer is
+already ``BUFx24``. Each leaf net with a register clock pin over 55 ps at the slow corner is split instead: a copy of
+its buffer on the same parent net drives the sinks that lie farther than the mean distance, from their centre. Nine
+leaf nets were split:
+
+.. code-block:: text
+
+   [INFO FLW-0962] eco: clknet_leaf_63_clk_regs (79.9 ps) gives 5 of its 12 sinks, 11.0 um from its buffer on average, to clkbuf_eco_5
+   [INFO FLW-0962] eco: clknet_leaf_118_clk_regs (83.0 ps) gives 4 of its 22 sinks, 5.1 um from its buffer on average, to clkbuf_eco_4
+
+**Port buffers.** Sign-off's 30 ports without a buffer are 12 ``scan_in`` ports, each wired straight to the first
+flop of its chain, and 18 ``scan_out`` ports, each driven by the last flop of its chain, which also feeds logic.
+``buffer_ports`` skips the scan inputs, and ``insert_buffer`` stops with a segmentation fault on a database read
+without its hierarchy, so the stage puts a ``BUFx2_ASAP7_75t_R`` at each such port through odb.
+
+**Data slew.** ``repair_design`` found 144 nets and buffered them (95 buffers, 47 cells resized), but 485 pins still
+broke the limit. With the routed parasitics it times the nets that it builds with no wire (``EST-0027``), so it leaves
+the nets whose routed wire alone breaks the limit. The worst is ``net2714``: a ``BUFx10`` at x = 74 um drives 72 scan
+enables of ``u_pipe_ig_r1`` at x = 44 to 59 um, 0.95 ns at the far pins. The stage gives each of the 46 such nets new
+buffers, one for each group of at most 16 loads at the group's centre, or halfway along the wire where a net has four
+loads or fewer (82 buffers).
+
+**Setup and hold.** After the wire buffers the session read +40.6 ps of setup, and ``repair_timing -setup`` found
+nothing to do. Hold binds at the fast corner only. Before the edits, 90 endpoints missed there and 443 lay within
+10 ps, against a worst of +1.4 ps and 40 endpoints within 10 ps at the slow corner. Most are scan links (309 ``SI``
+pins) and macro inputs. The two earlier attempts repaired hold to 10 ps and inserted 483 buffers for 351 endpoints.
+This run repairs to 6 ps, which covers the 4 to 6 ps that flat timing across both levels loses on hold inside a block,
+and inserts 254 buffers for 146 endpoints:
+
+.. code-block:: text
+
+   [INFO FLW-0960] eco after repair_timing: setup 40.6 ps, hold 6.0 ps (slow corner 7.3 ps), slew violations 10, capacitance violations 0
+
+Every cell that kept its master and place is locked while the 470 new and 47 resized cells are legalized, each
+with one free site on either side (at most 9.8 um of movement).
+
+Routing
+-------
+
+The two earlier attempts kept the old wires and routed only the 1,351 nets whose pins had changed, from
+``global_route -start_incremental`` and ``-end_incremental``. Both stopped, for these reasons:
+
+- The incremental global route counts the old wires as blockages, so it saw less than half of M2 (89,951 against
+  193,322) and 62% of M4, and its 1,258 nets overflowed 2,790 edges, 2,313 of them on M4.
+- The detailed router did not stay with those nets. After its first pass it held 181,475 um of wire, the whole
+  slice's, with 8,420 violations, and each pass took as long as in the slice's first route (11 minutes).
+- The old wires that it ripped up and rebuilt left an untouched input net in pieces (``DRT-0206`` on ``ig_flow[10]``),
+  and a new cell abutting an old one left a pin without access (``DRT-1231``).
+
+The stage now removes every signal wire, clock nets included, after legalization and runs the same global route as
+the slice's first route (``-congestion_iterations 30 -allow_congestion``), then ``detailed_route`` with the slice's
+settings. Each change was judged at global route first, in sessions that ran the stage's edits up to its global
+route. Those sessions ran from trial scripts that are not kept in the repository; only the stage itself is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global route
+     - Hold margin
+     - Hold buffers
+     - Cells legalized
+     - Overflowed edges
+   * - incremental, old wires kept (attempts 1 and 2)
+     - 10 ps
+     - 483
+     - 746
+     - 2,790 (2,313 on M4)
+   * - fresh, every signal wire removed
+     - 10 ps
+     - 483
+     - 746
+     - 0
+   * - fresh, every signal wire removed (this run)
+     - 6 ps
+     - 254
+     - 517
+     - 0
+
+.. code-block:: text
+
+   M2              193322         90102           46.61%             0 /  0 /  0
+   M3              270557        125934           46.55%             0 /  0 /  0
+   M4              211792         63164           29.82%             0 /  0 /  0
+   M5              198679         20738           10.44%             0 /  0 /  0
+   Total           874350        299938           34.30%             0 /  0 /  0
+
+None of the nine clock buffer copies and none of the 82 wire buffers stand in the corridor (y = 33.9 to 48.8 um,
+west of the eastern half). Of the 470 new cells, 17 do: seven hold buffers and ten of ``repair_design``'s buffers.
+
+The router ended with no violation after 34 iterations. It took 1 hour 40 minutes and 8.5 hours of processor time,
+against 57 minutes and 5.3 hours in ``slice_routed``, while other jobs shared the machine. The first four iterations
+took 60 minutes (51 in ``slice_routed``), and the rest 39 (6), of which 18 went to the eighth. Its memory peaked at
+12.2 GB. The whole stage, edits and GDS included, took 1 hour 47 minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 8
+     - 11 to 16
+     - 17
+     - 18 to 32
+     - 33
+   * - attempt 1, old wires kept
+     - 8,369
+     - 1,168
+     - stopped (``DRT-1231``)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - attempt 2, old wires kept
+     - 8,420
+     - 1,181
+     - 1,003
+     - stopped (``DRT-0206``)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - this run, every wire removed
+     - 10,927
+     - 2,093
+     - 1,674
+     - 101
+     - 25
+     - 13
+     - 4
+     - 1
+     - 4
+     - 2
+     - 0
+
+The last violations lay at the pin edge (``ig_flow[10]`` and ``ep_base0[24]`` against neighbouring nets on M2) and
+beside the export queue's clock gates (the root nets of their gated clocks against VDD and VSS).
+
+Sign-off
+--------
+
+.. code-block:: text
+
+   PASS  lvs          7 of 7 items passed, 75 s
+   FAIL  slack        48 of 54 items passed, 297 s
+           fail hold/func/TT: -0.006928 ns (at least 0), u_pipe_ig_r0/a_valid$_SDFF_PN0_/QN to u_pipe_ig_r0/a_time[28]$_DFF_P_/SI; 2 of 9145 endpoints miss, by 0.007568 ns in all
+           fail hold/func/FF: -0.021389 ns (at least 0), u_pipe_ig_r1/u_bank_p1/u_collar.wr_addr[4]$_DFF_P_/QN to u_pipe_ig_r1/u_bank_p1/u_sram/u_macro/waddr_in[4]; 31 of 9145 endpoints miss, by 0.1283 ns in all
+   FAIL  electrical   10 of 19 items passed, 297 s
+           fail slew/func/SS: 25 pins over; worst u_pipe_ig_r0/u_bank_p0/_335_/B 0.4205 ns (at most 0.32), u_pipe_ig_r0/u_bank_p1/_331_/B 0.4203 ns (at most 0.32)
+   PASS  routing      6 of 6 items passed, 298 s
+   PASS  clocks       15 of 15 items passed, 450 s
+   FAIL  ir           0 of 2 items passed, 536 s
+           fail drop/VDD: 0.86186 % (at most 0.75), 6.03 mV at clkbuf_eco_8 (45.522, 74.52)
+           fail drop/VSS: 0.84614 % (at most 0.75), 5.92 mV at clkbuf_eco_8 (45.522, 74.79)
+   PASS  drc          3 of 3 items passed, 651 s
+           note: the deck ran on 36 of the die's 117 windows; --seed draws others
+           note: 12961 markers lie in 13 rules that stock blocks break too, and are not judged
+   SIGNOFF FAIL lda_slice_eco (not signed off): 4 passed; failed: ir, slack, electrical; not applicable: antenna; ...
+
+The ``bist`` and ``shift`` modes fail hold and slew exactly as ``func`` does. ``antenna`` is N/A, since the kit has
+no antenna rules. Timing of paths that touch the macro is an estimate, since the macro has only a typical view.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``slice_routed``, sign-off
+     - this run, ECO session before routing (estimate)
+     - this run, sign-off
+   * - setup, slow corner
+     - -59.5 ps, 12 endpoints
+     - +40.6 ps
+     - +26.7 ps
+   * - hold, fast corner
+     - -21.7 ps, 90 endpoints
+     - +6.0 ps
+     - -21.4 ps, 31 endpoints
+   * - hold, typical corner
+     - not recorded
+     - not timed
+     - -6.9 ps, 2 endpoints
+   * - pins over the slew limit, slow corner
+     - 871, worst 0.95 ns
+     - 10
+     - 25, worst 0.42 ns
+   * - ports meeting logic with no buffer
+     - 30
+     - 0
+     - 0
+   * - ``clocks``
+     - 19 register clock pins over 60 ps, worst 77.4 ps
+     - 9 leaf nets split
+     - pass
+   * - static IR drop, VDD and VSS
+     - 0.86% and 0.90%
+     - not analyzed
+     - 0.86% and 0.85%
+   * - router violations
+     - 0
+     - not routed
+     - 0
+   * - ``routing``, ``drc``, ``lvs``
+     - pass
+     - not run
+     - pass
+   * - cells (fill excluded)
+     - 26,147
+     - 26,617
+     - 26,617
+
+The worst setup path runs from ``u_engine/u_pair_r0/keep`` through a buffered net of the export queue (fanouts of 43,
+50 and 32) into the enable of the clock gate of ``u_queue/g_entry[0]``, with +26.7 ps. The worst hold paths are:
+
+.. code-block:: text
+
+   u_pipe_ig_r1/u_bank_p1/u_collar.wr_addr[4]$_DFF_P_ -> u_pipe_ig_r1/u_bank_p1/u_sram/u_macro           -21.4 ps
+   u_pipe_ig_r0/a_valid$_SDFF_PN0_ -> u_pipe_ig_r0/a_time[28]$_DFF_P_                                     -16.1 ps
+   u_pipe_ig_r0/u_bank_p0/u_collar.wr_addr[3]$_DFF_P_ -> u_pipe_ig_r0/u_bank_p0/u_collar.wr_addr[6]$_DFF_P_  -8.5 ps
+
+Each of them ends on a clock buffer copy of the clock slew repair. The copies hang on the tree's level-4 nets, 13 to
+37 um from those nets' drivers, and seven of the nine took both clock pins of a macro into their far group. The ECO
+session timed the new clock nets with no wire, so hold was repaired against the old arrivals. Routed, the copies
+clock their sinks late:
+
+.. code-block:: text
+
+     12   53.4   39.4  132.1 ^ clkbuf_4_13_0_clk_regs/Y (BUFx24_ASAP7_75t_L)
+      5    4.6   65.9  198.0 ^ clkbuf_eco_5/Y (BUFx24_ASAP7_75t_L)
+                  0.3  198.3 ^ u_pipe_ig_r0/a_time[28]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+
+     12   53.4   39.4  132.1 ^ clkbuf_4_13_0_clk_regs/Y (BUFx24_ASAP7_75t_L)
+     10   57.3   43.6  175.7 ^ clkbuf_eco_7/Y (BUFx24_ASAP7_75t_L)
+                 14.6  190.3 ^ u_pipe_ig_r1/u_bank_p1/u_sram/u_macro/wclk (fakeregfile_128x64)
+
+The launching flops stay on their leaf nets and are clocked at 135 to 145 ps. The remaining slew misses lie in the
+ingress pipelines, at their A stage's digest inputs (``a_flow``, ``a_time``, ``a_parity``) and at two gates of each
+bank. The worst net, ``net6376``, runs from ``repair_design``'s ``BUFx2`` ``wire6379`` at x = 91 um to six loads of
+``u_pipe_ig_r0`` at x = 21 um, a buffer that ``repair_design`` chose with no wire in view.
+
+IR drop
+-------
+
+The drop is the grid's, and the ECO leaves it as it was (0.86% on VDD, 6.03 mV, at ``clkbuf_eco_8`` at the west edge
+of ``u_pipe_ig_r1``'s channel). It peaks where a rail is fed from one end only. The M5 straps stand at a pitch of 5.4
+um from an offset of 0.3 um, and the rows stop at each macro's halo, so at two channel edges the nearest strap pair
+lies over the halo, where there is no rail to join:
+
+.. list-table::
+   :header-rows: 1
+
+   * - channel edge
+     - rails start or end at
+     - nearest VDD strap on the rail
+     - rail fed from one end over
+     - drop at the edge (``slice_routed``, VDD)
+   * - west edge of ``u_pipe_ig_r1``'s channel (macro at 34.84 to 43.20 um)
+     - 44.23 um
+     - 49.03 um
+     - 4.8 um
+     - 6.0 mV (0.86%)
+   * - east edge of ``u_pipe_ig_r0``'s channel (macro at 26.42 to 34.78 um)
+     - 25.38 um
+     - 22.03 um
+     - 3.4 um
+     - 5.4 mV
+
+Away from the channel edges every rail point lies within 2.7 um of a strap on either side, and the interior of the
+same channel reads at most 3.2 mV. The same two edges in the south macro row have the same short rail ends and read
+2.7 mV and 5.1 mV, the second just under the limit of 5.25 mV. The grid change that fixes it is a VDD and VSS strap
+pair on M5 just inside each channel edge that faces a macro (within about 0.5 um of the row ends), found from the
+macro boxes as ``flow/lda_slice/pdn_corridor.tcl`` finds the channel edges, with M2 to M5 stacks on every rail. Each
+rail end is then fed within 0.5 um, and since the drop of a rail fed from one end grows with the square of its length,
+the peak should fall to about a third, an estimate. The grid is built at floorplan, so this change needs the slice
+rebuilt from its floorplan, which this ECO does not do. New M5 straps on the routed database would cut the signal
+wires on M5.
+
+Left open
+---------
+
+- Hold misses by 21.4 ps at 31 endpoints (fast corner) and by 6.9 ps at 2 (typical corner), behind the clock buffer
+  copies. The next round should keep macro clock pins on their leaf nets, put each copy beside the leaf buffer that
+  it copies, and time the new clock nets with placement parasitics (``estimate_parasitics -placement``) before hold
+  repair. None of this has been run.
+- 25 pins over the slew limit at the slow corner, worst 0.42 ns, on nets that ``repair_design`` buffered in the
+  session with no wire in view.
+- The IR drop stays at 0.86% and 0.85% against 0.75% until the grid gets the channel-edge straps above.
+- ``signoff/lda_slice_eco.toml`` has no ``[frozen]`` table yet, since every wire of the slice is routed again. Only
+  the checks named above were run on it, and ``drc`` ran on 36 of the die's 117 windows.
+- The slice's views, ``signoff/lda_slice.toml`` and the top still take the ``base`` variant.
+- The port buffers stand at the pin edge beside the input buffers, where the router spent its last iterations.
