@@ -73,9 +73,51 @@ proc free_spans {y_low y_high} {
   return $spans
 }
 
+# the other net's rail stacks under a strap
+# pdngen joins every rail to each M9 strap of its net by a stack of vias from M2 with pads up to M8, and an M8 strap
+# of one net crosses the other net's M9 straps over the rails of both nets, so the stacks of the other net's rails
+# there would short to it: 6,868 overlaps on the first build with the mesh. Those stacks go, with their pads, and each
+# such rail keeps its stacks at the other M9 straps of its net
+proc stack_layer {box} {
+  if {[$box isVia]} {
+    set via [$box getBlockVia]
+    if {$via eq "NULL"} {
+      set via [$box getTechVia]
+    }
+    return [[$via getBottomLayer] getName]
+  }
+  return [[$box getTechLayer] getName]
+}
+
+proc clear_stacks {net_name x1 y1 x2 y2} {
+  set block [ord::get_db_block]
+  set margin [ord::microns_to_dbu 0.1]
+  set removed 0
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      set layer [stack_layer $box]
+      # the rails and their V1 run the whole row, and the M9 straps the whole column: only stack parts go
+      if {![$box isVia] && $layer ni {M3 M4 M5 M6 M7 M8}} {
+        continue
+      }
+      if {[$box isVia] && $layer ni {M2 M3 M4 M5 M6 M7 M8}} {
+        continue
+      }
+      if {[$box xMax] + $margin <= $x1 || [$box xMin] - $margin >= $x2 || [$box yMax] + $margin <= $y1 \
+            || [$box yMin] - $margin >= $y2} {
+        continue
+      }
+      odb::dbSBox_destroy $box
+      incr removed
+    }
+  }
+  return $removed
+}
+
 set offset [ord::microns_to_dbu 2.7]
 set strap_count 0
 set via_count 0
+set cleared 0
 foreach net_name {VDD VSS} shift {0 5.4} {
   set net [$block findNet $net_name]
   set swire [odb::dbSWire_create $net ROUTED]
@@ -96,6 +138,13 @@ foreach net_name {VDD VSS} shift {0 5.4} {
       if {![llength $joined]} {
         continue
       }
+      set other [expr {$net_name eq "VDD" ? "VSS" : "VDD"}]
+      foreach strap [dict get $straps $other] {
+        lassign $strap x1 x2
+        if {$x2 > $a && $x1 < $b} {
+          incr cleared [clear_stacks $other $x1 $y $x2 [expr {$y + $width}]]
+        }
+      }
       odb::dbSBox_create $swire $m8 $a $y $b [expr {$y + $width}] STRIPE
       incr strap_count
       foreach x $joined {
@@ -105,4 +154,5 @@ foreach net_name {VDD VSS} shift {0 5.4} {
     }
   }
 }
-utl::info FLW 931 "power grid: $strap_count M8 straps over the rows, joined to M9 by $via_count vias"
+utl::info FLW 931 "power grid: $strap_count M8 straps over the rows, joined to M9 by $via_count vias; $cleared shapes\
+  of the other net's rail stacks under them removed"
