@@ -344,5 +344,52 @@ The worst hold path again crosses into a slice, from ``g_pipe[3].u_station.u_eg.
 ``u_slice3/u_port.u_egress/time_q[13]``, with the clock at 292.2 ps at the station and 594.7 ps at the slice's
 register (slow corner).
 
-Not run: flat timing with both levels routed and both SPEF files extracted, and ``make flat-sta`` on the sign-off
-run's views, since no sign-off run with layout and timing has been made.
+Both levels routed
+~~~~~~~~~~~~~~~~~~
+
+``make flat-sta`` on the views of the whole sign-off runs (``build/signoff/lda_slice`` on the routed slice of commit
+``9fa6093``, ``build/signoff/lda_top`` on the top of commit ``32343fb``, built on the routed slice's views), with each
+level's extracted SPEF. Every item not listed in ``signoff/pending`` passed, among them the link, the annotation of
+every driver, the slice pins' modes and, in ``shift``, all 148 clock gates open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup WNS (ps)
+     - Setup TNS (ps)
+     - Hold WNS (ps)
+     - Hold TNS (ps)
+   * - ``func``, ``bist``
+     - slow
+     - +4.2
+     - 0
+     - -56.2
+     - -4,793.4
+   * - ``func``, ``bist``
+     - fast
+     - +179.5
+     - 0
+     - -22.6
+     - -5,272.6
+   * - ``shift``
+     - slow
+     - +750.5
+     - 0
+     - -56.1
+     - -409.0
+   * - ``shift``
+     - fast
+     - +810.5
+     - 0
+     - -22.6
+     - -4,546.5
+
+The worst slow-corner hold paths start at the inputs ``ig1_time[29]`` and ``scan_in[7]``. The flat run counts the
+input budgets from the mean arrival at all 22,981 registers, most of them the slices', which the top clocks 38 to 67 ps
+before its own (the reference register is ``u_slice2/u_queue/g_entry[16].stored[29]``); sign-off of the top alone,
+which counts from the top's registers, reads -7.0 ps on the same path. The worst fast-corner hold paths are the
+slice's own scan links in the export queue (``u_slice3/u_queue/g_entry[6].stored[64]`` to
+``u_slice3/u_port.bist_cmd_q[6]``), which the slice's sign-off lists. The worst hold path of each mode and corner now
+stays on one side of the slice boundary, across which the top built on the placed views missed by up to 159 ps.

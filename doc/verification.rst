@@ -195,7 +195,9 @@ On the routed databases (``6_final.odb`` of both levels, the top's built on the 
 ``make four-state-layout`` passed with no unknown bit and the same figures, ``make scan-shift-slice`` passed 20 of 20
 chains (201 to 217 flops) and ``make scan-shift-top`` passed 104 of 104 (longest 258 flops), with all 22,981 scan
 flops of the top and its four slices on the chains. The clock trees' buffers and the hold buffers on the scan links
-are in these netlists.
+are in these netlists. On the top built on the routed slice's views (commit ``32343fb``), with buffers at its scan
+ports and beside the slices' ``scan_out`` pins, ``make scan-shift-top`` again passed 104 of 104 chains and ``make
+four-state-layout`` found no unknown control output (669 digests, 120 slice records, 114 stream beats, 2 trailers).
 
 Netlist simulation
 ------------------
@@ -203,8 +205,8 @@ Netlist simulation
 The sign-off ``gatesim`` check runs all eleven testbench runs on the synthesized and the final netlists of each level,
 from three random start states and from all ones: at the top with the slices as RTL, at the slice with the slice's
 netlist inside the top's RTL. All passed in the whole sign-off runs recorded in ``runs/signoff.csv``, including the
-march test started over AXI4-Lite (``+test=bist``) and both fault runs. At the top the final netlist was the one built
-on the placed slice's views.
+march test started over AXI4-Lite (``+test=bist``) and both fault runs. At the top the final netlist is the one built
+on the routed slice's views (commit ``32343fb``).
 
 Not run yet
 -----------

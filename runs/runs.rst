@@ -118,6 +118,24 @@ is not kept. The macro has only a typical timing view, so every timing figure he
      - 13, routed over
      - 0 router violations
      - 58.2% of 10,106 um2
+   * - `slice_eco <slice_eco.rst>`_, attempts 1 and 2
+     - ``lda_slice``
+     - ECO edits placed, detailed route stopped twice (``DRT-1231``, ``DRT-0206``)
+     - +40.6 in the ECO session before routing (estimate)
+     - not timed
+     - +10.0 in the ECO session before routing (estimate)
+     - 2,790 (incremental global route of 1,258 nets)
+     - 1,003 (router, fourth iteration of the second attempt)
+     - 26,147 cells + 699 new
+   * - `slice_eco <slice_eco.rst>`_
+     - ``lda_slice``
+     - GDS, every signal wire routed again, sign-off of slack, clocks, electrical, IR, routing, antenna, DRC and LVS
+     - +26.7 (sign-off, SS)
+     - 0
+     - -21.4 (sign-off, FF, 31 endpoints)
+     - 0
+     - 0 router violations
+     - 26,147 cells + 470 new
    * - `top_route_placed_views <top_route_placed_views.rst>`_, whole sign-off run
      - ``lda_top``
      - GDS on the placed slice views, whole sign-off run
@@ -128,3 +146,21 @@ is not kept. The macro has only a typical timing view, so every timing figure he
      - 0 router violations, 193 deck markers
      - 53.9% of 85,357 um2
 
+   * - `top_route_routed_views <top_route_routed_views.rst>`_, trial
+     - ``lda_top``
+     - GDS on the routed slice views, partial sign-off
+     - +13.8 (sign-off, SS)
+     - 0
+     - -20.4 (sign-off, shift at SS; -20.0 at FF, 119 endpoints)
+     - 0
+     - 0 router violations; 5,449 deck markers in the slices (via cells fused by the GDS merge)
+     - 54% of 85,357 um2
+   * - `top_route_routed_views <top_route_routed_views.rst>`_, whole sign-off run
+     - ``lda_top``
+     - GDS on the routed slice views, whole sign-off run
+     - +19.4 (sign-off, SS)
+     - see ``runs/signoff.csv``
+     - -7.0 (sign-off, SS)
+     - 0
+     - 0 router violations; VDD to VSS short and 1,516 deck markers on M8 and V8 (mesh over the rows)
+     - 54% of 85,357 um2

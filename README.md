@@ -11,18 +11,19 @@ scan, and targets ASAP7 at 1.125 GHz with OpenROAD-flow-scripts.
 ![lda_slice after detailed routing](runs/images/lda_slice_final.png)
 
 The design is not signed off. Both levels have been taken to GDS and through a whole `signoff run` in all three
-modes. The slice misses only a few items by small margins. The top was built and judged on the views of the placed
-slice, which are estimates, and it has not been rebuilt on the routed slice's views yet. Every miss stands in
-`signoff/pending`.
+modes. The slice misses a few items by small margins. The top is now built on the routed slice's views: its setup is
+met and its hold misses by at most 7 ps, but 81 pins miss the slew limit, the drop at the slices is three times its
+limit, and its M8 power mesh shorts VDD to VSS, whose fix is committed but not yet built and judged. Every miss stands
+in `signoff/pending`.
 
 The RTL is frozen at commit `9fa6093`. A later RTL change needs a reason from a report, a review or a failing test.
 
 ## Targets and results
 
-Figures come from the whole sign-off runs of both levels and the project's own checks, made on commit `9fa6093`
-(`runs/signoff.csv`, written by `signoff run --record`). The top's database in those runs was built on the placed
-slice's views (`runs/top_route_placed_views.rst`). Every figure that rests on the macro's typical-only timing view or
-on a slice view is an estimate.
+Figures come from the whole sign-off runs of both levels and the project's own checks (`runs/signoff.csv`, written by
+`signoff run --record`): the slice as routed on commit `9fa6093`, and the top built on its views on commit `32343fb`
+(`runs/top_route_routed_views.rst`). Every figure that rests on the macro's typical-only timing view or on a slice view
+is an estimate.
 
 | target | requirement | result | from |
 |---|---|---|---|
@@ -30,46 +31,56 @@ on a slice view is an estimate.
 | export sweep | at most 136 cycles, stalls excluded | 126 | bench `+test=workload` (`FIGURE export_cycles`) |
 | march test over AXI4-Lite on all 33 macros | passes in netlist simulation | passes on the top's synthesized and final netlists with the slices' RTL, and on the slice's netlists (sign-off `gatesim`, `+test=bist`, `+test=bist_fault`) | whole sign-off runs |
 | coverage | 90% of lines and branches | top 99.7% and 99.3%, slice 100% and 100% | sign-off `coverage` |
-| slice setup and hold, all modes, SS/TT/FF, extracted | no violation | setup -59 ps (12 endpoints, `rst_n` into the collars), hold -22 ps (90 scan links at FF) (**open**) | [runs/slice_routed.rst](runs/slice_routed.rst) |
-| top setup and hold, all modes, extracted | no violation | setup -5.66 ns, hold -6.18 ns at the slices' pins, on the placed slice views (**open**) | [runs/top_route_placed_views.rst](runs/top_route_placed_views.rst) |
-| flat timing across both levels | all modes, slow and fast, no violation | setup -162.6 ps (slow), hold -158.9 ps (slow) and -155.4 ps (fast) across the slice boundary, with the top built on the placed slice's views (**open**) | `make flat-sta` on both sign-off runs' netlists and SPEF |
+| slice setup and hold, all modes, SS/TT/FF, extracted | no violation | setup -59 ps (12 endpoints, `rst_n` into the collars), hold -22 ps (90 scan links at FF) (**open**); the ECO stage reaches setup +26.7 ps and hold -21.4 ps, not yet taken | [runs/slice_routed.rst](runs/slice_routed.rst), [runs/slice_eco.rst](runs/slice_eco.rst) |
+| top setup and hold, all modes, extracted | no violation | setup +19.4 ps; hold -7.0 ps (1 input at SS), -4.1 ps (6 endpoints at FF), -6.9 ps in shift (**open**) | [runs/top_route_routed_views.rst](runs/top_route_routed_views.rst) |
+| flat timing across both levels | all modes, slow and fast, no violation | setup +4.2 ps; hold -56.2 ps at the top's inputs (slow; the flat input budgets count from the slices' registers) and -22.6 ps on the slice's own scan links (fast) (**open**) | `make flat-sta`, [doc/signoff.rst](doc/signoff.rst) |
 | slice routing | no global-route overflow, no DRC | 13 overflowed global-route edges, routed over; 0 router violations | [runs/slice_routed.rst](runs/slice_routed.rst) |
-| top routing | no overflow, no DRC | 0 overflow, 0 router violations; 193 deck markers in the power grid's via stacks (**open**) | [runs/top_route_placed_views.rst](runs/top_route_placed_views.rst) |
-| IR drop | 0.75% slice, 2.25% top | slice 0.86% VDD, 0.90% VSS; top 27.0% VDD at the placed views' slice clock buffers (**open**) | sign-off `ir` |
+| top routing | no overflow, no DRC | 0 overflow, 0 router violations; a VDD to VSS short and 1,516 deck markers on M8 and V8 from the mesh over the rows (**open**, fix committed in `b85ab65`, not yet built) | [runs/top_route_routed_views.rst](runs/top_route_routed_views.rst) |
+| IR drop | 0.75% slice, 2.25% top | slice 0.86% VDD, 0.90% VSS; top 6.58% VDD and 6.09% VSS at the slices, from the bumps, on the grid with the short (**open**) | sign-off `ir` |
 | slice cells | estimate 22,000, ceiling 44,000 | 22,355 at synthesis, 26,147 routed | `make check-targets-slice` |
-| top's own cells | estimate 15,000, ceiling 30,000 | 25,000 at synthesis, 33,400 routed | `make check-targets-top` |
+| top's own cells | estimate 15,000, ceiling 30,000 | 25,000 at synthesis, 35,150 routed | `make check-targets-top` |
 | slice outline | 1.5:1, start utilization 54% | outline 1.490:1 (core 1.500:1), 54.4% | `make check-targets-slice` |
 | top outline | 1.3:1, start utilization 52% | outline 1.295:1 (core 1.300:1), 52.5% | `make check-targets-top` |
 | channel between stacked slices | at most 12 um | 3.78 um | `make check-targets-top` |
-| SLVT share | at most 35% at each level | slice 22.0%, top 6.0% (routed) | `make check-targets-*` |
+| SLVT share | at most 35% at each level | slice 22.0%, top 5.7% (routed) | `make check-targets-*` |
 | scan chains | at most 300 flops | slice 20 of 201 to 217; top 24 of 116 to 258, with 80 through the slices; every chain shifts in simulation | `make check-targets-*`, `make scan-shift-*` |
 | control outputs after reset | never unknown | none unknown on RTL, synthesized and routed netlists | `make four-state*` |
 | slice clock tree | balanced, macros on the register tree | insertion 216 to 322 ps, skew 70 ps (slow); 19 clock pins over the 60 ps slew limit at TT (**open**) | [runs/slice_routed.rst](runs/slice_routed.rst) |
-| top clock trees | `clk` and `aclk` balanced | `aclk` mean 13.3 ps after `clk` (slow), 10.7 ps before it (fast); `clk` skew 46.5 ps | [runs/top_route_placed_views.rst](runs/top_route_placed_views.rst) |
+| top clock trees | `clk` and `aclk` balanced, slices level with the top's registers | `aclk` mean 26.8 ps after `clk` (slow), 15.9 ps before it (fast); `clk` skew 49.2 ps, insertion 551 ps (slow); slices' registers 38 to 67 ps before the top's (slow) | [runs/top_route_routed_views.rst](runs/top_route_routed_views.rst) |
 
 ## Closed and open
 
 Closed: the specification, interface and review table (`doc/`), the reference model with its case files, the RTL of
 both levels at full size, the top-level testbench (eleven runs) with coverage and mutants at both levels, scan at both
 levels (stitched by location and clock domain, shifted in simulation), the four-state check, clock trees and routing
-to GDS at both levels, the slice's routed abstract (one corner a session, without a driver on the inputs), the hand-off
-views (`make handoff`), and the project's target checks, each seen failing once on a bad input (`doc/signoff.rst`,
+to GDS at both levels, the slice's routed abstract (one corner a session, without a driver on the inputs), the top
+built on it with its own clock feed to each slice, the slice's GDS merged into the top's under its own via names, the
+power grid's M5 to M8 via stacks (no M6 or V7 marker), the shift mode's timing of `scan_out[1]`, the hand-off views
+(`make handoff`), and the project's target checks, each seen failing once on a bad input (`doc/signoff.rst`,
 `doc/verification.rst`).
 
 Open (each with its figure in `signoff/pending`):
-- the top has not been rebuilt on the routed slice's views; its slack, electrical and drop misses come from the placed
-  views, whose `clk` and `scan_en` pins carry 1,566 fF and 5,155 fF (the routed views carry 15 fF and 1.3 fF);
-- the top's power grid: 193 deck markers in the M5 to M8 via stacks over the slices and the DMA buffer;
+- the top's M8 mesh over the rows shorts VDD to VSS through the rail stacks under it, with 1,516 deck markers on M8
+  and V8; the fix (commit `b85ab65`, no overlap on its floorplan) has not been built through sign-off;
+- the top's drop at the slices, 6.58% and 6.09% against 2.25%, judged on the grid with the short; each slice draws
+  83.5 mW in its own run, about twice the specification's estimate, through 0.576 um M8 straps;
+- the top's hold, -7.0 ps at one input and -6.9 ps at one scan input, and 81 pins over the slew limit, most at the
+  buffers beside the slices' unbuffered `scan_out` pins; no ECO stage has been written for the top;
 - the slice's last misses: 12 setup endpoints from `rst_n` (-59 ps), 90 hold endpoints on scan links at FF (-22 ps),
-  871 scan-enable pins over the slew limit, 19 clock pins over 60 ps at TT, scan inputs without a port buffer, and a
-  drop of 0.86% and 0.90% against 0.75%; no ECO stage has been written yet;
+  871 scan-enable pins over the slew limit, 19 clock pins over 60 ps at TT, 30 scan ports without a port buffer, and a
+  drop of 0.86% and 0.90% against 0.75% at two channel edges whose rails are fed from one end (a grid fix that needs the
+  slice built again from its floorplan);
+- the slice's ECO stage (`make slice-eco`) routes clean, meets setup and cuts the slew misses from 871 to 25 pins, but
+  misses hold by 21.4 ps behind its clock buffer copies, so the slice's views and the top still take the routed slice
+  before the ECO;
 - 13 global-route overflows in the slice's corridor, cleared by detailed routing (review findings R1 and S8);
-- the top's `scan_out[1]` is untimed in every mode, cause not traced;
+- `levels` at the top waits for the slice's own run to pass;
 - the locked limits budget `scan_out` in `shift` only and the functional outputs in `func` and `bist` only, so the
   `constrained` items cannot all pass (the fix belongs in the limits);
-- flat timing misses the hold at every slice input by up to 159 ps, because the top's tree was balanced against
-  views that carry no slice clock latency; the `levels` check needs the slice's GDS in the top's configuration once the
-  top is rebuilt on the routed views;
+- flat timing misses hold by 56.2 ps at the top's inputs, whose flat budgets count from the slices' registers, and by
+  22.6 ps on the slice's own scan links;
+- `make signoff` from a clean checkout has not run to its end: a run of commit `c6b84a3` was stopped in the slice's
+  detailed routing, since that commit's top tree would not have met the routed views;
 - four surviving mutants, which pass the bars and which no test at the ports can catch (`doc/verification.rst`).
 
 ## Tools
@@ -83,11 +94,13 @@ Icarus Verilog, KLayout and Python 3 with pytest (`.ci/run` installs pytest).
 The test command is `make ci`, which `.ci/run` calls after installing what it needs. It runs `signoff run --only
 lock,design,bench,mutants,coverage` at both levels, the model's tests, the slice through global placement with its
 floorplan check, and `signoff run --early` on the placed slice and on the top synthesized over the placed slice's views.
-It took 11 minutes on this machine at commit `a6ffdde`, from a clean clone with an empty HOME.
+It took 19 minutes on this machine at commit `1add1db`, from a clean clone with an empty HOME, while other runs shared
+the machine.
 
 | command | what it does |
 |---|---|
 | `make slice-place`, `slice-cts`, `slice-route`, `slice-final` | `lda_slice` by stage to GDS under `build/lda_slice` |
+| `make slice-eco` | the ECO stage on the routed slice, into the flow variant `eco` (not yet the slice's product) |
 | `make slice-abstract` | the routed slice's LEF and one Liberty view a corner, each in its own session |
 | `make top-place`, `top-cts`, `top-route`, `top-final` | `lda_top` by stage to GDS, with the slice as a hardened block |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each, then the project's own checks |
