@@ -378,9 +378,11 @@ utl::info FLW 966 [format "clock tree: aclk mean arrival %+.1f ps from clk after
   $difference $count $early]
 
 # timing repair on the built tree
+# most hold buffers go on the scan links, and with the mesh's floorplan hold repair stopped at the default limit of
+# 20% of the instances (RSZ-0060 after 6,555 buffers, 3,933 endpoints), so it may add up to 30%
 source $::env(TOP_FLOW_SDC)
 estimate_parasitics -placement
-repair_timing_helper
+repair_timing_helper -max_buffer_percent 30
 detailed_placement
 estimate_parasitics -placement
 report_worst_slack -max
