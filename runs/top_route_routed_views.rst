@@ -209,9 +209,20 @@ On this database: ``make check-targets-top`` passed every target (utilization 52
 scan-shift-top`` shifted all 104 chains; ``make four-state-layout`` found no control output unknown; ``make
 flat-sta`` failed nothing outside ``signoff/pending`` (``doc/signoff.rst``).
 
+Build with the mesh fix
+-----------------------
+
+``make top-final NUM_CORES=6`` on commit ``b85ab65`` laid the floorplan again with the other net's stacks removed
+(``[INFO FLW-0931] power grid: 54 M8 straps over the rows, joined to M9 by 760 vias; 25380 shapes of the other net's
+rail stacks under them removed``), and the same diagnostic found no overlap of the two nets on M8 or its vias. The
+tree stage then stopped: hold repair found 3,933 endpoints, against 3,668 on the build above, and reached the default
+limit of 20% of the instances (``[ERROR RSZ-0060] Max buffer count reached`` after 6,555 buffers, -30.6 ps left at
+``g_pipe[1].u_station.rec_data[16]``). The limit is now 30%; that build had not reached sign-off when this record was
+written.
+
 Not checked
 -----------
 
-- The build with the mesh fix (commit ``b85ab65``).
+- The top with the mesh fix through routing and sign-off: its short, its M8 and V8 markers and its drop.
 - The fast-corner latency of the slice views in ``flow/lda_top/clock_report.tcl``, which reads the slow view only.
 - Feeds on M7, and a slice grid with wider M8 over the slices.

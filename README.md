@@ -61,7 +61,8 @@ power grid's M5 to M8 via stacks (no M6 or V7 marker), the shift mode's timing o
 
 Open (each with its figure in `signoff/pending`):
 - the top's M8 mesh over the rows shorts VDD to VSS through the rail stacks under it, with 1,516 deck markers on M8
-  and V8; the fix (commit `b85ab65`, no overlap on its floorplan) has not been built through sign-off;
+  and V8; the fix (commit `b85ab65`, no overlap on its floorplan) has not been built through sign-off: its build
+  stopped at the tree stage on hold repair's buffer limit, which is now raised;
 - the top's drop at the slices, 6.58% and 6.09% against 2.25%, judged on the grid with the short; each slice draws
   83.5 mW in its own run, about twice the specification's estimate, through 0.576 um M8 straps;
 - the top's hold, -7.0 ps at one input and -6.9 ps at one scan input, and 81 pins over the slew limit, most at the
