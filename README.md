@@ -55,9 +55,8 @@ both levels at full size, the top-level testbench (eleven runs) with coverage an
 levels (stitched by location and clock domain, shifted in simulation), the four-state check, clock trees and routing
 to GDS at both levels, the slice's routed abstract (one corner a session, without a driver on the inputs), the top
 built on it with its own clock feed to each slice, the slice's GDS merged into the top's under its own via names, the
-power grid's M5 to M8 via stacks (no M6 or V7 marker), the shift mode's timing of `scan_out[1]`, the hand-off views
-(`make handoff`), and the project's target checks, each seen failing once on a bad input (`doc/signoff.rst`,
-`doc/verification.rst`).
+power grid's M5 to M8 via stacks (no M6 or V7 marker), the shift mode's timing of `scan_out[1]`, and the project's
+target checks, each seen failing once on a bad input (`doc/signoff.rst`, `doc/verification.rst`).
 
 Open (each with its figure in `signoff/pending`):
 - the top's M8 mesh over the rows shorts VDD to VSS through the rail stacks under it, with 1,516 deck markers on M8
@@ -80,6 +79,7 @@ Open (each with its figure in `signoff/pending`):
   `constrained` items cannot all pass (the fix belongs in the limits);
 - flat timing misses hold by 56.2 ps at the top's inputs, whose flat budgets count from the slices' registers, and by
   22.6 ps on the slice's own scan links;
+- `make handoff` has been tried piece by piece, not run to its end;
 - `make signoff` from a clean checkout has not run to its end: a run of commit `c6b84a3` was stopped in the slice's
   detailed routing, since that commit's top tree would not have met the routed views;
 - four surviving mutants, which pass the bars and which no test at the ports can catch (`doc/verification.rst`).
@@ -113,7 +113,8 @@ the machine.
 | `make slice-check-floorplan` | the slice's floorplan and scan targets on the placed database (CI) |
 | `make test` | the model's tests |
 
-Each stage reruns when the content of its inputs changes. `build/` may be a link to a cache folder.
+Each stage reruns when the content of its inputs or its command line changes, the thread count included, so give
+every target the same `NUM_CORES` (6, the default). `build/` may be a link to a cache folder.
 
 ## Layout of the repository
 
