@@ -217,7 +217,10 @@ Build with the mesh fix
 rail stacks under them removed``), and the same diagnostic found no overlap of the two nets on M8 or its vias. The
 tree stage then stopped: hold repair found 3,933 endpoints, against 3,668 on the build above, and reached the default
 limit of 20% of the instances (``[ERROR RSZ-0060] Max buffer count reached`` after 6,555 buffers, -30.6 ps left at
-``g_pipe[1].u_station.rec_data[16]``). The limit is now 30%; that build had not reached sign-off when this record was
+``g_pipe[1].u_station.rec_data[16]``). The limit is now 30% (commit ``cf4cc79``). Built again with it, the tree stage
+passed and global routing ended with no overflow; its repair left setup at -22.1 ps on four endpoints at
+``u_slice3/rst_n`` and added 707 hold buffers, and the diagnostic found no overlap of the two nets in the global
+route's database. Detailed routing, the final stage and sign-off of that build had not ended when this record was
 written.
 
 Not checked
