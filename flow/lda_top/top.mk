@@ -30,9 +30,8 @@ TOP_ORFS = $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile NUM_CORES=$
 	DONT_USE_CELLS='$(DONT_USE_CELLS)' DESIGN_CONFIG=flow/lda_top/config.mk WORK_HOME=$(TOP_WORK)
 # each stamp also holds its command, so a setting given on the command line reruns its stage
 TOP_SETTINGS := flow/lda_top/config.mk $(wildcard constraints/lda_top/*)
-TOP_FLOORPLAN := flow/lda_top/floorplan.tcl flow/lda_top/pins.tcl flow/lda_top/pdn.tcl flow/lda_top/pdn_mesh.tcl \
-	flow/lda_top/scan_swap.tcl \
-	flow/lda_top/south_pins.txt
+TOP_FLOORPLAN := flow/lda_top/floorplan.tcl flow/lda_top/pins.tcl flow/lda_top/pdn.tcl \
+	flow/lda_top/scan_swap.tcl flow/lda_top/south_pins.txt scripts/check_grid.py
 TOP_PLACE := flow/lda_top/place_before.tcl flow/lda_top/scan_stitch.tcl
 TOP_BACKEND := flow/lda_top/backend.mk
 TOP_CLOCK := flow/lda_top/cts_before.tcl flow/lda_top/cts_after.tcl flow/lda_top/slice_view.tcl \
@@ -52,7 +51,8 @@ top-synth: $(TOP_VIEWS)
 top-floorplan: top-synth
 	$(STAMP) $(TOP_STAMPS)/floorplan --inputs $(TOP_STAMPS)/synth $(TOP_SETTINGS) $(TOP_FLOORPLAN) \
 		--outputs $(TOP_RESULTS)/2_floorplan.odb -- \
-		$(TOP_ORFS) do-floorplan
+		sh -c "$(TOP_ORFS) do-floorplan && \
+		openroad -no_init -exit -threads $(TOP_CORES) -python scripts/check_grid.py -- --odb $(TOP_RESULTS)/2_floorplan.odb"
 
 top-place: top-floorplan
 	$(STAMP) $(TOP_STAMPS)/place --inputs $(TOP_STAMPS)/floorplan $(TOP_SETTINGS) $(TOP_PLACE) \
