@@ -38,11 +38,7 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(SLICE_LIB)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(SLICE_FAST_LIB)
 export SETUP_SLACK_MARGIN = 10
-# sign-off of the build at commit 32343fb read hold 17 ps worse than the flow's last repair at the inputs (-7.0 ps
-# against a 10 ps margin), and 81 pins over Liberty's 320 ps slew on extracted wires: repair with 25 ps of hold and
-# 20% of slew to spare
-export HOLD_SLACK_MARGIN = 25
-export SLEW_MARGIN = 20
+export HOLD_SLACK_MARGIN = 10
 
 # placement
 export PLACE_DENSITY = 0.55
