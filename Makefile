@@ -83,18 +83,20 @@ slice-final: slice-route
 		! grep -E '^(\[ERROR|Error)' $(SLICE_LOGS)/clock_slow.log $(SLICE_LOGS)/clock_fast.log"
 
 # eco on the routed slice: port buffers, slew, setup, hold and clock slew repair, then the whole slice routed again,
-# into the flow variant eco. it still misses hold and slew at sign-off (runs/slice_eco.rst), so the slice's views, its
-# sign-off and the top still take the base variant. the router's result follows its thread count, so the eco runs on
-# six threads whatever NUM_CORES says
+# into the flow variant eco. the slice's views, its sign-off and the top still take the base variant
+# (runs/slice_eco.rst). the router's result follows its thread count, so the eco runs on six threads whatever
+# NUM_CORES says. the eco session also loads the typical corner, where sign-off found hold misses too
 SLICE_ECO_RESULTS := $(SLICE_WORK)/results/asap7/lda_slice/eco
 SLICE_ECO_LOGS := $(SLICE_WORK)/logs/asap7/lda_slice/eco
 SLICE_ECO_ORFS = $(SLICE_ORFS) FLOW_VARIANT=eco NUM_CORES=6
+SLICE_ECO_CORNERS = CORNERS='slow typ fast' TYP_LIB_FILES='\$$(TC_NLDM_LIB_FILES) \$$(ADDITIONAL_LIBS)'
 slice-eco: slice-final
 	$(STAMP) $(SLICE_STAMPS)/eco --inputs $(SLICE_STAMPS)/final $(SLICE_SETTINGS) flow/lda_slice/eco.tcl \
 		flow/lda_slice/eco_report.tcl \
 		--outputs $(addprefix $(SLICE_ECO_RESULTS)/6_final,.odb .gds .spef .v) $(SLICE_WORK)/reports/eco_summary.txt -- \
 		sh -c "rm -f $(SLICE_ECO_RESULTS)/5_route.odb $(SLICE_ECO_RESULTS)/6_final.* && \
-		$(SLICE_ECO_ORFS) run RUN_SCRIPT=flow/lda_slice/eco.tcl RUN_LOG_NAME_STEM=5_eco ECO_SOURCE=$(SLICE_RESULTS) && \
+		$(SLICE_ECO_ORFS) run RUN_SCRIPT=flow/lda_slice/eco.tcl RUN_LOG_NAME_STEM=5_eco ECO_SOURCE=$(SLICE_RESULTS) \
+		$(SLICE_ECO_CORNERS) && \
 		test -f $(SLICE_ECO_RESULTS)/5_route.odb && ! grep -E '^Error' $(SLICE_ECO_LOGS)/5_eco.log && \
 		$(SLICE_ECO_ORFS) do-finish POST_FINAL_REPORT_TCL=flow/lda_slice/eco_report.tcl && $(SLICE_ECO_ORFS) do-gds"
 

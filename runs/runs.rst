@@ -127,7 +127,7 @@ is not kept. The macro has only a typical timing view, so every timing figure he
      - 2,790 (incremental global route of 1,258 nets)
      - 1,003 (router, fourth iteration of the second attempt)
      - 26,147 cells + 699 new
-   * - `slice_eco <slice_eco.rst>`_
+   * - `slice_eco <slice_eco.rst>`_, round 1
      - ``lda_slice``
      - GDS, every signal wire routed again, sign-off of slack, clocks, electrical, IR, routing, antenna, DRC and LVS
      - +26.7 (sign-off, SS)
@@ -136,6 +136,15 @@ is not kept. The macro has only a typical timing view, so every timing figure he
      - 0
      - 0 router violations
      - 26,147 cells + 470 new
+   * - `slice_eco <slice_eco.rst>`_, round 2
+     - ``lda_slice``
+     - GDS, repair on global-route parasitics, sign-off of slack, clocks, electrical, IR, routing, DRC and LVS
+     - +41.3 (sign-off, SS)
+     - 0
+     - +0.5 (sign-off, FF)
+     - 23, routed over
+     - 0 router violations
+     - 26,147 cells + 1,064 new
    * - `top_route_placed_views <top_route_placed_views.rst>`_, whole sign-off run
      - ``lda_top``
      - GDS on the placed slice views, whole sign-off run

@@ -4,9 +4,14 @@ Slice ECO after routing
 The routed slice of ``slice_routed`` failed sign-off on setup from ``rst_n``, hold on the scan links, data slew on
 the scan enables, port buffers, clock slew at 19 register clock pins and static IR drop. All but the drop came from
 the repairs of the global route stage, which that run left out so that detailed routing could start over the
-corridor's overflow. ``make slice-eco`` repairs the routed database in one scripted round
+corridor's overflow. ``make slice-eco`` repairs the routed database in one scripted session
 (``flow/lda_slice/eco.tcl``), removes every signal wire and routes the slice again from a fresh global route. Its
 result is the flow variant ``eco``, checked by its own sign-off configuration ``signoff/lda_slice_eco.toml``.
+
+The stage has been run in two rounds. Round 1 repaired hold on the extracted parasitics, with the clock buffer
+copies at the centre of their far sinks, and missed hold at sign-off behind those copies. Round 2 places the copies
+beside their leaf buffers and repairs slew, setup and hold again on the parasitics of the new global route. The
+sections Edits to IR drop describe round 1, and section Round 2 the present script.
 
 Commands
 --------
@@ -14,9 +19,9 @@ Commands
 .. code-block:: text
 
    make slice-eco NUM_CORES=6
-   signoff run signoff/lda_slice_eco.toml --only slack,clocks,electrical,ir,routing,antenna,drc,lvs -j 4 --out build/signoff/slice-eco
+   signoff run signoff/lda_slice_eco.toml --only slack,clocks,electrical,ir,routing,drc,lvs -j 4 --out build/signoff/slice-eco
 
-The stage reads ``base/6_final.odb`` with ``6_final.spef`` at both corners, times the functional mode
+The stage reads ``base/6_final.odb`` with ``6_final.spef`` at the slow, typical and fast corners, times the functional mode
 (``constraints/lda_slice/func.sdc``), writes ``eco/5_route.odb`` and then runs the flow's own finish and GDS steps for
 the variant, which write ``6_final.odb``, ``.gds``, ``.spef`` and ``.v`` there. The router runs on six threads.
 ``signoff/lda_slice_eco.toml`` is ``signoff/lda_slice.toml`` with the database and GDS of the ``eco`` variant.
@@ -58,8 +63,8 @@ loads or fewer (82 buffers).
 nothing to do. Hold binds at the fast corner only. Before the edits, 90 endpoints missed there and 443 lay within
 10 ps, against a worst of +1.4 ps and 40 endpoints within 10 ps at the slow corner. Most are scan links (309 ``SI``
 pins) and macro inputs. The two earlier attempts repaired hold to 10 ps and inserted 483 buffers for 351 endpoints.
-This run repairs to 6 ps, which covers the 4 to 6 ps that flat timing across both levels loses on hold inside a block,
-and inserts 254 buffers for 146 endpoints:
+Round 1 repaired to 6 ps, which covers the 4 to 6 ps that flat timing across both levels loses on hold inside a block,
+and inserted 254 buffers for 146 endpoints:
 
 .. code-block:: text
 
@@ -104,7 +109,7 @@ route. Those sessions ran from trial scripts that are not kept in the repository
      - 483
      - 746
      - 0
-   * - fresh, every signal wire removed (this run)
+   * - fresh, every signal wire removed (round 1)
      - 6 ps
      - 254
      - 517
@@ -165,7 +170,7 @@ took 60 minutes (51 in ``slice_routed``), and the rest 39 (6), of which 18 went 
      -
      -
      -
-   * - this run, every wire removed
+   * - round 1, every wire removed
      - 10,927
      - 2,093
      - 1,674
@@ -202,16 +207,16 @@ Sign-off
            note: 12961 markers lie in 13 rules that stock blocks break too, and are not judged
    SIGNOFF FAIL lda_slice_eco (not signed off): 4 passed; failed: ir, slack, electrical; not applicable: antenna; ...
 
-The ``bist`` and ``shift`` modes fail hold and slew exactly as ``func`` does. ``antenna`` is N/A, since the kit has
-no antenna rules. Timing of paths that touch the macro is an estimate, since the macro has only a typical view.
+The ``bist`` and ``shift`` modes fail hold and slew exactly as ``func`` does. Round 1 also named ``antenna``,
+which is N/A, since the kit has no antenna rules. Timing of paths that touch the macro is an estimate, since the macro has only a typical view.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - ``slice_routed``, sign-off
-     - this run, ECO session before routing (estimate)
-     - this run, sign-off
+     - round 1, ECO session before routing (estimate)
+     - round 1, sign-off
    * - setup, slow corner
      - -59.5 ps, 12 endpoints
      - +40.6 ps
@@ -319,16 +324,201 @@ the peak should fall to about a third, an estimate. The grid is built at floorpl
 rebuilt from its floorplan, which this ECO does not do. New M5 straps on the routed database would cut the signal
 wires on M5.
 
+Round 2
+-------
+
+Round 2 changes three things in ``flow/lda_slice/eco.tcl``. Macro clock pins stay on their leaf nets, and only
+register clock pins go to a copy. Each copy is placed beside the leaf buffer that it copies and legalized there. Slew,
+setup and hold are then repaired a second time after the fresh global route, on its parasitics
+(``estimate_parasitics -global_routing``), so that the new clock nets and the nets that ``repair_design`` builds are
+timed with their wire. Hold is repaired to 6 ps. The session also loads the typical corner (``CORNERS`` of the
+stage's run step), so that hold repair sees it. The new and changed cells are legalized between
+``global_route -start_incremental`` and ``-end_incremental``.
+
+.. code-block:: text
+
+   make -o slice-final slice-eco NUM_CORES=6
+   signoff run signoff/lda_slice_eco.toml --only slack,clocks,electrical,ir,routing,drc,lvs -j 4 --out build/signoff/slice-eco
+
+``-o slice-final`` keeps make from running the base variant's placement and clock reports again, whose stamps were out
+of date. Every base stage was up to date, and the ECO stage's own stamp is written as with plain ``make slice-eco``.
+
+The session's worst slacks, from its ``FLW-0960`` lines:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point in the session
+     - Parasitics
+     - Setup, slow corner
+     - Hold, fast
+     - Hold, typical
+     - Hold, slow
+     - Slew violations
+   * - before the edits
+     - extracted
+     - -54.6 ps
+     - -21.7 ps
+     - -13.7 ps
+     - +1.4 ps
+     - 876
+   * - after the wire buffers and setup repair
+     - extracted, new nets without wire
+     - +40.6 ps
+     - -32.2 ps
+     - -13.7 ps
+     - +1.4 ps
+     - 10
+   * - fresh global route
+     - global route
+     - -31.5 ps
+     - -52.1 ps
+     - -45.7 ps
+     - -28.9 ps
+     - 178
+   * - after repair at global route
+     - global route
+     - +36.9 ps
+     - +6.0 ps
+     - +7.9 ps
+     - +6.1 ps
+     - 43
+   * - before detailed routing
+     - global route
+     - +29.1 ps
+     - +6.0 ps
+     - +7.9 ps
+     - +6.1 ps
+     - 43
+
+At global route ``repair_design`` found 72 slew violations and inserted 134 buffers. ``repair_timing -hold`` found
+419 endpoints and inserted 715 hold buffers (254 in round 1, repaired on the extracted parasitics). Of the 43 slew
+violations left at global route, the worst are scan enables of ``u_engine/u_pair_r1`` (363 ps against 320 ps).
+The two legalizations moved 263 and 851 cells, at most 9.8 and 5.6 um. The fresh global route overflowed 23 edges
+(0 in round 1), which detailed routing cleared.
+
+The router ended with no violation after 12 iterations. It took 1 hour 7 minutes and 5.9 hours of processor time,
+and its memory peaked at 12.6 GB. The whole stage, edits and GDS included, took 1 hour 27 minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6 and 7
+     - 8 to 10
+     - 11
+   * - round 2
+     - 11,479
+     - 1,906
+     - 1,416
+     - 108
+     - 34
+     - 28
+     - 27
+     - 2
+     - 0
+
+Sign-off of round 2:
+
+.. code-block:: text
+
+   PASS  lvs          7 of 7 items passed, 83 s
+   PASS  routing      6 of 6 items passed, 303 s
+   PASS  electrical   19 of 19 items passed, 352 s
+   PASS  slack        54 of 54 items passed, 352 s
+   FAIL  clocks       12 of 15 items passed, 501 s
+           fail slew/func/TT: 115.62 ps (at most 60), u_pipe_ig_r0/a_time[28]$_DFF_P_/CLK; 5 of 4241 pins over
+   FAIL  ir           0 of 2 items passed, 552 s
+           fail drop/VDD: 0.82414 % (at most 0.75), 5.77 mV at u_pipe_ig_r1/d_index[4]$_DFF_P_ (45.279, 78.84)
+           fail drop/VSS: 0.85886 % (at most 0.75), 6.01 mV at u_pipe_ig_r1/d_index[3]$_DFF_P_ (45.225, 78.57)
+   PASS  drc          3 of 3 items passed, 662 s
+           note: the deck ran on 36 of the die's 117 windows; --seed draws others
+   SIGNOFF FAIL lda_slice_eco (not signed off): 5 passed; failed: ir, clocks; ...
+
+The ``bist`` and ``shift`` modes fail clock slew exactly as ``func`` does. Timing of paths that touch the macro is an
+estimate, since the macro has only a typical view.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - round 1, sign-off
+     - round 2, ECO session before routing (estimate)
+     - round 2, sign-off
+   * - setup, slow corner
+     - +26.7 ps
+     - +29.1 ps
+     - +41.3 ps
+   * - hold, fast corner
+     - -21.4 ps, 31 endpoints
+     - +6.0 ps
+     - +0.5 ps
+   * - hold, typical corner
+     - -6.9 ps, 2 endpoints
+     - +7.9 ps
+     - +10.3 ps
+   * - hold, slow corner
+     - met, figure not recorded
+     - +6.1 ps
+     - +11.4 ps
+   * - pins over the slew limit, slow corner
+     - 25, worst 0.42 ns
+     - 43
+     - 0
+   * - ``clocks``
+     - pass
+     - not checked
+     - 5 register clock pins over 60 ps at the typical corner, worst 115.6 ps
+   * - static IR drop, VDD and VSS
+     - 0.86% and 0.85%
+     - not analyzed
+     - 0.82% and 0.86%
+   * - router violations
+     - 0
+     - not routed
+     - 0
+   * - ``routing``, ``drc``, ``lvs``
+     - pass
+     - not run
+     - pass
+   * - cells (fill excluded)
+     - 26,617
+     - not counted
+     - 27,211
+
+The worst paths of round 2 at sign-off:
+
+.. code-block:: text
+
+   setup/func/SS: +41.3 ps, rst_n to u_pipe_ig_r0/u_bank_p0/u_collar.rd_en$_SDFF_PN0_/D
+   hold/func/FF:   +0.5 ps, u_pipe_ig_r1/u_bank_p1/u_collar.wr_bit$_DFF_P_/QN to u_pipe_ig_r1/u_bank_p1/u_sram/u_macro/wdata_in[61]
+   hold/func/TT:  +10.3 ps, u_pipe_ig_r1/d_flow[15]$_DFF_P_/QN to u_pipe_ig_r1/d_flow[14]$_DFF_P_/SI
+   hold/func/SS:  +11.4 ps, u_queue/read_pointer[0]$_SDFFE_PN0P_/QN to u_queue/g_entry[12].stored[42]$_DFF_P_/SI
+
+The 6 ps margin at global route left 0.5 ps at the fast corner once extracted, on a write data pin of a macro whose
+clock arrives 59 ps after its collar's flops (202.3 ps against 143.0 ps in the flow's final report). The five pins
+over the clock slew limit are all the sinks of ``clkbuf_eco_5``, the copy of ``clkbuf_leaf_63_clk_regs``. Placed
+beside its leaf buffer at x = 47.1 um, it drives five flops of ``u_pipe_ig_r0`` at x = 19.8 to 24.0 um, across the
+macro column, over one wire. The other eight copies reach their sinks within the limit. A copy whose far group lies
+across a macro needs to stand at that group, as in round 1, which is safe now that hold is repaired on the global
+route's parasitics with the copy's wire in view.
+
 Left open
 ---------
 
-- Hold misses by 21.4 ps at 31 endpoints (fast corner) and by 6.9 ps at 2 (typical corner), behind the clock buffer
-  copies. The next round should keep macro clock pins on their leaf nets, put each copy beside the leaf buffer that
-  it copies, and time the new clock nets with placement parasitics (``estimate_parasitics -placement``) before hold
-  repair. None of this has been run.
-- 25 pins over the slew limit at the slow corner, worst 0.42 ns, on nets that ``repair_design`` buffered in the
-  session with no wire in view.
-- The IR drop stays at 0.86% and 0.85% against 0.75% until the grid gets the channel-edge straps above.
+- Round 2 misses clock slew at five register clock pins, worst 115.6 ps against 60 ps at the typical corner, behind
+  ``clkbuf_eco_5``. The next round should place a copy at its far group when that group lies across a macro, and
+  keep the repair on the global route's parasitics. This has not been run.
+- Hold at the fast corner has 0.5 ps left, on a macro write data pin. The 4 to 6 ps that flat timing across both
+  levels loses inside a block are not covered there. A larger margin at global route, or the hold repair run again
+  on the extracted parasitics of round 2, would cover it.
+- The IR drop stays at 0.82% and 0.86% against 0.75% until the grid gets the channel-edge straps above.
 - ``signoff/lda_slice_eco.toml`` has no ``[frozen]`` table yet, since every wire of the slice is routed again. Only
   the checks named above were run on it, and ``drc`` ran on 36 of the die's 117 windows.
 - The slice's views, ``signoff/lda_slice.toml`` and the top still take the ``base`` variant.

@@ -6,7 +6,7 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 set source_dir $::env(ECO_SOURCE)
 read_db $source_dir/6_final.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
-foreach corner {slow fast} {
+foreach corner $::env(CORNERS) {
   read_spef -corner $corner $source_dir/6_final.spef
 }
 
@@ -22,9 +22,10 @@ set block [ord::get_db_block]
 set out $::env(REPORTS_DIR)
 
 proc report_state {label} {
-  utl::info FLW 960 [format "eco %s: setup %s ps, hold %s ps (slow corner %s ps), slew violations %d, capacitance violations %d" \
+  utl::info FLW 960 [format "eco %s: setup %s ps, hold %s ps (typical corner %s ps, slow corner %s ps), slew violations %d, capacitance violations %d" \
     $label [sta::format_time [sta::worst_slack_scene [sta::find_scene slow] max] 1] \
     [sta::format_time [sta::worst_slack_scene [sta::find_scene fast] min] 1] \
+    [sta::format_time [sta::worst_slack_scene [sta::find_scene typ] min] 1] \
     [sta::format_time [sta::worst_slack_scene [sta::find_scene slow] min] 1] \
     [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 }
@@ -39,9 +40,10 @@ foreach inst [$block getInsts] {
 }
 
 # clock slew at the register clock pins
-# a leaf buffer that reaches a second group of sinks far from it, across a macro or a channel, gives those
-# sinks a slow edge. a copy of the leaf buffer on the same parent net drives the far group from its centre,
-# so the far sinks keep about the same latency
+# a leaf buffer that reaches a second group of registers far from it, across a macro or a channel, gives them a
+# slow edge. a copy of the leaf buffer, on the same parent net and placed beside it, takes the far registers.
+# macro clock pins stay on the leaf net: a copy placed at the far group's centre, 13 to 37 um down the parent
+# net, clocked the macros and registers behind it up to 55 ps late, which hold repair did not see
 proc pin_centre {iterm} {
   set box [$iterm getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -79,7 +81,7 @@ dict for {name slew} $worst_leaves {
   set sinks {}
   set total 0
   foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
+    if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] isBlock]} {
       continue
     }
     lassign [pin_centre $iterm] x y
@@ -89,19 +91,20 @@ dict for {name slew} $worst_leaves {
   }
   set mean [expr {$total / [llength $sinks]}]
   set far {}
-  set far_x 0
-  set far_y 0
   foreach sink $sinks {
     lassign $sink iterm x y distance
     if {$distance > $mean} {
       lappend far $iterm
-      incr far_x $x
-      incr far_y $y
     }
+  }
+  if {[llength $far] == 0} {
+    continue
   }
   incr split
   set copy [odb::dbInst_create $block [$leaf_buffer getMaster] clkbuf_eco_$split]
-  $copy setLocation [expr {$far_x / [llength $far]}] [expr {$far_y / [llength $far]}]
+  lassign [$leaf_buffer getLocation] leaf_x leaf_y
+  $copy setOrient [$leaf_buffer getOrient]
+  $copy setLocation [expr {$leaf_x + [[$leaf_buffer getMaster] getWidth]}] $leaf_y
   $copy setPlacementStatus PLACED
   set far_net [odb::dbNet_create $block clknet_eco_$split]
   $far_net setSigType CLOCK
@@ -111,7 +114,7 @@ dict for {name slew} $worst_leaves {
     $iterm disconnect
     $iterm connect $far_net
   }
-  utl::info FLW 962 [format "eco: %s (%.1f ps) gives %d of its %d sinks, %.1f um from its buffer on average, to %s" \
+  utl::info FLW 962 [format "eco: %s (%.1f ps) gives %d of its %d register sinks, %.1f um from its buffer on average, to %s" \
     $name $slew [llength $far] [llength $sinks] [ord::dbu_to_microns $mean] [$copy getName]]
 }
 report_state "after the clock splits"
@@ -233,39 +236,42 @@ dict for {name net} $long_nets {
 utl::info FLW 967 "eco: [dict size $long_nets] nets over the slew limit on their routed wire take $repeaters buffers"
 report_state "after the wire buffers"
 
-# setup on the reset paths into the collars, then hold with the margin that the top's flat timing takes off.
-# hold binds at the fast corner (90 endpoints below 0 ps, 443 below 10 ps), hardly at the slow one (worst 1.4 ps)
+# setup on the reset paths into the collars
 repair_timing -setup -setup_margin 10 -verbose
-repair_timing -hold -hold_margin 6 -verbose
-report_state "after repair_timing"
+report_state "after setup repair"
 
 # legalize the new and resized cells only
 # a new cell abutting a routed one can leave the router no access point on the old cell's pins (DRT-1231), so
 # the moving cells keep a site clear on each side
-set moving {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $placed $name]} {
-    lappend moving $inst
-    continue
+proc legalize_changed {placed} {
+  set block [ord::get_db_block]
+  set moving {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $placed $name]} {
+      lappend moving $inst
+      continue
+    }
+    lassign [dict get $placed $name] master location status
+    if {$status eq "PLACED" && [[$inst getMaster] getName] eq $master && [$inst getLocation] eq $location} {
+      $inst setPlacementStatus LOCKED
+    } elseif {$status eq "PLACED"} {
+      lappend moving $inst
+    }
   }
-  lassign [dict get $placed $name] master location status
-  if {$status eq "PLACED" && [[$inst getMaster] getName] eq $master && [$inst getLocation] eq $location} {
-    $inst setPlacementStatus LOCKED
-  } elseif {$status eq "PLACED"} {
-    lappend moving $inst
+  utl::info FLW 968 "eco: [llength $moving] new or changed cells legalized"
+  set_placement_padding -instances [lmap inst $moving {get_cells [$inst getName]}] -left 1 -right 1
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
   }
+  check_placement -verbose
 }
-set_placement_padding -instances [lmap inst $moving {get_cells [$inst getName]}] -left 1 -right 1
-detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
-  }
-}
-check_placement -verbose
+legalize_changed $placed
 
-# routing
+# global route
 # with the old wires kept, the router still ripped up and routed the whole slice (8,420 violations after its
 # first pass) and broke an untouched net's old wire (DRT-0206). every signal wire goes instead, and the slice
 # is routed from a fresh global route, as its first route was
@@ -275,6 +281,32 @@ foreach net [$block getNets] {
   }
 }
 global_route -congestion_iterations 30 -allow_congestion -verbose -congestion_report_file $out/congestion_eco.rpt
+
+# repair on the global route's parasitics
+# the extracted parasitics give the new nets no wire (EST-0027), so the clock copies' nets were timed as if
+# their sinks sat on the buffer, and repair_design chose buffers for nets that it saw without their wire.
+# hold is repaired to 6 ps at the fast corner, which covers the 4 to 6 ps that flat timing across both levels
+# loses inside a block
+estimate_parasitics -global_routing
+report_state "at global route"
+set placed [dict create]
+foreach inst [$block getInsts] {
+  dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+}
+repair_design -slew_margin 10 -cap_margin 10 -verbose
+repair_timing -setup -setup_margin 10 -verbose
+repair_timing -hold -hold_margin 6 -verbose
+report_state "after repair at global route"
+global_route -start_incremental
+legalize_changed $placed
+global_route -end_incremental -allow_congestion -congestion_report_file $out/congestion_eco_incremental.rpt
+estimate_parasitics -global_routing
+report_state "before detailed routing"
+report_check_types -max_slew -max_capacitance -violators > $out/eco_electrical_global_route.txt
+report_checks -path_delay min -scenes fast -group_path_count 5 -endpoint_path_count 1 -fields {slew cap fanout} \
+  -digits 1 > $out/eco_hold_global_route.txt
+
+# detailed route
 detailed_route -output_drc $out/5_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log -droute_end_iter 64 \
   -verbose 1 -drc_report_iter_step 5
 set violations [drt::detailed_route_num_drvs]
