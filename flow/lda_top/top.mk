@@ -96,3 +96,34 @@ top-final: top-route
 		$(TOP_ORFS) run RUN_SCRIPT=flow/lda_top/final_report.tcl RUN_LOG_NAME_STEM=final_timing && \
 		$(TOP_ORFS) run RUN_SCRIPT=flow/lda_top/clock_report.tcl RUN_LOG_NAME_STEM=clock_final TOP_STAGE=final"
 
+
+# eco on the routed top: slew, hold and setup repair on the flow's extracted wires with the typical corner loaded
+# too, the nets on new, resized or moved cells routed again, into the flow variant eco, then the final stage there.
+# the router's result follows its thread count, so the eco runs on six threads whatever NUM_CORES says
+TOP_ECO_VARIANT ?= eco
+TOP_ECO_SOURCE ?= $(TOP_RESULTS)
+TOP_ECO_RESULTS := $(TOP_WORK)/results/asap7/lda_top/$(TOP_ECO_VARIANT)
+TOP_ECO_LOGS := $(TOP_WORK)/logs/asap7/lda_top/$(TOP_ECO_VARIANT)
+TOP_ECO_REPORTS := $(TOP_WORK)/reports/asap7/lda_top/$(TOP_ECO_VARIANT)
+TOP_ECO_ORFS = $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile NUM_CORES=6 \
+	DONT_USE_CELLS='$(DONT_USE_CELLS)' DESIGN_CONFIG=flow/lda_top/config.mk WORK_HOME=$(TOP_WORK) \
+	FLOW_VARIANT=$(TOP_ECO_VARIANT)
+TOP_ECO_CORNERS = CORNERS='slow fast typ' TYP_LIB_FILES='\$$(TC_NLDM_LIB_FILES) \
+	\$$(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(SLICE_VIEWS)/lda_slice_typ.lib'
+TOP_ECO_MERGE := $(if $(SLICE_GDS),&& $(or $(PYTHON_EXE),python3) flow/lda_top/merge_slice.py \
+	$(TOP_ECO_RESULTS)/6_final.gds $(SLICE_GDS))
+
+.PHONY: top-eco
+top-eco: top-final
+	$(STAMP) $(TOP_STAMPS)/eco --inputs $(TOP_STAMPS)/final $(TOP_SETTINGS) $(TOP_BACKEND) $(TOP_FINAL) \
+		flow/lda_top/eco.tcl \
+		--outputs $(TOP_ECO_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_final.gds $(TOP_ECO_REPORTS)/final_timing.txt \
+		$(TOP_ECO_REPORTS)/clock_final.txt -- \
+		sh -c "rm -f $(TOP_ECO_RESULTS)/5_route.odb $(TOP_ECO_RESULTS)/6_* && mkdir -p $(TOP_ECO_RESULTS) && \
+		$(TOP_ECO_ORFS) run RUN_SCRIPT=flow/lda_top/eco.tcl RUN_LOG_NAME_STEM=5_eco ECO_SOURCE=$(TOP_ECO_SOURCE) \
+		$(TOP_ECO_CORNERS) && \
+		test -f $(TOP_ECO_RESULTS)/5_route.odb && ! grep -E '^Error' $(TOP_ECO_LOGS)/5_eco.log && \
+		$(TOP_ECO_ORFS) do-final && \
+		$(TOP_ECO_ORFS) GDS_ALLOW_EMPTY='$(TOP_GDS_ALLOW_EMPTY)' ADDITIONAL_GDS= do-gds $(TOP_ECO_MERGE) && \
+		$(TOP_ECO_ORFS) run RUN_SCRIPT=flow/lda_top/final_report.tcl RUN_LOG_NAME_STEM=final_timing && \
+		$(TOP_ECO_ORFS) run RUN_SCRIPT=flow/lda_top/clock_report.tcl RUN_LOG_NAME_STEM=clock_final TOP_STAGE=final"
