@@ -173,3 +173,12 @@ is not kept. The macro has only a typical timing view, so every timing figure he
      - 0
      - 0 router violations; VDD to VSS short and 1,516 deck markers on M8 and V8 (mesh over the rows)
      - 54% of 85,357 um2
+   * - `top_grid <top_grid.rst>`_, whole sign-off run
+     - ``lda_top``
+     - GDS on the routed slice views with the M5, M8 and M9 grid (commit ``6d31aab``), whole sign-off run
+     - +12.8 (flow, SS)
+     - 0
+     - -2.2 (sign-off, FF); -19.8 (sign-off, shift at SS)
+     - 0
+     - 0 router violations; no VDD to VSS short
+     - 54% of the core

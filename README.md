@@ -11,10 +11,11 @@ scan, and targets ASAP7 at 1.125 GHz with OpenROAD-flow-scripts.
 ![lda_slice after detailed routing](runs/images/lda_slice_final.png)
 
 The design is not signed off. Both levels have been taken to GDS and through a whole `signoff run` in all three
-modes. The slice misses a few items by small margins. The top is now built on the routed slice's views: its setup is
-met and its hold misses by at most 7 ps, but 81 pins miss the slew limit, the drop at the slices is three times its
-limit, and its M8 power mesh shorts VDD to VSS, whose fix is committed but not yet built and judged. Every miss stands
-in `signoff/pending`.
+modes. The slice misses a few items by small margins; its ECO variant meets timing and slew but not yet clock slew
+and drop. The top is built on the routed slice's views with a power grid on M5, M8 and M9 that has no short: its setup
+is met, its hold misses by 2.2 ps at one input and by 19.8 ps at two scan inputs in `shift`, 17 pins miss the slew
+limit (16 behind the slice's unbuffered `scan_out`), and its drop at the slices is 2.89% against 2.25%. Every miss
+stands in `signoff/pending`.
 
 The RTL is frozen at commit `9fa6093`. A later RTL change needs a reason from a report, a review or a failing test.
 
@@ -22,7 +23,8 @@ The RTL is frozen at commit `9fa6093`. A later RTL change needs a reason from a 
 
 Figures come from the whole sign-off runs of both levels and the project's own checks (`runs/signoff.csv`, written by
 `signoff run --record`): the slice as routed on commit `9fa6093`, and the top built on its views on commit `32343fb`
-(`runs/top_route_routed_views.rst`). Every figure that rests on the macro's typical-only timing view or on a slice view
+(`runs/top_route_routed_views.rst`); the top's timing, routing, slew and drop rows come from its build on commit
+`6d31aab` with the new grid (`runs/top_grid.rst`, a whole run not written to `runs/signoff.csv`). Every figure that rests on the macro's typical-only timing view or on a slice view
 is an estimate.
 
 | target | requirement | result | from |
@@ -31,12 +33,12 @@ is an estimate.
 | export sweep | at most 136 cycles, stalls excluded | 126 | bench `+test=workload` (`FIGURE export_cycles`) |
 | march test over AXI4-Lite on all 33 macros | passes in netlist simulation | passes on the top's synthesized and final netlists with the slices' RTL, and on the slice's netlists (sign-off `gatesim`, `+test=bist`, `+test=bist_fault`) | whole sign-off runs |
 | coverage | 90% of lines and branches | top 99.7% and 99.3%, slice 100% and 100% | sign-off `coverage` |
-| slice setup and hold, all modes, SS/TT/FF, extracted | no violation | setup -59 ps (12 endpoints, `rst_n` into the collars), hold -22 ps (90 scan links at FF) (**open**); the ECO stage reaches setup +26.7 ps and hold -21.4 ps, not yet taken | [runs/slice_routed.rst](runs/slice_routed.rst), [runs/slice_eco.rst](runs/slice_eco.rst) |
-| top setup and hold, all modes, extracted | no violation | setup +19.4 ps; hold -7.0 ps (1 input at SS), -4.1 ps (6 endpoints at FF), -6.9 ps in shift (**open**) | [runs/top_route_routed_views.rst](runs/top_route_routed_views.rst) |
+| slice setup and hold, all modes, SS/TT/FF, extracted | no violation | setup -59 ps (12 endpoints, `rst_n` into the collars), hold -22 ps (90 scan links at FF) (**open**); the ECO stage (round 2) signs off setup +41.3 ps and hold +0.5 ps (FF) with no slew pin, not yet taken | [runs/slice_routed.rst](runs/slice_routed.rst), [runs/slice_eco.rst](runs/slice_eco.rst) |
+| top setup and hold, all modes, extracted | no violation | setup met in every mode and corner (flow +12.8 ps at SS); hold -2.2 ps (1 input at FF), -19.8 ps in shift (2 scan inputs at SS) (**open**; `make top-eco` repairs them in its session, not yet routed to its end) | [runs/top_grid.rst](runs/top_grid.rst) |
 | flat timing across both levels | all modes, slow and fast, no violation | setup +4.2 ps; hold -56.2 ps at the top's inputs (slow; the flat input budgets count from the slices' registers) and -22.6 ps on the slice's own scan links (fast) (**open**) | `make flat-sta`, [doc/signoff.rst](doc/signoff.rst) |
 | slice routing | no global-route overflow, no DRC | 13 overflowed global-route edges, routed over; 0 router violations | [runs/slice_routed.rst](runs/slice_routed.rst) |
-| top routing | no overflow, no DRC | 0 overflow, 0 router violations; a VDD to VSS short and 1,516 deck markers on M8 and V8 from the mesh over the rows (**open**, fix committed in `b85ab65`, not yet built) | [runs/top_route_routed_views.rst](runs/top_route_routed_views.rst) |
-| IR drop | 0.75% slice, 2.25% top | slice 0.86% VDD, 0.90% VSS; top 6.58% VDD and 6.09% VSS at the slices, from the bumps, on the grid with the short (**open**) | sign-off `ir` |
+| top routing | no overflow, no DRC | 0 overflow, 0 router violations, no short (`routing` and `lvs` pass); deck markers: see `signoff/pending` | [runs/top_grid.rst](runs/top_grid.rst) |
+| IR drop | 0.75% slice, 2.25% top | slice 0.86% VDD, 0.90% VSS; top 2.89% VDD and 2.53% VSS at the slices, from the bumps, with the macro model's 9.2 mW a macro (the specification takes 3 mW) (**open**) | sign-off `ir` |
 | slice cells | estimate 22,000, ceiling 44,000 | 22,355 at synthesis, 26,147 routed | `make check-targets-slice` |
 | top's own cells | estimate 15,000, ceiling 30,000 | 25,000 at synthesis, 35,150 routed | `make check-targets-top` |
 | slice outline | 1.5:1, start utilization 54% | outline 1.490:1 (core 1.500:1), 54.4% | `make check-targets-slice` |
@@ -46,7 +48,7 @@ is an estimate.
 | scan chains | at most 300 flops | slice 20 of 201 to 217; top 24 of 116 to 258, with 80 through the slices; every chain shifts in simulation | `make check-targets-*`, `make scan-shift-*` |
 | control outputs after reset | never unknown | none unknown on RTL, synthesized and routed netlists | `make four-state*` |
 | slice clock tree | balanced, macros on the register tree | insertion 216 to 322 ps, skew 70 ps (slow); 19 clock pins over the 60 ps slew limit at TT (**open**) | [runs/slice_routed.rst](runs/slice_routed.rst) |
-| top clock trees | `clk` and `aclk` balanced, slices level with the top's registers | `aclk` mean 26.8 ps after `clk` (slow), 15.9 ps before it (fast); `clk` skew 49.2 ps, insertion 551 ps (slow); slices' registers 38 to 67 ps before the top's (slow) | [runs/top_route_routed_views.rst](runs/top_route_routed_views.rst) |
+| top clock trees | `clk` and `aclk` balanced, slices level with the top's registers | `aclk` mean 22.6 ps after `clk` (slow), 19.2 ps before it (fast); `clk` skew 43.5 ps, insertion 554 ps (slow); slices' registers 25 to 83 ps before the top's (slow, the views' 243.5 ps latency added to the pin) | [runs/top_grid.rst](runs/top_grid.rst) |
 
 ## Closed and open
 
@@ -55,24 +57,26 @@ both levels at full size, the top-level testbench (eleven runs) with coverage an
 levels (stitched by location and clock domain, shifted in simulation), the four-state check, clock trees and routing
 to GDS at both levels, the slice's routed abstract (one corner a session, without a driver on the inputs), the top
 built on it with its own clock feed to each slice, the slice's GDS merged into the top's under its own via names, the
-power grid's M5 to M8 via stacks (no M6 or V7 marker), the shift mode's timing of `scan_out[1]`, and the project's
-target checks, each seen failing once on a bad input (`doc/signoff.rst`, `doc/verification.rst`).
+power grid on M5, M8 and M9 drawn by pdngen with no VDD to VSS short (`routing` and `lvs` pass) and checked after
+each floorplan by `scripts/check_grid.py`, the shift mode's timing of `scan_out[1]`, and the project's target checks,
+each seen failing once on a bad input (`doc/signoff.rst`, `doc/verification.rst`).
 
 Open (each with its figure in `signoff/pending`):
-- the top's M8 mesh over the rows shorts VDD to VSS through the rail stacks under it, with 1,516 deck markers on M8
-  and V8; the fix (commit `b85ab65`, no overlap on its floorplan) has not been built through sign-off: its build
-  stopped at the tree stage on hold repair's buffer limit, which is now raised;
-- the top's drop at the slices, 6.58% and 6.09% against 2.25%, judged on the grid with the short; each slice draws
-  83.5 mW in its own run, about twice the specification's estimate, through 0.576 um M8 straps;
-- the top's hold, -7.0 ps at one input and -6.9 ps at one scan input, and 81 pins over the slew limit, most at the
-  buffers beside the slices' unbuffered `scan_out` pins; no ECO stage has been written for the top;
+- the top's drop at the slices, 2.89% on VDD and 2.53% on VSS against 2.25%, with M8 and M9 straps at the deck's
+  widest and eight-row stacks; each slice draws 83.5 mW in its own run, 73.6 mW of it in macros that the macro's
+  typical-only model puts at 9.2 mW each, where the specification takes 3 mW (an estimate);
+- the top's hold, -2.2 ps at one input (FF) and -19.8 ps at two scan inputs in `shift` (SS), and 17 pins over the
+  slew limit, 16 of them the buffers beside the slices' unbuffered `scan_out` pins; the ECO stage `make top-eco`
+  repairs the hold misses in its session (+8.0 ps at FF) but had not finished its detailed routing, and the top's
+  sign-off still reads the base variant;
 - the slice's last misses: 12 setup endpoints from `rst_n` (-59 ps), 90 hold endpoints on scan links at FF (-22 ps),
   871 scan-enable pins over the slew limit, 19 clock pins over 60 ps at TT, 30 scan ports without a port buffer, and a
   drop of 0.86% and 0.90% against 0.75% at two channel edges whose rails are fed from one end (a grid fix that needs the
   slice built again from its floorplan);
-- the slice's ECO stage (`make slice-eco`) routes clean, meets setup and cuts the slew misses from 871 to 25 pins, but
-  misses hold by 21.4 ps behind its clock buffer copies, so the slice's views and the top still take the routed slice
-  before the ECO;
+- the slice's ECO stage (`make slice-eco`, round 2) routes clean and its own sign-off passes setup (+41.3 ps), hold
+  (+0.5 ps at FF) and slew, but fails clock slew at 5 pins (115.6 ps at TT, one clock copy driving a far group across
+  a macro) and the drop (0.82% and 0.86%), so the slice's views and the top still take the routed slice before the
+  ECO;
 - 13 global-route overflows in the slice's corridor, cleared by detailed routing (review findings R1 and S8);
 - `levels` at the top waits for the slice's own run to pass;
 - the locked limits budget `scan_out` in `shift` only and the functional outputs in `func` and `bist` only, so the
