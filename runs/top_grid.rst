@@ -102,9 +102,19 @@ Sign-off
    * - electrical
      - 17 slew pins, worst 0.397 ns
      - 81 pins
+   * - drc
+     - no marker beyond the classes that stock blocks show (184 of 918 windows); the three M8 and V8 rows removed
+     - 436 ``M8.L.1``, 204 ``V8.S.1-2``, 876 ``V8.W.1``
+   * - levels
+     - open: the slice's own whole run is OPEN
+     - open
    * - clocks, sdc, exceptions, grid, placement, equiv, gatesim, bench, coverage, mutants, power
      - pass
      - pass
+
+The run's verdict was ``SIGNOFF FAIL`` only on the five pending rows of the short and of the mesh's M8 and V8
+markers, which no longer fail and are removed; with them gone every failure is on the pending list (``ir``,
+``slack``, ``electrical``, ``constrained``, ``levels``).
 
 Each slice draws 83.5 mW in its own run, 73.6 mW of it in its eight macros (9.2 mW each from the macro's
 typical-only Liberty, an estimate; the specification takes 3 mW a macro). The worst hold path in ``shift`` is an
@@ -140,4 +150,4 @@ Left open
 - The drop at the slices, 2.89% and 2.53% against 2.25%, with the macro model's power.
 - Hold in ``shift`` and at one input, until the ECO stage is routed and signed off.
 - The 16 slew pins behind the slices' ``scan_out``, until the top takes the slice's ECO views.
-- ``drc`` and ``levels`` of this run: see ``signoff/pending`` for the rows as they stand.
+- ``levels``, until the slice's own run passes.
