@@ -178,12 +178,12 @@ The top's own chains are stitched by the flow after global placement, one chain 
 Power
 -----
 
-The block has one supply pair, VDD and VSS. Its supply pins are the M9 straps, 1.6 um wide, with a VDD and a VSS strap
-in every 10.8 um starting 2.7 um inside the core's west edge, running the full core height. The standard cell rows have
-M1 and M2 rails joined to the M9 straps by via stacks at every crossing, two cuts wide. Over the rows, M8 straps 1.6 um
-wide, a VDD and a VSS strap in every 10.8 um, join the M9 straps of their net and stop 1 um short of every block. Over
-each slice and over the DMA buffer macro, M8 straps 0.576 um wide at the same pitch cross the M9 straps, and via stacks
-of four rows of cuts join them to the slices' M5 supply pins and to M5 straps that cross the macro's M4 pins.
+The block has one supply pair, VDD and VSS. Its supply pins are the M9 straps, 1.9 um wide, with a VDD and a VSS strap
+in every 5.8 um starting 2.7 um inside the core's west edge, running the full core height. The standard cell rows have
+M1 and M2 rails joined by via stacks to M5 straps 0.12 um wide, a VDD and a VSS strap in every 10.8 um. M8 straps
+1.7 um wide, a VDD and a VSS strap in every 5.4 um, run east-west over the rows, the slices and the DMA buffer macro;
+they join the M5 straps, the slices' M5 supply pins and the M5 straps that cross the macro's M4 pins through stacks of
+eight rows of cuts, and the M9 straps of their net at every crossing. M8 and M9 carry no signal.
 
 Chip integration feeds the straps from bumps of 16 um at a pitch of 32.4 um for each net, with the VSS array shifted
 by half a pitch in both directions. The drop check takes these bumps as feed points on the straps under each pad, in
