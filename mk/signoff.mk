@@ -19,10 +19,14 @@ own-checks:
 	done; \
 	exit $$status
 
-# the slice's sign-off runs beside the top's flow, which needs only the slice's views
+# the slice's sign-off runs beside the top's flow, which needs only the slice's views. two makes run side by
+# side rather than one with -j2, whose job slots reached the flow's own make and ran its synthesis steps out of order
 signoff:
 	status=0; \
-	$(MAKE) --no-print-directory -k -j2 signoff-slice top-final || status=1; \
+	$(MAKE) --no-print-directory slice-abstract || status=1; \
+	$(MAKE) --no-print-directory signoff-slice & slice_job=$$!; \
+	$(MAKE) --no-print-directory top-final || status=1; \
+	wait $$slice_job || status=1; \
 	$(MAKE) --no-print-directory signoff-top || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
