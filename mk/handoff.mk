@@ -24,23 +24,23 @@ handoff-slice: slice-abstract
 
 # the top's timing views read the slice's view of the same corner
 HANDOFF_TOP := $(HANDOFF)/lda_top
-TOP_LOGS := $(TOP_WORK)/logs/asap7/lda_top/base
-handoff-top: top-final
-	$(STAMP) $(TOP_STAMPS)/handoff --inputs $(TOP_STAMPS)/final $(SLICE_STAMPS)/abstract scripts/handoff_views.tcl \
+TOP_LOGS := $(TOP_WORK)/logs/asap7/lda_top/$(TOP_ECO_VARIANT)
+handoff-top: $(TOP_PRODUCT)
+	$(STAMP) $(TOP_STAMPS)/handoff --inputs $(TOP_PRODUCT_STAMP) $(SLICE_STAMPS)/abstract scripts/handoff_views.tcl \
 		--outputs $(addprefix $(HANDOFF_TOP)/lda_top,.gds .spef .v .lef _slow.lib _typ.lib _fast.lib \
 		$(addsuffix .sdc,$(addprefix _,$(HANDOFF_MODES)))) -- \
 		sh -c "rm -rf $(HANDOFF_TOP) && mkdir -p $(HANDOFF_TOP) && \
-		cp $(TOP_RESULTS)/6_final.gds $(HANDOFF_TOP)/lda_top.gds && \
-		cp $(TOP_RESULTS)/6_final.spef $(HANDOFF_TOP)/lda_top.spef && \
-		$(TOP_ORFS) run RUN_SCRIPT=scripts/handoff_views.tcl RUN_LOG_NAME_STEM=handoff_netlist \
+		cp $(TOP_PRODUCT_RESULTS)/6_final.gds $(HANDOFF_TOP)/lda_top.gds && \
+		cp $(TOP_PRODUCT_RESULTS)/6_final.spef $(HANDOFF_TOP)/lda_top.spef && \
+		$(TOP_PRODUCT_ORFS) run RUN_SCRIPT=scripts/handoff_views.tcl RUN_LOG_NAME_STEM=handoff_netlist \
 			HANDOFF_TASK=netlist HANDOFF_DIR=$(HANDOFF_TOP) CORNER=WC CORNERS= && \
-		$(foreach mode,$(HANDOFF_MODES),$(TOP_ORFS) run RUN_SCRIPT=scripts/handoff_views.tcl \
+		$(foreach mode,$(HANDOFF_MODES),$(TOP_PRODUCT_ORFS) run RUN_SCRIPT=scripts/handoff_views.tcl \
 			RUN_LOG_NAME_STEM=handoff_$(mode) HANDOFF_TASK=sdc HANDOFF_MODE=$(mode) HANDOFF_DIR=$(HANDOFF_TOP) \
 			CORNER=WC CORNERS= &&) \
-		$(TOP_ORFS) run RUN_SCRIPT=scripts/handoff_views.tcl RUN_LOG_NAME_STEM=handoff_slow HANDOFF_TASK=view \
+		$(TOP_PRODUCT_ORFS) run RUN_SCRIPT=scripts/handoff_views.tcl RUN_LOG_NAME_STEM=handoff_slow HANDOFF_TASK=view \
 			HANDOFF_DIR=$(HANDOFF_TOP) CORNER=WC CORNERS= VIEW=slow SLICE_LIB=$(SLICE_VIEWS)/lda_slice_slow.lib && \
-		$(TOP_ORFS) run RUN_SCRIPT=scripts/handoff_views.tcl RUN_LOG_NAME_STEM=handoff_typ HANDOFF_TASK=view \
+		$(TOP_PRODUCT_ORFS) run RUN_SCRIPT=scripts/handoff_views.tcl RUN_LOG_NAME_STEM=handoff_typ HANDOFF_TASK=view \
 			HANDOFF_DIR=$(HANDOFF_TOP) CORNER=TC CORNERS= VIEW=typ SLICE_LIB=$(SLICE_VIEWS)/lda_slice_typ.lib && \
-		$(TOP_ORFS) run RUN_SCRIPT=scripts/handoff_views.tcl RUN_LOG_NAME_STEM=handoff_fast HANDOFF_TASK=view \
+		$(TOP_PRODUCT_ORFS) run RUN_SCRIPT=scripts/handoff_views.tcl RUN_LOG_NAME_STEM=handoff_fast HANDOFF_TASK=view \
 			HANDOFF_DIR=$(HANDOFF_TOP) CORNER=BC CORNERS= VIEW=fast SLICE_LIB=$(SLICE_VIEWS)/lda_slice_fast.lib && \
 		! grep -E '^(\[ERROR|Error)' $(TOP_LOGS)/handoff_*.log"

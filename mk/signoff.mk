@@ -8,7 +8,7 @@ OWN_CHECKS := check-targets-slice check-targets-top flat-sta scan-shift-slice sc
 signoff-slice: slice-final
 	signoff run signoff/lda_slice.toml -j $(SIGNOFF_JOBS)
 
-signoff-top: top-final
+signoff-top: $(TOP_PRODUCT)
 	signoff run signoff/lda_top.toml -j $(SIGNOFF_JOBS)
 
 # every check runs even when an earlier one fails, and the target fails at the end
@@ -19,13 +19,13 @@ own-checks:
 	done; \
 	exit $$status
 
-# the slice's sign-off runs beside the top's flow, which needs only the slice's views. two makes run side by
+# the slice's sign-off runs beside the top's flow and eco, which need only the slice's views. two makes run side by
 # side rather than one with -j2, whose job slots reached the flow's own make and ran its synthesis steps out of order
 signoff:
 	status=0; \
 	$(MAKE) --no-print-directory slice-abstract || status=1; \
 	$(MAKE) --no-print-directory signoff-slice & slice_job=$$!; \
-	$(MAKE) --no-print-directory top-final || status=1; \
+	$(MAKE) --no-print-directory $(TOP_PRODUCT) || status=1; \
 	wait $$slice_job || status=1; \
 	$(MAKE) --no-print-directory signoff-top || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \

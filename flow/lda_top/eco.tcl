@@ -34,14 +34,44 @@ report_state "before"
 report_check_types -max_slew -max_capacitance -violators > $out/eco_electrical_before.txt
 report_checks -path_delay min -group_path_count 20 -format end > $out/eco_hold_before.txt
 
+# legalize the new and resized cells only, with a free site on each side of them; every other cell stays
+proc legalize_changed {block placed label} {
+  set moving {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $placed $name]} {
+      lappend moving $inst
+      continue
+    }
+    lassign [dict get $placed $name] master location status
+    if {$status eq "PLACED" && [[$inst getMaster] getName] eq $master && [$inst getLocation] eq $location} {
+      $inst setPlacementStatus LOCKED
+    } elseif {$status eq "PLACED"} {
+      lappend moving $inst
+    }
+  }
+  utl::info FLW 971 "eco $label: [llength $moving] new or changed cells"
+  if {[llength $moving]} {
+    set_placement_padding -instances [lmap inst $moving {get_cells [$inst getName]}] -left 1 -right 1
+    detailed_placement
+  }
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  check_placement -verbose
+}
+proc placement_of {block} {
+  set placed [dict create]
+  foreach inst [$block getInsts] {
+    dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+  }
+  return $placed
+}
 # placement before the edits
 remove_fillers
-set placed [dict create]
-foreach inst [$block getInsts] {
-  dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
-}
-
-global_route -start_incremental
+set placed [placement_of $block]
 
 # slew on the extracted wires, then hold with 8 ps to spare: the flow's last repair met its 10 ps on estimated
 # wires, and sign-off read up to 7 ps of miss on extracted ones. setup is repaired after, where a hold buffer
@@ -53,63 +83,46 @@ report_state "after hold repair"
 repair_timing -setup -setup_margin 5 -verbose
 report_state "after setup repair"
 
-# legalize the new and resized cells only, with a free site on each side of them
-set moving {}
-set changed [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $placed $name]} {
-    lappend moving $inst
-    dict set changed $name 1
-    continue
-  }
-  lassign [dict get $placed $name] master location status
-  if {$status eq "PLACED" && [[$inst getMaster] getName] eq $master && [$inst getLocation] eq $location} {
-    $inst setPlacementStatus LOCKED
-  } elseif {$status eq "PLACED"} {
-    lappend moving $inst
-    dict set changed $name 1
-  }
-}
-utl::info FLW 971 "eco: [llength $moving] new or changed cells"
-if {[llength $moving]} {
-  set_placement_padding -instances [lmap inst $moving {get_cells [$inst getName]}] -left 1 -right 1
-  detailed_placement
-}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
-  }
-}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $placed $name] && ![dict exists $changed $name]} {
-    lassign [dict get $placed $name] master location
-    if {[$inst getLocation] ne $location} {
-      dict set changed $name 1
-    }
-  }
-}
-check_placement -verbose
+legalize_changed $block $placed "on extracted wires"
 
-# the wires of every net on a new, resized or moved cell go, and those nets are routed again
-set rerouted 0
+# routing
+# with the old wires kept and only the nets of the 70 changed cells routed again, the router still worked over
+# the whole die (621 violations after its first pass, 25 GB) and stopped in its third pass on two flip-flops' scan
+# inputs that it found without an access point (DRT-1231). every signal wire goes instead, and the top is routed
+# from a fresh global route, as its first route was and as the slice's eco does
 foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL"} {
-    continue
-  }
-  foreach iterm [$net getITerms] {
-    if {[dict exists $changed [[$iterm getInst] getName]]} {
-      odb::dbWire_destroy [$net getWire]
-      incr rerouted
-      break
-    }
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
   }
 }
-utl::info FLW 972 "eco: $rerouted nets routed again"
-global_route -end_incremental -congestion_report_file $out/congestion_eco.rpt
-detailed_route -output_drc $out/5_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log -droute_end_iter 64 \
-  -verbose 1
+global_route -congestion_iterations 30 -congestion_report_iter_step 5 -verbose \
+  -congestion_report_file $out/congestion_eco.rpt
+
+# hold again on the global route's parasitics, which the flow's own stage saw, with a small margin: the repair
+# above was made on the extracted wires of the old route, and new nets had no wire in it (EST-0027)
+estimate_parasitics -global_routing
+report_state "at global route"
+set placed [placement_of $block]
+global_route -start_incremental
+repair_timing -hold -hold_margin 4 -verbose
+legalize_changed $block $placed "at global route"
+global_route -end_incremental -congestion_report_file $out/congestion_eco_incremental.rpt
+estimate_parasitics -global_routing
+report_state "before detailed routing"
+report_check_types -max_slew -max_capacitance -violators > $out/eco_electrical_global_route.txt
+report_checks -path_delay min -group_path_count 20 -format end > $out/eco_hold_global_route.txt
+
+# detailed routing, then antenna repair as the flow's route stage does it
+set route_args [list -output_drc $out/5_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log \
+  -droute_end_iter 64 -verbose 1 -drc_report_iter_step 5]
+detailed_route {*}$route_args
+set antenna_passes 0
+while {[check_antennas] && $antenna_passes < 3} {
+  repair_antennas
+  detailed_route {*}$route_args
+  incr antenna_passes
+}
+check_antennas -report_file $out/eco_antennas.log
 set violations [drt::detailed_route_num_drvs]
 if {$violations > 0} {
   utl::error FLW 973 "eco: detailed routing ended with $violations violations"

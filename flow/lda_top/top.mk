@@ -98,8 +98,8 @@ top-final: top-route
 
 
 # eco on the routed top: slew, hold and setup repair on the flow's extracted wires with the typical corner loaded
-# too, the nets on new, resized or moved cells routed again, into the flow variant eco, then the final stage there.
-# the router's result follows its thread count, so the eco runs on six threads whatever NUM_CORES says
+# too, then every signal net routed again from a fresh global route, into the flow variant eco, and the final stage
+# there. the router's result follows its thread count, so the eco runs on six threads whatever NUM_CORES says
 TOP_ECO_VARIANT ?= eco
 TOP_ECO_SOURCE ?= $(TOP_RESULTS)
 TOP_ECO_RESULTS := $(TOP_WORK)/results/asap7/lda_top/$(TOP_ECO_VARIANT)
@@ -127,3 +127,9 @@ top-eco: top-final
 		$(TOP_ECO_ORFS) GDS_ALLOW_EMPTY='$(TOP_GDS_ALLOW_EMPTY)' ADDITIONAL_GDS= do-gds $(TOP_ECO_MERGE) && \
 		$(TOP_ECO_ORFS) run RUN_SCRIPT=flow/lda_top/final_report.tcl RUN_LOG_NAME_STEM=final_timing && \
 		$(TOP_ECO_ORFS) run RUN_SCRIPT=flow/lda_top/clock_report.tcl RUN_LOG_NAME_STEM=clock_final TOP_STAGE=final"
+
+# the product is the top after its eco: sign-off, the hand-off views and the layout checks read it
+TOP_PRODUCT := top-eco
+TOP_PRODUCT_STAMP := $(TOP_STAMPS)/eco
+TOP_PRODUCT_RESULTS := $(TOP_ECO_RESULTS)
+TOP_PRODUCT_ORFS = $(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO_VARIANT)
