@@ -13,8 +13,10 @@ CHECK_TARGETS = openroad -no_init -exit -threads 1 -python scripts/check_targets
 check-targets-slice:
 	$(CHECK_TARGETS) --level slice --odb $(SLICE_TARGETS_ODB)
 
+# the eco's database has no floorplan or synthesized database beside it, so the base variant's are named
 check-targets-top:
-	$(CHECK_TARGETS) --level top --odb $(TOP_TARGETS_ODB) --slice-odb $(SLICE_TARGETS_ODB)
+	$(CHECK_TARGETS) --level top --odb $(TOP_TARGETS_ODB) --slice-odb $(SLICE_TARGETS_ODB) \
+		--floorplan $(TOP_RESULTS)/2_floorplan.odb --synth $(TOP_RESULTS)/1_synth.odb
 
 # every target fails once on a bad input: a tightened limit, or a doctored copy of the database
 FAULTS := $(CHECKS_WORK)/faults
