@@ -98,13 +98,16 @@ foreach net [$block getNets] {
 global_route -congestion_iterations 30 -congestion_report_iter_step 5 -verbose \
   -congestion_report_file $out/congestion_eco.rpt
 
-# hold again on the global route's parasitics, which the flow's own stage saw, with a small margin: the repair
-# above was made on the extracted wires of the old route, and new nets had no wire in it (EST-0027)
+# slew and hold again on the global route's parasitics, which the flow's own stage saw: the repair above was made
+# on the extracted wires of the old route, and new nets had no wire in it (EST-0027). with a 4 ps hold margin here
+# and no slew repair, the route that followed left hold at +0.6 ps (FF) in the flow's extraction and -1.4 ps at two
+# inputs in sign-off, and two placement buffers at 0.334 and 0.326 ns against 0.32 ns. the margins are 10 ps and 20%
 estimate_parasitics -global_routing
 report_state "at global route"
 set placed [placement_of $block]
 global_route -start_incremental
-repair_timing -hold -hold_margin 4 -verbose
+repair_design -slew_margin 20 -cap_margin 10 -verbose
+repair_timing -hold -hold_margin 10 -verbose
 legalize_changed $block $placed "at global route"
 global_route -end_incremental -congestion_report_file $out/congestion_eco_incremental.rpt
 estimate_parasitics -global_routing
