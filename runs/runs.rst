@@ -145,6 +145,15 @@ is not kept. The macro has only a typical timing view, so every timing figure he
      - 23, routed over
      - 0 router violations
      - 26,147 cells + 1,064 new
+   * - `slice_eco <slice_eco.rst>`_, round 3
+     - ``lda_slice``
+     - ``base`` rebuilt with channel-edge straps to GDS, IR sign-off 0.71% VDD and 0.55% VSS; ECO stopped in detailed route
+     - +29.8 in the ECO session before routing (estimate)
+     - not timed
+     - +9.8 in the ECO session before routing (estimate)
+     - 13 (``base``), 24 (``eco``), routed over
+     - 0 router violations (``base``); 12 (``eco``, stopped at iteration 21)
+     - not counted
    * - `top_route_placed_views <top_route_placed_views.rst>`_, whole sign-off run
      - ``lda_top``
      - GDS on the placed slice views, whole sign-off run

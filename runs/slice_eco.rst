@@ -8,10 +8,12 @@ corridor's overflow. ``make slice-eco`` repairs the routed database in one scrip
 (``flow/lda_slice/eco.tcl``), removes every signal wire and routes the slice again from a fresh global route. Its
 result is the flow variant ``eco``, checked by its own sign-off configuration ``signoff/lda_slice_eco.toml``.
 
-The stage has been run in two rounds. Round 1 repaired hold on the extracted parasitics, with the clock buffer
+The stage has been run in three rounds. Round 1 repaired hold on the extracted parasitics, with the clock buffer
 copies at the centre of their far sinks, and missed hold at sign-off behind those copies. Round 2 places the copies
-beside their leaf buffers and repairs slew, setup and hold again on the parasitics of the new global route. The
-sections Edits to IR drop describe round 1, and section Round 2 the present script.
+beside their leaf buffers and repairs slew, setup and hold again on the parasitics of the new global route. Round 3
+runs on a slice rebuilt from its floorplan with strap pairs at the channel edges, and places a copy whose far group
+lies across a macro at that group. The sections Edits to IR drop describe round 1, section Round 2 its changes, and
+section Round 3 the present grid and script.
 
 Commands
 --------
@@ -314,15 +316,19 @@ lies over the halo, where there is no rail to join:
      - 3.4 um
      - 5.4 mV
 
-Away from the channel edges every rail point lies within 2.7 um of a strap on either side, and the interior of the
+Away from the channel edges most rail points lie within 2.7 um of a strap on either side, and the interior of the
 same channel reads at most 3.2 mV. The same two edges in the south macro row have the same short rail ends and read
-2.7 mV and 5.1 mV, the second just under the limit of 5.25 mV. The grid change that fixes it is a VDD and VSS strap
-pair on M5 just inside each channel edge that faces a macro (within about 0.5 um of the row ends), found from the
-macro boxes as ``flow/lda_slice/pdn_corridor.tcl`` finds the channel edges, with M2 to M5 stacks on every rail. Each
-rail end is then fed within 0.5 um, and since the drop of a rail fed from one end grows with the square of its length,
-the peak should fall to about a third, an estimate. The grid is built at floorplan, so this change needs the slice
-rebuilt from its floorplan, which this ECO does not do. New M5 straps on the routed database would cut the signal
-wires on M5.
+2.7 mV and 5.1 mV, the second just under the limit of 5.25 mV. Two more groups of rails were fed from one end, with
+less current: those east of the last macro column start at 70.63 um, where a VDD strap ends exactly at the rail end
+and takes no via, so their VDD is fed from 76.03 um, and the rails at the pin edge end 3.8 to 4.0 um past their last
+stack.
+
+The grid change is a VDD and VSS strap pair on M5 just inside each rail end at a macro's halo that no regular pair
+feeds within 0.6 um, found from the macro boxes and the rows, with M2 to M5 stacks on every rail. Since the drop of a
+rail fed from one end grows with the square of its length, the peak at the edges should fall to about a third. The
+grid is built at floorplan, and new M5 straps on a routed database would cut the signal wires on M5, so the change
+cannot be made by the ECO. Round 3 rebuilds the slice with it, and sign-off of that build's ``base`` variant read
+0.71% on VDD and 0.55% on VSS, with the peak moved into the corridor (section Round 3).
 
 Round 2
 -------
@@ -509,17 +515,260 @@ macro column, over one wire. The other eight copies reach their sinks within the
 across a macro needs to stand at that group, as in round 1, which is safe now that hold is repaired on the global
 route's parasitics with the copy's wire in view.
 
+Round 3
+-------
+
+Round 3 builds the slice again from synthesis in its own work folder, with the channel-edge straps in
+``flow/lda_slice/pdn.tcl``, and runs the ECO stage on that build:
+
+.. code-block:: text
+
+   make slice-final SLICE_WORK=build/slice_r3 NUM_CORES=6
+   make slice-check-grid slice-check-grid-fault SLICE_WORK=build/slice_r3
+   signoff run slice_r3_base.toml --only ir -j 1 --out build/signoff/slice-r3-base
+   make slice-eco SLICE_WORK=build/slice_r3 NUM_CORES=6
+
+``slice_r3_base.toml`` is ``signoff/lda_slice_eco.toml`` with the paths of the ``base`` variant of
+``build/slice_r3``, and is not kept in the repository. The ECO stage was stopped in detailed routing (below), so
+its sign-off was not run. Placement and the clock tree gave the same
+figures as in ``slice_detailed_route`` (+73.7 ps of setup and +9.7 ps of hold after the tree), since the placer
+does not see the M5 straps.
+
+**Grid.** ``pdn.tcl`` finds every rail end at a macro's halo from the macro boxes and the rows. Where the nearest
+regular pair over the rails has its farther strap more than 0.6 um from the end, it adds a pair 0.1 um inside the
+end, since a strap at the very end of a rail takes no via. A new pair that meets a regular one steps past it:
+pdngen dropped, without a message, a new strap 0.072 or 0.144 um from a regular strap of the other net and kept it
+at 0.148 um, so the step leaves 0.15 um. The straps have the regular straps' width (0.12 um) and spacing (0.072
+um), and run the whole height of the slice, north channel, corridor and south channel:
+
+.. code-block:: text
+
+   [INFO FLW-0919] power grid: strap pair at 9.496 to 9.808 um for the rails ending at 9.396 um, fed from 1.90 um before
+   [INFO FLW-0919] power grid: strap pair at 24.968 to 25.280 um for the rails ending at 25.380 um, fed from 3.48 um before
+   [INFO FLW-0919] power grid: strap pair at 44.326 to 44.638 um for the rails ending at 44.226 um, fed from 4.87 um before
+   [INFO FLW-0919] power grid: strap pair at 70.902 to 71.214 um for the rails ending at 70.632 um, fed from 5.46 um before
+
+The east edge of ``u_pipe_ig_r1``'s channel (rails ending at 60.26 um) keeps its regular pair, 0.56 um from the
+end. ``flow/lda_slice/pdn_corridor.tcl`` removes the stacks of three rails in four near the channel edges in the
+corridor. A rail that ends at a macro's halo now keeps its stacks there, since its end is fed from them alone, so the
+corridor's rows next to the macro rows keep the new pairs' stacks; 964 vias and pads are removed (528 with the old
+grid, whose corridor had fewer straps near the edges).
+
+**Grid check.** ``scripts/check_rail_ends.py`` fails when an M2 rail of VDD or VSS that ends at a macro's halo has no
+V2 cut within 0.6 um of that end; ``make slice-check-grid`` runs it after ``scripts/check_grid.py`` (a rail with no
+cut, or a VDD shape on a VSS shape) on the floorplan. Both pass on this build:
+
+.. code-block:: text
+
+   VDD: 404 M2 rails, 2963 V2 cuts, 0 rails with no cut
+   VSS: 409 M2 rails, 2999 V2 cuts, 0 rails with no cut
+   VDD to VSS overlaps: 0 {}
+   PASS
+   VDD: 404 M2 rails, 636 rail ends at a macro halo, farthest cut 0.522 um from such an end, 0 over 0.6 um; farthest from any other rail end 3.828 um
+   VSS: 409 M2 rails, 644 rail ends at a macro halo, farthest cut 0.564 um from such an end, 0 over 0.6 um; farthest from any other rail end 4.020 um
+   PASS
+
+It was seen to fail on the same floorplan with the grid of round 2 (pdngen run again in a trial session from the
+earlier ``pdn.tcl`` and ``pdn_corridor.tcl``), and ``make slice-check-grid-fault`` checks that it fails at a reach of
+0.3 um:
+
+.. code-block:: text
+
+   VDD: 404 M2 rails, 636 rail ends at a macro halo, farthest cut 5.772 um from such an end, 506 over 0.6 um; farthest from any other rail end 3.828 um
+     rail end at (60.264, 48.591) um, nearest cut 5.772 um
+     rail end at (70.632, 82.071) um, nearest cut 5.460 um
+   VSS: 409 M2 rails, 644 rail ends at a macro halo, farthest cut 5.268 um from such an end, 512 over 0.6 um; farthest from any other rail end 4.020 um
+   FAIL
+
+**Drop before routing.** A trial session on the placed database (``3_place.odb``) ran ``analyze_power_grid`` at the
+typical corner with every M5 node as a source, the cells' Liberty power at OpenSTA's default activity, and the
+macros' Liberty power, once with the new grid and once with the four new pairs and their stacks removed. Its power
+is not sign-off's, so its figures are estimates that compare the two grids only:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Worst cell drop, trial analysis of the placed slice
+     - VDD, without the new pairs
+     - VDD, with them
+     - VSS, without the new pairs
+     - VSS, with them
+   * - west edge of ``u_pipe_ig_r1``'s channel
+     - 21.7 mV
+     - 7.4 mV
+     - 19.2 mV
+     - 7.6 mV
+   * - west edge of ``u_pipe_eg_r1``'s channel
+     - 22.1 mV
+     - 7.6 mV
+     - 22.6 mV
+     - 7.4 mV
+   * - east edge of ``u_pipe_ig_r0``'s channel
+     - 14.8 mV
+     - 6.5 mV
+     - 14.6 mV
+     - 5.1 mV
+   * - east of the last macro column
+     - 10.7 mV
+     - 4.2 mV
+     - 14.3 mV
+     - 4.7 mV
+   * - whole slice
+     - 22.1 mV, ``u_pipe_eg_r1`` (45.1, 24.3)
+     - 17.4 mV, ``u_engine/u_pair_r0`` (28.3, 43.7)
+     - 22.6 mV, ``u_pipe_eg_r1`` (45.0, 25.6)
+     - 15.3 mV, ``u_engine/u_pair_r1`` (43.7, 46.2)
+
+With the new pairs the peak moved into the corridor, near the channel edges.
+
+**Route of the base variant.** Global routing left 13 overflowed edges at the corridor's mouth, as in
+``slice_routed``, and detailed routing cleared them. The router ended with no violation after 8 iterations, in 1
+hour 13 minutes (6.3 hours of processor time), and its memory peaked at 16.3 GB:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - round 3, ``base``
+     - 11,320
+     - 1,800
+     - 1,363
+     - 78
+     - 38
+     - 19
+     - 19
+     - 0
+
+Sign-off of the ``base`` variant for IR drop alone measures the grid:
+
+.. code-block:: text
+
+   PASS  ir           2 of 2 items passed, 383 s
+           note: static, with ideal supplies: VDD over its 81 pin shapes on M5; VSS over its 81 pin shapes on M5
+   drop/VDD: 0.70743 % (at most 0.75), 4.95 mV at clkbuf_4_6_0_clk_regs (28.566, 39.42)
+   drop/VSS: 0.55457 % (at most 0.75), 3.88 mV at clkbuf_leaf_19_clk_regs (25.866, 39.69)
+
+Both peaks lie at clock buffers in the corridor, near x = 26.4 um, the line of the east edges of the row 0
+channels. The trial analysis also put its peaks in the corridor. The channel edges no longer lead.
+
+**ECO stage.** ``flow/lda_slice/eco.tcl`` changes in two ways. A clock buffer copy stands at the centre of its far
+group when the straight line from the leaf buffer to that centre crosses a macro or the group lies more than 15 um
+away, and beside the leaf buffer otherwise. Hold is repaired to 10 ps at global route (6 ps in round 2). Repair
+stays on the global route's parasitics. Eight leaf nets were split, and one copy went to its far group:
+
+.. code-block:: text
+
+   [INFO FLW-0962] eco: clknet_leaf_63_clk_regs (94.1 ps) gives 5 of its 12 register sinks, 11.0 um from its buffer on average, to clkbuf_eco_5 at its far group (22.5, 71.5 um)
+   [INFO FLW-0962] eco: clknet_leaf_118_clk_regs (93.9 ps) gives 10 of its 20 register sinks, 3.3 um from its buffer on average, to clkbuf_eco_4 beside its leaf buffer (51.6, 19.2 um)
+
+The session's worst slacks, from its ``FLW-0960`` lines:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point in the session
+     - Parasitics
+     - Setup, slow corner
+     - Hold, fast
+     - Hold, typical
+     - Hold, slow
+     - Slew violations
+   * - before the edits
+     - extracted
+     - -94.1 ps
+     - -27.5 ps
+     - -19.4 ps
+     - -4.0 ps
+     - 939
+   * - after the wire buffers and setup repair
+     - extracted, new nets without wire
+     - +45.8 ps
+     - -33.2 ps
+     - -19.4 ps
+     - -4.0 ps
+     - 6
+   * - fresh global route
+     - global route
+     - -28.9 ps
+     - -36.1 ps
+     - -28.1 ps
+     - -18.2 ps
+     - 172
+   * - after repair at global route
+     - global route
+     - +29.8 ps
+     - +10.0 ps
+     - +11.3 ps
+     - +12.2 ps
+     - 49
+   * - before detailed routing
+     - global route
+     - +29.8 ps
+     - +9.8 ps
+     - +11.3 ps
+     - +12.2 ps
+     - 49
+
+The ``base`` variant of this build starts further from setup than that of ``slice_routed`` (-94.1 ps against
+-54.6 ps in the same session). On the extracted parasitics ``repair_design`` buffered 150 nets (101 buffers, 46
+cells resized) and the wire buffers took 39 nets (77 buffers). At global route ``repair_design`` inserted 125
+buffers on 69 nets, and ``repair_timing -hold`` found 721 endpoints and inserted 957 hold buffers (715 in round 2).
+The two legalizations moved 262 and 1,087 cells, at most 9.8 and 4.6 um. The fresh global route overflowed 24 edges
+(23 in round 2).
+
+The router was stopped during its 21st iteration, 1 hour 28 minutes in, with 12 violations left, because its
+memory had reached 16.3 GB and the run could not have reached sign-off within its time. No ``eco`` database, GDS or
+sign-off of round 3 exists:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5 and 6
+     - 7 to 10
+     - 11 to 16
+     - 17 to 20
+   * - round 3, ``eco``
+     - 11,407
+     - 1,886
+     - 1,644
+     - 95
+     - 58
+     - 50
+     - 6
+     - 5
+     - 12
+
+The clock slew behind ``clkbuf_eco_5``, hold at the fast corner after extraction and the drop with the ECO's cells
+are therefore not measured for round 3. The base variant's IR drop above is the only sign-off figure of this round.
+
 Left open
 ---------
 
-- Round 2 misses clock slew at five register clock pins, worst 115.6 ps against 60 ps at the typical corner, behind
-  ``clkbuf_eco_5``. The next round should place a copy at its far group when that group lies across a macro, and
-  keep the repair on the global route's parasitics. This has not been run.
-- Hold at the fast corner has 0.5 ps left, on a macro write data pin. The 4 to 6 ps that flat timing across both
-  levels loses inside a block are not covered there. A larger margin at global route, or the hold repair run again
-  on the extracted parasitics of round 2, would cover it.
-- The IR drop stays at 0.82% and 0.86% against 0.75% until the grid gets the channel-edge straps above.
+- The ECO of round 3 did not finish routing (12 violations when stopped), so its script changes, the copy at the
+  far group and the 10 ps hold margin, have not been checked at sign-off. Round 2's figures stand for the ``eco``
+  variant: clock slew at five register clock pins, worst 115.6 ps against 60 ps at the typical corner, behind
+  ``clkbuf_eco_5``, and 0.5 ps of hold at the fast corner on a macro write data pin, which leaves the 4 to 6 ps that
+  flat timing across both levels loses inside a block uncovered. Hold repair on the extracted parasitics after
+  detailed routing has not been tried.
+- The detailed router peaked at 16.3 GB in both routes of round 3, against 12.6 GB in round 2.
+- With the channel-edge straps, the ``base`` variant's drop is 0.71% on VDD and 0.55% on VSS, under the 0.75%
+  limit, with its peak in the corridor near x = 26.4 um. VDD keeps 0.04 points of margin, and the ECO's cells have
+  not been analyzed on this grid.
 - ``signoff/lda_slice_eco.toml`` has no ``[frozen]`` table yet, since every wire of the slice is routed again. Only
   the checks named above were run on it, and ``drc`` ran on 36 of the die's 117 windows.
-- The slice's views, ``signoff/lda_slice.toml`` and the top still take the ``base`` variant.
+- The slice's views, ``signoff/lda_slice.toml`` and the top still take the ``base`` variant of the earlier grid.
 - The port buffers stand at the pin edge beside the input buffers, where the router spent its last iterations.

@@ -41,9 +41,10 @@ foreach inst [$block getInsts] {
 
 # clock slew at the register clock pins
 # a leaf buffer that reaches a second group of registers far from it, across a macro or a channel, gives them a
-# slow edge. a copy of the leaf buffer, on the same parent net and placed beside it, takes the far registers.
-# macro clock pins stay on the leaf net: a copy placed at the far group's centre, 13 to 37 um down the parent
-# net, clocked the macros and registers behind it up to 55 ps late, which hold repair did not see
+# slow edge. a copy of the leaf buffer, on the same parent net, takes the far registers. it stands beside the leaf
+# buffer, unless the far group lies across a macro or farther than 15 um, where one wire from beside the buffer
+# still gave 115.6 ps; such a copy stands at the far group's centre. macro clock pins stay on the leaf net, since
+# a copy at the far group clocked the macros behind it up to 55 ps late
 proc pin_centre {iterm} {
   set box [$iterm getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -54,6 +55,28 @@ proc pin_slew {iterm} {
 }
 
 set clock_slew_limit 55.0
+set far_copy_distance [ord::microns_to_dbu 15.0]
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macro_boxes [$inst getBBox]
+  }
+}
+
+proc crosses_macro {x1 y1 x2 y2} {
+  upvar macro_boxes macro_boxes
+  for {set step 0} {$step <= 100} {incr step} {
+    set x [expr {$x1 + ($x2 - $x1) * $step / 100}]
+    set y [expr {$y1 + ($y2 - $y1) * $step / 100}]
+    foreach box $macro_boxes {
+      if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
 set worst_leaves [dict create]
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} {
@@ -91,20 +114,34 @@ dict for {name slew} $worst_leaves {
   }
   set mean [expr {$total / [llength $sinks]}]
   set far {}
+  set far_x 0
+  set far_y 0
   foreach sink $sinks {
     lassign $sink iterm x y distance
     if {$distance > $mean} {
       lappend far $iterm
+      incr far_x $x
+      incr far_y $y
     }
   }
   if {[llength $far] == 0} {
     continue
   }
+  set far_x [expr {$far_x / [llength $far]}]
+  set far_y [expr {$far_y / [llength $far]}]
   incr split
   set copy [odb::dbInst_create $block [$leaf_buffer getMaster] clkbuf_eco_$split]
-  lassign [$leaf_buffer getLocation] leaf_x leaf_y
   $copy setOrient [$leaf_buffer getOrient]
-  $copy setLocation [expr {$leaf_x + [[$leaf_buffer getMaster] getWidth]}] $leaf_y
+  set master_width [[$leaf_buffer getMaster] getWidth]
+  if {[crosses_macro $driver_x $driver_y $far_x $far_y] ||
+      abs($far_x - $driver_x) + abs($far_y - $driver_y) > $far_copy_distance} {
+    set place "at its far group"
+    $copy setLocation [expr {$far_x - $master_width / 2}] $far_y
+  } else {
+    set place "beside its leaf buffer"
+    lassign [$leaf_buffer getLocation] leaf_x leaf_y
+    $copy setLocation [expr {$leaf_x + $master_width}] $leaf_y
+  }
   $copy setPlacementStatus PLACED
   set far_net [odb::dbNet_create $block clknet_eco_$split]
   $far_net setSigType CLOCK
@@ -114,8 +151,9 @@ dict for {name slew} $worst_leaves {
     $iterm disconnect
     $iterm connect $far_net
   }
-  utl::info FLW 962 [format "eco: %s (%.1f ps) gives %d of its %d register sinks, %.1f um from its buffer on average, to %s" \
-    $name $slew [llength $far] [llength $sinks] [ord::dbu_to_microns $mean] [$copy getName]]
+  utl::info FLW 962 [format "eco: %s (%.1f ps) gives %d of its %d register sinks, %.1f um from its buffer on average, to %s %s (%.1f, %.1f um)" \
+    $name $slew [llength $far] [llength $sinks] [ord::dbu_to_microns $mean] [$copy getName] $place \
+    [ord::dbu_to_microns $far_x] [ord::dbu_to_microns $far_y]]
 }
 report_state "after the clock splits"
 
@@ -285,8 +323,8 @@ global_route -congestion_iterations 30 -allow_congestion -verbose -congestion_re
 # repair on the global route's parasitics
 # the extracted parasitics give the new nets no wire (EST-0027), so the clock copies' nets were timed as if
 # their sinks sat on the buffer, and repair_design chose buffers for nets that it saw without their wire.
-# hold is repaired to 6 ps at the fast corner, which covers the 4 to 6 ps that flat timing across both levels
-# loses inside a block
+# hold is repaired to 10 ps at the fast corner. 6 ps there left 0.5 ps once extracted, and flat timing across
+# both levels loses another 4 to 6 ps inside a block
 estimate_parasitics -global_routing
 report_state "at global route"
 set placed [dict create]
@@ -295,7 +333,7 @@ foreach inst [$block getInsts] {
 }
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 repair_timing -setup -setup_margin 10 -verbose
-repair_timing -hold -hold_margin 6 -verbose
+repair_timing -hold -hold_margin 10 -verbose
 report_state "after repair at global route"
 global_route -start_incremental
 legalize_changed $placed

@@ -71,8 +71,34 @@ proc thinned {x y} {
   return [expr {$near && round(double($y) / $row_height) % 8 > 1}]
 }
 
+# a rail that ends at a macro's halo keeps its stacks, since its end is fed from them alone
+proc short_rails {net} {
+  upvar core core south_high south_high north_low north_low
+  set rails {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M2" && [$box yMax] > $south_high && [$box yMin] < $north_low
+          && ([$box xMin] > [$core xMin] || [$box xMax] < [$core xMax])} {
+        lappend rails [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  return $rails
+}
+
+proc on_rail {x y rails} {
+  foreach rail $rails {
+    lassign $rail x1 y1 x2 y2
+    if {$x >= $x1 && $x <= $x2 && $y >= $y1 && $y <= $y2} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set removed 0
 foreach net_name {VDD VSS} {
+  set rails [short_rails [$block findNet $net_name]]
   foreach swire [[$block findNet $net_name] getSWires] {
     foreach box [$swire getWires] {
       if {[$box isVia]} {
@@ -88,7 +114,9 @@ foreach net_name {VDD VSS} {
       if {$layer ni {M2 M3 M4} || (![$box isVia] && $layer eq "M2")} {
         continue
       }
-      if {[thinned [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]} {
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      if {[thinned $x $y] && ![on_rail $x $y $rails]} {
         odb::dbSBox_destroy $box
         incr removed
       }
