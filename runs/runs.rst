@@ -191,3 +191,21 @@ is not kept. The macro has only a typical timing view, so every timing figure he
      - 0
      - 0 router violations; no VDD to VSS short
      - 54% of the core
+   * - `top_eco <top_eco.rst>`_, round 1, whole sign-off run
+     - ``lda_top``
+     - ECO on the routed top of ``6d31aab``, every net routed again (commit ``ede15ac``), whole sign-off run
+     - +1.6 (sign-off, SS)
+     - 0
+     - -1.4 (sign-off, FF); ``shift`` met
+     - 0
+     - 0 router violations, 0 antenna violations
+     - 54% of the core
+   * - `top_eco <top_eco.rst>`_, round 2, whole sign-off run
+     - ``lda_top``
+     - ECO with slew and a 10 ps hold repair at the fresh global route (commit ``5808fc3``), whole sign-off run
+     - +13.9 (sign-off, SS)
+     - 0
+     - -1.4 (sign-off, FF, 2 inputs); ``shift`` met
+     - 0
+     - 0 router violations, 0 antenna violations
+     - 54% of the core

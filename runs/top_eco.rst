@@ -1,0 +1,161 @@
+Top ECO stage, routed again from a fresh global route
+=====================================================
+
+``make top-eco NUM_CORES=6 TOP_ONLY=1`` (``flow/lda_top/eco.tcl``, flow variant ``eco``) on the routed top of commit
+``6d31aab`` (``runs/top_grid.rst``), built on the routed slice's views of commit ``9fa6093``. From commit ``ede15ac`` the
+eco variant is the top that sign-off (``signoff/lda_top.toml``), the hand-off views, the scan shift and four-state
+checks on the layout and the target checks read. Every figure that rests on the macro's typical-only timing view, on
+its Liberty power or on a slice view is an estimate.
+
+Why every wire is routed again
+------------------------------
+
+The first form of the stage kept the old wires and routed only the nets of its 70 new or changed cells. The router
+still worked over the whole die (621 violations after its first pass, 19 min, 25 GB) and stopped in its third pass:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin g_pipe\[3\].u_rx_buffer.g_entry\[0\].entry_q\[2\]$_DFF_P_/SI does not have access point
+   [ERROR DRT-1231] Pin g_pipe\[3\].u_eg_input.out_time\[6\]$_DFF_P_/SI does not have access point
+
+The stage now removes every signal wire after its repairs and legalization, routes the top from a fresh global route
+(the flow's own settings: 30 congestion iterations), repairs again on the global route's parasitics, and routes in
+detail with the flow's antenna loop, as the slice's ECO does (``runs/slice_eco.rst``).
+
+Round 1 (commit ``ede15ac``)
+----------------------------
+
+The session's figures (``FLW-0970`` lines of ``5_eco.log``; the flow's mode, in which ``scan_en`` is free):
+
+.. code-block:: text
+
+   eco before: slow setup 12.8 hold -15.0, fast setup 164.3 hold -6.6, typ setup 114.8 hold -8.5 ps; slew violations 17
+   eco after hold repair: slow setup 12.8 hold 14.9, fast setup 164.3 hold 8.0, typ setup 114.8 hold 12.6 ps; slew violations 16
+   eco on extracted wires: 70 new or changed cells
+   eco at global route: slow setup -268.3 hold 5.6, fast setup -130.2 hold -6.3, typ setup -177.4 hold 1.6 ps; slew violations 16
+   eco at global route: 28 new or changed cells
+   eco before detailed routing: slow setup -268.3 hold 5.6, fast setup -130.2 hold 4.1, typ setup -177.4 hold 10.5 ps
+
+The setup figures at global route are the estimate's, not the layout's. The worst path (``scan_in[71]`` into
+``u_slice2/scan_in[7]``) ran through a 24x buffer that the first ``repair_design`` had put on that net, and the global
+route's estimate gave its 89 fF net a slew of 1.82 ns. The same estimate on the base top, with no ECO cell (a scratch
+session, not kept), read -7.4 ps. After detailed routing the flow's extraction reads setup +4.4 ps (SS).
+
+Global route, 0 overflow:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             1272050        147239           11.57%             0 /  0 /  0
+   M3             1659794        264959           15.96%             0 /  0 /  0
+   M4             1256835         84184            6.70%             0 /  0 /  0
+   M5             1229219         67533            5.49%             0 /  0 /  0
+   M6             1220956         11000            0.90%             0 /  0 /  0
+   M7             1619316         12203            0.75%             0 /  0 /  0
+
+Detailed routing: 5,324, 519, 248, 8 and 0 violations after its five passes (20, 23, 6, 2.5 and 0 min; 24.3 GB at
+most, beside two slice routes), then 0 antenna violations. 310,714 vias.
+
+Final stage (``reports/asap7/lda_top/eco/final_timing.txt``, ``func``, the flow's extraction): setup +4.4 ps (SS),
+hold +5.8 ps (SS) and +0.6 ps (FF); 35,736 standard cells, 2,059 SLVT (5.8%); 54% of the core. Clocks
+(``clock_final.txt``): ``clk`` mean 557.1 ps at SS, skew 39.9 ps; ``aclk`` 19.9 ps after ``clk`` at SS and 21.2 ps
+before it at FF; the slices' registers 31 to 76 ps before the top's at SS.
+
+.. image:: images/lda_top_eco.png
+
+Whole sign-off of round 1: ``signoff run signoff/lda_top.toml -j 4 --record`` (commit ``5e9338c``; 46 min):
+``SIGNOFF OPEN``, 24 checks pass, open ``ir``, ``slack``, ``electrical``, ``constrained`` and ``levels``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - round 1
+     - base (``runs/top_grid.rst``)
+   * - slack
+     - setup +1.6 ps (SS, ``ig2_valid`` into the clock gate of ``g_pipe[2].u_ig_input``); hold -1.4 ps (FF,
+       ``ig1_time[11]`` into ``g_pipe[1].u_ig_input.out_time[11]``, 2 endpoints, ``func`` and ``bist``); ``shift``
+       met
+     - setup met; hold -2.2 ps (FF), -19.8 ps in ``shift``
+   * - electrical
+     - 18 pins over 0.32 ns: the 16 buffers beside the slices' ``scan_out`` pins 2, 4, 5 and 8 (worst 0.397 ns), and
+       ``place5767/Y`` (0.334 ns) and ``place5787/Y`` (0.326 ns)
+     - 17 pins
+   * - ir
+     - 2.89% VDD at ``u_slice3``, 2.53% VSS at ``u_slice2``
+     - the same
+   * - drc, routing, lvs
+     - pass (drc on 184 of 918 windows)
+     - pass
+   * - levels
+     - open: the slice's whole run is OPEN
+     - open
+   * - constrained
+     - open: the locked limits' output budgets by mode
+     - open
+
+``make check-targets-top``, ``make scan-shift-top`` and ``make four-state-layout`` pass on the eco top.
+
+The setup path of +1.6 ps reaches the clock gate's enable over a net of 32.6 fF with a slew of 0.29 ns, behind a
+hold buffer on the input. The session's last ``repair_design`` had run on the old route's extraction, and the
+global route stage repaired hold only, to 4 ps.
+
+Round 2 (commit ``5808fc3``)
+----------------------------
+
+Round 2 repairs slew again at the fresh global route (``repair_design`` with a 20% slew and 10% capacitance margin)
+and raises the hold margin there from 4 to 10 ps. The first part of the session is that of round 1, whose repairs
+are the same (70 cells); at the global route:
+
+.. code-block:: text
+
+   [INFO RSZ-0034] Found 58 slew violations.
+   [INFO RSZ-0039] Resized 4 instances.
+   [INFO RSZ-0038] Inserted 14 buffers in 54 nets.
+   [INFO RSZ-0032] Inserted 143 hold buffers.
+   eco at global route: 161 new or changed cells
+   eco before detailed routing: slow setup -268.3 hold 11.6, fast setup -130.2 hold 9.9, typ setup -177.4 hold 14.5 ps
+
+The global route had 0 overflow (the same usage as round 1). Detailed routing: 5,174, 458, 246, 4 and 0 violations
+(20, 22, 6, 2.5 and 0 min; 24.9 GB at most); 0 antenna violations.
+
+Final stage (the flow's extraction, ``func``): setup +13.9 ps (SS), hold +5.2 ps (SS) and +0.4 ps (FF, the same
+``ig1_time[11]`` endpoint as round 1); 35,865 standard cells, SLVT 5.7%. Clocks: ``clk`` mean 557.0 ps at SS, skew
+42.1 ps; ``aclk`` 20.2 ps after ``clk`` at SS and 21.0 ps before it at FF; the slices' registers 31 to 76 ps before the
+top's at SS. The picture above is of round 2.
+
+Whole sign-off of round 2: ``signoff run signoff/lda_top.toml -j 3 --record`` (commit ``5808fc3``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - setup SS / TT / FF (ps)
+     - hold SS / TT / FF (ps)
+   * - ``func``, ``bist``
+     - +13.9 / +108.7 / +157.3
+     - +5.3 / +2.5 / -1.4 (2 endpoints: ``ig1_time[11]`` -1.4, and -0.5)
+   * - ``shift``
+     - +749.4 / +789.3 / +810.3
+     - +16.8 / +8.7 / +4.0
+
+``electrical`` now finds only the 16 buffers beside the slices' ``scan_out`` pins (worst 0.397 ns); no net of the
+top's own is over. The verdict is ``SIGNOFF OPEN`` (58 min): 24 checks pass, among them ``drc`` (184 of 918 windows),
+``lvs``, ``routing``, ``clocks``, ``gatesim``, ``mutants`` and ``coverage``; open are ``slack``, ``electrical``,
+``ir`` (2.89% VDD, 2.53% VSS, as before), ``constrained`` and ``levels``. ``make check-targets-top`` (35,865 cells,
+SLVT 5.7%), ``make scan-shift-top`` and ``make four-state-layout`` pass on it.
+
+The hold repair at the global route saw ``ig1_time[11]`` above its 10 ps margin, and after detailed routing the
+flow's extraction reads +0.4 ps and sign-off -1.4 ps there. The input's budget counts from the clock arrival of the
+registers, which the global route's estimate of the clock nets puts elsewhere than the extraction does, so a hold
+margin at the global route does not carry to the input paths. What closes it is a repair on the routed database's
+own extraction with only the changed nets routed again; the incremental route of the first form of this stage
+stopped on DRT-1231, which has not been traced.
+
+Left open
+---------
+
+- The drop at the slices, 2.89% and 2.53% against 2.25%, with the macro model's 9.2 mW a macro.
+- Hold at two inputs by 1.4 and 0.5 ps at FF (round 2).
+- The 16 slew pins behind the slices' unbuffered ``scan_out``, until the top takes the slice's ECO views.
+- The ``levels`` and ``constrained`` rows of ``signoff/pending``.

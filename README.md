@@ -12,19 +12,19 @@ scan, and targets ASAP7 at 1.125 GHz with OpenROAD-flow-scripts.
 
 The design is not signed off. Both levels have been taken to GDS and through a whole `signoff run` in all three
 modes. The slice misses a few items by small margins; its ECO variant meets timing and slew but not yet clock slew
-and drop. The top is built on the routed slice's views with a power grid on M5, M8 and M9 that has no short: its setup
-is met, its hold misses by 2.2 ps at one input and by 19.8 ps at two scan inputs in `shift`, 17 pins miss the slew
-limit (16 behind the slice's unbuffered `scan_out`), and its drop at the slices is 2.89% against 2.25%. Every miss
-stands in `signoff/pending`.
+and drop, and a grid with straps at the channel edges brings the drop of a rebuilt slice under its limit. The top is
+built on the routed slice's views with a power grid on M5, M8 and M9 and finished by its ECO stage: its setup is met
+(+13.9 ps), its hold misses by 1.4 ps at two inputs at the fast corner, 16 pins behind the slice's unbuffered
+`scan_out` miss the slew limit, and its drop at the slices is 2.89% against 2.25%. Every miss stands in
+`signoff/pending`.
 
 The RTL is frozen at commit `9fa6093`. A later RTL change needs a reason from a report, a review or a failing test.
 
 ## Targets and results
 
 Figures come from the whole sign-off runs of both levels and the project's own checks (`runs/signoff.csv`, written by
-`signoff run --record`): the slice as routed on commit `9fa6093`, and the top built on its views on commit `32343fb`
-(`runs/top_route_routed_views.rst`); the top's timing, routing, slew and drop rows come from its build on commit
-`6d31aab` with the new grid (`runs/top_grid.rst`, a whole run not written to `runs/signoff.csv`). Every figure that rests on the macro's typical-only timing view or on a slice view
+`signoff run --record`): the slice as routed on commit `9fa6093`, and the top after its ECO stage on commit `5808fc3`
+(`runs/top_eco.rst`, round 2, on the top built at commit `6d31aab`, `runs/top_grid.rst`). Every figure that rests on the macro's typical-only timing view or on a slice view
 is an estimate.
 
 | target | requirement | result | from |
@@ -34,13 +34,13 @@ is an estimate.
 | march test over AXI4-Lite on all 33 macros | passes in netlist simulation | passes on the top's synthesized and final netlists with the slices' RTL, and on the slice's netlists (sign-off `gatesim`, `+test=bist`, `+test=bist_fault`) | whole sign-off runs |
 | coverage | 90% of lines and branches | top 99.7% and 99.3%, slice 100% and 100% | sign-off `coverage` |
 | slice setup and hold, all modes, SS/TT/FF, extracted | no violation | setup -59 ps (12 endpoints, `rst_n` into the collars), hold -22 ps (90 scan links at FF) (**open**); the ECO stage (round 2) signs off setup +41.3 ps and hold +0.5 ps (FF) with no slew pin, not yet taken | [runs/slice_routed.rst](runs/slice_routed.rst), [runs/slice_eco.rst](runs/slice_eco.rst) |
-| top setup and hold, all modes, extracted | no violation | setup met in every mode and corner (flow +12.8 ps at SS); hold -2.2 ps (1 input at FF), -19.8 ps in shift (2 scan inputs at SS) (**open**; `make top-eco` repairs them in its session, not yet routed to its end) | [runs/top_grid.rst](runs/top_grid.rst) |
+| top setup and hold, all modes, extracted | no violation | after the ECO stage (round 2): setup +13.9 ps (SS); hold -1.4 ps and -0.5 ps at two inputs at FF in `func` and `bist` (**open**), `shift` met (+4.0 ps at FF); the base build missed hold by 2.2 ps and by 19.8 ps in `shift` | [runs/top_eco.rst](runs/top_eco.rst) |
 | flat timing across both levels | all modes, slow and fast, no violation | setup +4.2 ps; hold -56.2 ps at the top's inputs (slow; the flat input budgets count from the slices' registers) and -22.6 ps on the slice's own scan links (fast) (**open**) | `make flat-sta`, [doc/signoff.rst](doc/signoff.rst) |
 | slice routing | no global-route overflow, no DRC | 13 overflowed global-route edges, routed over; 0 router violations | [runs/slice_routed.rst](runs/slice_routed.rst) |
-| top routing | no overflow, no DRC | 0 overflow, 0 router violations, no short; `routing`, `lvs` and `drc` pass (the deck ran on 184 of 918 windows, with no marker beyond the classes that stock blocks show) | [runs/top_grid.rst](runs/top_grid.rst) |
-| IR drop | 0.75% slice, 2.25% top | slice 0.86% VDD, 0.90% VSS; top 2.89% VDD and 2.53% VSS at the slices, from the bumps, with the macro model's 9.2 mW a macro (the specification takes 3 mW) (**open**) | sign-off `ir` |
+| top routing | no overflow, no DRC | 0 overflow, 0 router violations after the ECO's route of every net, 0 antenna violations, no short; `routing`, `lvs` and `drc` pass (the deck ran on 184 of 918 windows, with no marker beyond the classes that stock blocks show) | [runs/top_eco.rst](runs/top_eco.rst) |
+| IR drop | 0.75% slice, 2.25% top | slice 0.86% VDD, 0.90% VSS (**open**; a rebuild with the channel-edge straps now in the grid reads 0.71% and 0.55%, [runs/slice_eco.rst](runs/slice_eco.rst) round 3, not yet the slice's product); top 2.89% VDD and 2.53% VSS at the slices, from the bumps, with the macro model's 9.2 mW a macro (the specification takes 3 mW) (**open**) | sign-off `ir` |
 | slice cells | estimate 22,000, ceiling 44,000 | 22,355 at synthesis, 26,147 routed | `make check-targets-slice` |
-| top's own cells | estimate 15,000, ceiling 30,000 | 25,000 at synthesis, 35,150 routed | `make check-targets-top` |
+| top's own cells | estimate 15,000, ceiling 30,000 | 25,000 at synthesis, 35,865 after the ECO stage | `make check-targets-top` |
 | slice outline | 1.5:1, start utilization 54% | outline 1.490:1 (core 1.500:1), 54.4% | `make check-targets-slice` |
 | top outline | 1.3:1, start utilization 52% | outline 1.295:1 (core 1.300:1), 52.5% | `make check-targets-top` |
 | channel between stacked slices | at most 12 um | 3.78 um | `make check-targets-top` |
@@ -48,7 +48,7 @@ is an estimate.
 | scan chains | at most 300 flops | slice 20 of 201 to 217; top 24 of 116 to 258, with 80 through the slices; every chain shifts in simulation | `make check-targets-*`, `make scan-shift-*` |
 | control outputs after reset | never unknown | none unknown on RTL, synthesized and routed netlists | `make four-state*` |
 | slice clock tree | balanced, macros on the register tree | insertion 216 to 322 ps, skew 70 ps (slow); 19 clock pins over the 60 ps slew limit at TT (**open**) | [runs/slice_routed.rst](runs/slice_routed.rst) |
-| top clock trees | `clk` and `aclk` balanced, slices level with the top's registers | `aclk` mean 22.6 ps after `clk` (slow), 19.2 ps before it (fast); `clk` skew 43.5 ps, insertion 554 ps (slow); slices' registers 25 to 83 ps before the top's (slow, the views' 243.5 ps latency added to the pin) | [runs/top_grid.rst](runs/top_grid.rst) |
+| top clock trees | `clk` and `aclk` balanced, slices level with the top's registers | `aclk` mean 20.2 ps after `clk` (slow), 21.0 ps before it (fast); `clk` skew 42.1 ps, insertion 557 ps (slow); slices' registers 31 to 76 ps before the top's (slow, the views' 243.5 ps latency added to the pin) | [runs/top_eco.rst](runs/top_eco.rst) |
 
 ## Closed and open
 
@@ -58,25 +58,29 @@ levels (stitched by location and clock domain, shifted in simulation), the four-
 to GDS at both levels, the slice's routed abstract (one corner a session, without a driver on the inputs), the top
 built on it with its own clock feed to each slice, the slice's GDS merged into the top's under its own via names, the
 power grid on M5, M8 and M9 drawn by pdngen with no VDD to VSS short (`routing` and `lvs` pass) and checked after
-each floorplan by `scripts/check_grid.py`, the shift mode's timing of `scan_out[1]`, and the project's target checks,
+each floorplan by `scripts/check_grid.py`, the top's ECO stage (`make top-eco`, the top that sign-off and hand-off
+read), the shift mode's timing of `scan_out[1]`, and the project's target checks,
 each seen failing once on a bad input (`doc/signoff.rst`, `doc/verification.rst`).
 
 Open (each with its figure in `signoff/pending`):
 - the top's drop at the slices, 2.89% on VDD and 2.53% on VSS against 2.25%, with M8 and M9 straps at the deck's
   widest and eight-row stacks; each slice draws 83.5 mW in its own run, 73.6 mW of it in macros that the macro's
   typical-only model puts at 9.2 mW each, where the specification takes 3 mW (an estimate);
-- the top's hold, -2.2 ps at one input (FF) and -19.8 ps at two scan inputs in `shift` (SS), and 17 pins over the
-  slew limit, 16 of them the buffers beside the slices' unbuffered `scan_out` pins; the ECO stage `make top-eco`
-  repairs the hold misses in its session (+8.0 ps at FF) but had not finished its detailed routing, and the top's
-  sign-off still reads the base variant;
+- the top's hold after its ECO, -1.4 ps and -0.5 ps at two inputs at FF: the ECO's second hold repair, at the
+  fresh global route, sees the input paths against clock arrivals that its estimate places elsewhere than the
+  extraction; a repair on the routed database with only the changed nets routed again is the next step (its
+  incremental route stopped on DRT-1231 in a first form of the stage);
+- 16 pins over the slew limit at the top, the buffers beside the slices' unbuffered `scan_out` pins;
 - the slice's last misses: 12 setup endpoints from `rst_n` (-59 ps), 90 hold endpoints on scan links at FF (-22 ps),
   871 scan-enable pins over the slew limit, 19 clock pins over 60 ps at TT, 30 scan ports without a port buffer, and a
-  drop of 0.86% and 0.90% against 0.75% at two channel edges whose rails are fed from one end (a grid fix that needs the
-  slice built again from its floorplan);
+  drop of 0.86% and 0.90% against 0.75% at channel edges whose rails are fed from one end; the grid now adds a strap
+  pair inside each such edge (checked by `make slice-check-grid`), and a rebuild of the slice with it reads 0.71% and
+  0.55% in sign-off's `ir`, but the slice's product, its views and the top have not been built again with it;
 - the slice's ECO stage (`make slice-eco`, round 2) routes clean and its own sign-off passes setup (+41.3 ps), hold
   (+0.5 ps at FF) and slew, but fails clock slew at 5 pins (115.6 ps at TT, one clock copy driving a far group across
   a macro) and the drop (0.82% and 0.86%), so the slice's views and the top still take the routed slice before the
-  ECO;
+  ECO; round 3 (a clock copy at its far group's centroid, hold to 10 ps) on the rebuilt slice was stopped in
+  detailed routing with 12 violations at its 21st pass and has no sign-off;
 - 13 global-route overflows in the slice's corridor, cleared by detailed routing (review findings R1 and S8);
 - `levels` at the top waits for the slice's own run to pass;
 - the locked limits budget `scan_out` in `shift` only and the functional outputs in `func` and `bist` only, so the
