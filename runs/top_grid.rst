@@ -141,8 +141,8 @@ On this build the session read:
 
 The sixteen slew pins that remain are the slices' ``scan_out`` drivers, which no top edit reaches. Detailed routing of
 the ECO works on the whole die with the old wires kept (621 violations after its first pass, 19 min, 25 GB) and had
-not ended when this record was written; the ECO has not been through sign-off, and the top's sign-off configuration
-still reads the base variant.
+not ended when this record was written. It later stopped on DRT-1231; the stage was changed to route every net
+again, and its runs and sign-off are in ``runs/top_eco.rst``.
 
 Left open
 ---------

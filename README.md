@@ -89,7 +89,10 @@ Open (each with its figure in `signoff/pending`):
   22.6 ps on the slice's own scan links;
 - `make handoff` has been tried piece by piece, not run to its end;
 - `make signoff` from a clean checkout has not run to its end: a run of commit `c6b84a3` was stopped in the slice's
-  detailed routing, since that commit's top tree would not have met the routed views;
+  detailed routing; a run of commit `7d3c617` showed that one make with `-j2` passed its job slots to the flow's own
+  make, which ran the slice's synthesis steps out of order (fixed in `89832a7`), and a run of that commit had
+  built and signed off the slice (`SIGNOFF OPEN`, the slice rows of `signoff/pending`) and was routing the top when
+  these figures were written;
 - four surviving mutants, which pass the bars and which no test at the ports can catch (`doc/verification.rst`).
 
 ## Tools
@@ -112,6 +115,8 @@ the machine.
 | `make slice-eco` | the ECO stage on the routed slice, into the flow variant `eco` (not yet the slice's product) |
 | `make slice-abstract` | the routed slice's LEF and one Liberty view a corner, each in its own session |
 | `make top-place`, `top-cts`, `top-route`, `top-final` | `lda_top` by stage to GDS, with the slice as a hardened block |
+| `make top-eco` | the ECO stage on the routed top (slew, hold and setup repair, every net routed again), into the flow variant `eco`: the top that sign-off and hand-off read |
+| `make slice-check-grid` | the slice's grid at floorplan: no rail without a cut, no VDD-VSS overlap, a cut within 0.6 um of each rail end at a macro |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each, then the project's own checks |
 | `make handoff` | GDS, LEF, Liberty (slow, typical, fast), netlist, SPEF and one SDC a mode of each level, in `build/handoff` |
 | `make check-targets-slice`, `check-targets-top` | utilization, aspect ratio, channels, SLVT share, scan chains and cells against the targets |
