@@ -393,3 +393,48 @@ which counts from the top's registers, reads -7.0 ps on the same path. The worst
 slice's own scan links in the export queue (``u_slice3/u_queue/g_entry[6].stored[64]`` to
 ``u_slice3/u_port.bist_cmd_q[6]``), which the slice's sign-off lists. The worst hold path of each mode and corner now
 stays on one side of the slice boundary, across which the top built on the placed views missed by up to 159 ps.
+
+Top after its ECO stage
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make flat-sta`` on the views of the whole sign-off run of the top after its ECO stage (commit ``5808fc3``,
+``runs/top_eco.rst`` round 2) and of the routed slice of commit ``9fa6093``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup WNS (ps)
+     - Setup TNS (ps)
+     - Hold WNS (ps)
+     - Hold TNS (ps)
+   * - ``func``, ``bist``
+     - slow
+     - +4.9
+     - 0
+     - -49.0 (210 endpoints)
+     - -3,520.4
+   * - ``func``, ``bist``
+     - fast
+     - +175.6
+     - 0
+     - -23.3 (527 endpoints)
+     - -5,091.9
+   * - ``shift``
+     - slow
+     - +749.4
+     - 0
+     - -37.5 (7 endpoints)
+     - -93.7
+   * - ``shift``
+     - fast
+     - +810.3
+     - 0
+     - -23.3 (414 endpoints)
+     - -4,530.7
+
+The worst slow-corner hold path starts at the input ``ig1_time[9]``, whose flat budget counts from a slice register,
+and the worst fast-corner path is again the slice's own scan link (``u_slice2/u_queue/g_entry[6].stored[64]`` to
+``u_slice2/u_port.bist_cmd_q[6]``). Setup's worst path runs from ``g_pipe[3].u_station.slice_rst_n`` into the BIST
+collar of ``u_slice3``, the slice's open ``rst_n`` item.

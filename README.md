@@ -35,7 +35,7 @@ is an estimate.
 | coverage | 90% of lines and branches | top 99.7% and 99.3%, slice 100% and 100% | sign-off `coverage` |
 | slice setup and hold, all modes, SS/TT/FF, extracted | no violation | setup -59 ps (12 endpoints, `rst_n` into the collars), hold -22 ps (90 scan links at FF) (**open**); the ECO stage (round 2) signs off setup +41.3 ps and hold +0.5 ps (FF) with no slew pin, not yet taken | [runs/slice_routed.rst](runs/slice_routed.rst), [runs/slice_eco.rst](runs/slice_eco.rst) |
 | top setup and hold, all modes, extracted | no violation | after the ECO stage (round 2): setup +13.9 ps (SS); hold -1.4 ps and -0.5 ps at two inputs at FF in `func` and `bist` (**open**), `shift` met (+4.0 ps at FF); the base build missed hold by 2.2 ps and by 19.8 ps in `shift` | [runs/top_eco.rst](runs/top_eco.rst) |
-| flat timing across both levels | all modes, slow and fast, no violation | setup +4.2 ps; hold -56.2 ps at the top's inputs (slow; the flat input budgets count from the slices' registers) and -22.6 ps on the slice's own scan links (fast) (**open**) | `make flat-sta`, [doc/signoff.rst](doc/signoff.rst) |
+| flat timing across both levels | all modes, slow and fast, no violation | on the eco top (commit `5808fc3`): setup +4.9 ps; hold -49.0 ps at the top's inputs (slow; the flat input budgets count from the slices' registers) and -23.3 ps on the slice's own scan links (fast) (**open**) | `make flat-sta`, [doc/signoff.rst](doc/signoff.rst) |
 | slice routing | no global-route overflow, no DRC | 13 overflowed global-route edges, routed over; 0 router violations | [runs/slice_routed.rst](runs/slice_routed.rst) |
 | top routing | no overflow, no DRC | 0 overflow, 0 router violations after the ECO's route of every net, 0 antenna violations, no short; `routing`, `lvs` and `drc` pass (the deck ran on 184 of 918 windows, with no marker beyond the classes that stock blocks show) | [runs/top_eco.rst](runs/top_eco.rst) |
 | IR drop | 0.75% slice, 2.25% top | slice 0.86% VDD, 0.90% VSS (**open**; a rebuild with the channel-edge straps now in the grid reads 0.71% and 0.55%, [runs/slice_eco.rst](runs/slice_eco.rst) round 3, not yet the slice's product); top 2.89% VDD and 2.53% VSS at the slices, from the bumps, with the macro model's 9.2 mW a macro (the specification takes 3 mW) (**open**) | sign-off `ir` |
@@ -85,8 +85,8 @@ Open (each with its figure in `signoff/pending`):
 - `levels` at the top waits for the slice's own run to pass;
 - the locked limits budget `scan_out` in `shift` only and the functional outputs in `func` and `bist` only, so the
   `constrained` items cannot all pass (the fix belongs in the limits);
-- flat timing misses hold by 56.2 ps at the top's inputs, whose flat budgets count from the slices' registers, and by
-  22.6 ps on the slice's own scan links;
+- flat timing misses hold by 49.0 ps at the top's inputs, whose flat budgets count from the slices' registers, and by
+  23.3 ps on the slice's own scan links;
 - `make handoff` has been tried piece by piece, not run to its end;
 - `make signoff` from a clean checkout has not run to its end: a run of commit `c6b84a3` was stopped in the slice's
   detailed routing; a run of commit `7d3c617` showed that one make with `-j2` passed its job slots to the flow's own
