@@ -90,9 +90,10 @@ Open (each with its figure in `signoff/pending`):
 - `make handoff` has been tried piece by piece, not run to its end;
 - `make signoff` from a clean checkout has not run to its end: a run of commit `c6b84a3` was stopped in the slice's
   detailed routing; a run of commit `7d3c617` showed that one make with `-j2` passed its job slots to the flow's own
-  make, which ran the slice's synthesis steps out of order (fixed in `89832a7`), and a run of that commit had
-  built and signed off the slice (`SIGNOFF OPEN`, the slice rows of `signoff/pending`) and was routing the top when
-  these figures were written;
+  make, which ran the slice's synthesis steps out of order (fixed in `89832a7`). A run of `make signoff` on a clean
+  clone of `89832a7`, whose top product was still the base variant, rebuilt both levels to GDS and ran both sign-offs:
+  `SIGNOFF OPEN` at each, with the figures of the builds above (the top: hold -2.2 ps at FF and -19.8 ps in `shift`,
+  17 slew pins, 2.89% and 2.53%). Its own checks and `make handoff` had not ended when these figures were written;
 - four surviving mutants, which pass the bars and which no test at the ports can catch (`doc/verification.rst`).
 
 ## Tools
