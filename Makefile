@@ -83,8 +83,7 @@ slice-final: slice-route
 		! grep -E '^(\[ERROR|Error)' $(SLICE_LOGS)/clock_slow.log $(SLICE_LOGS)/clock_fast.log"
 
 # eco on the routed slice: port buffers, slew, setup, hold and clock slew repair, then the whole slice routed again,
-# into the flow variant eco. the slice's views, its sign-off and the top still take the base variant
-# (runs/slice_eco.rst). the router's result follows its thread count, so the eco runs on six threads whatever
+# into the flow variant eco, which is the slice's product (runs/slice_eco.rst). the router's result follows its thread count, so the eco runs on six threads whatever
 # NUM_CORES says. the eco session also loads the typical corner, where sign-off found hold misses too
 SLICE_ECO_RESULTS := $(SLICE_WORK)/results/asap7/lda_slice/eco
 SLICE_ECO_LOGS := $(SLICE_WORK)/logs/asap7/lda_slice/eco
@@ -100,17 +99,25 @@ slice-eco: slice-final
 		test -f $(SLICE_ECO_RESULTS)/5_route.odb && ! grep -E '^Error' $(SLICE_ECO_LOGS)/5_eco.log && \
 		$(SLICE_ECO_ORFS) do-finish POST_FINAL_REPORT_TCL=flow/lda_slice/eco_report.tcl && $(SLICE_ECO_ORFS) do-gds"
 
+# the slice's product is its eco variant: its views, GDS, sign-off, hand-off, scan and four-state checks read it.
+# the base variant stays the eco's source and holds the synthesized, floorplanned and placed databases
+SLICE_PRODUCT := slice-eco
+SLICE_PRODUCT_STAMP := $(SLICE_STAMPS)/eco
+SLICE_PRODUCT_RESULTS := $(SLICE_ECO_RESULTS)
+SLICE_PRODUCT_LOGS := $(SLICE_ECO_LOGS)
+SLICE_PRODUCT_ORFS = $(SLICE_ECO_ORFS)
+
 # timing views of the routed slice for the top, written one corner per session
 SLICE_ABSTRACT := $(SLICE_WORK)/abstract
-slice-abstract: slice-final
-	$(STAMP) $(SLICE_STAMPS)/abstract --inputs $(SLICE_STAMPS)/final $(SLICE_SETTINGS) flow/lda_slice/abstract.tcl \
+slice-abstract: $(SLICE_PRODUCT)
+	$(STAMP) $(SLICE_STAMPS)/abstract --inputs $(SLICE_PRODUCT_STAMP) $(SLICE_SETTINGS) flow/lda_slice/abstract.tcl \
 		--outputs $(SLICE_ABSTRACT)/lda_slice.lef $(SLICE_ABSTRACT)/lda_slice_slow.lib \
 		$(SLICE_ABSTRACT)/lda_slice_typ.lib $(SLICE_ABSTRACT)/lda_slice_fast.lib -- \
 		sh -c "rm -f $(SLICE_STAMPS)/abstract_place && \
-		$(SLICE_ORFS) run RUN_SCRIPT=flow/lda_slice/abstract.tcl RUN_LOG_NAME_STEM=abstract_slow CORNER=WC CORNERS= VIEW=slow && \
-		$(SLICE_ORFS) run RUN_SCRIPT=flow/lda_slice/abstract.tcl RUN_LOG_NAME_STEM=abstract_typ CORNER=TC CORNERS= VIEW=typ && \
-		$(SLICE_ORFS) run RUN_SCRIPT=flow/lda_slice/abstract.tcl RUN_LOG_NAME_STEM=abstract_fast CORNER=BC CORNERS= VIEW=fast && \
-		! grep -E '^(\[ERROR|Error)' $(SLICE_LOGS)/abstract_slow.log $(SLICE_LOGS)/abstract_typ.log $(SLICE_LOGS)/abstract_fast.log"
+		$(SLICE_PRODUCT_ORFS) run RUN_SCRIPT=flow/lda_slice/abstract.tcl RUN_LOG_NAME_STEM=abstract_slow CORNER=WC CORNERS= VIEW=slow && \
+		$(SLICE_PRODUCT_ORFS) run RUN_SCRIPT=flow/lda_slice/abstract.tcl RUN_LOG_NAME_STEM=abstract_typ CORNER=TC CORNERS= VIEW=typ && \
+		$(SLICE_PRODUCT_ORFS) run RUN_SCRIPT=flow/lda_slice/abstract.tcl RUN_LOG_NAME_STEM=abstract_fast CORNER=BC CORNERS= VIEW=fast && \
+		! grep -E '^(\[ERROR|Error)' $(SLICE_PRODUCT_LOGS)/abstract_slow.log $(SLICE_PRODUCT_LOGS)/abstract_typ.log $(SLICE_PRODUCT_LOGS)/abstract_fast.log"
 
 # views of the placed slice, estimates that let the top be synthesized and checked early without routing the
 # slice. they take the routed views' place, so the routed views' stamp goes

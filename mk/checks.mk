@@ -2,9 +2,9 @@
 CHECKS_WORK := build/checks
 CHECKS_CORES ?= 3
 
-# targets are judged on each level's final database (the top's after its eco) unless another stage is named
+# targets are judged on each level's final database (after each level's eco) unless another stage is named
 TARGETS_STAGE ?= 6_final
-SLICE_TARGETS_ODB ?= $(SLICE_RESULTS)/$(TARGETS_STAGE).odb
+SLICE_TARGETS_ODB ?= $(if $(filter 6_final,$(TARGETS_STAGE)),$(SLICE_PRODUCT_RESULTS),$(SLICE_RESULTS))/$(TARGETS_STAGE).odb
 TOP_TARGETS_ODB ?= $(if $(filter 6_final,$(TARGETS_STAGE)),$(TOP_PRODUCT_RESULTS),$(TOP_RESULTS))/$(TARGETS_STAGE).odb
 CHECK_TARGETS = openroad -no_init -exit -threads 1 -python scripts/check_targets.py -- --pending signoff/pending
 
@@ -20,7 +20,7 @@ check-targets-top:
 
 # every target fails once on a bad input: a tightened limit, or a doctored copy of the database
 FAULTS := $(CHECKS_WORK)/faults
-SLICE_FAULT_INPUTS = --floorplan $(dir $(SLICE_TARGETS_ODB))2_floorplan.odb --synth $(dir $(SLICE_TARGETS_ODB))1_synth.odb
+SLICE_FAULT_INPUTS = --floorplan $(SLICE_RESULTS)/2_floorplan.odb --synth $(SLICE_RESULTS)/1_synth.odb
 TOP_FAULT_INPUTS = --floorplan $(TOP_RESULTS)/2_floorplan.odb --synth $(TOP_RESULTS)/1_synth.odb \
 	--slice-odb $(SLICE_TARGETS_ODB)
 expect_fail = $(1) >$(FAULTS)/$(2).txt 2>&1; \

@@ -8,19 +8,19 @@ handoff: handoff-slice handoff-top
 # the slice's LEF and Liberty are the views that the top was built with
 HANDOFF_SLICE := $(HANDOFF)/lda_slice
 handoff-slice: slice-abstract
-	$(STAMP) $(SLICE_STAMPS)/handoff --inputs $(SLICE_STAMPS)/abstract scripts/handoff_views.tcl \
+	$(STAMP) $(SLICE_STAMPS)/handoff --inputs $(SLICE_PRODUCT_STAMP) $(SLICE_STAMPS)/abstract scripts/handoff_views.tcl \
 		--outputs $(addprefix $(HANDOFF_SLICE)/lda_slice,.gds .spef .v .lef _slow.lib _typ.lib _fast.lib \
 		$(addsuffix .sdc,$(addprefix _,$(HANDOFF_MODES)))) -- \
 		sh -c "rm -rf $(HANDOFF_SLICE) && mkdir -p $(HANDOFF_SLICE) && \
-		cp $(SLICE_RESULTS)/6_final.gds $(HANDOFF_SLICE)/lda_slice.gds && \
-		cp $(SLICE_RESULTS)/6_final.spef $(HANDOFF_SLICE)/lda_slice.spef && \
+		cp $(SLICE_PRODUCT_RESULTS)/6_final.gds $(HANDOFF_SLICE)/lda_slice.gds && \
+		cp $(SLICE_PRODUCT_RESULTS)/6_final.spef $(HANDOFF_SLICE)/lda_slice.spef && \
 		cp $(SLICE_ABSTRACT)/lda_slice_slow.lib $(SLICE_ABSTRACT)/lda_slice_typ.lib $(SLICE_ABSTRACT)/lda_slice_fast.lib $(HANDOFF_SLICE)/ && \
-		$(SLICE_ORFS) run RUN_SCRIPT=scripts/handoff_views.tcl RUN_LOG_NAME_STEM=handoff_netlist \
+		$(SLICE_PRODUCT_ORFS) run RUN_SCRIPT=scripts/handoff_views.tcl RUN_LOG_NAME_STEM=handoff_netlist \
 			HANDOFF_TASK=netlist HANDOFF_DIR=$(HANDOFF_SLICE) CORNER=WC CORNERS= && \
-		$(foreach mode,$(HANDOFF_MODES),$(SLICE_ORFS) run RUN_SCRIPT=scripts/handoff_views.tcl \
+		$(foreach mode,$(HANDOFF_MODES),$(SLICE_PRODUCT_ORFS) run RUN_SCRIPT=scripts/handoff_views.tcl \
 			RUN_LOG_NAME_STEM=handoff_$(mode) HANDOFF_TASK=sdc HANDOFF_MODE=$(mode) HANDOFF_DIR=$(HANDOFF_SLICE) \
 			CORNER=WC CORNERS= &&) \
-		! grep -E '^(\[ERROR|Error)' $(SLICE_LOGS)/handoff_*.log"
+		! grep -E '^(\[ERROR|Error)' $(SLICE_PRODUCT_LOGS)/handoff_*.log"
 
 # the top's timing views read the slice's view of the same corner
 HANDOFF_TOP := $(HANDOFF)/lda_top

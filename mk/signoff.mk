@@ -5,7 +5,7 @@ OWN_CHECKS := check-targets-slice check-targets-top flat-sta scan-shift-slice sc
 .PHONY: signoff signoff-slice signoff-top own-checks handoff
 
 # the top's levels check reads the slice's whole run from build/signoff/lda_slice
-signoff-slice: slice-final
+signoff-slice: $(SLICE_PRODUCT)
 	signoff run signoff/lda_slice.toml -j $(SIGNOFF_JOBS)
 
 signoff-top: $(TOP_PRODUCT)

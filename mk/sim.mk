@@ -1,7 +1,7 @@
 SIM_WORK := build/sim
 
 # the final databases once they exist, the placed ones before
-SCAN_SLICE_ODB ?= $(firstword $(wildcard $(SLICE_RESULTS)/6_final.odb) $(SLICE_RESULTS)/3_place.odb)
+SCAN_SLICE_ODB ?= $(firstword $(wildcard $(SLICE_PRODUCT_RESULTS)/6_final.odb) $(SLICE_RESULTS)/3_place.odb)
 SCAN_TOP_ODB ?= $(firstword $(wildcard $(TOP_PRODUCT_RESULTS)/6_final.odb) $(TOP_RESULTS)/3_place.odb)
 SCAN_FAULT_CHAIN ?= 6
 FOUR_STATE_NETLISTS ?= $(TOP_RESULTS)/1_2_yosys.v $(SLICE_RESULTS)/1_2_yosys.v

@@ -26,7 +26,7 @@ model = ["tb/models/fakeregfile_128x64.sv"]
 [[macro]]
 name = "lda_slice"
 lef = "build/lda_slice/abstract/lda_slice.lef"
-gds = "build/lda_slice/results/asap7/lda_slice/base/6_final.gds"
+gds = "build/lda_slice/results/asap7/lda_slice/eco/6_final.gds"
 lib = { slow = "build/lda_slice/abstract/lda_slice_slow.lib", typical = "build/lda_slice/abstract/lda_slice_typ.lib", fast = "build/lda_slice/abstract/lda_slice_fast.lib" }
 
 [[allow]]

@@ -20,7 +20,7 @@ TOP_VIEWS := $(if $(TOP_ONLY),,$(if $(filter $(SLICE_ABSTRACT),$(SLICE_VIEWS)),s
 
 # the top's GDS takes the routed slice's GDS once it exists, merged by flow/lda_top/merge_slice.py after the flow's
 # own merge, which is given no ADDITIONAL_GDS and leaves the slice cells empty; until then they stay empty
-SLICE_GDS := $(wildcard $(SLICE_RESULTS)/6_final.gds)
+SLICE_GDS := $(wildcard $(SLICE_PRODUCT_RESULTS)/6_final.gds)
 TOP_GDS_ALLOW_EMPTY := fake.*|lda_slice
 TOP_MERGE_SLICE := $(if $(SLICE_GDS),&& $(or $(PYTHON_EXE),python3) flow/lda_top/merge_slice.py \
 	$(TOP_RESULTS)/6_final.gds $(SLICE_GDS))
