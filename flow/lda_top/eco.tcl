@@ -5,9 +5,16 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 # routed top with the flow's extracted parasitics, timed as the flow's stages time it: scan_en, test_mode and the
 # BIST enable free, so that the functional, BIST and shift paths are repaired in one mode, with the typical corner
 # loaded too, where sign-off reads the slew limit
+# the SDC is sourced once the parasitics are read: its port budgets count from a register clock pin at the mean
+# arrival, which it picks on the timing that it finds. sourced before them, it picked another pin, and the inputs'
+# hold read -1.2 ps where the SDC sourced after them reads +0.4 ps (FF, ig1_time[11], on the eco of commit 5808fc3).
+# the SDC's loads are timed only once the parasitics are read again, as in final_report.tcl
 set source_dir $::env(ECO_SOURCE)
 read_db $source_dir/6_final.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $source_dir/6_final.spef
+}
 set ::clock_tree_built 1
 source $::env(TOP_FLOW_SDC)
 set_propagated_clock [all_clocks]
@@ -102,12 +109,27 @@ global_route -congestion_iterations 30 -congestion_report_iter_step 5 -verbose \
 # on the extracted wires of the old route, and new nets had no wire in it (EST-0027). with a 4 ps hold margin here
 # and no slew repair, the route that followed left hold at +0.6 ps (FF) in the flow's extraction and -1.4 ps at two
 # inputs in sign-off, and two placement buffers at 0.334 and 0.326 ns against 0.32 ns. the margins are 10 ps and 20%
+#
+# the global route's estimate reads the inputs' hold about 11 ps better than the extraction after detailed routing
+# does: on the routed eco of commit 5808fc3, ig1_time[11] and [9] into g_pipe[1].u_ig_input read +11.7 and +11.8 ps
+# on a fresh global route's estimate and +0.4 and +1.4 ps extracted (FF), in a scratch session (runs/top_eco.rst,
+# round 3); sign-off found no hold miss between registers there. the inputs' hold budgets are lowered by 12 ps for
+# this repair alone, so that they keep about 10 ps once extracted. the SDC is sourced again after it, and the final
+# report and sign-off read the SDC's own budgets
 estimate_parasitics -global_routing
 report_state "at global route"
+proc lower_input_hold_budgets {lower} {
+  set_input_delay {*}$::core_clock -min [expr {-$lower}] [get_ports {ig* eg* tod_ns* m_axis_tready scan_in*}]
+  set_input_delay {*}$::register_clock -min [expr {-$lower}] [get_ports -filter "direction == input" s_axil_*]
+}
 set placed [placement_of $block]
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 10 -verbose
+lower_input_hold_budgets 12
+report_state "with the inputs' hold budgets 12 ps lower"
 repair_timing -hold -hold_margin 10 -verbose
+source $::env(TOP_FLOW_SDC)
+set_propagated_clock [all_clocks]
 legalize_changed $block $placed "at global route"
 global_route -end_incremental -congestion_report_file $out/congestion_eco_incremental.rpt
 estimate_parasitics -global_routing
