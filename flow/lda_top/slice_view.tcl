@@ -16,6 +16,13 @@ proc view_clock_pin {lib_file} {
   foreach {match value} [regexp -all -inline $arc $text] {
     lappend clock_to_output $value
   }
-  set included [expr {[llength $clock_to_output] && [tcl::mathfunc::min {*}$clock_to_output] > $latency}]
+  # the arcs include the tree when even the earliest clock-to-output exceeds the tree's shortest branch. the
+  # longest branch served as the test before: at the fast corner some registers' outputs (160.6 ps) come before
+  # the longest branch ends (181.5 ps), and the fast view's latency was reported as 0
+  set min_start [string first min_clock_tree_path $text $pin_start]
+  if {$min_start < 0 || ![regexp -start $min_start {values\("([-0-9.]+)"\)} $text -> shortest]} {
+    utl::error FLW 963 "clock tree: $lib_file gives no min_clock_tree_path on clk"
+  }
+  set included [expr {[llength $clock_to_output] && [tcl::mathfunc::min {*}$clock_to_output] > $shortest}]
   return [list $latency $included $capacitance]
 }
