@@ -77,6 +77,83 @@ proc crosses_macro {x1 y1 x2 y2} {
   return 0
 }
 
+# the corridor between the two macro rows, the only way across the macro block below M5: the macros block M1 to M4,
+# and M5 runs north and south only
+set die_middle [expr {([[$block getDieArea] yMin] + [[$block getDieArea] yMax]) / 2}]
+set corridor_low [tcl::mathfunc::max {*}[lmap box $macro_boxes {expr {[$box yMax] < $die_middle ? [$box yMax] : 0}}]]
+set corridor_high [tcl::mathfunc::min {*}[lmap box $macro_boxes {expr {[$box yMin] > $die_middle ? [$box yMin] : 1e9}}]]
+
+# a net that the global route sends over a macro on M4, where the macro leaves no capacity, cannot be routed in
+# detail: in round 3 repair_design's wire6513, at the east edge of u_pipe_eg_r1/u_bank_p1 and driving one scan input
+# 47 um west, was routed across that macro (14 overflowed edges of capacity 0) rather than through the crowded
+# corridor, and the router never cleared its shorts. the buffer that drives such a net moves into the corridor at
+# its own x, 1 um inside the nearer edge, and its nets are routed again
+proc move_drivers_off_macros {net_names label} {
+  global corridor_low corridor_high
+  set block [ord::get_db_block]
+  set inset [ord::microns_to_dbu 1.0]
+  set moved 0
+  foreach name $net_names {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+      utl::warn FLW 975 "eco $label: net $name over a macro has no driver left to move"
+      continue
+    }
+    set inst [[$net getFirstOutput] getInst]
+    set master [$inst getMaster]
+    set signals [lmap mterm [$master getMTerms] {expr {[$mterm getSigType] eq "SIGNAL" ? 1 : [continue]}}]
+    if {[$master isBlock] || [$inst getPlacementStatus] ne "PLACED" || [llength $signals] != 2} {
+      utl::warn FLW 975 "eco $label: net $name over a macro is driven by [$inst getName] ([$master getName]), which is not a buffer"
+      continue
+    }
+    set box [$inst getBBox]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {$y > $corridor_low && $y < $corridor_high} {
+      utl::warn FLW 975 "eco $label: net $name over a macro is driven from inside the corridor by [$inst getName]"
+      continue
+    }
+    set new_y [expr {$y <= $corridor_low ? $corridor_low + $inset : $corridor_high - $inset - [$box getDY]}]
+    $inst setLocation [$box xMin] $new_y
+    incr moved
+    utl::info FLW 976 [format "eco %s: %s, driving %s over a macro, moved from (%.2f, %.2f) into the corridor at y = %.2f um" \
+      $label [$inst getName] $name [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns $y] [ord::dbu_to_microns $new_y]]
+  }
+  return $moved
+}
+
+# nets whose global route reaches more than two routing cells into a macro on M1 to M4, where the detailed router
+# cannot follow
+proc nets_over_macros {} {
+  global macro_boxes
+  set block [ord::get_db_block]
+  set margin [ord::microns_to_dbu 1.2]
+  set found {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    foreach guide [$net getGuides] {
+      if {[[$guide getLayer] getName] ni {M1 M2 M3 M4}} {
+        continue
+      }
+      set g [$guide getBox]
+      set inside 0
+      foreach box $macro_boxes {
+        if {[$g xMin] < [$box xMax] - $margin && [$g xMax] > [$box xMin] + $margin &&
+            [$g yMin] < [$box yMax] - $margin && [$g yMax] > [$box yMin] + $margin} {
+          set inside 1
+          break
+        }
+      }
+      if {$inside} {
+        lappend found [$net getName]
+        break
+      }
+    }
+  }
+  return $found
+}
+
 set worst_leaves [dict create]
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} {
@@ -279,6 +356,14 @@ repair_timing -setup -setup_margin 10 -verbose
 report_state "after setup repair"
 
 # legalize the new and resized cells only
+proc placement_of {} {
+  set placed [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+  }
+  return $placed
+}
+
 # a new cell abutting a routed one can leave the router no access point on the old cell's pins (DRT-1231), so
 # the moving cells keep a site clear on each side
 proc legalize_changed {placed} {
@@ -338,6 +423,24 @@ report_state "after repair at global route"
 global_route -start_incremental
 legalize_changed $placed
 global_route -end_incremental -allow_congestion -congestion_report_file $out/congestion_eco_incremental.rpt
+# the guides are in the database once the incremental route ends
+for {set pass 1} {$pass <= 2} {incr pass} {
+  set over_macros [nets_over_macros]
+  utl::info FLW 978 "eco: global route pass $pass: [llength $over_macros] nets over a macro on M1 to M4 [join [lrange $over_macros 0 19]]"
+  if {![llength $over_macros]} {
+    break
+  }
+  set placed [placement_of]
+  global_route -start_incremental
+  if {[move_drivers_off_macros $over_macros "at global route, pass $pass"]} {
+    legalize_changed $placed
+  }
+  global_route -end_incremental -allow_congestion -congestion_report_file $out/congestion_eco_corridor_$pass.rpt
+}
+set over_macros [nets_over_macros]
+if {[llength $over_macros]} {
+  utl::error FLW 977 "eco: [llength $over_macros] nets are routed over a macro on M1 to M4: [join [lrange $over_macros 0 19]]"
+}
 estimate_parasitics -global_routing
 report_state "before detailed routing"
 report_check_types -max_slew -max_capacitance -violators > $out/eco_electrical_global_route.txt
@@ -345,9 +448,49 @@ report_checks -path_delay min -scenes fast -group_path_count 5 -endpoint_path_co
   -digits 1 > $out/eco_hold_global_route.txt
 
 # detailed route
-detailed_route -output_drc $out/5_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log -droute_end_iter 64 \
-  -verbose 1 -drc_report_iter_step 5
+# violations that the router leaves (in round 3, shorts at a macro's data pin and at a port's pin edge stood from
+# its 15th pass on) are routed once more: every signal net named in them loses its wire and keeps its guides, and
+# the router runs again on the routed slice, at most twice
+proc violation_nets {report} {
+  set block [ord::get_db_block]
+  set nets {}
+  set handle [open $report]
+  foreach line [split [read $handle] \n] {
+    if {![regexp {^\s*srcs:} $line]} {
+      continue
+    }
+    foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        set net [$block findNet [string map {\\ {}} $name]]
+      }
+      if {$net eq "NULL"} {
+        utl::error FLW 979 "eco: the router's report names net $name, which the database does not have"
+      }
+      if {[$net getSigType] eq "SIGNAL" && [lsearch -exact $nets $net] < 0} {
+        lappend nets $net
+      }
+    }
+  }
+  close $handle
+  return $nets
+}
+set route_args [list -output_drc $out/5_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log -droute_end_iter 64 \
+  -verbose 1 -drc_report_iter_step 5]
+detailed_route {*}$route_args
 set violations [drt::detailed_route_num_drvs]
+for {set again 1} {$violations > 0 && $again <= 2} {incr again} {
+  set nets [violation_nets $out/5_eco_drc.rpt]
+  file copy -force $out/5_eco_drc.rpt $out/5_eco_drc_before_reroute_$again.rpt
+  foreach net $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  utl::info FLW 980 "eco: $violations violations left, [llength $nets] signal nets in them routed again: [join [lmap net $nets {$net getName}]]"
+  detailed_route {*}$route_args
+  set violations [drt::detailed_route_num_drvs]
+}
 if {$violations > 0} {
   utl::error FLW 965 "eco: detailed routing ended with $violations violations"
 }
