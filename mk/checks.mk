@@ -10,8 +10,10 @@ CHECK_TARGETS = openroad -no_init -exit -threads 1 -python scripts/check_targets
 
 .PHONY: check-targets-slice check-targets-top check-targets-faults flat-sta flat-sta-place flat-sta-faults
 
+# the eco's database has no floorplan or synthesized database beside it, so the base variant's are named
+SLICE_TARGET_INPUTS = --floorplan $(SLICE_RESULTS)/2_floorplan.odb --synth $(SLICE_RESULTS)/1_synth.odb
 check-targets-slice:
-	$(CHECK_TARGETS) --level slice --odb $(SLICE_TARGETS_ODB)
+	$(CHECK_TARGETS) --level slice --odb $(SLICE_TARGETS_ODB) $(SLICE_TARGET_INPUTS)
 
 # the eco's database has no floorplan or synthesized database beside it, so the base variant's are named
 check-targets-top:
@@ -20,7 +22,7 @@ check-targets-top:
 
 # every target fails once on a bad input: a tightened limit, or a doctored copy of the database
 FAULTS := $(CHECKS_WORK)/faults
-SLICE_FAULT_INPUTS = --floorplan $(SLICE_RESULTS)/2_floorplan.odb --synth $(SLICE_RESULTS)/1_synth.odb
+SLICE_FAULT_INPUTS = $(SLICE_TARGET_INPUTS)
 TOP_FAULT_INPUTS = --floorplan $(TOP_RESULTS)/2_floorplan.odb --synth $(TOP_RESULTS)/1_synth.odb \
 	--slice-odb $(SLICE_TARGETS_ODB)
 expect_fail = $(1) >$(FAULTS)/$(2).txt 2>&1; \
@@ -29,12 +31,12 @@ expect_fail = $(1) >$(FAULTS)/$(2).txt 2>&1; \
 
 check-targets-faults:
 	mkdir -p $(FAULTS)
-	@$(call expect_fail,$(CHECK_TARGETS) --level slice --odb $(SLICE_TARGETS_ODB) --limit utilization=60,slice_utilization,utilization)
-	@$(call expect_fail,$(CHECK_TARGETS) --level slice --odb $(SLICE_TARGETS_ODB) --limit aspect_ratio=1.55,slice_aspect_ratio,aspect_ratio)
-	@$(call expect_fail,$(CHECK_TARGETS) --level slice --odb $(SLICE_TARGETS_ODB) --limit slvt_pct=20,slice_slvt,slvt)
-	@$(call expect_fail,$(CHECK_TARGETS) --level slice --odb $(SLICE_TARGETS_ODB) --limit chain_flops=200,slice_chain_flops,scan_chains)
-	@$(call expect_fail,$(CHECK_TARGETS) --level slice --odb $(SLICE_TARGETS_ODB) --limit chains=21,slice_chain_count,scan_chains)
-	@$(call expect_fail,$(CHECK_TARGETS) --level slice --odb $(SLICE_TARGETS_ODB) --limit cell_estimate=10000,slice_cells,cells)
+	@$(call expect_fail,$(CHECK_TARGETS) --level slice --odb $(SLICE_TARGETS_ODB) $(SLICE_TARGET_INPUTS) --limit utilization=60,slice_utilization,utilization)
+	@$(call expect_fail,$(CHECK_TARGETS) --level slice --odb $(SLICE_TARGETS_ODB) $(SLICE_TARGET_INPUTS) --limit aspect_ratio=1.55,slice_aspect_ratio,aspect_ratio)
+	@$(call expect_fail,$(CHECK_TARGETS) --level slice --odb $(SLICE_TARGETS_ODB) $(SLICE_TARGET_INPUTS) --limit slvt_pct=20,slice_slvt,slvt)
+	@$(call expect_fail,$(CHECK_TARGETS) --level slice --odb $(SLICE_TARGETS_ODB) $(SLICE_TARGET_INPUTS) --limit chain_flops=200,slice_chain_flops,scan_chains)
+	@$(call expect_fail,$(CHECK_TARGETS) --level slice --odb $(SLICE_TARGETS_ODB) $(SLICE_TARGET_INPUTS) --limit chains=21,slice_chain_count,scan_chains)
+	@$(call expect_fail,$(CHECK_TARGETS) --level slice --odb $(SLICE_TARGETS_ODB) $(SLICE_TARGET_INPUTS) --limit cell_estimate=10000,slice_cells,cells)
 	openroad -no_init -exit -python scripts/fault_targets.py cut_chain $(SLICE_TARGETS_ODB) $(FAULTS)/slice_cut_chain.odb
 	@$(call expect_fail,$(CHECK_TARGETS) --level slice --odb $(FAULTS)/slice_cut_chain.odb $(SLICE_FAULT_INPUTS),slice_cut_chain,scan_chains)
 	openroad -no_init -exit -python scripts/fault_targets.py lower_slice $(TOP_TARGETS_ODB) $(FAULTS)/top_lower_slice.odb

@@ -154,6 +154,15 @@ is not kept. The macro has only a typical timing view, so every timing figure he
      - 13 (``base``), 24 (``eco``), routed over
      - 0 router violations (``base``); 12 (``eco``, stopped at iteration 21)
      - not counted
+   * - `slice_eco <slice_eco.rst>`_, round 4, whole sign-off run
+     - ``lda_slice``
+     - ECO with nets over a macro moved off it (commit ``f93b348``), the slice's product; ``SIGNOFF PASS``
+     - +40.0 (sign-off, SS)
+     - 0
+     - +6.0 (sign-off, FF)
+     - 24, one net moved off a macro, routed over
+     - 0 router violations (44 iterations)
+     - 27,445 cells, 60% of the core
    * - `top_route_placed_views <top_route_placed_views.rst>`_, whole sign-off run
      - ``lda_top``
      - GDS on the placed slice views, whole sign-off run

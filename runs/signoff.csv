@@ -1,18 +1,18 @@
 name,figure,value
 lda_slice,bench_digests_per_cycle,8
 lda_slice,bench_export_cycles,126
-lda_slice,cell_area_um2,3629.52
+lda_slice,cell_area_um2,3755.85
 lda_slice,core_area_um2,10105.7
 lda_slice,die_area_um2,10172.2
 lda_slice,excepted_endpoints,0
 lda_slice,exceptions,8
-lda_slice,hold_slack_ns,-0.021663
+lda_slice,hold_slack_ns,0.006025
 lda_slice,period_ns,0.889
-lda_slice,power_mw,83.5273
-lda_slice,setup_slack_ns,-0.059471
+lda_slice,power_mw,83.7781
+lda_slice,setup_slack_ns,0.039979
 lda_slice,synth_cells,22355
 lda_slice,timed_endpoints,27776
-lda_slice,wire_length_um,176570
+lda_slice,wire_length_um,179270
 lda_top,bench_digests_per_cycle,8
 lda_top,bench_export_cycles,126
 lda_top,cell_area_um2,5119.33

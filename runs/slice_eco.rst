@@ -6,14 +6,18 @@ the scan enables, port buffers, clock slew at 19 register clock pins and static 
 the repairs of the global route stage, which that run left out so that detailed routing could start over the
 corridor's overflow. ``make slice-eco`` repairs the routed database in one scripted session
 (``flow/lda_slice/eco.tcl``), removes every signal wire and routes the slice again from a fresh global route. Its
-result is the flow variant ``eco``, checked by its own sign-off configuration ``signoff/lda_slice_eco.toml``.
+result is the flow variant ``eco``, which is the slice's product from commit ``e3aa184`` on: ``signoff/lda_slice.toml``,
+the slice's views, its GDS in the top and the hand-off read it. Rounds 1 to 3 were checked with
+``signoff/lda_slice_eco.toml``, which was ``signoff/lda_slice.toml`` with the database and GDS of the ``eco`` variant
+and was folded into it.
 
-The stage has been run in three rounds. Round 1 repaired hold on the extracted parasitics, with the clock buffer
+The stage has been run in four rounds. Round 1 repaired hold on the extracted parasitics, with the clock buffer
 copies at the centre of their far sinks, and missed hold at sign-off behind those copies. Round 2 places the copies
 beside their leaf buffers and repairs slew, setup and hold again on the parasitics of the new global route. Round 3
 runs on a slice rebuilt from its floorplan with strap pairs at the channel edges, and places a copy whose far group
 lies across a macro at that group. The sections Edits to IR drop describe round 1, section Round 2 its changes, and
-section Round 3 the present grid and script.
+section Round 3 the present grid, and section Round 4 the present script and the whole sign-off of its result,
+``SIGNOFF PASS``.
 
 Commands
 --------
@@ -21,14 +25,13 @@ Commands
 .. code-block:: text
 
    make slice-eco NUM_CORES=6
-   signoff run signoff/lda_slice_eco.toml --only slack,clocks,electrical,ir,routing,drc,lvs -j 4 --out build/signoff/slice-eco
+   signoff run signoff/lda_slice.toml -j 3 --record                  # round 4, whole
+   signoff run signoff/lda_slice_eco.toml --only slack,clocks,electrical,ir,routing,drc,lvs -j 4 --out build/signoff/slice-eco   # rounds 1 and 2
 
 The stage reads ``base/6_final.odb`` with ``6_final.spef`` at the slow, typical and fast corners, times the functional mode
 (``constraints/lda_slice/func.sdc``), writes ``eco/5_route.odb`` and then runs the flow's own finish and GDS steps for
 the variant, which write ``6_final.odb``, ``.gds``, ``.spef`` and ``.v`` there. The router runs on six threads.
-``signoff/lda_slice_eco.toml`` is ``signoff/lda_slice.toml`` with the database and GDS of the ``eco`` variant.
-
-.. image:: images/lda_slice_eco.png
+The layout picture (``runs/images/lda_slice_eco.png``) is round 4's, in its section.
 
 Edits
 -----
@@ -755,20 +758,112 @@ sign-off of round 3 exists:
 The clock slew behind ``clkbuf_eco_5``, hold at the fast corner after extraction and the drop with the ECO's cells
 are therefore not measured for round 3. The base variant's IR drop above is the only sign-off figure of this round.
 
+Round 4
+-------
+
+Round 4 runs on the same ``base`` build as round 3, now the slice's own work folder: the build of ``build/slice_r3``
+was made from the committed inputs of commit ``152908a`` (every stamp of ``make slice-final
+SLICE_WORK=build/slice_r3`` up to date), and was moved to ``build/lda_slice`` with its stamps written for that
+folder's commands. The ECO stage is the slice's product from commit ``e3aa184``: its views, GDS, sign-off, hand-off
+and the scan, four-state and target checks read the ``eco`` variant, and ``signoff/lda_slice.toml`` names it.
+
+**Why round 3 stopped.** The router's reports at its 15th and 20th passes named three places, each from the 15th
+pass on:
+
+.. code-block:: text
+
+   Short  net:net6510 with u_pipe_eg_r1/u_bank_p1/u_sram/u_macro, VDD and VSS on M4, (61.32, 23.36) to (69.58, 26.07)
+   Short  net:egress_data\[41\] with VDD and u_pipe_eg_r0/u_bank_p0/u_sram/u_macro on M4 at (8.20, 10.64)
+   Short  net:ep_base0[24] with net:net2647 on M2 at (122.86, 41.35)
+
+A session that ran the stage up to detailed routing and wrote its database showed the first. ``net6510`` is the
+output of ``wire6513``, a buffer that ``repair_design`` put at (70.79, 19.44) um, on the east edge of
+``u_pipe_eg_r1/u_bank_p1`` (61.27 to 69.63 um), driving one scan input, ``u_pipe_eg_r0/u_bank_p1/u_collar``'s
+``expect_stage2`` at (23.92, 20.52) um, 47 um west across two macro columns. Its guides cross the macro on M4 at y =
+27.4 um, and the global route's report lists 14 overflowed edges of capacity 0 on it. The macros block M1 to M4,
+and M5 runs north and south only, so the only way west lies through the corridor (y = 33.87 to 48.75 um), where the
+fresh global route overflowed at x = 42.2 to 42.8 um (capacity 18, usage 19). The router cannot follow such a guide.
+The other two lie at a macro's data pin and at an input port's pin edge, where round 1's route also spent its last
+passes before it cleared.
+
+**Changes** (commit ``f93b348``). After the incremental global route, whose guides are then in the database, a net
+with a guide on M1 to M4 more than 1.2 um inside a macro has its driver, if a buffer, moved into the corridor at its
+own x, 1 um inside the nearer edge, legalized, and routed again; this runs at most twice, and the stage stops
+before detailed routing if such a net is left. The check was seen to find ``net6510`` on round 3's database and
+no net on the ``base`` variant's routed database. After detailed routing, violations that are left have every
+signal net named in them lose its wire, keeping its guides, and the router runs again, at most twice; the parser
+was seen to read round 3's report (``ep_base0[24]``, ``net2647``, ``net6510``, ``egress_data\[41\]``) and to fail on
+a report naming a net that the database does not have. A session up to detailed routing with these changes read:
+
+.. code-block:: text
+
+   [INFO FLW-0978] eco: global route pass 1: 1 nets over a macro on M1 to M4 net6510
+   [INFO FLW-0976] eco at global route, pass 1: wire6513, driving net6510 over a macro, moved from (70.79, 19.57) into the corridor at y = 34.87 um
+   [INFO FLW-0968] eco: 1 new or changed cells legalized
+   [INFO FLW-0978] eco: global route pass 2: 0 nets over a macro on M1 to M4
+   [INFO FLW-0960] eco before detailed routing: setup 29.8 ps, hold 9.8 ps (typical corner 11.3 ps, slow corner 12.2 ps), slew violations 49, capacitance violations 0
+
+**Route.** ``make slice-eco NUM_CORES=6`` (commit ``f93b348``) ran the same repairs as round 3 up to the global
+route: 30 ports buffered, 101 buffers on 150 nets from ``repair_design`` on the extracted wires, 77 wire buffers on
+39 nets, then at the global route 125 buffers on 69 nets and 957 hold buffers, with 262 and 1,087 cells legalized.
+One net was over a macro and was moved off it in the first pass, as in the session above. The router ended with
+no violation after its 44th iteration (1 hour 21 minutes, 7.1 hours of processor time, 20.2 GB at its peak), so the
+second routing of the violations' nets (``FLW-0980``) was not needed. Its report at the 40th iteration still named
+``ep_base0[24]`` against ``net2647`` on M2 at the pin edge and ``egress_data[41]`` at its macro pin:
+
+.. code-block:: text
+
+   iteration  0      1     2     3   4   5  6  7  8  9 to 20  21 to 27  28 to 40        41  42  43
+   violations 11384  1854  1541  86  50  49 49 7  7  3        2         1 (2 at 35)       2   1   0
+
+The flow's own final report on the ``eco`` variant (``reports/eco_summary.txt``): setup +6.8 ps and hold +10.7 ps
+at the slow corner, setup +134.5 ps and hold +6.0 ps at the fast corner.
+
+.. image:: images/lda_slice_eco.png
+   :width: 600
+
+**Sign-off.** ``signoff run signoff/lda_slice.toml -j 3 --record`` on the ``eco`` variant first failed only on the
+four pending rows of ``slack``, ``electrical``, ``clocks`` and ``ir``, each with "nothing fails under the pending
+row". With those rows removed, the same command (19 minutes) gave:
+
+.. code-block:: text
+
+   SIGNOFF PASS lda_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - round 4 (``eco`` variant of the grid with channel-edge straps)
+     - before (``base`` variant of the earlier grid, ``slice_routed``)
+   * - slack
+     - setup +40.0 ps (SS, ``u_engine/u_pair_r0/keep`` to a queue entry's clock gate enable), hold +6.0 ps (FF,
+       ``u_pipe_ig_r1/w_data[22]`` to ``d_time[5]/SI``), +10.1 ps (TT), +13.1 ps (SS); the same in ``bist`` and
+       ``shift``
+     - setup -59 ps, hold -22 ps
+   * - electrical
+     - 0 pins over; worst slew 0.3095 ns (SS) against 0.32 ns; every port buffered
+     - 871 pins, 30 ports without a buffer
+   * - clocks
+     - worst register clock slew 57.2 ps (TT) against 60 ps; port skew 23.3 ps (SS) against 44.5 ps
+     - 19 pins over 60 ps
+   * - ir
+     - 0.706% on VDD (4.94 mV at ``clkbuf_4_6_0_clk_regs``), 0.521% on VSS (3.64 mV), against 0.75%
+     - 0.86% and 0.90%
+   * - drc, lvs, routing
+     - pass; the deck ran on 36 of 117 windows, 13,939 markers in the 13 classes that stock blocks show
+     - pass
+
+Every figure that rests on the macro's typical-only timing view or on its Liberty power (73.6 of the slice's 83.8
+mW) is an estimate. The placed cells number 27,445 (21.0% SLVT), and the core is 60% full. ``make
+check-targets-slice`` and ``make scan-shift-slice`` pass on the ``eco`` variant (20 chains of 201 to 217 flops).
+
 Left open
 ---------
 
-- The ECO of round 3 did not finish routing (12 violations when stopped), so its script changes, the copy at the
-  far group and the 10 ps hold margin, have not been checked at sign-off. Round 2's figures stand for the ``eco``
-  variant: clock slew at five register clock pins, worst 115.6 ps against 60 ps at the typical corner, behind
-  ``clkbuf_eco_5``, and 0.5 ps of hold at the fast corner on a macro write data pin, which leaves the 4 to 6 ps that
-  flat timing across both levels loses inside a block uncovered. Hold repair on the extracted parasitics after
-  detailed routing has not been tried.
-- The detailed router peaked at 16.3 GB in both routes of round 3, against 12.6 GB in round 2.
-- With the channel-edge straps, the ``base`` variant's drop is 0.71% on VDD and 0.55% on VSS, under the 0.75%
-  limit, with its peak in the corridor near x = 26.4 um. VDD keeps 0.04 points of margin, and the ECO's cells have
-  not been analyzed on this grid.
-- ``signoff/lda_slice_eco.toml`` has no ``[frozen]`` table yet, since every wire of the slice is routed again. Only
-  the checks named above were run on it, and ``drc`` ran on 36 of the die's 117 windows.
-- The slice's views, ``signoff/lda_slice.toml`` and the top still take the ``base`` variant of the earlier grid.
+- The clock slew keeps 2.8 ps of margin (57.2 ps against 60 ps at TT), VDD drop 0.044 points (0.706% against 0.75%)
+  and hold 6.0 ps at FF, of which flat timing across both levels has been seen to take 4 to 6 ps inside a block.
+- The detailed router peaked at 20.2 GB, against 16.3 GB in round 3 and 12.6 GB in round 2.
+- ``signoff/lda_slice.toml`` has no ``[frozen]`` table, since every wire of the slice is routed again, and ``drc``
+  ran on 36 of the die's 117 windows.
 - The port buffers stand at the pin edge beside the input buffers, where the router spent its last iterations.

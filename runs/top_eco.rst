@@ -152,6 +152,41 @@ margin at the global route does not carry to the input paths. What closes it is 
 own extraction with only the changed nets routed again; the incremental route of the first form of this stage
 stopped on DRT-1231, which has not been traced.
 
+Round 3: the inputs' hold budgets at the global route
+-----------------------------------------------------
+
+A scratch session on round 2's routed ``eco`` database (``6_final.odb`` with its ``6_final.spef`` at the slow, fast
+and typical corners, the flow's SDC, the same views) read the inputs' hold four ways. The SDC's port budgets count
+from a register clock pin that ``at_mean_arrival`` picks on the timing it finds when the SDC is sourced:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Parasitics, and when the SDC was sourced
+     - ``ig1_time[11]`` into ``g_pipe[1].u_ig_input.out_time[11]``, hold at FF
+     - ``ig1_time[9]``
+   * - extracted; SDC sourced before the SPEF was read (the ECO stage of round 2)
+     - -1.16 ps
+     - -0.21 ps
+   * - extracted; SDC sourced after the SPEF (as ``final_report.tcl`` does)
+     - +0.41 ps
+     - +1.36 ps
+   * - fresh global route's estimate; SDC from the extraction
+     - +11.73 ps
+     - +11.77 ps
+   * - fresh global route's estimate; SDC sourced again
+     - +15.84 ps
+     - +15.88 ps
+
+The estimate moves the capture clock 40 ps later (required time 387.0 to 427.3 ps) and the data 53 ps later, so at
+the global route these inputs read about 11 ps better than after extraction, and sourcing the SDC again there does
+not close the gap. The ECO stage (commit ``2f7f4d1``) now sources the SDC after the old route's parasitics, and for
+the hold repair at the global route alone it lowers the minimum input delays of every timed input (digests,
+``tod_ns``, ``m_axis_tready``, ``scan_in`` at ``clk``, the register port's inputs at ``aclk``) by 12 ps, then
+sources the SDC again. A second scratch session checked the step on the same database: with it the two inputs read
+-11.59 and -10.64 ps, and +0.41 and +1.36 ps again once the SDC was sourced anew. Sign-off and the final report
+read the SDC's own budgets.
+
 Left open
 ---------
 
