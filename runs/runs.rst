@@ -160,7 +160,7 @@ is not kept. The macro has only a typical timing view, so every timing figure he
      - +40.0 (sign-off, SS)
      - 0
      - +6.0 (sign-off, FF)
-     - 24, one net moved off a macro, routed over
+     - 20 in the fresh global route, one net moved off a macro; routed over
      - 0 router violations (44 iterations)
      - 27,445 cells, 60% of the core
    * - `top_route_placed_views <top_route_placed_views.rst>`_, whole sign-off run
