@@ -8,23 +8,25 @@ records to the telemetry DMA on AXI4-Stream. The block has four mirrored slice p
 128 x 64 macros each) around a spine in the top (`lda_top`, one more macro for the DMA buffer), memory BIST and full
 scan, and targets ASAP7 at 1.125 GHz with OpenROAD-flow-scripts.
 
-![lda_slice after detailed routing](runs/images/lda_slice_final.png)
+![lda_slice after its ECO stage](runs/images/lda_slice_eco.png)
 
-The design is not signed off. Both levels have been taken to GDS and through a whole `signoff run` in all three
-modes. The slice misses a few items by small margins; its ECO variant meets timing and slew but not yet clock slew
-and drop, and a grid with straps at the channel edges brings the drop of a rebuilt slice under its limit. The top is
-built on the routed slice's views with a power grid on M5, M8 and M9 and finished by its ECO stage: its setup is met
-(+13.9 ps), its hold misses by 1.4 ps at two inputs at the fast corner, 16 pins behind the slice's unbuffered
-`scan_out` miss the slew limit, and its drop at the slices is 2.89% against 2.25%. Every miss stands in
-`signoff/pending`.
+The design is not signed off as a whole. The slice is: its ECO variant, on a grid with straps at the channel edges,
+is the slice's product and passes its whole `signoff run` (`SIGNOFF PASS lda_slice`, commit `81e841c`, on the build
+of commit `f93b348`). The top signed off so far was built on the earlier slice's views with a power grid on M5, M8
+and M9 and finished by its ECO stage (commit `5808fc3`): its setup is met (+13.9 ps), its hold misses by 1.4 ps at two
+inputs at the fast corner, 16 pins behind that slice's unbuffered `scan_out` miss the slew limit, and its drop at the
+slices is 2.89% against 2.25%. The top is being built again on the new slice's views, with an ECO stage that sources
+its SDC after the parasitics and lowers the inputs' hold budgets by 12 ps for its hold repair at the global route;
+that build has no sign-off yet. Every miss stands in `signoff/pending`.
 
 The RTL is frozen at commit `9fa6093`. A later RTL change needs a reason from a report, a review or a failing test.
 
 ## Targets and results
 
 Figures come from the whole sign-off runs of both levels and the project's own checks (`runs/signoff.csv`, written by
-`signoff run --record`): the slice as routed on commit `9fa6093`, and the top after its ECO stage on commit `5808fc3`
-(`runs/top_eco.rst`, round 2, on the top built at commit `6d31aab`, `runs/top_grid.rst`). Every figure that rests on the macro's typical-only timing view or on a slice view
+`signoff run --record`): the slice after its ECO stage, round 4 (`runs/slice_eco.rst`, build of commit `f93b348`,
+sign-off at commit `81e841c`), and the top after its ECO stage on commit `5808fc3` (`runs/top_eco.rst`, round 2, on
+the top built at commit `6d31aab` over the earlier slice's views, `runs/top_grid.rst`). Every figure that rests on the macro's typical-only timing view or on a slice view
 is an estimate.
 
 | target | requirement | result | from |
@@ -33,21 +35,21 @@ is an estimate.
 | export sweep | at most 136 cycles, stalls excluded | 126 | bench `+test=workload` (`FIGURE export_cycles`) |
 | march test over AXI4-Lite on all 33 macros | passes in netlist simulation | passes on the top's synthesized and final netlists with the slices' RTL, and on the slice's netlists (sign-off `gatesim`, `+test=bist`, `+test=bist_fault`) | whole sign-off runs |
 | coverage | 90% of lines and branches | top 99.7% and 99.3%, slice 100% and 100% | sign-off `coverage` |
-| slice setup and hold, all modes, SS/TT/FF, extracted | no violation | setup -59 ps (12 endpoints, `rst_n` into the collars), hold -22 ps (90 scan links at FF) (**open**); the ECO stage (round 2) signs off setup +41.3 ps and hold +0.5 ps (FF) with no slew pin, not yet taken | [runs/slice_routed.rst](runs/slice_routed.rst), [runs/slice_eco.rst](runs/slice_eco.rst) |
+| slice setup and hold, all modes, SS/TT/FF, extracted | no violation | setup +40.0 ps (SS), hold +6.0 ps (FF), +10.1 ps (TT), +13.1 ps (SS), in `func`, `bist` and `shift`; no pin over the slew limit, every port buffered | [runs/slice_eco.rst](runs/slice_eco.rst), round 4 |
 | top setup and hold, all modes, extracted | no violation | after the ECO stage (round 2): setup +13.9 ps (SS); hold -1.4 ps and -0.5 ps at two inputs at FF in `func` and `bist` (**open**), `shift` met (+4.0 ps at FF); the base build missed hold by 2.2 ps and by 19.8 ps in `shift` | [runs/top_eco.rst](runs/top_eco.rst) |
 | flat timing across both levels | all modes, slow and fast, no violation | on the eco top (commit `5808fc3`): setup +4.9 ps; hold -49.0 ps at the top's inputs (slow; the flat input budgets count from the slices' registers) and -23.3 ps on the slice's own scan links (fast) (**open**) | `make flat-sta`, [doc/signoff.rst](doc/signoff.rst) |
-| slice routing | no global-route overflow, no DRC | 13 overflowed global-route edges, routed over; 0 router violations | [runs/slice_routed.rst](runs/slice_routed.rst) |
+| slice routing | no global-route overflow, no DRC | the ECO's fresh global route overflows 20 edges in the corridor, which detailed routing clears (**open** as a global-route figure); 0 router violations; `routing`, `lvs` and `drc` pass (36 of 117 windows) | [runs/slice_eco.rst](runs/slice_eco.rst), round 4 |
 | top routing | no overflow, no DRC | 0 overflow, 0 router violations after the ECO's route of every net, 0 antenna violations, no short; `routing`, `lvs` and `drc` pass (the deck ran on 184 of 918 windows, with no marker beyond the classes that stock blocks show) | [runs/top_eco.rst](runs/top_eco.rst) |
-| IR drop | 0.75% slice, 2.25% top | slice 0.86% VDD, 0.90% VSS (**open**; a rebuild with the channel-edge straps now in the grid reads 0.71% and 0.55%, [runs/slice_eco.rst](runs/slice_eco.rst) round 3, not yet the slice's product); top 2.89% VDD and 2.53% VSS at the slices, from the bumps, with the macro model's 9.2 mW a macro (the specification takes 3 mW) (**open**) | sign-off `ir` |
-| slice cells | estimate 22,000, ceiling 44,000 | 22,355 at synthesis, 26,147 routed | `make check-targets-slice` |
+| IR drop | 0.75% slice, 2.25% top | slice 0.706% VDD, 0.521% VSS (the channel-edge straps, [runs/slice_eco.rst](runs/slice_eco.rst) rounds 3 and 4); top 2.89% VDD and 2.53% VSS at the slices, from the bumps, with the macro model's 9.2 mW a macro (the specification takes 3 mW) (**open**) | sign-off `ir` |
+| slice cells | estimate 22,000, ceiling 44,000 | 22,355 at synthesis, 27,445 after the ECO stage | `make check-targets-slice` |
 | top's own cells | estimate 15,000, ceiling 30,000 | 25,000 at synthesis, 35,865 after the ECO stage | `make check-targets-top` |
 | slice outline | 1.5:1, start utilization 54% | outline 1.490:1 (core 1.500:1), 54.4% | `make check-targets-slice` |
 | top outline | 1.3:1, start utilization 52% | outline 1.295:1 (core 1.300:1), 52.5% | `make check-targets-top` |
 | channel between stacked slices | at most 12 um | 3.78 um | `make check-targets-top` |
-| SLVT share | at most 35% at each level | slice 22.0%, top 5.7% (routed) | `make check-targets-*` |
+| SLVT share | at most 35% at each level | slice 21.0% (after its ECO), top 5.7% (after its ECO) | `make check-targets-*` |
 | scan chains | at most 300 flops | slice 20 of 201 to 217; top 24 of 116 to 258, with 80 through the slices; every chain shifts in simulation | `make check-targets-*`, `make scan-shift-*` |
 | control outputs after reset | never unknown | none unknown on RTL, synthesized and routed netlists | `make four-state*` |
-| slice clock tree | balanced, macros on the register tree | insertion 216 to 322 ps, skew 70 ps (slow); 19 clock pins over the 60 ps slew limit at TT (**open**) | [runs/slice_routed.rst](runs/slice_routed.rst) |
+| slice clock tree | balanced, macros on the register tree | mean insertion 250 ps and skew 62 ps (SS); worst register clock slew 57.2 ps against 60 ps (TT); port skew 23.3 ps against 44.5 ps | sign-off `clocks`, [runs/slice_eco.rst](runs/slice_eco.rst) round 4 |
 | top clock trees | `clk` and `aclk` balanced, slices level with the top's registers | `aclk` mean 20.2 ps after `clk` (slow), 21.0 ps before it (fast); `clk` skew 42.1 ps, insertion 557 ps (slow); slices' registers 31 to 76 ps before the top's (slow, the views' 243.5 ps latency added to the pin) | [runs/top_eco.rst](runs/top_eco.rst) |
 
 ## Closed and open
@@ -55,45 +57,42 @@ is an estimate.
 Closed: the specification, interface and review table (`doc/`), the reference model with its case files, the RTL of
 both levels at full size, the top-level testbench (eleven runs) with coverage and mutants at both levels, scan at both
 levels (stitched by location and clock domain, shifted in simulation), the four-state check, clock trees and routing
-to GDS at both levels, the slice's routed abstract (one corner a session, without a driver on the inputs), the top
-built on it with its own clock feed to each slice, the slice's GDS merged into the top's under its own via names, the
-power grid on M5, M8 and M9 drawn by pdngen with no VDD to VSS short (`routing` and `lvs` pass) and checked after
-each floorplan by `scripts/check_grid.py`, the top's ECO stage (`make top-eco`, the top that sign-off and hand-off
-read), the shift mode's timing of `scan_out[1]`, and the project's target checks,
-each seen failing once on a bad input (`doc/signoff.rst`, `doc/verification.rst`).
+to GDS at both levels, the slice's ECO stage as its product with its whole sign-off passing (`SIGNOFF PASS
+lda_slice`: slack, slew, port buffers, clock slew and drop met), the slice's grid with a strap pair at each channel
+edge (`make slice-check-grid`), the slice's routed abstract (one corner a session, without a driver on the inputs),
+the top built on it with its own clock feed to each slice, the slice's GDS merged into the top's under its own via
+names, the top's power grid on M5, M8 and M9 drawn by pdngen with no VDD to VSS short (`routing` and `lvs` pass) and
+checked after each floorplan by `scripts/check_grid.py`, the top's ECO stage (`make top-eco`, the top that sign-off
+and hand-off read), the shift mode's timing of `scan_out[1]`, and the project's target checks, each seen failing
+once on a bad input (`doc/signoff.rst`, `doc/verification.rst`).
 
 Open (each with its figure in `signoff/pending`):
+- the top on the slice's ECO views: its build (`make top-eco`, commit `2d7d7b9` and later for the top's files) was
+  running when these figures were written, and has no sign-off; the top's figures here are those of the top built
+  on the earlier slice's views;
 - the top's drop at the slices, 2.89% on VDD and 2.53% on VSS against 2.25%, with M8 and M9 straps at the deck's
-  widest and eight-row stacks; each slice draws 83.5 mW in its own run, 73.6 mW of it in macros that the macro's
-  typical-only model puts at 9.2 mW each, where the specification takes 3 mW (an estimate);
-- the top's hold after its ECO, -1.4 ps and -0.5 ps at two inputs at FF: the ECO's second hold repair, at the
-  fresh global route, sees the input paths against clock arrivals that its estimate places elsewhere than the
-  extraction; a repair on the routed database with only the changed nets routed again is the next step (its
-  incremental route stopped on DRT-1231 in a first form of the stage);
-- 16 pins over the slew limit at the top, the buffers beside the slices' unbuffered `scan_out` pins;
-- the slice's last misses: 12 setup endpoints from `rst_n` (-59 ps), 90 hold endpoints on scan links at FF (-22 ps),
-  871 scan-enable pins over the slew limit, 19 clock pins over 60 ps at TT, 30 scan ports without a port buffer, and a
-  drop of 0.86% and 0.90% against 0.75% at channel edges whose rails are fed from one end; the grid now adds a strap
-  pair inside each such edge (checked by `make slice-check-grid`), and a rebuild of the slice with it reads 0.71% and
-  0.55% in sign-off's `ir`, but the slice's product, its views and the top have not been built again with it;
-- the slice's ECO stage (`make slice-eco`, round 2) routes clean and its own sign-off passes setup (+41.3 ps), hold
-  (+0.5 ps at FF) and slew, but fails clock slew at 5 pins (115.6 ps at TT, one clock copy driving a far group across
-  a macro) and the drop (0.82% and 0.86%), so the slice's views and the top still take the routed slice before the
-  ECO; round 3 (a clock copy at its far group's centroid, hold to 10 ps) on the rebuilt slice was stopped in
-  detailed routing with 12 violations at its 21st pass and has no sign-off;
-- 13 global-route overflows in the slice's corridor, cleared by detailed routing (review findings R1 and S8);
-- `levels` at the top waits for the slice's own run to pass;
+  widest and eight-row stacks; each slice drew 83.5 mW in the earlier slice's own run (83.8 mW after its ECO), 73.6 mW
+  of it in macros that the macro's typical-only model puts at 9.2 mW each, where the specification takes 3 mW (an
+  estimate);
+- the top's hold after its ECO (round 2), -1.4 ps and -0.5 ps at two inputs at FF: a scratch session showed the
+  global route's estimate reading these inputs about 11 ps better than the extraction, and the SDC, sourced before
+  the parasitics, counting their budgets from another register than sign-off; the ECO stage now sources the SDC
+  after the parasitics and repairs hold at the global route with the inputs' budgets 12 ps lower
+  ([runs/top_eco.rst](runs/top_eco.rst), round 3), not yet signed off;
+- 16 pins over the slew limit at the top, the buffers beside the earlier slice's unbuffered `scan_out` pins, which the
+  slice's ECO buffers; they go once the top is built on its views;
+- the slice ECO's fresh global route overflows 20 edges in the corridor, which detailed routing clears (review
+  findings R1 and S8), and its router peaked at 20.2 GB;
+- `levels` at the top, which reads the slice's whole run: that run now passes, so its pending row is removed, and the
+  top's run has not been repeated since;
 - the locked limits budget `scan_out` in `shift` only and the functional outputs in `func` and `bist` only, so the
   `constrained` items cannot all pass (the fix belongs in the limits);
 - flat timing misses hold by 49.0 ps at the top's inputs, whose flat budgets count from the slices' registers, and by
-  23.3 ps on the slice's own scan links;
-- `make handoff` has been tried piece by piece, not run to its end;
-- `make signoff` from a clean checkout has not run to its end: a run of commit `c6b84a3` was stopped in the slice's
-  detailed routing; a run of commit `7d3c617` showed that one make with `-j2` passed its job slots to the flow's own
-  make, which ran the slice's synthesis steps out of order (fixed in `89832a7`). A run of `make signoff` on a clean
-  clone of `89832a7`, whose top product was still the base variant, rebuilt both levels to GDS and ran both sign-offs:
-  `SIGNOFF OPEN` at each, with the figures of the builds above (the top: hold -2.2 ps at FF and -19.8 ps in `shift`,
-  17 slew pins, 2.89% and 2.53%). Its own checks and `make handoff` had not ended when these figures were written;
+  23.3 ps on the earlier slice's own scan links (top of commit `5808fc3`); it has not been run on the slice's ECO;
+- `make signoff` and `make handoff` from a clean checkout have not run to their end on the ECO products: a run of
+  commit `89832a7` (base variants) rebuilt both levels to GDS and gave `SIGNOFF OPEN` at each with the figures of the
+  cached builds; a run of commit `f93b348` was stopped in the slice's detailed routing to leave the machine's memory to
+  the product builds;
 - four surviving mutants, which pass the bars and which no test at the ports can catch (`doc/verification.rst`).
 
 ## Tools
@@ -113,7 +112,7 @@ the machine.
 | command | what it does |
 |---|---|
 | `make slice-place`, `slice-cts`, `slice-route`, `slice-final` | `lda_slice` by stage to GDS under `build/lda_slice` |
-| `make slice-eco` | the ECO stage on the routed slice, into the flow variant `eco` (not yet the slice's product) |
+| `make slice-eco` | the ECO stage on the routed slice, into the flow variant `eco`: the slice's product, which sign-off, its views and hand-off read |
 | `make slice-abstract` | the routed slice's LEF and one Liberty view a corner, each in its own session |
 | `make top-place`, `top-cts`, `top-route`, `top-final` | `lda_top` by stage to GDS, with the slice as a hardened block |
 | `make top-eco` | the ECO stage on the routed top (slew, hold and setup repair, every net routed again), into the flow variant `eco`: the top that sign-off and hand-off read |
