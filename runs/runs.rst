@@ -218,3 +218,12 @@ is not kept. The macro has only a typical timing view, so every timing figure he
      - 0
      - 0 router violations, 0 antenna violations
      - 54% of the core
+   * - `top_eco <top_eco.rst>`_, round 4, flow only
+     - ``lda_top``
+     - top rebuilt on the slice's ECO views, ECO with the SDC after the parasitics and input hold budgets 12 ps lower at the global route (commits ``2f7f4d1``, ``2d7d7b9``); sign-off not ended
+     - -4.9 (flow, SS)
+     - 0
+     - -6.0 (flow, FF, one input)
+     - 0
+     - 0 router violations, 0 antenna violations
+     - 36,214 cells

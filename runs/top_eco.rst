@@ -187,10 +187,37 @@ sources the SDC again. A second scratch session checked the step on the same dat
 -11.59 and -10.64 ps, and +0.41 and +1.36 ps again once the SDC was sourced anew. Sign-off and the final report
 read the SDC's own budgets.
 
+Round 4: the top on the slice's ECO views
+-----------------------------------------
+
+``make top-eco NUM_CORES=6`` rebuilt the top from synthesis on the views of the slice's ECO variant (round 4 of
+``runs/slice_eco.rst``), with the ECO stage of commit ``2f7f4d1`` and the clock report of commit ``2d7d7b9``. The
+base build's global route had no overflow; its final report read setup +15.1 ps (SS) and hold -9.1 ps (SS) and
+-17.7 ps (FF). The ECO session read:
+
+.. code-block:: text
+
+   eco before: slow setup 15.1 hold -9.1, fast setup 155.4 hold -17.7, typ setup 108.1 hold -7.5 ps; slew violations 27
+   eco after hold repair: slow setup 15.1 hold 11.0, fast setup 155.4 hold 8.1, typ setup 108.1 hold 10.8 ps; slew violations 1
+   eco at global route: slow setup -17.0 hold 0.4, fast setup 147.0 hold -3.3, typ setup 95.4 hold 2.0 ps; slew violations 1
+   eco with the inputs' hold budgets 12 ps lower: slow setup -17.0 hold -3.8, fast setup 147.0 hold -10.5, typ setup 95.4 hold -5.1 ps
+   eco before detailed routing: slow setup -17.5 hold 15.9, fast setup 155.4 hold 10.0, typ setup 96.2 hold 17.8 ps; slew violations 0
+
+Detailed routing ended with no violation after 5 iterations (8,045, 749, 345, 8, 0; 47 minutes, 26.3 GB at its
+peak), and no antenna violation. The flow's final report on the extracted parasitics reads setup -4.9 ps (SS,
+``u_stream_out.m_axis_tdata[46]``, total -16.8 ps) and hold -2.8 ps (SS) and -6.0 ps (FF, ``ig3_time[27]`` into
+``g_pipe[3].u_ig_input.out_time[27]``); 36,214 standard cells, SLVT 5.9%. The clock report: ``clk`` mean 541.3 ps and
+skew 45.3 ps at SS, ``aclk`` 14.3 ps after ``clk`` (SS) and 22.7 ps before it (FF); with the views' latency added,
+the slices' registers stand 18 to 52 ps before the top's at SS and 1 to 54 ps after them at FF, which the fast
+view's latency, now read, shows for the first time. An input's hold still misses after the lowered budgets, so the
+11 ps found on round 2's database does not hold for every input. The whole sign-off of this build was started and
+had not ended when this record was written.
+
 Left open
 ---------
 
-- The drop at the slices, 2.89% and 2.53% against 2.25%, with the macro model's 9.2 mW a macro.
-- Hold at two inputs by 1.4 and 0.5 ps at FF (round 2).
-- The 16 slew pins behind the slices' unbuffered ``scan_out``, until the top takes the slice's ECO views.
-- The ``levels`` and ``constrained`` rows of ``signoff/pending``.
+- The top of round 4 (on the slice's ECO views): setup -4.9 ps and hold -6.0 ps (FF) in the flow's own final
+  report, and no sign-off yet.
+- The drop at the slices, 2.89% and 2.53% against 2.25% (round 2), with the macro model's 9.2 mW a macro.
+- Hold at two inputs by 1.4 and 0.5 ps at FF (round 2, sign-off).
+- The ``constrained`` row of ``signoff/pending``.

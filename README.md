@@ -15,9 +15,9 @@ is the slice's product and passes its whole `signoff run` (`SIGNOFF PASS lda_sli
 of commit `f93b348`). The top signed off so far was built on the earlier slice's views with a power grid on M5, M8
 and M9 and finished by its ECO stage (commit `5808fc3`): its setup is met (+13.9 ps), its hold misses by 1.4 ps at two
 inputs at the fast corner, 16 pins behind that slice's unbuffered `scan_out` miss the slew limit, and its drop at the
-slices is 2.89% against 2.25%. The top is being built again on the new slice's views, with an ECO stage that sources
+slices is 2.89% against 2.25%. The top has been built again on the new slice's views through an ECO stage that sources
 its SDC after the parasitics and lowers the inputs' hold budgets by 12 ps for its hold repair at the global route;
-that build has no sign-off yet. Every miss stands in `signoff/pending`.
+the flow reads setup -4.9 ps and hold -6.0 ps on it, and it has no sign-off yet. Every miss stands in `signoff/pending`.
 
 The RTL is frozen at commit `9fa6093`. A later RTL change needs a reason from a report, a review or a failing test.
 
@@ -67,9 +67,10 @@ and hand-off read), the shift mode's timing of `scan_out[1]`, and the project's 
 once on a bad input (`doc/signoff.rst`, `doc/verification.rst`).
 
 Open (each with its figure in `signoff/pending`):
-- the top on the slice's ECO views: its build (`make top-eco`, commit `2d7d7b9` and later for the top's files) was
-  running when these figures were written, and has no sign-off; the top's figures here are those of the top built
-  on the earlier slice's views;
+- the top on the slice's ECO views: rebuilt through its ECO stage (round 4 of `runs/top_eco.rst`, commit `90798a0`),
+  routed with 0 violations, but the flow's own final report reads setup -4.9 ps (SS) and hold -6.0 ps at one input
+  (FF), and its whole sign-off had not ended when these figures were written; the top's figures in the table are
+  those of the top built on the earlier slice's views;
 - the top's drop at the slices, 2.89% on VDD and 2.53% on VSS against 2.25%, with M8 and M9 straps at the deck's
   widest and eight-row stacks; each slice drew 83.5 mW in the earlier slice's own run (83.8 mW after its ECO), 73.6 mW
   of it in macros that the macro's typical-only model puts at 9.2 mW each, where the specification takes 3 mW (an
