@@ -128,8 +128,36 @@ top-eco: top-final
 		$(TOP_ECO_ORFS) run RUN_SCRIPT=flow/lda_top/final_report.tcl RUN_LOG_NAME_STEM=final_timing && \
 		$(TOP_ECO_ORFS) run RUN_SCRIPT=flow/lda_top/clock_report.tcl RUN_LOG_NAME_STEM=clock_final TOP_STAGE=final"
 
-# the product is the top after its eco: sign-off, the hand-off views and the layout checks read it
-TOP_PRODUCT := top-eco
-TOP_PRODUCT_STAMP := $(TOP_STAMPS)/eco
-TOP_PRODUCT_RESULTS := $(TOP_ECO_RESULTS)
-TOP_PRODUCT_ORFS = $(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO_VARIANT)
+# second eco on the routed eco variant: the last slew, hold and setup misses mended on its extracted wires, and
+# only the nets of new, resized or moved cells routed again (flow/lda_top/eco2.tcl), into the flow variant eco2.
+# six threads, as for the eco
+TOP_ECO2_VARIANT := eco2
+TOP_ECO2_RESULTS := $(TOP_WORK)/results/asap7/lda_top/$(TOP_ECO2_VARIANT)
+TOP_ECO2_LOGS := $(TOP_WORK)/logs/asap7/lda_top/$(TOP_ECO2_VARIANT)
+TOP_ECO2_REPORTS := $(TOP_WORK)/reports/asap7/lda_top/$(TOP_ECO2_VARIANT)
+TOP_ECO2_ORFS = $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile NUM_CORES=6 \
+	DONT_USE_CELLS='$(DONT_USE_CELLS)' DESIGN_CONFIG=flow/lda_top/config.mk WORK_HOME=$(TOP_WORK) \
+	FLOW_VARIANT=$(TOP_ECO2_VARIANT)
+TOP_ECO2_MERGE := $(if $(SLICE_GDS),&& $(or $(PYTHON_EXE),python3) flow/lda_top/merge_slice.py \
+	$(TOP_ECO2_RESULTS)/6_final.gds $(SLICE_GDS))
+
+.PHONY: top-eco2
+top-eco2: top-eco
+	$(STAMP) $(TOP_STAMPS)/eco2 --inputs $(TOP_STAMPS)/eco $(TOP_SETTINGS) $(TOP_BACKEND) $(TOP_FINAL) \
+		flow/lda_top/eco2.tcl \
+		--outputs $(TOP_ECO2_RESULTS)/6_final.odb $(TOP_ECO2_RESULTS)/6_final.gds $(TOP_ECO2_REPORTS)/final_timing.txt \
+		$(TOP_ECO2_REPORTS)/clock_final.txt -- \
+		sh -c "rm -f $(TOP_ECO2_RESULTS)/5_route.odb $(TOP_ECO2_RESULTS)/6_* && mkdir -p $(TOP_ECO2_RESULTS) && \
+		$(TOP_ECO2_ORFS) run RUN_SCRIPT=flow/lda_top/eco2.tcl RUN_LOG_NAME_STEM=5_eco2 ECO_SOURCE=$(TOP_ECO_RESULTS) \
+		$(TOP_ECO_CORNERS) && \
+		test -f $(TOP_ECO2_RESULTS)/5_route.odb && ! grep -E '^Error' $(TOP_ECO2_LOGS)/5_eco2.log && \
+		$(TOP_ECO2_ORFS) do-final && \
+		$(TOP_ECO2_ORFS) GDS_ALLOW_EMPTY='$(TOP_GDS_ALLOW_EMPTY)' ADDITIONAL_GDS= do-gds $(TOP_ECO2_MERGE) && \
+		$(TOP_ECO2_ORFS) run RUN_SCRIPT=flow/lda_top/final_report.tcl RUN_LOG_NAME_STEM=final_timing && \
+		$(TOP_ECO2_ORFS) run RUN_SCRIPT=flow/lda_top/clock_report.tcl RUN_LOG_NAME_STEM=clock_final TOP_STAGE=final"
+
+# the product is the top after its second eco: sign-off, the hand-off views and the layout checks read it
+TOP_PRODUCT := top-eco2
+TOP_PRODUCT_STAMP := $(TOP_STAMPS)/eco2
+TOP_PRODUCT_RESULTS := $(TOP_ECO2_RESULTS)
+TOP_PRODUCT_ORFS = $(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO2_VARIANT)

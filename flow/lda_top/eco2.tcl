@@ -1,0 +1,267 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+
+# second eco on the routed top: the last slew, setup and hold misses of the eco variant, mended on its own
+# extracted wires, with every other wire kept and only the nets of new, resized or moved cells routed again
+# (runs/top_eco.rst, round 5). the session loads the database as eco.tcl does: the flow's extraction of the eco
+# variant in each corner, the SDC sourced after the parasitics (its port budgets count from a register clock pin
+# picked on the timing in force), and the parasitics read again so that the SDC's loads are timed
+set source_dir $::env(ECO_SOURCE)
+read_db $source_dir/6_final.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $source_dir/6_final.spef
+}
+set ::clock_tree_built 1
+source $::env(TOP_FLOW_SDC)
+set_propagated_clock [all_clocks]
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $source_dir/6_final.spef
+}
+set_dont_use $::env(DONT_USE_CELLS)
+source $::env(FASTROUTE_TCL)
+
+set block [ord::get_db_block]
+set out $::env(REPORTS_DIR)
+
+proc report_state {label} {
+  set figures {}
+  foreach corner $::env(CORNERS) {
+    lappend figures [format "%s setup %s hold %s" $corner \
+      [sta::format_time [sta::worst_slack_scene [sta::find_scene $corner] max] 1] \
+      [sta::format_time [sta::worst_slack_scene [sta::find_scene $corner] min] 1]]
+  }
+  utl::info FLW 980 [format "eco2 %s: %s ps; slew violations %d, capacitance violations %d" $label \
+    [join $figures ", "] [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+}
+report_state "before"
+report_check_types -max_slew -max_capacitance -violators > $out/eco2_electrical_before.txt
+report_checks -path_delay max -group_path_count 20 -format end > $out/eco2_setup_before.txt
+report_checks -path_delay min -group_path_count 20 -format end > $out/eco2_hold_before.txt
+
+proc placement_of {block} {
+  set placed [dict create]
+  foreach inst [$block getInsts] {
+    dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+  }
+  return $placed
+}
+# the cells that are new, resized or moved against a placement taken before
+proc changed_insts {block placed} {
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $placed $name]} {
+      lappend changed $inst
+      continue
+    }
+    lassign [dict get $placed $name] master location status
+    if {[[$inst getMaster] getName] ne $master || [$inst getLocation] ne $location} {
+      lappend changed $inst
+    }
+  }
+  return $changed
+}
+# legalize the new and resized cells only, with a free site on each side of them; every other cell stays
+proc legalize_changed {block placed} {
+  set moving {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $placed $name]} {
+      lappend moving $inst
+      continue
+    }
+    lassign [dict get $placed $name] master location status
+    if {$status eq "PLACED" && [[$inst getMaster] getName] eq $master && [$inst getLocation] eq $location} {
+      $inst setPlacementStatus LOCKED
+    } elseif {$status eq "PLACED"} {
+      lappend moving $inst
+    }
+  }
+  utl::info FLW 981 "eco2: [llength $moving] new or changed cells"
+  if {[llength $moving]} {
+    set_placement_padding -instances [lmap inst $moving {get_cells [$inst getName]}] -left 1 -right 1
+    detailed_placement
+  }
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  check_placement -verbose
+}
+
+remove_fillers
+set placed [placement_of $block]
+global_route -start_incremental
+
+# slew. on these wires the flow's repair_design finds no parasitics of its own (EST-0027) and mends nothing, so the
+# pins over 90% of the limit in any corner are mended here: a buffer or inverter that drives the net is sized up
+# one step at a time while the net's extracted wire stays; a net that a slice's output drives gets a buffer beside
+# that pin (on the eco variant: the slices' bist_fail[1] outputs of slice 1 and 2, 0.353 and 0.335 ns at SS, and
+# a BUFx3 that drives ep_base0[20] into the four slices, 0.323 ns)
+set size_steps {BUFx2 BUFx3 BUFx4f BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f INVx1 INVx2 INVx3 INVx4 INVx5 INVx6 INVx8
+  INVx11 INVx13}
+proc next_size {master steps} {
+  if {![regexp {^((BUF|INV)x[0-9]+f?)(_ASAP7_75t_.*)$} $master -> size family suffix]} {
+    return ""
+  }
+  set index [lsearch -exact $steps $size]
+  set next [lindex $steps [expr {$index + 1}]]
+  if {$index < 0 || ![string match "${family}x*" $next]} {
+    return ""
+  }
+  return $next$suffix
+}
+# the pins over a design limit of 90% of the library's 320 ps, read from the violator report in every corner; the
+# SDC sets no slew limit, so the design's limit is set far above the library's after this repair. the slices' input
+# pins have no limit in their views, and are left out
+proc slew_pins {} {
+  set_max_transition 288 [current_design]
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)$} [string trim $line] -> pin]} {
+      set found [expr {[string first / $pin] >= 0 ? [get_pins -quiet $pin] : [get_ports -quiet $pin]}]
+      if {[llength $found] != 1} {
+        utl::error FLW 992 "eco2: slew report pin $pin matches [llength $found] pins"
+      }
+      # a slice's own pins carry no limit in its Liberty view, and only the design limit set here reaches them
+      if {[string first / $pin] >= 0 && [[[[sta::sta_to_db_pin $found] getInst] getMaster] isBlock]} {
+        continue
+      }
+      lappend pins $found
+    } elseif {[string match "*VIOLATED*" $line]} {
+      utl::error FLW 989 "eco2: unparsed slew report line: $line"
+    }
+  }
+  set_max_transition 1e6 [current_design]
+  return $pins
+}
+set buffered_pins {}
+for {set pass 1} {$pass <= 4} {incr pass} {
+  set acted 0
+  set nets [dict create]
+  foreach pin [slew_pins] {
+    set net [get_nets -of_objects $pin]
+    dict set nets [get_full_name $net] $net
+  }
+  dict for {name net} $nets {
+    set driver [lindex [get_pins -of_objects $net -filter "direction == output"] 0]
+    if {$driver eq ""} {
+      utl::warn FLW 990 "eco2 slew: $name has no driver pin and is left"
+      continue
+    }
+    set inst [[sta::sta_to_db_pin $driver] getInst]
+    set master [[$inst getMaster] getName]
+    if {[[$inst getMaster] isBlock]} {
+      # the kept wire stays on the driver's side of the new buffer until it is routed again, so the slew read
+      # at such a pin is stale: each slice output gets one buffer
+      if {[lsearch -exact $buffered_pins [get_full_name $driver]] < 0} {
+        lassign [[sta::sta_to_db_pin $driver] getAvgXY] ok x y
+        # named here: without -buffer_name the command crashed in odb's name maker
+        set index [llength $buffered_pins]
+        insert_buffer -net $net -buffer_cell BUFx4f_ASAP7_75t_R \
+          -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+          -buffer_name eco2_slew_buffer$index -net_name eco2_slew_net$index
+        lappend buffered_pins [get_full_name $driver]
+        utl::info FLW 982 "eco2 slew: buffer after [get_full_name $driver] on $name"
+        set acted 1
+      }
+    } else {
+      set next [next_size $master $size_steps]
+      if {$next ne ""} {
+        replace_cell [get_cells -of_objects $driver] $next
+        utl::info FLW 983 "eco2 slew: [$inst getName] $master to $next on $name"
+        set acted 1
+      } else {
+        utl::warn FLW 991 "eco2 slew: $name is driven by [$inst getName] ($master), which this repair does not size"
+      }
+    }
+  }
+  if {!$acted} {
+    break
+  }
+}
+report_state "after slew"
+
+# hold, then setup, with margins above sign-off's own reading: on the eco variant sign-off read setup 1.2 ps and
+# hold 1.6 ps worse than the flow's final report did (SS setup -6.1 against -4.9, FF hold -7.6 against -6.0)
+repair_timing -hold -hold_margin 8 -verbose
+report_state "after hold repair"
+repair_timing -setup -setup_margin 6 -verbose
+report_state "after setup repair"
+
+legalize_changed $block $placed
+set touched {}
+foreach inst [changed_insts $block $placed] {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+utl::info FLW 984 "eco2: [dict size $touched] nets routed again"
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental -congestion_report_file $out/congestion_eco2_incremental.rpt
+report_state "at global route (kept nets extracted, new nets without wires)"
+report_check_types -max_slew -max_capacitance -violators > $out/eco2_electrical_global_route.txt
+report_checks -path_delay max -group_path_count 20 -format end > $out/eco2_setup_global_route.txt
+report_checks -path_delay min -group_path_count 20 -format end > $out/eco2_hold_global_route.txt
+
+# detailed routing of the nets without wires. the router can stop on a pin that it finds without an access point
+# (DRT-1231) on a net that was not touched: that net's wires go too, and it runs again, at most twice
+set route_args [list -output_drc $out/5_eco2_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco2.log \
+  -droute_end_iter 64 -verbose 1 -drc_report_iter_step 5]
+proc route_with_access_retry {block route_args} {
+  for {set attempt 0} {$attempt <= 2} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route {*}$route_args} message]
+    set text [utl::teeStringEnd]
+    if {!$failed} {
+      return
+    }
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
+    if {![string match "*DRT-1231*" $message] || $pins eq "" || $attempt == 2} {
+      utl::error FLW 985 "eco2: detailed routing stopped: $message"
+    }
+    foreach {match pin} $pins {
+      set net [sta::sta_to_db_net [get_nets -of_objects [get_pins $pin]]]
+      utl::info FLW 986 "eco2: $pin has no access point; wires of [$net getName] removed"
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+}
+route_with_access_retry $block $route_args
+set antenna_passes 0
+while {[check_antennas] && $antenna_passes < 3} {
+  repair_antennas
+  route_with_access_retry $block $route_args
+  incr antenna_passes
+}
+check_antennas -report_file $out/eco2_antennas.log
+set violations [drt::detailed_route_num_drvs]
+if {$violations > 0} {
+  utl::error FLW 987 "eco2: detailed routing ended with $violations violations"
+}
+if {![design_is_routed]} {
+  utl::error FLW 988 "eco2: nets are left unrouted"
+}
+
+# fill and supplies
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+report_design_area
+write_db $::env(RESULTS_DIR)/5_route.odb
+file copy -force $source_dir/5_route.sdc $::env(RESULTS_DIR)/5_route.sdc
