@@ -3,10 +3,10 @@ source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 
 # second eco on the routed top: the last slew, setup and hold misses of the eco variant, mended on its own
-# extracted wires, with every other wire kept and only the nets of new, resized or moved cells routed again
-# (runs/top_eco.rst, round 5). the session loads the database as eco.tcl does: the flow's extraction of the eco
-# variant in each corner, the SDC sourced after the parasitics (its port budgets count from a register clock pin
-# picked on the timing in force), and the parasitics read again so that the SDC's loads are timed
+# extracted wires, then every signal net routed again on its kept guide (runs/top_eco.rst, round 5). the session
+# loads the database as eco.tcl does: the flow's extraction of the eco variant in each corner, the SDC sourced after
+# the parasitics (its port budgets count from a register clock pin picked on the timing in force), and the
+# parasitics read again so that the SDC's loads are timed
 set source_dir $::env(ECO_SOURCE)
 read_db $source_dir/6_final.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -205,7 +205,7 @@ foreach inst [changed_insts $block $placed] {
     }
   }
 }
-utl::info FLW 984 "eco2: [dict size $touched] nets routed again"
+utl::info FLW 984 "eco2: [dict size $touched] nets changed, globally routed again"
 dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
@@ -217,36 +217,22 @@ report_check_types -max_slew -max_capacitance -violators > $out/eco2_electrical_
 report_checks -path_delay max -group_path_count 20 -format end > $out/eco2_setup_global_route.txt
 report_checks -path_delay min -group_path_count 20 -format end > $out/eco2_hold_global_route.txt
 
-# detailed routing of the nets without wires. the router can stop on a pin that it finds without an access point
-# (DRT-1231) on a net that was not touched: that net's wires go too, and it runs again, at most twice
-set route_args [list -output_drc $out/5_eco2_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco2.log \
-  -droute_end_iter 64 -verbose 1 -drc_report_iter_step 5]
-proc route_with_access_retry {block route_args} {
-  for {set attempt 0} {$attempt <= 2} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route {*}$route_args} message]
-    set text [utl::teeStringEnd]
-    if {!$failed} {
-      return
-    }
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
-    if {![string match "*DRT-1231*" $message] || $pins eq "" || $attempt == 2} {
-      utl::error FLW 985 "eco2: detailed routing stopped: $message"
-    }
-    foreach {match pin} $pins {
-      set net [sta::sta_to_db_net [get_nets -of_objects [get_pins $pin]]]
-      utl::info FLW 986 "eco2: $pin has no access point; wires of [$net getName] removed"
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
+# detailed routing. with the other wires kept, the router stopped twice on the eco variant, each time in its third
+# iteration and after about 20 minutes, on a scan pin of g_pipe[3].u_rx_buffer.g_entry[6] that it found without an
+# access point (DRT-1231: entry_q[19] SE, then entry_q[28] SI once that net's wires were removed), although neither
+# net had been touched. every signal wire goes instead, and all nets are routed on the guides of the global route
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
   }
 }
-route_with_access_retry $block $route_args
+set route_args [list -output_drc $out/5_eco2_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco2.log \
+  -droute_end_iter 64 -verbose 1 -drc_report_iter_step 5]
+detailed_route {*}$route_args
 set antenna_passes 0
 while {[check_antennas] && $antenna_passes < 3} {
   repair_antennas
-  route_with_access_retry $block $route_args
+  detailed_route {*}$route_args
   incr antenna_passes
 }
 check_antennas -report_file $out/eco2_antennas.log
