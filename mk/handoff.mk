@@ -24,7 +24,7 @@ handoff-slice: slice-abstract
 
 # the top's timing views read the slice's view of the same corner
 HANDOFF_TOP := $(HANDOFF)/lda_top
-TOP_LOGS := $(TOP_WORK)/logs/asap7/lda_top/$(TOP_ECO2_VARIANT)
+TOP_LOGS := $(TOP_WORK)/logs/asap7/lda_top/$(TOP_ECO3_VARIANT)
 handoff-top: $(TOP_PRODUCT)
 	$(STAMP) $(TOP_STAMPS)/handoff --inputs $(TOP_PRODUCT_STAMP) $(SLICE_STAMPS)/abstract scripts/handoff_views.tcl \
 		--outputs $(addprefix $(HANDOFF_TOP)/lda_top,.gds .spef .v .lef _slow.lib _typ.lib _fast.lib \

@@ -156,8 +156,35 @@ top-eco2: top-eco
 		$(TOP_ECO2_ORFS) run RUN_SCRIPT=flow/lda_top/final_report.tcl RUN_LOG_NAME_STEM=final_timing && \
 		$(TOP_ECO2_ORFS) run RUN_SCRIPT=flow/lda_top/clock_report.tcl RUN_LOG_NAME_STEM=clock_final TOP_STAGE=final"
 
-# the product is the top after its second eco: sign-off, the hand-off views and the layout checks read it
-TOP_PRODUCT := top-eco2
-TOP_PRODUCT_STAMP := $(TOP_STAMPS)/eco2
-TOP_PRODUCT_RESULTS := $(TOP_ECO2_RESULTS)
-TOP_PRODUCT_ORFS = $(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO2_VARIANT)
+# third eco on eco2: threshold swaps of the drivers of pins over the slew limit, on eco2's wires, into the flow
+# variant eco3 (flow/lda_top/eco3.tcl). no wire is routed again
+TOP_ECO3_VARIANT := eco3
+TOP_ECO3_RESULTS := $(TOP_WORK)/results/asap7/lda_top/$(TOP_ECO3_VARIANT)
+TOP_ECO3_LOGS := $(TOP_WORK)/logs/asap7/lda_top/$(TOP_ECO3_VARIANT)
+TOP_ECO3_REPORTS := $(TOP_WORK)/reports/asap7/lda_top/$(TOP_ECO3_VARIANT)
+TOP_ECO3_ORFS = $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile NUM_CORES=6 \
+	DONT_USE_CELLS='$(DONT_USE_CELLS)' DESIGN_CONFIG=flow/lda_top/config.mk WORK_HOME=$(TOP_WORK) \
+	FLOW_VARIANT=$(TOP_ECO3_VARIANT)
+TOP_ECO3_MERGE := $(if $(SLICE_GDS),&& $(or $(PYTHON_EXE),python3) flow/lda_top/merge_slice.py \
+	$(TOP_ECO3_RESULTS)/6_final.gds $(SLICE_GDS))
+
+.PHONY: top-eco3
+top-eco3: top-eco2
+	$(STAMP) $(TOP_STAMPS)/eco3 --inputs $(TOP_STAMPS)/eco2 $(TOP_SETTINGS) $(TOP_BACKEND) $(TOP_FINAL) \
+		flow/lda_top/eco3.tcl \
+		--outputs $(TOP_ECO3_RESULTS)/6_final.odb $(TOP_ECO3_RESULTS)/6_final.gds $(TOP_ECO3_REPORTS)/final_timing.txt \
+		$(TOP_ECO3_REPORTS)/clock_final.txt -- \
+		sh -c "rm -f $(TOP_ECO3_RESULTS)/5_route.odb $(TOP_ECO3_RESULTS)/6_* && mkdir -p $(TOP_ECO3_RESULTS) && \
+		$(TOP_ECO3_ORFS) run RUN_SCRIPT=flow/lda_top/eco3.tcl RUN_LOG_NAME_STEM=5_eco3 ECO_SOURCE=$(TOP_ECO2_RESULTS) \
+		$(TOP_ECO_CORNERS) && \
+		test -f $(TOP_ECO3_RESULTS)/5_route.odb && ! grep -E '^Error' $(TOP_ECO3_LOGS)/5_eco3.log && \
+		$(TOP_ECO3_ORFS) do-final && \
+		$(TOP_ECO3_ORFS) GDS_ALLOW_EMPTY='$(TOP_GDS_ALLOW_EMPTY)' ADDITIONAL_GDS= do-gds $(TOP_ECO3_MERGE) && \
+		$(TOP_ECO3_ORFS) run RUN_SCRIPT=flow/lda_top/final_report.tcl RUN_LOG_NAME_STEM=final_timing && \
+		$(TOP_ECO3_ORFS) run RUN_SCRIPT=flow/lda_top/clock_report.tcl RUN_LOG_NAME_STEM=clock_final TOP_STAGE=final"
+
+# the product is the top after its third eco: sign-off, the hand-off views and the layout checks read it
+TOP_PRODUCT := top-eco3
+TOP_PRODUCT_STAMP := $(TOP_STAMPS)/eco3
+TOP_PRODUCT_RESULTS := $(TOP_ECO3_RESULTS)
+TOP_PRODUCT_ORFS = $(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO3_VARIANT)
