@@ -438,3 +438,52 @@ The worst slow-corner hold path starts at the input ``ig1_time[9]``, whose flat 
 and the worst fast-corner path is again the slice's own scan link (``u_slice2/u_queue/g_entry[6].stored[64]`` to
 ``u_slice2/u_port.bist_cmd_q[6]``). Setup's worst path runs from ``g_pipe[3].u_station.slice_rst_n`` into the BIST
 collar of ``u_slice3``, the slice's open ``rst_n`` item.
+
+Top after eco3, on the slice's ECO
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make flat-sta`` on the views of the whole sign-off runs of the top after eco3 (commit ``7892085``,
+``runs/top_eco.rst`` round 5) and of the slice after its ECO (``runs/slice_eco.rst`` round 4):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup WNS (ps)
+     - Setup TNS (ps)
+     - Hold WNS (ps)
+     - Hold TNS (ps)
+   * - ``func``, ``bist``
+     - slow
+     - +24.8
+     - 0
+     - -33.2 (110 endpoints)
+     - -1,248.9
+   * - ``func``, ``bist``
+     - fast
+     - +179.7
+     - 0
+     - -12.7 (87 endpoints)
+     - -558.5
+   * - ``shift``
+     - slow
+     - +724.6
+     - 0
+     - -28.1 (6 endpoints)
+     - -63.8
+   * - ``shift``
+     - fast
+     - +786.7
+     - 0
+     - -12.7 (87 endpoints)
+     - -558.5
+
+The worst fast-corner paths are no longer the slice's own scan links. The worst slow-corner hold path starts at the input ``eg2_valid``, whose
+flat budget counts from a slice register, as before. The 20 worst fast-corner misses that the report lists run from the top's
+registers in ``g_pipe[3].u_station`` into the input registers of ``u_slice3`` (worst ``out_time[10]`` into
+``u_port.u_egress/time_q[10]``, -12.7 ps). Flat timing clocks those slice registers 75 ps after the launching top
+registers at FF, while the top timed with the slice's fast view meets hold on the same paths (worst +7.1 ps in the
+top's sign-off). The view's input hold arcs read these paths about 20 ps better than flat timing, which is more than
+the 4 to 6 ps that a block usually loses to flat timing, so the top's hold repair at the slices' inputs needs a margin
+taken from flat timing.

@@ -2,7 +2,7 @@
 SIGNOFF_JOBS ?= 4
 OWN_CHECKS := check-targets-slice check-targets-top flat-sta scan-shift-slice scan-shift-top four-state four-state-layout
 
-.PHONY: signoff signoff-slice signoff-top own-checks handoff
+.PHONY: signoff signoff-slice signoff-top signoff-top-ir-estimate own-checks handoff
 
 # the top's levels check reads the slice's whole run from build/signoff/lda_slice
 signoff-slice: $(SLICE_PRODUCT)
@@ -10,6 +10,11 @@ signoff-slice: $(SLICE_PRODUCT)
 
 signoff-top: $(TOP_PRODUCT)
 	signoff run signoff/lda_top.toml -j $(SIGNOFF_JOBS)
+
+# the top's power and drop with each macro at 3 mW (signoff/lda_top_ir_estimate.toml), an estimate beside the
+# whole run, which counts the macro model's own power too
+signoff-top-ir-estimate: $(TOP_PRODUCT)
+	signoff run signoff/lda_top_ir_estimate.toml --only power,ir -j $(SIGNOFF_JOBS)
 
 # every check runs even when an earlier one fails, and the target fails at the end
 own-checks:
@@ -28,5 +33,6 @@ signoff:
 	$(MAKE) --no-print-directory $(TOP_PRODUCT) || status=1; \
 	wait $$slice_job || status=1; \
 	$(MAKE) --no-print-directory signoff-top || status=1; \
+	$(MAKE) --no-print-directory signoff-top-ir-estimate || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
