@@ -220,10 +220,19 @@ is not kept. The macro has only a typical timing view, so every timing figure he
      - 54% of the core
    * - `top_eco <top_eco.rst>`_, round 4, flow only
      - ``lda_top``
-     - top rebuilt on the slice's ECO views, ECO with the SDC after the parasitics and input hold budgets 12 ps lower at the global route (commits ``2f7f4d1``, ``2d7d7b9``); sign-off not ended
-     - -4.9 (flow, SS)
+     - top rebuilt on the slice's ECO views, ECO with the SDC after the parasitics and input hold budgets 12 ps lower at the global route (commits ``2f7f4d1``, ``2d7d7b9``); whole sign-off at ``caf6eae``: OPEN on ``ir``, ``slack``, ``electrical``, ``constrained``
+     - -6.1 (sign-off, SS)
      - 0
-     - -6.0 (flow, FF, one input)
+     - -7.6 (sign-off, FF, one input)
      - 0
-     - 0 router violations, 0 antenna violations
+     - 0 router violations, 0 antenna violations; 3 slew pins
      - 36,214 cells
+   * - `top_eco <top_eco.rst>`_, round 5, eco2 and eco3
+     - ``lda_top``
+     - slew, hold and setup repair on round 4's extraction, every net routed again on its guides (commit ``02a845d``), then threshold swaps for slew (commit ``7892085``); whole sign-off at ``d9e8ea0``
+     - +5.3 (sign-off, SS)
+     - 0
+     - +5.5 (sign-off, FF); ``shift`` met
+     - 0
+     - 0 router violations, 0 antenna violations, 0 slew pins
+     - 36,244 cells

@@ -210,14 +210,118 @@ peak), and no antenna violation. The flow's final report on the extracted parasi
 skew 45.3 ps at SS, ``aclk`` 14.3 ps after ``clk`` (SS) and 22.7 ps before it (FF); with the views' latency added,
 the slices' registers stand 18 to 52 ps before the top's at SS and 1 to 54 ps after them at FF, which the fast
 view's latency, now read, shows for the first time. An input's hold still misses after the lowered budgets, so the
-11 ps found on round 2's database does not hold for every input. The whole sign-off of this build was started and
-had not ended when this record was written.
+11 ps found on round 2's database does not hold for every input.
+
+The whole sign-off of this build (``signoff run signoff/lda_top.toml -j 4``, commit ``caf6eae``) ended SIGNOFF OPEN
+with 25 checks passed and ``ir``, ``slack``, ``electrical`` and ``constrained`` open. ``levels`` now passes, since the
+slice's whole run passes.
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.006089 ns, m_axis_tready to u_stream_out.m_axis_tdata[46]$_DFFE_PP_/D; 9 of 12909 endpoints miss
+   fail hold/func/FF: -0.007593 ns, ig3_time[27] to g_pipe[3].u_ig_input.out_time[27]$_DFF_P_/D; 1 of 12907 endpoints miss
+   fail slew/func/SS: 3 pins over; worst g_pipe[1].u_station.bist_fail[1]$_DFF_P_/D 0.353 ns (at most 0.32), place5985/A 0.335 ns
+   fail drop/VDD: 2.513 % (at most 2.25), 17.6 mV at u_slice3 (243.95, 215.635)
+
+Sign-off read setup 1.2 ps and hold 1.6 ps worse than the flow's final report (-4.9 and -6.0 ps). Hold also missed
+at SS (-4.9 ps) and TT (-1.8 ps) on the same input; ``shift`` met everywhere (hold +4.2 ps at FF). The VSS drop now
+passes. The three slew pins are the loads of the slices' ``bist_fail[1]`` outputs, whose views give a 38 fF output
+pin, and a BUFx3 that drives ``ep_base0[20]`` into all four slices. DRC passed with no marker beyond the stock classes.
+
+Round 5: a second and a third ECO on the routed top
+---------------------------------------------------
+
+Round 4's misses were few and local, so they were mended on its routed database rather than by another full
+ECO. ``make top-eco2`` (``flow/lda_top/eco2.tcl``, commit ``02a845d``) reads the eco variant with the flow's own
+extraction in each corner and the SDC sourced after it, as ``eco.tcl`` does. The flow's ``repair_design`` found no
+parasitics of its own on those wires (EST-0027) and changed nothing, so slew is mended by the script. A pin over 90%
+of the limit has its driving buffer sized up one step at a time, and a net that a slice's output drives gets a
+BUFx4f beside that pin. Hold is then repaired with an 8 ps margin and setup with 6 ps, since sign-off read round 4
+1.2 ps (setup) and 1.6 ps (hold) worse than the flow did.
+
+.. code-block:: text
+
+   eco2 before: slow setup -4.9 hold -2.8, fast setup 165.6 hold -6.0, typ setup 109.1 hold -2.0 ps; slew violations 3
+   eco2 after slew: slow setup -4.9 hold -2.8, fast setup 165.6 hold -6.0, typ setup 109.1 hold -2.0 ps; slew violations 2
+   eco2 after hold repair: slow setup -4.9 hold 10.4, fast setup 165.6 hold 8.1, typ setup 109.1 hold 10.9 ps
+   eco2 after setup repair: slow setup 7.2 hold 10.4, fast setup 165.6 hold 8.1, typ setup 109.2 hold 10.9 ps
+   eco2: 50 new or changed cells
+   eco2: 102 nets changed, globally routed again
+
+The slew pass added four buffers after the slices' ``bist_fail[1]`` and sized up ten BUFx2 and BUFx3 drivers of
+the ``ep_base`` broadcast. Hold took 25 buffers at 22 endpoints; setup took 11 threshold or size changes and one pin
+swap. The two slew pins left at this point were the slices' ``bist_fail[1]`` nets, whose kept wire still hung on the
+slice's side of the new buffer.
+
+The first version of the stage routed only the changed nets and kept every other wire. The router stopped twice in
+its third iteration, each time after about 20 minutes, on a scan pin that had not been touched:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin g_pipe\[3\].u_rx_buffer.g_entry\[6\].entry_q\[19\]$_DFF_P_/SE does not have access point
+   [ERROR DRT-1231] Pin g_pipe\[3\].u_rx_buffer.g_entry\[6\].entry_q\[28\]$_DFF_P_/SI does not have access point
+
+The second was met after that net's wires had been removed, and round 1 had stopped the same way on flops of
+``g_pipe[3].u_rx_buffer``. The stage now removes every signal wire after the incremental global route and routes all
+nets on its guides: 5 iterations (8,000, 764, 309, 4, 0), 48 minutes, 26.0 GB at the peak, and no antenna violation.
+The flow's final report on eco2 read setup +6.3 ps (SS), hold +11.2 ps (SS) and +7.1 ps (FF), with two BUFx3
+drivers of the ``ep_base0`` broadcast over the slew limit (0.328 and 0.326 ns at SS), whose wires the new route
+had lengthened.
+
+``make top-eco3`` (``flow/lda_top/eco3.tcl``, commit ``7892085``) swaps such drivers to a faster threshold
+flavour of the same footprint, so no wire is routed again. It took ``place5772`` and ``place5763`` from LVT to SLVT:
+
+.. code-block:: text
+
+   eco3 before: slow setup 6.3 hold 11.2, fast setup 171.3 hold 7.1, typ setup 114.8 hold 11.0 ps; slew violations 2
+   eco3 after: slow setup 6.3 hold 11.2, fast setup 171.3 hold 7.1, typ setup 114.8 hold 11.0 ps; slew violations 0
+
+The final report of eco3 reads the same slack with no slew pin, 36,244 standard cells and SLVT 5.9%. The clock
+report reads ``clk`` at 541.2 ps mean with 44.1 ps skew (SS), ``aclk`` 14.2 ps after it (SS) and 22.8 ps before it
+(FF), and the slices' registers 18 to 52 ps before the top's at SS and 0 to 54 ps after them at FF.
+``make check-targets-top``, ``scan-shift-top`` and ``four-state-layout`` pass on eco3.
+
+The whole sign-off of eco3 (``signoff run signoff/lda_top.toml -j 5 --record``, commit ``d9e8ea0``, 43 minutes)
+ended SIGNOFF OPEN with 27 checks passed and only ``ir`` and ``constrained`` open, both on the pending list.
+``slack`` and ``electrical`` pass, and their pending rows were removed once a first run of this build had flagged
+them as no longer failing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup SS (ps)
+     - Hold SS (ps)
+     - Hold TT (ps)
+     - Hold FF (ps)
+   * - ``func``, ``bist``
+     - +5.3
+     - +9.1
+     - +11.3
+     - +5.5
+   * - ``shift``
+     - +724.7
+     - +14.3
+     - +13.1
+     - +8.1
+
+No pin is over the slew limit (worst ``place5776/Y`` at 0.312 ns, SS), every port is buffered, the clocks' worst
+register slew is 28.6 ps, and ``drc``, ``lvs`` and ``routing`` pass. Sign-off read setup 1.0 ps and hold 1.6 ps
+worse than the flow's final report, as in round 4. The drop is unchanged at 2.513% on VDD (17.6 mV at
+``u_slice3``), with 356.7 mW in all, 344.3 mW of it in the slices and the DMA macro. With each slice at 34.2 mW
+(``make signoff-top-ir-estimate``) the same grid reads 1.66% on VDD and 1.76% on VSS at 158.4 mW, an estimate.
+
+.. image:: images/lda_top_eco3.png
+
 
 Left open
 ---------
 
-- The top of round 4 (on the slice's ECO views): setup -4.9 ps and hold -6.0 ps (FF) in the flow's own final
-  report, and no sign-off yet.
-- The drop at the slices, 2.89% and 2.53% against 2.25% (round 2), with the macro model's 9.2 mW a macro.
-- Hold at two inputs by 1.4 and 0.5 ps at FF (round 2, sign-off).
+- The drop at the slices, 2.51% on VDD against 2.25% in the whole sign-off, where the locked macro power is added to
+  the macro model's own 6.2 mW; 1.66% (VDD) and 1.76% (VSS) with each macro at 3 mW
+  (``signoff/lda_top_ir_estimate.toml``, an estimate).
+- Flat timing: hold -12.7 ps at FF into 87 input registers of ``u_slice3`` and -33.2 ps at SS at the top's inputs
+  (``doc/signoff.rst``). A later ECO needs a hold margin at the slices' inputs taken from flat timing.
 - The ``constrained`` row of ``signoff/pending``.
+- The incremental detailed route with the other wires kept, which stopped on DRT-1231 twice in round 5 and once in
+  round 1, has not been traced further.

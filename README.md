@@ -12,12 +12,13 @@ scan, and targets ASAP7 at 1.125 GHz with OpenROAD-flow-scripts.
 
 The design is not signed off as a whole. The slice is: its ECO variant, on a grid with straps at the channel edges,
 is the slice's product and passes its whole `signoff run` (`SIGNOFF PASS lda_slice`, commit `81e841c`, on the build
-of commit `f93b348`). The top signed off so far was built on the earlier slice's views with a power grid on M5, M8
-and M9 and finished by its ECO stage (commit `5808fc3`): its setup is met (+13.9 ps), its hold misses by 1.4 ps at two
-inputs at the fast corner, 16 pins behind that slice's unbuffered `scan_out` miss the slew limit, and its drop at the
-slices is 2.89% against 2.25%. The top has been built again on the new slice's views through an ECO stage that sources
-its SDC after the parasitics and lowers the inputs' hold budgets by 12 ps for its hold repair at the global route;
-the flow reads setup -4.9 ps and hold -6.0 ps on it, and it has no sign-off yet. Every miss stands in `signoff/pending`.
+of commit `f93b348`), and a clean clone of commit `caf6eae` rebuilt it from RTL through `make signoff` to the same
+verdict. The top is built on that slice's views and finished by three ECO stages (`runs/top_eco.rst`, rounds 4 and
+5). Its whole sign-off at commit `d9e8ea0` meets setup, hold and slew in every mode and corner and is open only on
+two items: the drop at the slices (2.51% against 2.25%, where the locked macro power adds 3 mW to the macro model's
+own 6.2 mW, and 1.76% at most with each macro at the 3 mW that the requirements take) and the `constrained` output budgets
+that the locked limits give in some modes only. Flat timing across both levels misses hold at the fast corner by
+12.7 ps into slice 3's input registers. Every miss stands in `signoff/pending`.
 
 The RTL is frozen at commit `9fa6093`. A later RTL change needs a reason from a report, a review or a failing test.
 
@@ -25,9 +26,9 @@ The RTL is frozen at commit `9fa6093`. A later RTL change needs a reason from a 
 
 Figures come from the whole sign-off runs of both levels and the project's own checks (`runs/signoff.csv`, written by
 `signoff run --record`): the slice after its ECO stage, round 4 (`runs/slice_eco.rst`, build of commit `f93b348`,
-sign-off at commit `81e841c`), and the top after its ECO stage on commit `5808fc3` (`runs/top_eco.rst`, round 2, on
-the top built at commit `6d31aab` over the earlier slice's views, `runs/top_grid.rst`). Every figure that rests on the macro's typical-only timing view or on a slice view
-is an estimate.
+sign-off at commit `81e841c`), and the top after its third ECO stage (`runs/top_eco.rst`, round 5, build of commit
+`7892085`, sign-off at commit `d9e8ea0`). Every figure that rests on the macro's typical-only timing view or on a
+slice view is an estimate.
 
 | target | requirement | result | from |
 |---|---|---|---|
@@ -36,21 +37,21 @@ is an estimate.
 | march test over AXI4-Lite on all 33 macros | passes in netlist simulation | passes on the top's synthesized and final netlists with the slices' RTL, and on the slice's netlists (sign-off `gatesim`, `+test=bist`, `+test=bist_fault`) | whole sign-off runs |
 | coverage | 90% of lines and branches | top 99.7% and 99.3%, slice 100% and 100% | sign-off `coverage` |
 | slice setup and hold, all modes, SS/TT/FF, extracted | no violation | setup +40.0 ps (SS), hold +6.0 ps (FF), +10.1 ps (TT), +13.1 ps (SS), in `func`, `bist` and `shift`; no pin over the slew limit, every port buffered | [runs/slice_eco.rst](runs/slice_eco.rst), round 4 |
-| top setup and hold, all modes, extracted | no violation | after the ECO stage (round 2): setup +13.9 ps (SS); hold -1.4 ps and -0.5 ps at two inputs at FF in `func` and `bist` (**open**), `shift` met (+4.0 ps at FF); the base build missed hold by 2.2 ps and by 19.8 ps in `shift` | [runs/top_eco.rst](runs/top_eco.rst) |
-| flat timing across both levels | all modes, slow and fast, no violation | on the eco top (commit `5808fc3`): setup +4.9 ps; hold -49.0 ps at the top's inputs (slow; the flat input budgets count from the slices' registers) and -23.3 ps on the slice's own scan links (fast) (**open**) | `make flat-sta`, [doc/signoff.rst](doc/signoff.rst) |
+| top setup and hold, all modes, extracted | no violation | after eco3 (round 5): setup +5.3 ps (SS); hold +5.5 ps (FF), +9.1 ps (SS) and +11.3 ps (TT) in `func` and `bist`; `shift` met (hold +8.1 ps at FF); no pin over the slew limit (worst 0.312 ns at SS), every port buffered | [runs/top_eco.rst](runs/top_eco.rst) |
+| flat timing across both levels | all modes, slow and fast, no violation | top after eco3 on the slice's ECO: setup +24.8 ps; hold -33.2 ps at the top's inputs (slow; the flat input budgets count from the slices' registers) and -12.7 ps at 87 input registers of slice 3 (fast), where the top with the slice's view meets hold (**open**) | `make flat-sta`, [doc/signoff.rst](doc/signoff.rst) |
 | slice routing | no global-route overflow, no DRC | the ECO's fresh global route overflows 20 edges in the corridor, which detailed routing clears (**open** as a global-route figure); 0 router violations; `routing`, `lvs` and `drc` pass (36 of 117 windows) | [runs/slice_eco.rst](runs/slice_eco.rst), round 4 |
-| top routing | no overflow, no DRC | 0 overflow, 0 router violations after the ECO's route of every net, 0 antenna violations, no short; `routing`, `lvs` and `drc` pass (the deck ran on 184 of 918 windows, with no marker beyond the classes that stock blocks show) | [runs/top_eco.rst](runs/top_eco.rst) |
-| IR drop | 0.75% slice, 2.25% top | slice 0.706% VDD, 0.521% VSS (the channel-edge straps, [runs/slice_eco.rst](runs/slice_eco.rst) rounds 3 and 4); top 2.89% VDD and 2.53% VSS at the slices, from the bumps, with the macro model's 9.2 mW a macro (the specification takes 3 mW) (**open**) | sign-off `ir` |
+| top routing | no overflow, no DRC | eco2's incremental global route wrote no congestion report; every signal net routed again, 0 router violations after 5 iterations, 0 antenna violations; `routing`, `lvs` and `drc` pass, with no marker beyond the classes that stock blocks show | [runs/top_eco.rst](runs/top_eco.rst), round 5 |
+| IR drop | 0.75% slice, 2.25% top | slice 0.706% VDD, 0.521% VSS (the channel-edge straps, [runs/slice_eco.rst](runs/slice_eco.rst) rounds 3 and 4); top 2.51% on VDD at the slices with each macro at 9.2 mW, the locked 3 mW added to the model's own 6.2 mW (**open**); 1.66% VDD and 1.76% VSS with each macro at 3 mW as the requirements take it (an estimate, `make signoff-top-ir-estimate`) | sign-off `ir` |
 | slice cells | estimate 22,000, ceiling 44,000 | 22,355 at synthesis, 27,445 after the ECO stage | `make check-targets-slice` |
-| top's own cells | estimate 15,000, ceiling 30,000 | 25,000 at synthesis, 35,865 after the ECO stage | `make check-targets-top` |
+| top's own cells | estimate 15,000, ceiling 30,000 | 25,000 at synthesis, 36,244 after eco3 | `make check-targets-top` |
 | slice outline | 1.5:1, start utilization 54% | outline 1.490:1 (core 1.500:1), 54.4% | `make check-targets-slice` |
 | top outline | 1.3:1, start utilization 52% | outline 1.295:1 (core 1.300:1), 52.5% | `make check-targets-top` |
 | channel between stacked slices | at most 12 um | 3.78 um | `make check-targets-top` |
-| SLVT share | at most 35% at each level | slice 21.0% (after its ECO), top 5.7% (after its ECO) | `make check-targets-*` |
+| SLVT share | at most 35% at each level | slice 21.0% (after its ECO), top 5.9% (after eco3) | `make check-targets-*` |
 | scan chains | at most 300 flops | slice 20 of 201 to 217; top 24 of 116 to 258, with 80 through the slices; every chain shifts in simulation | `make check-targets-*`, `make scan-shift-*` |
 | control outputs after reset | never unknown | none unknown on RTL, synthesized and routed netlists | `make four-state*` |
 | slice clock tree | balanced, macros on the register tree | mean insertion 250 ps and skew 62 ps (SS); worst register clock slew 57.2 ps against 60 ps (TT); port skew 23.3 ps against 44.5 ps | sign-off `clocks`, [runs/slice_eco.rst](runs/slice_eco.rst) round 4 |
-| top clock trees | `clk` and `aclk` balanced, slices level with the top's registers | `aclk` mean 20.2 ps after `clk` (slow), 21.0 ps before it (fast); `clk` skew 42.1 ps, insertion 557 ps (slow); slices' registers 31 to 76 ps before the top's (slow, the views' 243.5 ps latency added to the pin) | [runs/top_eco.rst](runs/top_eco.rst) |
+| top clock trees | `clk` and `aclk` balanced, slices level with the top's registers | after eco3: `aclk` mean 14.2 ps after `clk` (slow), 22.8 ps before it (fast); `clk` skew 44.1 ps, insertion 541 ps (slow); slices' registers 18 to 52 ps before the top's (slow) and 0 to 54 ps after them (fast), the views' latency added to the pin | [runs/top_eco.rst](runs/top_eco.rst), round 5 |
 
 ## Closed and open
 
@@ -58,42 +59,37 @@ Closed: the specification, interface and review table (`doc/`), the reference mo
 both levels at full size, the top-level testbench (eleven runs) with coverage and mutants at both levels, scan at both
 levels (stitched by location and clock domain, shifted in simulation), the four-state check, clock trees and routing
 to GDS at both levels, the slice's ECO stage as its product with its whole sign-off passing (`SIGNOFF PASS
-lda_slice`: slack, slew, port buffers, clock slew and drop met), the slice's grid with a strap pair at each channel
-edge (`make slice-check-grid`), the slice's routed abstract (one corner a session, without a driver on the inputs),
-the top built on it with its own clock feed to each slice, the slice's GDS merged into the top's under its own via
-names, the top's power grid on M5, M8 and M9 drawn by pdngen with no VDD to VSS short (`routing` and `lvs` pass) and
-checked after each floorplan by `scripts/check_grid.py`, the top's ECO stage (`make top-eco`, the top that sign-off
-and hand-off read), the shift mode's timing of `scan_out[1]`, and the project's target checks, each seen failing
-once on a bad input (`doc/signoff.rst`, `doc/verification.rst`).
+lda_slice`: slack, slew, port buffers, clock slew and drop met), rebuilt from a clean clone through `make signoff` to
+the same verdict, the slice's grid with a strap pair at each channel edge (`make slice-check-grid`), the slice's routed
+abstract (one corner a session, without a driver on the inputs), the top built on it with its own clock feed to each
+slice, the slice's GDS merged into the top's under its own via names, the top's power grid on M5, M8 and M9 drawn by
+pdngen with no VDD to VSS short (`routing` and `lvs` pass) and checked after each floorplan by
+`scripts/check_grid.py`, the top's three ECO stages (`make top-eco`, `top-eco2`, `top-eco3`; eco3 is the top that
+sign-off and hand-off read) with setup, hold and slew met in sign-off, `levels` at the top, and the project's target
+checks, each seen failing once on a bad input (`doc/signoff.rst`, `doc/verification.rst`).
 
 Open (each with its figure in `signoff/pending`):
-- the top on the slice's ECO views: rebuilt through its ECO stage (round 4 of `runs/top_eco.rst`, commit `90798a0`),
-  routed with 0 violations, but the flow's own final report reads setup -4.9 ps (SS) and hold -6.0 ps at one input
-  (FF), and its whole sign-off had not ended when these figures were written; the top's figures in the table are
-  those of the top built on the earlier slice's views;
-- the top's drop at the slices, 2.89% on VDD and 2.53% on VSS against 2.25%, with M8 and M9 straps at the deck's
-  widest and eight-row stacks; each slice drew 83.5 mW in the earlier slice's own run (83.8 mW after its ECO), 73.6 mW
-  of it in macros that the macro's typical-only model puts at 9.2 mW each, where the specification takes 3 mW (an
-  estimate);
-- the top's hold after its ECO (round 2), -1.4 ps and -0.5 ps at two inputs at FF: a scratch session showed the
-  global route's estimate reading these inputs about 11 ps better than the extraction, and the SDC, sourced before
-  the parasitics, counting their budgets from another register than sign-off; the ECO stage now sources the SDC
-  after the parasitics and repairs hold at the global route with the inputs' budgets 12 ps lower
-  ([runs/top_eco.rst](runs/top_eco.rst), round 3), not yet signed off;
-- 16 pins over the slew limit at the top, the buffers beside the earlier slice's unbuffered `scan_out` pins, which the
-  slice's ECO buffers; they go once the top is built on its views;
-- the slice ECO's fresh global route overflows 20 edges in the corridor, which detailed routing clears (review
-  findings R1 and S8), and its router peaked at 20.2 GB;
-- `levels` at the top, which reads the slice's whole run: that run now passes, so its pending row is removed, and the
-  top's run has not been repeated since;
+- the top's drop at the slices, 2.51% on VDD against 2.25%: sign-off adds the locked 3 mW to each macro model's own
+  6.2 mW and counts each slice at its own run's 83.8 mW, while the requirements take each macro at 3 mW; with each
+  slice at 34.2 mW (its 10.2 mW outside the macros and eight macros at 3 mW) the drop is 1.66% on VDD and 1.76% on
+  VSS (`signoff/lda_top_ir_estimate.toml`, an estimate); the locked setting is listed as misstating the
+  requirements;
+- flat timing misses hold by 12.7 ps at the fast corner at 87 input registers of slice 3, which the slice's view
+  reads about 20 ps better than flat timing, and by 33.2 ps at the slow corner at the top's inputs, whose flat
+  budgets count from the slices' registers ([doc/signoff.rst](doc/signoff.rst)); the top's hold repair at the slice
+  inputs needs a margin taken from flat timing;
 - the locked limits budget `scan_out` in `shift` only and the functional outputs in `func` and `bist` only, so the
   `constrained` items cannot all pass (the fix belongs in the limits);
-- flat timing misses hold by 49.0 ps at the top's inputs, whose flat budgets count from the slices' registers, and by
-  23.3 ps on the earlier slice's own scan links (top of commit `5808fc3`); it has not been run on the slice's ECO;
+- the slice ECO's fresh global route overflows 20 edges in the corridor, which detailed routing clears (review
+  findings R1 and S8), and its router peaked at 20.2 GB; the top's routers peak at 26 GB, so no two run side by side;
 - `make signoff` and `make handoff` from a clean checkout have not run to their end on the ECO products: a run of
-  commit `89832a7` (base variants) rebuilt both levels to GDS and gave `SIGNOFF OPEN` at each with the figures of the
-  cached builds; a run of commit `f93b348` was stopped in the slice's detailed routing to leave the machine's memory to
-  the product builds;
+  commit `caf6eae` rebuilt the slice from RTL and passed its whole sign-off (`SIGNOFF PASS lda_slice`, 30 checks,
+  its `record` matching `runs/signoff.csv`), and was stopped in the top's detailed routing to leave the machine to
+  the top's sign-off;
+- weaknesses that sign-off does not judge, seen in the flow's timing of eco2: slews up to 0.59 ns (SS) at the
+  slices' `ep_base` and some `scan_in` and `bist_en` input pins, which the slice's views give no limit, and 0.38 ns
+  at the DMA macro's clock pins, which hang on a tree buffer about 110 um away (sign-off's clock slew check reads
+  the registers' clock pins);
 - four surviving mutants, which pass the bars and which no test at the ports can catch (`doc/verification.rst`).
 
 ## Tools
@@ -107,7 +103,7 @@ Icarus Verilog, KLayout and Python 3 with pytest (`.ci/run` installs pytest).
 The test command is `make ci`, which `.ci/run` calls after installing what it needs. It runs `signoff run --only
 lock,design,bench,mutants,coverage` at both levels, the model's tests, the slice through global placement with its
 floorplan check, and `signoff run --early` on the placed slice and on the top synthesized over the placed slice's views.
-It took 15 minutes on this machine at commit `8127a11`, from a clean clone with an empty HOME, while other runs shared
+It took 12 minutes on this machine at commit `d9e8ea0`, from a clean clone with an empty HOME, while other runs shared
 the machine.
 
 | command | what it does |
@@ -116,7 +112,9 @@ the machine.
 | `make slice-eco` | the ECO stage on the routed slice, into the flow variant `eco`: the slice's product, which sign-off, its views and hand-off read |
 | `make slice-abstract` | the routed slice's LEF and one Liberty view a corner, each in its own session |
 | `make top-place`, `top-cts`, `top-route`, `top-final` | `lda_top` by stage to GDS, with the slice as a hardened block |
-| `make top-eco` | the ECO stage on the routed top (slew, hold and setup repair, every net routed again), into the flow variant `eco`: the top that sign-off and hand-off read |
+| `make top-eco` | the ECO stage on the routed top (slew, hold and setup repair, every net routed again), into the flow variant `eco` |
+| `make top-eco2`, `top-eco3` | slew, hold and setup repair on the eco variant's extraction with every net routed again on its guides (`eco2`), then threshold swaps for slew with no routing (`eco3`): the top that sign-off and hand-off read |
+| `make signoff-top-ir-estimate` | the top's power and drop with each macro at 3 mW, an estimate beside the whole sign-off |
 | `make slice-check-grid` | the slice's grid at floorplan: no rail without a cut, no VDD-VSS overlap, a cut within 0.6 um of each rail end at a macro |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each, then the project's own checks |
 | `make handoff` | GDS, LEF, Liberty (slow, typical, fast), netlist, SPEF and one SDC a mode of each level, in `build/handoff` |
