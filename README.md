@@ -85,7 +85,8 @@ Open (each with its figure in `signoff/pending`):
 - `make signoff` and `make handoff` from a clean checkout have not run to their end on the ECO products: a run of
   commit `caf6eae` rebuilt the slice from RTL and passed its whole sign-off (`SIGNOFF PASS lda_slice`, 30 checks,
   its `record` matching `runs/signoff.csv`), and was stopped in the top's detailed routing to leave the machine to
-  the top's sign-off;
+  the top's sign-off. `make handoff` on the cached products (slice ECO, top eco3) wrote every hand-off view of
+  both levels at commit `4234584`;
 - weaknesses that sign-off does not judge, seen in the flow's timing of eco2: slews up to 0.59 ns (SS) at the
   slices' `ep_base` and some `scan_in` and `bist_en` input pins, which the slice's views give no limit, and 0.38 ns
   at the DMA macro's clock pins, which hang on a tree buffer about 110 um away (sign-off's clock slew check reads
