@@ -183,8 +183,35 @@ top-eco3: top-eco2
 		$(TOP_ECO3_ORFS) run RUN_SCRIPT=flow/lda_top/final_report.tcl RUN_LOG_NAME_STEM=final_timing && \
 		$(TOP_ECO3_ORFS) run RUN_SCRIPT=flow/lda_top/clock_report.tcl RUN_LOG_NAME_STEM=clock_final TOP_STAGE=final"
 
-# the product is the top after its third eco: sign-off, the hand-off views and the layout checks read it
-TOP_PRODUCT := top-eco3
-TOP_PRODUCT_STAMP := $(TOP_STAMPS)/eco3
-TOP_PRODUCT_RESULTS := $(TOP_ECO3_RESULTS)
-TOP_PRODUCT_ORFS = $(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO3_VARIANT)
+# fourth eco on eco3: hold at the slices' input pins repaired with the margin that flat timing asks for, then every
+# signal net routed again on its guide (flow/lda_top/eco4.tcl), into the flow variant eco4. six threads, as for the eco
+TOP_ECO4_VARIANT := eco4
+TOP_ECO4_RESULTS := $(TOP_WORK)/results/asap7/lda_top/$(TOP_ECO4_VARIANT)
+TOP_ECO4_LOGS := $(TOP_WORK)/logs/asap7/lda_top/$(TOP_ECO4_VARIANT)
+TOP_ECO4_REPORTS := $(TOP_WORK)/reports/asap7/lda_top/$(TOP_ECO4_VARIANT)
+TOP_ECO4_ORFS = $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile NUM_CORES=6 \
+	DONT_USE_CELLS='$(DONT_USE_CELLS)' DESIGN_CONFIG=flow/lda_top/config.mk WORK_HOME=$(TOP_WORK) \
+	FLOW_VARIANT=$(TOP_ECO4_VARIANT)
+TOP_ECO4_MERGE := $(if $(SLICE_GDS),&& $(or $(PYTHON_EXE),python3) flow/lda_top/merge_slice.py \
+	$(TOP_ECO4_RESULTS)/6_final.gds $(SLICE_GDS))
+
+.PHONY: top-eco4
+top-eco4: top-eco3
+	$(STAMP) $(TOP_STAMPS)/eco4 --inputs $(TOP_STAMPS)/eco3 $(TOP_SETTINGS) $(TOP_BACKEND) $(TOP_FINAL) \
+		flow/lda_top/eco4.tcl \
+		--outputs $(TOP_ECO4_RESULTS)/6_final.odb $(TOP_ECO4_RESULTS)/6_final.gds $(TOP_ECO4_REPORTS)/final_timing.txt \
+		$(TOP_ECO4_REPORTS)/clock_final.txt -- \
+		sh -c "rm -f $(TOP_ECO4_RESULTS)/5_route.odb $(TOP_ECO4_RESULTS)/6_* && mkdir -p $(TOP_ECO4_RESULTS) && \
+		$(TOP_ECO4_ORFS) run RUN_SCRIPT=flow/lda_top/eco4.tcl RUN_LOG_NAME_STEM=5_eco4 ECO_SOURCE=$(TOP_ECO3_RESULTS) \
+		$(TOP_ECO_CORNERS) && \
+		test -f $(TOP_ECO4_RESULTS)/5_route.odb && ! grep -E '^Error' $(TOP_ECO4_LOGS)/5_eco4.log && \
+		$(TOP_ECO4_ORFS) do-final && \
+		$(TOP_ECO4_ORFS) GDS_ALLOW_EMPTY='$(TOP_GDS_ALLOW_EMPTY)' ADDITIONAL_GDS= do-gds $(TOP_ECO4_MERGE) && \
+		$(TOP_ECO4_ORFS) run RUN_SCRIPT=flow/lda_top/final_report.tcl RUN_LOG_NAME_STEM=final_timing && \
+		$(TOP_ECO4_ORFS) run RUN_SCRIPT=flow/lda_top/clock_report.tcl RUN_LOG_NAME_STEM=clock_final TOP_STAGE=final"
+
+# the product is the top after its fourth eco: sign-off, the hand-off views and the layout checks read it
+TOP_PRODUCT := top-eco4
+TOP_PRODUCT_STAMP := $(TOP_STAMPS)/eco4
+TOP_PRODUCT_RESULTS := $(TOP_ECO4_RESULTS)
+TOP_PRODUCT_ORFS = $(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO4_VARIANT)
