@@ -487,3 +487,54 @@ registers at FF, while the top timed with the slice's fast view meets hold on th
 top's sign-off). The view's input hold arcs read these paths about 20 ps better than flat timing, which is more than
 the 4 to 6 ps that a block usually loses to flat timing, so the top's hold repair at the slices' inputs needs a margin
 taken from flat timing.
+
+Top after eco4, on the slice's ECO
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The view's hold arcs are scalars written with an ideal edge at the slice's ``clk`` port, while the top's feed
+reaches the four ``clk`` pins with slow edges (121 to 229 ps at FF), which delay each slice's root buffer. eco4
+(``runs/top_eco.rst`` round 6) repaired hold at the slices' inputs with each ``clk`` pin given the difference that
+flat timing of eco3 read (12.0 to 22.0 ps) plus 3 ps. ``make flat-sta`` on the views of the whole sign-off runs of
+the top after eco4 (commit ``1bb1b04``) and of the slice after its ECO:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup WNS (ps)
+     - Setup TNS (ps)
+     - Hold WNS (ps)
+     - Hold TNS (ps)
+   * - ``func``, ``bist``
+     - slow
+     - +16.4
+     - 0
+     - -34.8 (102 endpoints)
+     - -1,147.0
+   * - ``func``, ``bist``
+     - fast
+     - +168.2
+     - 0
+     - +1.4
+     - 0
+   * - ``shift``
+     - slow
+     - +724.2
+     - 0
+     - -26.9 (5 endpoints)
+     - -70.1
+   * - ``shift``
+     - fast
+     - +786.4
+     - 0
+     - +1.9
+     - 0
+
+Hold at the fast corner is met in every mode. Its worst paths are the input ``ig3_time[8]`` into
+``g_pipe[3].u_ig_input.out_time[8]`` (+1.4 ps) and scan links inside ``u_slice3`` and ``u_slice2`` (+1.9 and
++2.8 ps in the top's 20 worst), which the slice's own sign-off meets at +6.0 ps or better; no input register of a
+slice is among those 20. The slow-corner hold misses at the top's inputs (worst ``eg2_valid``) are those of the
+pending row ``flat_sta_*_slow_hold``: their flat budgets count from every register of the flat design, slices
+included. The setup WNS is the top's own path from ``g_pipe[1].u_rx_buffer.rd_ptr[1]`` into
+``u_arbiter.out_data[4]``.

@@ -236,3 +236,12 @@ is not kept. The macro has only a typical timing view, so every timing figure he
      - 0
      - 0 router violations, 0 antenna violations, 0 slew pins
      - 36,244 cells
+   * - `top_eco <top_eco.rst>`_, round 6, eco4
+     - ``lda_top``
+     - hold repair on eco3 with each slice's ``clk`` pin given the hold margin that flat timing asked for, every net routed again on its guides (commit ``1bb1b04``); whole sign-off at ``1bb1b04``: OPEN on ``ir`` and ``constrained`` only; flat hold at FF met (+1.4 ps)
+     - +2.1 (sign-off, SS)
+     - 0
+     - +6.3 (sign-off, SS), +6.4 (FF); ``shift`` met
+     - 0
+     - 0 router violations, 0 antenna violations, 0 slew pins
+     - 36,464 cells

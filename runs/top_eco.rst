@@ -314,14 +314,91 @@ worse than the flow's final report, as in round 4. The drop is unchanged at 2.51
 .. image:: images/lda_top_eco3.png
 
 
+Round 6: hold at the slices' inputs from flat timing
+----------------------------------------------------
+
+Flat timing of eco3 (``make flat-sta``, ``doc/signoff.rst``) missed hold by 12.7 ps at FF on 87 input registers of
+``u_slice3`` that the top's own timing with the slice's fast view met. The same path read in both (``eg_time[10]``
+into ``u_port.u_egress/time_q[10]``, sign-off's FF parasitics of eco3) shows why:
+
+.. code-block:: text
+
+   top with the slice's fast view                       flat, both netlists and both extractions
+   161.2 ^ clkfeed_u_slice3_2/Y (BUFx24)                 161.3 ^ clkfeed_u_slice3_2/Y (BUFx24)
+   237.0 ^ u_slice3/clk, slew 229.3                      281.6 ^ u_slice3/clkbuf_regs_0_clk/Y (BUFx24)
+   124.9   library hold time (the view's scalar arc)     391.1 ^ u_slice3/u_port.u_egress/time_q[10]/CLK
+     9.3   slack (MET)                                   -12.7   slack (VIOLATED)
+
+The view's hold arcs are scalars, written with an ideal edge at the slice's ``clk`` port. The top's feed reaches
+the four ``clk`` pins with edges of 121, 168, 184 and 229 ps at FF (the view's timing), and 149 to 260 ps at the
+slices' root buffers at SS (flat timing), which delay each slice's own tree beyond what the view holds. For the
+``eg_time[10]`` register of slices 0 to 3, flat timing read hold 12.0, 15.4, 16.5 and 22.0 ps worse than the view.
+
+``make top-eco4`` (``flow/lda_top/eco4.tcl``, commit ``1bb1b04``) loads eco3 as ``eco2.tcl`` loads eco, and gives
+each slice's ``clk`` pin a hold uncertainty of the SDC's 8 ps plus that difference and 3 ps (23, 27, 28 and 33 ps),
+in its own session only. Its slew pass sized three ``ep_base`` drivers up one step (``place5776``, ``place5785``
+BUFx3 to BUFx4f, ``place5820`` BUFx2 to BUFx3); hold repair with eco2's 8 ps margin then inserted 220 buffers at
+110 endpoints, and setup repair found nothing to do:
+
+.. code-block:: text
+
+   eco4 before: slow setup 6.3 hold 11.2, fast setup 171.3 hold -16.8, typ setup 114.8 hold 11.0 ps; slew violations 0
+   eco4 after hold repair: slow setup 6.3 hold 11.2, fast setup 171.3 hold 8.0, typ setup 114.8 hold 12.9 ps
+   eco4: 223 new or changed cells
+   eco4: 440 nets changed, globally routed again
+
+Every signal wire was then removed and routed again on the guides, as in eco2: 4,986 violations after the first
+pass, then 494, 240, 7 and 0, with no antenna violation, in 44 minutes at a peak of 26.7 GB. The flow's final report
+reads setup +3.3 ps (SS) and hold +8.3 ps (SS) and +7.0 ps (FF), with no slew pin, 36,464 standard cells and SLVT
+5.9%. The clock report reads ``clk`` at 541.3 ps mean with 47.7 ps skew (SS, 44.1 on eco3), since the clock nets
+were routed again too. eco3's threshold swaps for slew, run again on eco4 as a trial, found no pin over the limit,
+so eco4 became the product without that stage.
+
+The whole sign-off of eco4 (``signoff run signoff/lda_top.toml -j 5 --record``, commit ``1bb1b04``, 38 minutes)
+ended SIGNOFF OPEN with 27 checks passed and only ``ir`` and ``constrained`` open, as on eco3:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup SS (ps)
+     - Hold SS (ps)
+     - Hold TT (ps)
+     - Hold FF (ps)
+   * - ``func``, ``bist``
+     - +2.1
+     - +6.3
+     - +11.8
+     - +6.4
+   * - ``shift``
+     - +724.2
+     - +14.1
+     - +13.7
+     - +7.3
+
+The worst setup path runs from the input ``ig2_valid`` into the enable of ``g_pipe[2].u_ig_input``'s clock gate,
+whose pin sees a 0.288 ns edge behind ``wire2267``. No pin is over the slew limit (worst ``place5826/Y`` at 0.300 ns,
+SS), the clocks' worst register slew is 29.2 ps and the worst port skew 31.4 ps (at most 44.5), and ``drc``,
+``lvs`` and ``routing`` pass. The drop is unchanged at 2.513% on VDD, with 356.75 mW in all.
+
+``make flat-sta`` on eco4's sign-off views meets hold at the fast corner in every mode: +1.4 ps in ``func`` and
+``bist`` (the input ``ig3_time[8]`` into ``g_pipe[3].u_ig_input``) and +1.9 ps in ``shift`` (a scan link inside
+``u_slice3``); no input register of a slice is among the 20 worst. Setup is +16.4 ps (SS, 24.8 on eco3). The
+slow-corner hold at the top's inputs (-34.8 ps) stays on the pending list.
+
+.. image:: images/lda_top_eco4.png
+
+
 Left open
 ---------
 
 - The drop at the slices, 2.51% on VDD against 2.25% in the whole sign-off, where the locked macro power is added to
   the macro model's own 6.2 mW; 1.66% (VDD) and 1.76% (VSS) with each macro at 3 mW
   (``signoff/lda_top_ir_estimate.toml``, an estimate).
-- Flat timing: hold -12.7 ps at FF into 87 input registers of ``u_slice3`` and -33.2 ps at SS at the top's inputs
-  (``doc/signoff.rst``). A later ECO needs a hold margin at the slices' inputs taken from flat timing.
+- Flat timing: hold -34.8 ps at SS at the top's inputs, whose flat budgets count from every register of the flat
+  design (``doc/signoff.rst``).
 - The ``constrained`` row of ``signoff/pending``.
+- The slow clock edges at the slices' ``clk`` pins (121 to 229 ps at FF), which the views cannot carry; eco4's
+  margins stand in for a feed that ends in a buffer beside each pin.
 - The incremental detailed route with the other wires kept, which stopped on DRT-1231 twice in round 5 and once in
   round 1, has not been traced further.
