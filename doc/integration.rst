@@ -202,3 +202,10 @@ The SDC files are written out by the timing tool after the project's constraints
 reference registers of the port budgets and need no project script. The macro's timing view is typical only, so every
 timing view is an estimate.
 
+The Liberty views hold scalar arcs taken with an ideal edge at the ``clk`` port. A slow edge at that pin delays the
+block's own root buffer, which the view does not show: in this top, whose feed reaches the slices' ``clk`` pins with
+edges of 121 to 229 ps at FF, flat timing of the top after eco3 read hold at the slices' input registers 12.0 to
+22.0 ps worse than the top timed with the slice's fast view (``runs/top_eco.rst``, round 6). A parent that times a
+slice by its views should drive its ``clk`` pin with a sharp edge from a buffer beside it, or keep that much hold
+margin at the slice's inputs and check the result with flat timing (``make flat-sta``).
+

@@ -484,9 +484,8 @@ flat budget counts from a slice register, as before. The 20 worst fast-corner mi
 registers in ``g_pipe[3].u_station`` into the input registers of ``u_slice3`` (worst ``out_time[10]`` into
 ``u_port.u_egress/time_q[10]``, -12.7 ps). Flat timing clocks those slice registers 75 ps after the launching top
 registers at FF, while the top timed with the slice's fast view meets hold on the same paths (worst +5.5 ps in the
-top's sign-off). The view's input hold arcs read these paths about 20 ps better than flat timing, which is more than
-the 4 to 6 ps that a block usually loses to flat timing, so the top's hold repair at the slices' inputs needs a margin
-taken from flat timing.
+top's sign-off). The view's input hold arcs read these paths about 20 ps better than flat timing, so the top's hold
+repair at the slices' inputs needs a margin taken from flat timing.
 
 Top after eco4, on the slice's ECO
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
