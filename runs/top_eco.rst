@@ -388,6 +388,11 @@ slow-corner hold at the top's inputs (-34.8 ps) stays on the pending list.
 
 .. image:: images/lda_top_eco4.png
 
+The routing congestion map of the flow's final report on eco4 (the slices' areas are blocked and show full); the
+spine is busiest in a band at the lower slice pair's north edge and around the DMA macro near the south edge:
+
+.. image:: images/lda_top_eco4_congestion.png
+
 
 Left open
 ---------
