@@ -210,8 +210,35 @@ top-eco4: top-eco3
 		$(TOP_ECO4_ORFS) run RUN_SCRIPT=flow/lda_top/final_report.tcl RUN_LOG_NAME_STEM=final_timing && \
 		$(TOP_ECO4_ORFS) run RUN_SCRIPT=flow/lda_top/clock_report.tcl RUN_LOG_NAME_STEM=clock_final TOP_STAGE=final"
 
-# the product is the top after its fourth eco: sign-off, the hand-off views and the layout checks read it
-TOP_PRODUCT := top-eco4
-TOP_PRODUCT_STAMP := $(TOP_STAMPS)/eco4
-TOP_PRODUCT_RESULTS := $(TOP_ECO4_RESULTS)
-TOP_PRODUCT_ORFS = $(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO4_VARIANT)
+# fifth eco on eco4: a repeater halfway along the last stage of each slice's clock feed, eco4's hold and setup
+# repair, then every signal net routed again on its guide (flow/lda_top/eco5.tcl), into the flow variant eco5
+TOP_ECO5_VARIANT := eco5
+TOP_ECO5_RESULTS := $(TOP_WORK)/results/asap7/lda_top/$(TOP_ECO5_VARIANT)
+TOP_ECO5_LOGS := $(TOP_WORK)/logs/asap7/lda_top/$(TOP_ECO5_VARIANT)
+TOP_ECO5_REPORTS := $(TOP_WORK)/reports/asap7/lda_top/$(TOP_ECO5_VARIANT)
+TOP_ECO5_ORFS = $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile NUM_CORES=6 \
+	DONT_USE_CELLS='$(DONT_USE_CELLS)' DESIGN_CONFIG=flow/lda_top/config.mk WORK_HOME=$(TOP_WORK) \
+	FLOW_VARIANT=$(TOP_ECO5_VARIANT)
+TOP_ECO5_MERGE := $(if $(SLICE_GDS),&& $(or $(PYTHON_EXE),python3) flow/lda_top/merge_slice.py \
+	$(TOP_ECO5_RESULTS)/6_final.gds $(SLICE_GDS))
+
+.PHONY: top-eco5
+top-eco5: top-eco4
+	$(STAMP) $(TOP_STAMPS)/eco5 --inputs $(TOP_STAMPS)/eco4 $(TOP_SETTINGS) $(TOP_BACKEND) $(TOP_FINAL) \
+		flow/lda_top/eco5.tcl \
+		--outputs $(TOP_ECO5_RESULTS)/6_final.odb $(TOP_ECO5_RESULTS)/6_final.gds $(TOP_ECO5_REPORTS)/final_timing.txt \
+		$(TOP_ECO5_REPORTS)/clock_final.txt -- \
+		sh -c "rm -f $(TOP_ECO5_RESULTS)/5_route.odb $(TOP_ECO5_RESULTS)/6_* && mkdir -p $(TOP_ECO5_RESULTS) && \
+		$(TOP_ECO5_ORFS) run RUN_SCRIPT=flow/lda_top/eco5.tcl RUN_LOG_NAME_STEM=5_eco5 ECO_SOURCE=$(TOP_ECO4_RESULTS) \
+		$(TOP_ECO_CORNERS) && \
+		test -f $(TOP_ECO5_RESULTS)/5_route.odb && ! grep -E '^Error' $(TOP_ECO5_LOGS)/5_eco5.log && \
+		$(TOP_ECO5_ORFS) do-final && \
+		$(TOP_ECO5_ORFS) GDS_ALLOW_EMPTY='$(TOP_GDS_ALLOW_EMPTY)' ADDITIONAL_GDS= do-gds $(TOP_ECO5_MERGE) && \
+		$(TOP_ECO5_ORFS) run RUN_SCRIPT=flow/lda_top/final_report.tcl RUN_LOG_NAME_STEM=final_timing && \
+		$(TOP_ECO5_ORFS) run RUN_SCRIPT=flow/lda_top/clock_report.tcl RUN_LOG_NAME_STEM=clock_final TOP_STAGE=final"
+
+# the product is the top after its fifth eco: sign-off, the hand-off views and the layout checks read it
+TOP_PRODUCT := top-eco5
+TOP_PRODUCT_STAMP := $(TOP_STAMPS)/eco5
+TOP_PRODUCT_RESULTS := $(TOP_ECO5_RESULTS)
+TOP_PRODUCT_ORFS = $(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO5_VARIANT)
