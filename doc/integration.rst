@@ -206,6 +206,8 @@ The Liberty views hold scalar arcs taken with an ideal edge at the ``clk`` port.
 block's own root buffer, which the view does not show: in this top, whose feed reaches the slices' ``clk`` pins with
 edges of 121 to 229 ps at FF, flat timing of the top after eco3 read hold at the slices' input registers 12.0 to
 22.0 ps worse than the top timed with the slice's fast view (``runs/top_eco.rst``, round 6). A parent that times a
-slice by its views should drive its ``clk`` pin with a sharp edge from a buffer beside it, or keep that much hold
-margin at the slice's inputs and check the result with flat timing (``make flat-sta``).
+slice by its views should drive its ``clk`` pin with a sharp edge from a buffer near it, or keep that much hold
+margin at the slice's inputs and check the result with flat timing (``make flat-sta``). The top after eco5 does the
+first as well as the second: a repeater halfway along each feed's last wire gives the pins edges of 36 to 53 ps at
+FF, and eco4's margins stay (``runs/top_eco.rst``, round 7).
 

@@ -537,3 +537,51 @@ slice is among those 20. The slow-corner hold misses at the top's inputs (worst 
 pending row ``flat_sta_*_slow_hold``: their flat budgets count from every register of the flat design, slices
 included. The setup WNS is the top's own path from ``g_pipe[1].u_rx_buffer.rd_ptr[1]`` into
 ``u_arbiter.out_data[4]``.
+
+Top after eco5, on the slice's ECO
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+eco5 (``runs/top_eco.rst`` round 7) puts a repeater halfway along the last stage of each slice's clock feed, so the
+slices' ``clk`` pins see edges of 36 to 53 ps at FF in place of 121 to 229 ps. ``make flat-sta`` on the views of the
+whole sign-off runs of the top after eco5 (commit ``49ab60d``) and of the slice after its ECO:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup WNS (ps)
+     - Setup TNS (ps)
+     - Hold WNS (ps)
+     - Hold TNS (ps)
+   * - ``func``, ``bist``
+     - slow
+     - +20.9
+     - 0
+     - -47.8 (169 endpoints)
+     - -3,006.2
+   * - ``func``, ``bist``
+     - fast
+     - +197.4
+     - 0
+     - -15.6 (109 endpoints)
+     - -502.0
+   * - ``shift``
+     - slow
+     - +725.5
+     - 0
+     - -41.8 (11 endpoints)
+     - -175.6
+   * - ``shift``
+     - fast
+     - +787.3
+     - 0
+     - -13.8 (15 endpoints)
+     - -96.4
+
+A scratch session of ``scripts/flat_sta.tcl`` listed the startpoint of every violating hold path in ``func`` and
+``shift`` at both corners: each is an input port of the top (109, 169, 15 and 11 paths), and no path from a register
+misses hold, across the slices' boundaries included. The fast corner's port budgets now count from a slice register
+(``u_slice2/u_pipe_ig_r1/d_time[8]``), since the slices' registers stand from 5 ps before to 24 ps after the top's at
+FF, and at SS 33 to 51 ps before them. The top's sign-off counts the same budgets from its own registers and meets
+them. These misses are the pending row ``flat_sta_*_*_hold``.

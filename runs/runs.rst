@@ -245,3 +245,12 @@ is not kept. The macro has only a typical timing view, so every timing figure he
      - 0
      - 0 router violations, 0 antenna violations, 0 slew pins
      - 36,464 cells
+   * - `top_eco <top_eco.rst>`_, round 7, eco5
+     - ``lda_top``
+     - a repeater halfway along each slice's last clock feed wire, hold and setup repair, every net routed again on its guides (commit ``49ab60d``); whole sign-off at ``49ab60d``: OPEN on ``ir`` and ``constrained`` only; edges at the slices' ``clk`` pins 36 to 53 ps (FF); flat hold misses only at the top's input ports
+     - +13.2 (sign-off, SS)
+     - 0
+     - +9.8 (sign-off, SS), +7.1 (FF); ``shift`` met
+     - 0
+     - 0 router violations, 0 antenna violations, 0 slew pins
+     - 36,473 cells

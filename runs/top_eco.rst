@@ -394,16 +394,103 @@ spine is busiest in a band at the lower slice pair's north edge and around the D
 .. image:: images/lda_top_eco4_congestion.png
 
 
+Round 7: a repeater on each slice's clock feed
+---------------------------------------------
+
+Round 6 mended the view's optimism with margins; round 7 removes its cause. The last stage of each slice's clock feed
+is a single M5 wire of 98 to 128 um (Manhattan) from a BUFx24 to the slice's ``clk`` pin: for slice 3, from
+``clkfeed_u_slice3_2`` at (209.4, 97.3) up the spine to the pin at (212.3, 221.6), 75.8 ps of wire at FF. A scratch
+trial on eco4 with placement parasitics put a BUFx24 halfway along that wire: the edge at slice 3's pin fell from 241
+to 100 ps, and the pin's arrival moved by 1 ps at FF and 16 ps at SS.
+
+``make top-eco5`` (``flow/lda_top/eco5.tcl``, commit ``49ab60d``) loads eco4, adds ``clkfeed_u_sliceN_repeater``
+(the feed's own BUFx24 master) halfway between each slice's last feed buffer and its ``clk`` pin, keeps eco4's
+hold uncertainty at the four pins, and then repairs as eco4 does, with a setup margin of 10 ps in place of 6, since
+eco4's new route had taken 3 ps of the flow's setup slack. The new feed wires had no parasitics in this session.
+
+.. code-block:: text
+
+   eco5 before: slow setup 3.3 hold 8.3, fast setup 159.8 hold 6.8, typ setup 103.6 hold 10.9 ps
+   eco5: clkfeed_u_slice0_repeater halfway between clkfeed_u_slice0_1 (111.5, 49.0) and u_slice0/clk (125.2, 135.2)
+   eco5: clkfeed_u_slice1_repeater halfway between clkfeed_u_slice1_2 (201.3, 49.0) and u_slice1/clk (212.3, 135.2)
+   eco5: clkfeed_u_slice2_repeater halfway between clkfeed_u_slice2_2 (129.4, 124.3) and u_slice2/clk (125.2, 221.6)
+   eco5: clkfeed_u_slice3_repeater halfway between clkfeed_u_slice3_2 (209.4, 97.3) and u_slice3/clk (212.3, 221.6)
+   eco5 after hold repair: slow setup 3.3 hold 8.3, fast setup 159.8 hold 8.0, typ setup 103.6 hold 12.2 ps
+   eco5 after setup repair: slow setup 12.8 hold 8.3, fast setup 165.9 hold 8.0, typ setup 114.1 hold 12.2 ps
+   eco5: 15 new or changed cells
+   eco5: 29 nets changed, globally routed again
+
+The slew pass sized ``place5826`` (BUFx2 to BUFx3) and ``place5766`` (BUFx3 to BUFx4f) up, hold repair inserted 5
+buffers and setup repair swapped 4 cells to a faster threshold flavour. The log's ``FLW-0972`` lines print the pins'
+arrival and slew 10^12 times too large (the property is read in picoseconds and formatted again); read in
+picoseconds, the pins' worst arrival before the change was 271.5, 282.3, 289.7 and 306.2 ps with edges of 121.2,
+167.5, 184.6 and 231.9 ps. Detailed routing of every signal net on the guides went 4,958, 526, 296, 2 and 0
+violations in 56 minutes (the machine was shared), at a peak of 26.5 GB, with no antenna violation.
+
+The flow's final report reads setup +12.9 ps (SS), hold +9.9 ps (SS) and +7.1 ps (FF), 36,473 standard cells and SLVT
+5.9%. The clock report reads ``clk`` at 540.9 ps mean with 45.1 ps skew (SS). The slices' ``clk`` pins now take
+163.7 to 193.3 ps at FF (169.3 to 223.1 on eco4), and the slices' registers stand 33 to 51 ps before the top's at
+SS and from 5 ps before to 24 ps after them at FF (0 to 54 ps after on eco4), with the views' latency added.
+Timed with sign-off's FF parasitics and the slice's fast view, the edges at the four ``clk`` pins are 39.5, 35.5,
+52.9 and 48.9 ps (121 to 229 ps on eco3).
+
+The whole sign-off of eco5 (``signoff run signoff/lda_top.toml -j 6 --record``, commit ``49ab60d``, 30 minutes)
+ended SIGNOFF OPEN with 27 checks passed and only ``ir`` and ``constrained`` open, as on eco4:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup SS (ps)
+     - Hold SS (ps)
+     - Hold TT (ps)
+     - Hold FF (ps)
+   * - ``func``, ``bist``
+     - +13.2
+     - +9.8
+     - +12.9
+     - +7.1
+   * - ``shift``
+     - +725.5
+     - +15.7
+     - +12.4
+     - +7.1
+
+The worst setup path runs from the input ``m_axis_tready`` into ``u_stream_out.m_axis_tdata[45]``, and the worst
+hold from ``g_pipe[2].u_ig_input.out_flow[15]`` into the station's ``out_flow[0]`` (FF). No pin is over the slew
+limit (worst ``_32516_/A`` at 0.295 ns). The clocks' worst register slew is 28.7 ps and the
+worst port skew 28.3 ps (at most 44.5), and ``drc``, ``lvs`` and ``routing`` pass. The drop is 2.513% on VDD, as
+before, with 356.8 mW in all. With each slice at 34.2 mW (``make signoff-top-ir-estimate``) the drop reads 1.66% on
+VDD and 1.15% on VSS at 158.5 mW, an estimate; on eco3 and eco4 the worst VSS point was the last feed buffer of
+slice 3 (1.76%), and on eco5 it is that slice's new repeater.
+
+``make flat-sta`` on eco5's views meets setup (+20.9 ps at SS) and has no hold miss on any path from a register, the
+slices' input registers included. Every hold miss starts at an input port of the top and ends at its input register:
+-47.8 ps at SS (169 endpoints) and -15.6 ps at FF (109 endpoints) in ``func`` and ``bist``, and -41.8 and -13.8 ps
+from ``scan_in[7]`` in ``shift``. The flat port budgets count from the mean clock arrival of every register of the
+flat design, which the slices' registers now pull before the top's at FF too; on eco4 that reference was a top
+register at FF and hold there read +1.4 ps. The top's sign-off, whose budgets count from its own registers, meets
+these inputs, and the pending row ``flat_sta_*_*_hold`` carries the figures.
+
+.. image:: images/lda_top_eco5.png
+
+The clock nets of eco5, from the flow's final report: the feeds run east along the south channel and up the spine to
+the four ``clk`` pins, beside the register tree of the stations and the export logic.
+
+.. image:: images/lda_top_eco5_clocks.png
+
+
 Left open
 ---------
 
 - The drop at the slices, 2.51% on VDD against 2.25% in the whole sign-off, where the locked macro power is added to
-  the macro model's own 6.2 mW; 1.66% (VDD) and 1.76% (VSS) with each macro at 3 mW
-  (``signoff/lda_top_ir_estimate.toml``, an estimate).
-- Flat timing: hold -34.8 ps at SS at the top's inputs, whose flat budgets count from every register of the flat
-  design (``doc/signoff.rst``).
+  the macro model's own 6.2 mW; 1.66% (VDD) and 1.15% (VSS) on eco5 with each macro at 3 mW
+  (``signoff/lda_top_ir_estimate.toml``, an estimate; 1.76% on VSS on eco3 and eco4).
+- Flat timing: hold misses at the top's input ports at both corners, whose flat budgets count from every register of
+  the flat design (``doc/signoff.rst``).
 - The ``constrained`` row of ``signoff/pending``.
-- The slow clock edges at the slices' ``clk`` pins (121 to 229 ps at FF), which the views cannot carry; eco4's
-  margins stand in for a feed that ends in a buffer beside each pin.
+- The slices' registers stand up to 51 ps before the top's at SS and up to 24 ps after them at FF: the feeds still
+  carry more wire delay than the register tree, and wire delay does not scale between the corners as cell delay does.
+- ``eco5.tcl`` prints the ``FLW-0972`` figures 10^12 times too large.
 - The incremental detailed route with the other wires kept, which stopped on DRT-1231 twice in round 5 and once in
   round 1, has not been traced further.
