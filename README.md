@@ -88,11 +88,14 @@ Open (each with its figure in `signoff/pending`):
   `constrained` items cannot all pass (the fix belongs in the limits);
 - the slice ECO's fresh global route overflows 20 edges in the corridor, which detailed routing clears (review
   findings R1 and S8), and its router peaked at 20.2 GB; the top's routers peak at 26 to 26.7 GB, so no two run side by side;
-- `make signoff` and `make handoff` from a clean checkout have not run to their end on the ECO products: a run of
-  commit `caf6eae` rebuilt the slice from RTL and passed its whole sign-off (`SIGNOFF PASS lda_slice`, 30 checks,
-  its `record` matching `runs/signoff.csv`), and was stopped in the top's detailed routing to leave the machine to
-  the top's sign-off. `make handoff` on the cached products wrote every hand-off view of both levels: the slice's
-  from its ECO at commit `4234584`, the top's from eco5 at commit `49ab60d`;
+- `make signoff` and `make handoff` from a clean checkout have not run to their end on the ECO products. Clean
+  clones of commits `caf6eae` and `352ba70` rebuilt the slice from RTL and passed its whole sign-off (`SIGNOFF PASS
+  lda_slice`, 30 checks, its `record` matching `runs/signoff.csv`); the second one's slice netlist, database, LEF and
+  Liberty views are byte-identical to the cached build's, and its GDS differs only in the dates of its library and
+  structure records. Both runs were stopped in the top's routing to leave the machine to other routers; the whole
+  chain takes longer than one working session (two slice and five top routers of 45 to 80 minutes each). `make
+  handoff` on the cached products wrote every hand-off view of both levels: the slice's from its ECO at commit
+  `4234584`, the top's from eco5 at commit `49ab60d`;
 - weaknesses that sign-off does not judge, seen in the flow's timing of eco2: slews up to 0.59 ns (SS) at the
   slices' `ep_base` and some `scan_in` and `bist_en` input pins, which the slice's views give no limit, and 0.38 ns
   at the DMA macro's clock pins, which hang on a tree buffer about 110 um away (sign-off's clock slew check reads
