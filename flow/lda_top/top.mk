@@ -237,6 +237,34 @@ top-eco5: top-eco4
 		$(TOP_ECO5_ORFS) run RUN_SCRIPT=flow/lda_top/final_report.tcl RUN_LOG_NAME_STEM=final_timing && \
 		$(TOP_ECO5_ORFS) run RUN_SCRIPT=flow/lda_top/clock_report.tcl RUN_LOG_NAME_STEM=clock_final TOP_STAGE=final"
 
+# sixth eco on eco5: the slices' input pins under the slew limit, hold at the top's inputs repaired against the flat
+# design's port-budget reference, then every signal net routed again on its guide (flow/lda_top/eco6.tcl), into the
+# flow variant eco6
+TOP_ECO6_VARIANT := eco6
+TOP_ECO6_RESULTS := $(TOP_WORK)/results/asap7/lda_top/$(TOP_ECO6_VARIANT)
+TOP_ECO6_LOGS := $(TOP_WORK)/logs/asap7/lda_top/$(TOP_ECO6_VARIANT)
+TOP_ECO6_REPORTS := $(TOP_WORK)/reports/asap7/lda_top/$(TOP_ECO6_VARIANT)
+TOP_ECO6_ORFS = $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile NUM_CORES=6 \
+	DONT_USE_CELLS='$(DONT_USE_CELLS)' DESIGN_CONFIG=flow/lda_top/config.mk WORK_HOME=$(TOP_WORK) \
+	FLOW_VARIANT=$(TOP_ECO6_VARIANT)
+TOP_ECO6_MERGE := $(if $(SLICE_GDS),&& $(or $(PYTHON_EXE),python3) flow/lda_top/merge_slice.py \
+	$(TOP_ECO6_RESULTS)/6_final.gds $(SLICE_GDS))
+
+.PHONY: top-eco6
+top-eco6: top-eco5
+	$(STAMP) $(TOP_STAMPS)/eco6 --inputs $(TOP_STAMPS)/eco5 $(TOP_SETTINGS) $(TOP_BACKEND) $(TOP_FINAL) \
+		flow/lda_top/eco6.tcl \
+		--outputs $(TOP_ECO6_RESULTS)/6_final.odb $(TOP_ECO6_RESULTS)/6_final.gds $(TOP_ECO6_REPORTS)/final_timing.txt \
+		$(TOP_ECO6_REPORTS)/clock_final.txt -- \
+		sh -c "rm -f $(TOP_ECO6_RESULTS)/5_route.odb $(TOP_ECO6_RESULTS)/6_* && mkdir -p $(TOP_ECO6_RESULTS) && \
+		$(TOP_ECO6_ORFS) run RUN_SCRIPT=flow/lda_top/eco6.tcl RUN_LOG_NAME_STEM=5_eco6 ECO_SOURCE=$(TOP_ECO5_RESULTS) \
+		$(TOP_ECO_CORNERS) && \
+		test -f $(TOP_ECO6_RESULTS)/5_route.odb && ! grep -E '^Error' $(TOP_ECO6_LOGS)/5_eco6.log && \
+		$(TOP_ECO6_ORFS) do-final && \
+		$(TOP_ECO6_ORFS) GDS_ALLOW_EMPTY='$(TOP_GDS_ALLOW_EMPTY)' ADDITIONAL_GDS= do-gds $(TOP_ECO6_MERGE) && \
+		$(TOP_ECO6_ORFS) run RUN_SCRIPT=flow/lda_top/final_report.tcl RUN_LOG_NAME_STEM=final_timing && \
+		$(TOP_ECO6_ORFS) run RUN_SCRIPT=flow/lda_top/clock_report.tcl RUN_LOG_NAME_STEM=clock_final TOP_STAGE=final"
+
 # the product is the top after its fifth eco: sign-off, the hand-off views and the layout checks read it
 TOP_PRODUCT := top-eco5
 TOP_PRODUCT_STAMP := $(TOP_STAMPS)/eco5
