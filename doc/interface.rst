@@ -324,9 +324,10 @@ The top divides each record's delay by its count and sends 64-bit records on ``m
 Every export of a real epoch ends with one trailer, also when it has no records. The records of one slice keep their
 sweep order. Records of different slices interleave in an order that is free. Every record of epoch ``E`` and its
 trailer precede every record of epoch ``E+1``. ``m_axis_tvalid`` stays high with stable data until
-``m_axis_tready`` is seen high. The DMA buffer holds 128 beats plus two in the output register, and one entry is
-always kept for the trailer, so no beat is lost or reordered however long ``m_axis_tready`` is low. While the stream
-is stalled the slices stall their sweeps and the timer counts overruns.
+``m_axis_tready`` is seen high. The DMA buffer holds 128 beats in its macro, one more at the macro's read port and
+two in the output register, and one entry is always kept for the trailer, so no beat is lost or reordered however
+long ``m_axis_tready`` is low. While the stream is stalled the slices stall their sweeps and the timer counts
+overruns.
 
 Register block
 --------------

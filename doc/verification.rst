@@ -28,8 +28,9 @@ Each run is a plusarg set of design.json. All eleven take about 3 s of simulatio
      - late egress in each of the last cycles of the guard, stamps just before the base, disable and ``aresetn`` alone
        in mid-epoch with traffic in flight
    * - ``+test=backpressure``
-     - ``m_axis_tready`` low across switches with overruns, a full DMA buffer at the end of an epoch, end markers
-       meeting backpressure, full export queues in every slice, a lone slice streaming one record a cycle
+     - a sweep that must end behind a blocked stream (see Mutants and coverage), ``m_axis_tready`` low across
+       switches with overruns, a full DMA buffer at the end of an epoch, end markers meeting backpressure, full export
+       queues in every slice, a lone slice streaming one record a cycle
    * - ``+test=bist``
      - the march over AXI4-Lite on all 33 macros, refusals during traffic, during export and with records buffered,
        ``ENABLE`` and ``BIST_START`` written together
@@ -48,21 +49,48 @@ Each run is a plusarg set of design.json. All eleven take about 3 s of simulatio
 Mutants and coverage
 --------------------
 
-``signoff`` draws the mutants and measures coverage, and both pass at both levels. Four survivors remain that no test
-at the ports can catch:
+``signoff`` draws the mutants and measures coverage, and both pass at both levels. With the bench of this section,
+``signoff run signoff/lda_slice.toml --only bench,mutants,coverage`` caught 29 of 30 mutants (one more proved
+equivalent) and 20 of 20 in control logic, and the same run for ``lda_top`` caught 29 of 30 and 18 of 20.
 
-- A fault in bits 2 to 31 of an epoch base register shifts every rebased time of that epoch by one constant, modulo
-  2^30. The delay of a record is used only when its loss is zero, that is when its ingress and egress counts are equal,
-  and the shift then cancels. Bits 0 and 1 change the rounding and would show in the mean.
-- The arbiter's condition ``!trailer_pending`` in ``marker_ready`` never decides anything. A trailer is pending for
-  the eight cycles of the divider, and the next export's markers cannot arrive earlier than its guard and sweep, more
-  than 130 cycles later.
-- Bit 1 of the export engine's committed count stuck at 1 only makes the sweep stall at 24 committed entries in place
-  of 25. The queue never runs empty because of it, and ``EXPORT_CYCLES`` leaves stalled cycles out, so no port shows
-  it.
-- A lost reset of the update stage's valid bit in a pipeline changes nothing that lasts: during a reset of at least 32
-  cycles the bit follows its upstream valid, which is reset, so it clears one cycle later, and the clear after the
-  reset overwrites every bucket. The proof of equivalence did not finish in one of two runs, so it stays a survivor.
+The first phase of the backpressure run answers a survivor of the export engine. With bit 1 of its committed count
+stuck at 1, the sweep also stalls when the count is exactly ``EXPORT_QUEUE_DEPTH``, that is when the queue could still
+take the two records of the next index. While records drain, such a stall lasts a few cycles, and ``EXPORT_CYCLES``
+leaves stalled cycles out. The stall lasts until the stream moves only when the queue holds ``EXPORT_QUEUE_DEPTH - 2``
+records behind a full record path. The phase therefore holds ``m_axis_tready`` low and gives slice 0 alone 160
+records, all from buckets below index 112. The path below the slice holds 138 of them: 127 in the DMA buffer, whose
+last entry is kept for the trailer, one read ahead at the macro's read port, two in the output register and eight in
+the receive buffer. The other 22 stay in the export queue, which then has room for every later index, so the sweep
+must reach index 127 with the stream still blocked. 1,500 cycles after the guard, ``EXPORT_CYCLES`` of every slice,
+zero since ``rst_n``, must read 120 to 136. The correct design reads 126. The check was seen to fail on a copy of the
+engine with that bit forced, which read 0, and in the slice's mutant run, where ``test=backpressure`` catches the
+mutant.
+
+The survivors that remain change no output of ``lda_top``. Each fault was built by hand in a copy of the RTL, in every
+slice when it lies in the slice, and the outputs of ``lda_top`` and the functional outputs of slices 0 and 1 were
+compared with those of the correct design in every cycle of all eleven runs.
+
+- A fault in bits 2 to 31 of an epoch base register, such as bit 22 stuck at 1 (slice) or bit 21 inverted in
+  ``u_slice1`` (top). A base is loaded only at a switch to a tag of its parity, and a switch waits until the guard of
+  the epoch before, the last one of that parity, has ended. The base is therefore constant while digests of its
+  parity are accepted, and every rebased time of the epoch moves by one multiple of 4 ns, modulo 2^30. The divider
+  gives a mean only when the loss is zero and the count is below 32,767, so the ingress and egress counts are then
+  equal and exact, and the shift cancels in the delay. The slice's own ``rec_data`` does change, in the delay field
+  of records with loss, and the divider drops that field. In the comparison ``rec_data`` differed in 117 beats with
+  bit 22 stuck at 1 and in 145 with bit 21 inverted, each of them a record with loss. The slice is tested only
+  through ``lda_top``, so this mutant survives at both levels. Bits 0 and 1 change the rounding and show in the mean.
+- The arbiter's condition ``!trailer_pending`` in ``marker_ready``. A trailer is pending for the eight stages of the
+  divider after the fourth end marker is taken. The timer starts the next export only after the arbiter has taken all
+  four markers, and a slice sends its end marker after the last index of its sweep, more than 130 cycles later. In
+  the comparison no marker stood at a receive buffer's head while a trailer was pending, and the shortest time from a
+  trailer's token to the next marker was 278 cycles.
+- The BIST controller's condition ``&ready_fell`` in the test that ends its wait for the clear after the march. Every
+  slice holds ``ready`` low from a few cycles after ``bist_en`` rises until its clear has ended, so ``&slice_ready``
+  is false when the wait starts, and ``ready_fell`` is all ones one cycle later.
+
+The lost reset of the update stage's valid bit in a pipeline changes nothing that lasts, and the slice run proved it
+equivalent. During a reset of at least 32 cycles the bit follows its upstream valid, which is reset, so it clears one
+cycle later, and the clear after the reset overwrites every bucket.
 
 Scan shift simulation
 ---------------------

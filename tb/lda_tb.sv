@@ -1291,6 +1291,31 @@ module lda_tb;
     return flow;
   endfunction
 
+  // a flow with both buckets below limit and free, or sharing only the row 0 bucket of partner
+  function automatic logic [15:0] low_flow(int slice, int limit, bit share, logic [15:0] partner);
+    logic [15:0] flow;
+    logic [6:0] index0;
+    logic [6:0] index1;
+    bit row0_ok;
+    for (int attempt = 0; attempt < 200000; attempt++) begin
+      flow = 16'(rnd());
+      index0 = bucket_index(0, flow);
+      index1 = bucket_index(1, flow);
+      if (share) begin
+        row0_ok = (flow != partner) && (index0 == bucket_index(0, partner));
+      end else begin
+        row0_ok = (int'(index0) < limit) && !used_bucket[slice][0][index0];
+      end
+      if (row0_ok && int'(index1) < limit && !used_bucket[slice][1][index1]) begin
+        used_bucket[slice][0][index0] = 1'b1;
+        used_bucket[slice][1][index1] = 1'b1;
+        return flow;
+      end
+    end
+    fail("bench: no flow with free buckets below the limit");
+    return '0;
+  endfunction
+
   function automatic void fresh_flows(int slice, int n);
     logic [15:0] flow;
     for (int i = 0; i < n; i++) begin
@@ -1709,25 +1734,83 @@ module lda_tb;
     check_counters("epochs");
   endtask
 
+  // Slice 0 alone exports as many records as the buffers below it hold, with two entries of its export queue left
+  // free, while m_axis_tready is low. The queue then has room for the records of every further index, so the sweep
+  // runs to its end and EXPORT_CYCLES, zero since rst_n, takes its length.
+  task automatic export_into_full_path();
+    int records;
+    int lone;
+    int seq;
+    logic [15:0] flows [$];
+    logic [15:0] shared;
+    logic [31:0] value;
+    int limit;
+    records = DMA_RECORDS + RECEIVE_BEATS + lda_pkg::EXPORT_QUEUE_DEPTH - 2;
+    lone = (records - 3 * (records % 2)) / 2;
+    clear_flows();
+
+    // indices from the limit up stay empty, so the sweep has indices left once every record is queued
+    limit = 112;
+    for (int i = 0; i < lone; i++) begin
+      flows.push_back(low_flow(0, limit, 1'b0, '0));
+    end
+
+    // three flows in one row 0 bucket give only their three row 1 records
+    if (records % 2 == 1) begin
+      shared = low_flow(0, limit, 1'b0, '0);
+      flows.push_back(shared);
+      flows.push_back(low_flow(0, limit, 1'b1, shared));
+      flows.push_back(low_flow(0, limit, 1'b1, shared));
+    end
+
+    set_enable(1'b1);
+    wait_opens(epochs_opened + 1);
+    seq = epochs_opened - 1;
+    foreach (flows[k]) begin
+      push_schedule(0, open_edge_of[seq] + 20 + k, flows[k], start_of[seq] + 32'(20 + k), tag_of[seq]);
+      push_schedule(4, open_edge_of[seq] + 60 + k, flows[k], start_of[seq] + 32'(60 + k + k % 5), tag_of[seq]);
+    end
+    wait_until_edge(open_edge_of[seq] + 300);
+    tready_mode = 1;
+    set_enable(1'b0);
+    wait_closed();
+    if (export_records[export_records.size() - 1] != records) begin
+      fail($sformatf("bench: %0d records in place of %0d", export_records[export_records.size() - 1], records));
+    end
+    wait_edges(1500);
+    for (int s = 0; s < 4; s++) begin
+      reg_read(REG_SLICE_BASE + 12'(32 * s) + REG_EXPORT_CYCLES, value);
+      if (value < 120 || value > 136) begin
+        fail($sformatf("EXPORT_CYCLES(%0d) is %0d, expected 120 to 136: a sweep with room in its queue did not end",
+                       s, value));
+      end
+    end
+    tready_mode = 0;
+    wait_drained();
+  endtask
+
   task automatic run_backpressure();
     int seq;
+    int first;
     logic [31:0] value;
     power_up(32'h0100_0000);
     configure(32'd900, 32'd150);
     wait_ready();
+    export_into_full_path();
     clear_flows();
     for (int s = 0; s < 4; s++) begin
       fresh_flows(s, 60);
       gen_delay[s] = 20 + 4 * s;
     end
     late_switch_allowed = 1'b1;
+    first = epochs_opened;
     set_enable(1'b1);
-    wait_opens(1);
+    wait_opens(first + 1);
     traffic_on();
 
     // tready low across two switches: buffers fill, sweeps stall, switches wait
-    wait_opens(2);
-    wait_until_edge(open_edge_of[1] + 600);
+    wait_opens(first + 2);
+    wait_until_edge(open_edge_of[first + 1] + 600);
     tready_mode = 1;
     wait_edges(2600);
     tready_mode = 2;

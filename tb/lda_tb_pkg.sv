@@ -10,6 +10,11 @@ package lda_tb_pkg;
 
   localparam logic [14:0] COUNT_MAX = 15'h7fff;
 
+  // records held below a slice: the DMA buffer's 128 entries less the one kept for the trailer, the beat read ahead at
+  // the macro's read port and the two of the output register, then a receive buffer
+  localparam int DMA_RECORDS = 128 - 1 + 1 + 2;
+  localparam int RECEIVE_BEATS = 8;
+
   // register offsets
   localparam logic [11:0] REG_CTRL = 12'h000;
   localparam logic [11:0] REG_EPOCH_NS = 12'h004;
