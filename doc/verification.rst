@@ -5,7 +5,7 @@ The top-level testbench ``lda_tb`` (``tb/lda_tb.sv``) drives ``lda_top`` at its 
 trailer, counter and register against its own scoreboard, which implements the interface specification. The
 ``model`` run plays the case files that the Python reference model writes (``model/gen_cases.py`` into
 ``tests/cases/``) and compares the stream, slice by slice, with the model's expected beats. The slice is tested where
-it stands, as the four instances ``dut.u_slice0`` to ``dut.u_slice3``.
+it stands, as the four instances ``dut.u_slice0`` to ``dut.u_slice3``, and at its own ports by the slice testbench.
 
 Each run is a plusarg set of design.json. All eleven take about 3 s of simulation together.
 
@@ -46,12 +46,69 @@ Each run is a plusarg set of design.json. All eleven take about 3 s of simulatio
      - every register, a read and a write of one register together, an unmapped address, byte strobes, a register
        write meeting a switch
 
+Slice testbench
+---------------
+
+``lda_slice_tb`` (``tb/lda_slice_tb.sv``) drives one ``lda_slice`` at its own ports as the spine stations do and
+checks every beat that the slice sends toward the spine. It is an ``[[extra_bench]]`` of ``signoff/lda_slice.toml``,
+so it counts for the slice's coverage and mutants but not at a release. Its two runs take about 0.5 s together.
+
+``rst_n`` is held low for 32 cycles, the core reset's minimum length, and ``ready`` must rise 127 to 132 cycles after
+the release. Epochs then follow the epoch timer's rules. A switch loads ``ep_tag`` and the new parity's base in the
+same cycle and raises ``ep_late_ok`` for a guard of 200 cycles, ``exp_start`` comes in the cycle in which
+``ep_late_ok`` falls, and a switch waits until the previous sweep has ended and its end marker has been taken. Each
+epoch has 40 flows with delays of 16 to 179 cycles. A third of them lose 30% of their egress digests, and egress that
+comes after the guard is discarded, so many records carry loss. A quarter of the ingress digests repeat one of the
+last four flows, the first digests of an epoch are stamped up to 12 ns before its base, and 3% carry a wrong tag. Flow
+0 of each epoch maps to bucket 0 of row 0, the first that the sweep reads, and its delay of 240 cycles outlasts the
+guard. One of its egress digests is sampled in the last cycle of the guard and must be counted, and one is sampled
+with ``exp_start`` and must be discarded.
+
+The scoreboard judges each digest with the epoch control sampled at the same edge, updates its own buckets with the
+hash, rebase and bucket functions of ``tb/lda_tb_pkg.sv``, and at ``exp_start`` pairs the retired parity's buckets in
+sweep order. Every record on ``rec_data`` is compared in all four fields, the delay sum included. The testbench also
+checks the count pulses in every cycle, the end marker (its own beat, zero data, after the last record), the credits
+(its receive buffer holds eight beats and returns each credit three cycles after taking the beat), the sweep length
+(cycles of low ``exp_done`` less ``exp_stall`` pulses and ``SWEEP_START_DELAY``, 120 to 136) and every output during
+reset. A run fails if it checked no record with loss in either parity, or none without loss.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it drives
+     - Result
+   * - ``+test=traffic``
+     - five epochs (tags 1, 2, 3, 0, 1) and a close to the idle tag, ingress in 80% of cycles, beats taken in 85% of
+       cycles. The two bases of each parity are complements (``0x01234568`` and ``0xFEDCBA97``, ``0x76543210`` and
+       ``0x89ABCDEF``), so every base bit is 0 in one epoch and 1 in another. The fifth base, ``0xFFFFFF00``, lets the
+       time of day wrap within the epoch.
+     - 294 records, 97 with loss, five sweeps of 126 cycles
+   * - ``+test=credits``
+     - ingress in every cycle. After each ``exp_start`` no beat is taken for 150 cycles and then one in 40% of cycles,
+       so the export queue fills and the sweep stalls. A core reset of 32 cycles falls 100 cycles into the second
+       export, with records queued and credits out, and three more epochs and a close follow.
+     - 240 records, 89 with loss, four sweeps of 126 cycles, 458 stalled cycles
+
+The testbench answers the epoch base survivor at the slice (see Mutants and coverage). With bit 22 of ``ep_base1_q``
+stuck at 1, every rebased time of a parity-1 epoch whose base has that bit clear moves by 2^20 units, so the delay of a
+record with loss ``L`` moves by ``L`` x 2^20 modulo 2^30. The check was seen to fail on a copy of the RTL in which the
+port stage loads ``ep_base1_q`` with bit 22 set. ``+test=traffic`` reported 22 mismatches, all in the export of the
+first epoch (base ``0x01234568``), such as ``expected flow 8024 count 14 loss 3 delay 1073741750, seen flow 8024 count
+14 loss 3 delay 3145654``, and ``+test=credits`` reported 43 in its two exports of parity-1 epochs whose base has bit
+22 clear. A copy whose export engine waits one cycle less before its first read failed both runs as well (188 and 119
+errors), because the sweep then reads bucket 0 at the edge at which the egress digest of the last guard cycle is
+written there.
+
 Mutants and coverage
 --------------------
 
-``signoff`` draws the mutants and measures coverage, and both pass at both levels. With the bench of this section,
-``signoff run signoff/lda_slice.toml --only bench,mutants,coverage`` caught 29 of 30 mutants (one more proved
-equivalent) and 20 of 20 in control logic, and the same run for ``lda_top`` caught 29 of 30 and 18 of 20.
+``signoff`` draws the mutants and measures coverage, and both pass at both levels. With ``lda_tb`` and the slice
+testbench, ``signoff run signoff/lda_slice.toml --only bench,mutants,coverage -j 3`` caught 30 of 30 mutants (one more
+proved equivalent) and 20 of 20 in control logic, and covered 100% of the slice's lines and branches. ``lda_tb`` alone
+catches 29 of 30, the figure that binds at a release. The slice testbench alone, run against each mutant of that draw,
+catches 27 of 30 and 16 of 20. It misses six BIST mutants, since it runs no BIST, and the export engine's committed
+count below. The same run for ``lda_top`` caught 29 of 30 and 18 of 20.
 
 The first phase of the backpressure run answers a survivor of the export engine. With bit 1 of its committed count
 stuck at 1, the sweep also stalls when the count is exactly ``EXPORT_QUEUE_DEPTH``, that is when the queue could still
@@ -77,8 +134,9 @@ compared with those of the correct design in every cycle of all eleven runs.
   gives a mean only when the loss is zero and the count is below 32,767, so the ingress and egress counts are then
   equal and exact, and the shift cancels in the delay. The slice's own ``rec_data`` does change, in the delay field
   of records with loss, and the divider drops that field. In the comparison ``rec_data`` differed in 117 beats with
-  bit 22 stuck at 1 and in 145 with bit 21 inverted, each of them a record with loss. The slice is tested only
-  through ``lda_top``, so this mutant survives at both levels. Bits 0 and 1 change the rounding and show in the mean.
+  bit 22 stuck at 1 and in 145 with bit 21 inverted, each of them a record with loss. ``rec_data`` is not an output
+  of ``lda_top``, so the mutant survives at the top. At the slice, ``+test=traffic`` of the slice testbench catches
+  it. Bits 0 and 1 change the rounding and show in the mean.
 - The arbiter's condition ``!trailer_pending`` in ``marker_ready``. A trailer is pending for the eight stages of the
   divider after the fourth end marker is taken. The timer starts the next export only after the arbiter has taken all
   four markers, and a slice sends its end marker after the last index of its sweep, more than 130 cycles later. In

@@ -30,6 +30,13 @@ load_ff = 4
 name = "fakeregfile_128x64"
 model = ["tb/models/fakeregfile_128x64.sv"]
 
+# the slice at its own ports, where the delay sum of a record with loss can still be seen
+[[extra_bench]]
+top = "lda_slice_tb"
+files = ["tb/lda_tb_pkg.sv", "tb/lda_slice_tb.sv"]
+plusargs = ["+test=traffic", "+test=credits"]
+timescale = "1ns/1ps"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
