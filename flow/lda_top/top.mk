@@ -265,6 +265,33 @@ top-eco6: top-eco5
 		$(TOP_ECO6_ORFS) run RUN_SCRIPT=flow/lda_top/final_report.tcl RUN_LOG_NAME_STEM=final_timing && \
 		$(TOP_ECO6_ORFS) run RUN_SCRIPT=flow/lda_top/clock_report.tcl RUN_LOG_NAME_STEM=clock_final TOP_STAGE=final"
 
+# seventh eco on eco6: setup and the inputs' hold against the flat design's reference repaired on eco6's extraction,
+# then every signal net routed again on its guide (flow/lda_top/eco7.tcl), into the flow variant eco7
+TOP_ECO7_VARIANT := eco7
+TOP_ECO7_RESULTS := $(TOP_WORK)/results/asap7/lda_top/$(TOP_ECO7_VARIANT)
+TOP_ECO7_LOGS := $(TOP_WORK)/logs/asap7/lda_top/$(TOP_ECO7_VARIANT)
+TOP_ECO7_REPORTS := $(TOP_WORK)/reports/asap7/lda_top/$(TOP_ECO7_VARIANT)
+TOP_ECO7_ORFS = $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile NUM_CORES=6 \
+	DONT_USE_CELLS='$(DONT_USE_CELLS)' DESIGN_CONFIG=flow/lda_top/config.mk WORK_HOME=$(TOP_WORK) \
+	FLOW_VARIANT=$(TOP_ECO7_VARIANT)
+TOP_ECO7_MERGE := $(if $(SLICE_GDS),&& $(or $(PYTHON_EXE),python3) flow/lda_top/merge_slice.py \
+	$(TOP_ECO7_RESULTS)/6_final.gds $(SLICE_GDS))
+
+.PHONY: top-eco7
+top-eco7: top-eco6
+	$(STAMP) $(TOP_STAMPS)/eco7 --inputs $(TOP_STAMPS)/eco6 $(TOP_SETTINGS) $(TOP_BACKEND) $(TOP_FINAL) \
+		flow/lda_top/eco7.tcl \
+		--outputs $(TOP_ECO7_RESULTS)/6_final.odb $(TOP_ECO7_RESULTS)/6_final.gds $(TOP_ECO7_REPORTS)/final_timing.txt \
+		$(TOP_ECO7_REPORTS)/clock_final.txt -- \
+		sh -c "rm -f $(TOP_ECO7_RESULTS)/5_route.odb $(TOP_ECO7_RESULTS)/6_* && mkdir -p $(TOP_ECO7_RESULTS) && \
+		$(TOP_ECO7_ORFS) run RUN_SCRIPT=flow/lda_top/eco7.tcl RUN_LOG_NAME_STEM=5_eco7 ECO_SOURCE=$(TOP_ECO6_RESULTS) \
+		$(TOP_ECO_CORNERS) && \
+		test -f $(TOP_ECO7_RESULTS)/5_route.odb && ! grep -E '^Error' $(TOP_ECO7_LOGS)/5_eco7.log && \
+		$(TOP_ECO7_ORFS) do-final && \
+		$(TOP_ECO7_ORFS) GDS_ALLOW_EMPTY='$(TOP_GDS_ALLOW_EMPTY)' ADDITIONAL_GDS= do-gds $(TOP_ECO7_MERGE) && \
+		$(TOP_ECO7_ORFS) run RUN_SCRIPT=flow/lda_top/final_report.tcl RUN_LOG_NAME_STEM=final_timing && \
+		$(TOP_ECO7_ORFS) run RUN_SCRIPT=flow/lda_top/clock_report.tcl RUN_LOG_NAME_STEM=clock_final TOP_STAGE=final"
+
 # the product is the top after its fifth eco: sign-off, the hand-off views and the layout checks read it
 TOP_PRODUCT := top-eco5
 TOP_PRODUCT_STAMP := $(TOP_STAMPS)/eco5
