@@ -292,8 +292,35 @@ top-eco7: top-eco6
 		$(TOP_ECO7_ORFS) run RUN_SCRIPT=flow/lda_top/final_report.tcl RUN_LOG_NAME_STEM=final_timing && \
 		$(TOP_ECO7_ORFS) run RUN_SCRIPT=flow/lda_top/clock_report.tcl RUN_LOG_NAME_STEM=clock_final TOP_STAGE=final"
 
-# the product is the top after its fifth eco: sign-off, the hand-off views and the layout checks read it
-TOP_PRODUCT := top-eco5
-TOP_PRODUCT_STAMP := $(TOP_STAMPS)/eco5
-TOP_PRODUCT_RESULTS := $(TOP_ECO5_RESULTS)
-TOP_PRODUCT_ORFS = $(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO5_VARIANT)
+# eighth eco on eco7: threshold swaps on the input paths that miss setup, on eco7's wires (flow/lda_top/eco8.tcl), into
+# the flow variant eco8. no wire is routed again
+TOP_ECO8_VARIANT := eco8
+TOP_ECO8_RESULTS := $(TOP_WORK)/results/asap7/lda_top/$(TOP_ECO8_VARIANT)
+TOP_ECO8_LOGS := $(TOP_WORK)/logs/asap7/lda_top/$(TOP_ECO8_VARIANT)
+TOP_ECO8_REPORTS := $(TOP_WORK)/reports/asap7/lda_top/$(TOP_ECO8_VARIANT)
+TOP_ECO8_ORFS = $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile NUM_CORES=6 \
+	DONT_USE_CELLS='$(DONT_USE_CELLS)' DESIGN_CONFIG=flow/lda_top/config.mk WORK_HOME=$(TOP_WORK) \
+	FLOW_VARIANT=$(TOP_ECO8_VARIANT)
+TOP_ECO8_MERGE := $(if $(SLICE_GDS),&& $(or $(PYTHON_EXE),python3) flow/lda_top/merge_slice.py \
+	$(TOP_ECO8_RESULTS)/6_final.gds $(SLICE_GDS))
+
+.PHONY: top-eco8
+top-eco8: top-eco7
+	$(STAMP) $(TOP_STAMPS)/eco8 --inputs $(TOP_STAMPS)/eco7 $(TOP_SETTINGS) $(TOP_BACKEND) $(TOP_FINAL) \
+		flow/lda_top/eco8.tcl \
+		--outputs $(TOP_ECO8_RESULTS)/6_final.odb $(TOP_ECO8_RESULTS)/6_final.gds $(TOP_ECO8_REPORTS)/final_timing.txt \
+		$(TOP_ECO8_REPORTS)/clock_final.txt -- \
+		sh -c "rm -f $(TOP_ECO8_RESULTS)/5_route.odb $(TOP_ECO8_RESULTS)/6_* && mkdir -p $(TOP_ECO8_RESULTS) && \
+		$(TOP_ECO8_ORFS) run RUN_SCRIPT=flow/lda_top/eco8.tcl RUN_LOG_NAME_STEM=5_eco8 ECO_SOURCE=$(TOP_ECO7_RESULTS) \
+		$(TOP_ECO_CORNERS) && \
+		test -f $(TOP_ECO8_RESULTS)/5_route.odb && ! grep -E '^Error' $(TOP_ECO8_LOGS)/5_eco8.log && \
+		$(TOP_ECO8_ORFS) do-final && \
+		$(TOP_ECO8_ORFS) GDS_ALLOW_EMPTY='$(TOP_GDS_ALLOW_EMPTY)' ADDITIONAL_GDS= do-gds $(TOP_ECO8_MERGE) && \
+		$(TOP_ECO8_ORFS) run RUN_SCRIPT=flow/lda_top/final_report.tcl RUN_LOG_NAME_STEM=final_timing && \
+		$(TOP_ECO8_ORFS) run RUN_SCRIPT=flow/lda_top/clock_report.tcl RUN_LOG_NAME_STEM=clock_final TOP_STAGE=final"
+
+# the product is the top after its eighth eco: sign-off, the hand-off views and the layout checks read it
+TOP_PRODUCT := top-eco8
+TOP_PRODUCT_STAMP := $(TOP_STAMPS)/eco8
+TOP_PRODUCT_RESULTS := $(TOP_ECO8_RESULTS)
+TOP_PRODUCT_ORFS = $(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO8_VARIANT)
