@@ -129,6 +129,14 @@ block's registers. Inputs are driven by ``BUFx2_ASAP7_75t_R``.
      - 3,000
      - 4
 
+The block's own sign-off counts these budgets from its own registers, where the slices enter as timing views. Flat
+timing of the whole block counts them from the mean over every register, the slices' included; on the top after eco5
+that reference stood 57.7 ps before the top's own at SS and 25.6 ps before it at FF. From eco6 the top's hold repair
+at the digest, time-of-day and scan inputs works against the flat reference, so the block meets hold at those inputs
+counted either way; ``m_axis_tready``, whose paths have little setup slack at SS, is repaired against the flat
+reference without the hold margin (``runs/top_eco.rst``, round 8). A parent that budgets the inputs from its own clock
+at the block's pin should take the flat figures.
+
 Slice budgets
 -------------
 
@@ -153,6 +161,11 @@ The slice keeps 889 - 350 = 539 ps for the path from its pin into its port regis
 After placement the longest arrival at a slice input is 328 ps (into ``u_slice1/eg_time[30]``), which leaves only
 22 ps of the input budget, because the placer puts some station registers between the south input registers and the
 slices rather than at the slice pair's height.
+
+The slice's sign-off drives its inputs from a BUFx2, and its views give the input pins no slew limit. In the top the
+``ep_base`` broadcasts, one spine driver to all four slices, reached the slices' pins with up to 616 ps at SS on eco5;
+from eco6 the top buffers those nets so that no slice input pin sees more than 288 ps, 90% of the library's limit, at
+any corner (``runs/top_eco.rst``, round 8).
 
 Scan
 ----

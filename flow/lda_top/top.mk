@@ -2,8 +2,9 @@
 TOP_WORK := build/lda_top
 TOP_RESULTS := $(TOP_WORK)/results/asap7/lda_top/base
 TOP_STAMPS := $(TOP_WORK)/stamps
-# four threads unless NUM_CORES is given on make's command line
-TOP_CORES := $(if $(filter command line,$(origin NUM_CORES)),$(NUM_CORES),4)
+# the Makefile's NUM_CORES (6 unless given), as every other stage takes it: each stamp holds its command line, so a
+# make without NUM_CORES ran the top's stages again with four threads
+TOP_CORES := $(NUM_CORES)
 # the slice's own RTL stays out: yosys-slang fails to black-box a module that it has also read
 # (lda_slice "does not have a parameter named 'r'"), and the slice's Liberty defines it instead
 TOP_RTL ?= $(filter-out rtl/lda_slice.sv,$(sort $(wildcard rtl/*.sv)))
