@@ -163,9 +163,11 @@ After placement the longest arrival at a slice input is 328 ps (into ``u_slice1/
 slices rather than at the slice pair's height.
 
 The slice's sign-off drives its inputs from a BUFx2, and its views give the input pins no slew limit. In the top the
-``ep_base`` broadcasts, one spine driver to all four slices, reached the slices' pins with up to 616 ps at SS on eco5;
-from eco6 the top buffers those nets so that no slice input pin sees more than 288 ps, 90% of the library's limit, at
-any corner (``runs/top_eco.rst``, round 8).
+``ep_base`` broadcasts, one spine driver to all four slices, reached the slices' pins with up to 616 ps at SS on eco5,
+168 pins over the library's 320 ps. eco6 buffers the nets whose slice pins were over 288 ps, 90% of that limit. On
+eco8's sign-off extraction 17 slice input pins are over 288 ps at SS and 4 at FF; the 4 over 320 ps, all at SS, are
+slice scan inputs (worst 335 ps at ``u_slice3/scan_in[5]``), which toggle only in shift at 10 ns
+(``runs/top_eco.rst``, round 8).
 
 Scan
 ----

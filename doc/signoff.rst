@@ -585,3 +585,50 @@ misses hold, across the slices' boundaries included. The fast corner's port budg
 (``u_slice2/u_pipe_ig_r1/d_time[8]``), since the slices' registers stand from 5 ps before to 24 ps after the top's at
 FF, and at SS 33 to 51 ps before them. The top's sign-off counts the same budgets from its own registers and meets
 them. These misses are the pending row ``flat_sta_*_*_hold``.
+
+Top after eco8, on the slice's ECO
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+eco6 to eco8 (``runs/top_eco.rst`` round 8) repair hold at the top's inputs against the flat design's port-budget
+reference, through a register-tree pin that stands where that reference stands plus 41.7 ps at SS and at FF alike.
+``make flat-sta`` on the views of the whole sign-off runs of the top after eco8 (commit ``85ad98f``) and of the slice
+after its ECO:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup WNS (ps)
+     - Setup TNS (ps)
+     - Hold WNS (ps)
+     - Hold TNS (ps)
+   * - ``func``, ``bist``
+     - slow
+     - +11.3
+     - 0
+     - -2.4 (1 endpoint)
+     - -2.4
+   * - ``func``, ``bist``
+     - fast
+     - +194.6
+     - 0
+     - -1.5 (24 endpoints)
+     - -17.2
+   * - ``shift``
+     - slow
+     - +724.8
+     - 0
+     - +14.3
+     - 0
+   * - ``shift``
+     - fast
+     - +787.0
+     - 0
+     - +3.8
+     - 0
+
+The slow corner's miss is the input ``eg3_time[17]`` into ``g_pipe[3].u_eg_input.out_time[17]``; the fast corner's
+are 24 registers of ``u_stream_out`` behind ``m_axis_tready``, which took the flat budget without the hold margin
+because its paths had 13 ps of setup slack at SS. No path from a register misses hold. These misses are the pending
+rows ``flat_sta_func_*_hold`` and ``flat_sta_bist_*_hold``; ``shift`` now meets hold and has no row.

@@ -254,3 +254,30 @@ is not kept. The macro has only a typical timing view, so every timing figure he
      - 0
      - 0 router violations, 0 antenna violations, 0 slew pins
      - 36,473 cells
+   * - `top_eco <top_eco.rst>`_, round 8, eco6
+     - ``lda_top``
+     - the slices' input pins buffered under 288 ps, hold at the inputs repaired over the flat design's budgets, every net routed again on its guides (commit ``b86d532``); flow only
+     - -37.2 (flow, SS, five inputs behind hold buffers)
+     - -105.1
+     - +27.6 (flow, SS), +7.1 (FF)
+     - 0
+     - 0 router violations
+     - 37,468 cells
+   * - `top_eco <top_eco.rst>`_, round 8, eco7
+     - ``lda_top``
+     - setup by threshold and size swaps and hold over the flat budgets on eco6's extraction, every net routed again on its guides (commit ``989874f``); flow only
+     - -6.7 (flow, SS, one input)
+     - -6.7
+     - +29.1 (flow, SS), +8.2 (FF)
+     - 0
+     - 0 router violations
+     - 37,500 cells
+   * - `top_eco <top_eco.rst>`_, round 8, eco8
+     - ``lda_top``
+     - threshold swaps on eco7's wires for the input paths under 5 ps of setup (commit ``85ad98f``); whole sign-off at ``85ad98f``: OPEN on ``ir`` and ``constrained`` only; flat hold -2.4 ps (SS, one input) and -1.5 ps (FF, behind ``m_axis_tready``), ``shift`` met
+     - +7.0 (sign-off, SS)
+     - 0
+     - +29.1 (sign-off, SS), +8.2 (FF); ``shift`` met
+     - 0
+     - 0 router violations (eco7), 0 slew pins
+     - 37,500 cells

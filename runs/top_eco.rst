@@ -480,17 +480,163 @@ the four ``clk`` pins, beside the register tree of the stations and the export l
 .. image:: images/lda_top_eco5_clocks.png
 
 
+Round 8: the slices' input slews and the inputs' flat hold
+----------------------------------------------------------
+
+Two weaknesses that the top's sign-off does not judge remained on eco5. Both were measured again on eco5's sign-off
+views (the top's netlist and SPEF with the slice's views, ``func``, scratch sessions of OpenSTA):
+
+- The ``ep_base`` broadcasts reach the slices' input pins with slews of up to 616 ps at SS (``u_slice2/ep_base0[14]``);
+  168 slice input pins are over the library's 320 ps at SS and 82 at FF. Each such net has one driver in the spine and a
+  60 to 73 fF wire to all four slices: ``place5776`` (BUFx4f) drives ``ep_base0[14]`` into a 70.4 fF wire, which
+  adds 205 ps of wire delay to slice 2's pin. The slice's views give their input pins no limit, and the slice's own
+  sign-off drives them from a BUFx2.
+- Flat timing misses hold at the top's inputs (round 7). For the worst paths of each corner, the flat design reads
+  57.7 ps less slack at SS and 25.6 ps less at FF than the top's own session: the flat port budgets count from a slice
+  register that stands that much before the top's reference register (``u_arbiter.out_data[53]``, min arrival 502.5
+  ps at SS and 319.9 ps at FF, against 444.9 and 294.4 ps).
+- The DMA macro's ``wclk`` and ``rclk`` pins see 383.6 ps at SS and 375.8 ps at FF. Their BUFx24,
+  ``clkmacro_u_dma_buffer.u_sram.u_macro``, stands beside its tree branch at (164.8, 136.4), 116 um (Manhattan) from
+  the pins at (187.0, 42.6), and its wire adds 170 ps at SS. Moving it to the pins would bring the macro's clock about
+  that much earlier, where the paths into the macro have 119 ps of setup slack at SS, so it is left for a round that
+  can time the move on its own wires.
+
+One minimum input delay cannot differ by corner, and a margin of 57.7 ps at every corner took 2,797 changed cells in a
+scratch trial to global route and still left -10.7 ps at FF. A reference pin can differ by corner: the output of
+``clkbuf_1_1_0_clk_regs``, the first branch of the top's register tree, stands 99.9 ps before the top's reference at SS
+and 66.8 ps before it at FF, so a minimum delay of 41.7 ps counted from it places the inputs' data where the flat
+reference does, to within 0.5 ps at both corners (42.2 and 41.2 ps are exact).
+
+``make top-eco6`` (``flow/lda_top/eco6.tcl``, commit ``b86d532``) loads eco5 and keeps eco4's margins at the slices'
+``clk`` pins. It sets the design's slew limit to 288 ps (90% of the library's 320 ps) for one ``repair_design``, which
+buffered 129 nets with 217 buffers and left no slice input pin over 288 ps (239 before, at the worst corner). It then
+sets the minimum delays of the digest, time-of-day and scan inputs to 41.7 ps from that pin (``m_axis_tready`` 8 ps
+more, since its paths have 13 ps of setup slack at SS) and repairs hold with eco5's 8 ps margin, then puts the SDC's
+budgets back and repairs setup with a 10 ps margin:
+
+.. code-block:: text
+
+   eco6 before: slow setup 12.9 hold 9.9, fast setup 170.8 hold 7.1, typ setup 116.1 hold 12.9 ps
+   eco6 before: slices' input pins over 288 ps 239, worst 615.7 ps (worst corner)
+   eco6 after slew repair: slices' input pins over 288 ps 0, worst 288.0 ps (worst corner)
+   eco6 with the inputs' minimum delays from the flat reference: slow setup 20.9 hold -48.3, fast setup 249.2 hold -44.9, typ setup 208.6 hold -30.5 ps
+   eco6 after hold repair, the inputs from the flat reference: slow setup 20.9 hold 8.1, fast setup 240.0 hold 8.0, typ setup 185.8 hold 11.1 ps
+   eco6 after setup repair: slow setup 10.9 hold 26.7, fast setup 171.2 hold 8.2, typ setup 118.1 hold 15.5 ps
+   eco6: 1000 new or changed cells
+   eco6: 1715 nets changed, globally routed again
+
+Hold repair inserted 778 buffers at 380 endpoints. Detailed routing of every net on its guides went 8,183, 669, 304
+and 0 violations in 54 minutes at a peak of 28.0 GB. The flow's final report on eco6 read hold +27.6 ps (SS) and +7.1
+ps (FF) but setup -37.2 ps at SS on five inputs (``ig3_time[26]`` into ``g_pipe[3].u_ig_input.out_time[26]`` the
+worst), 37,468 cells and SLVT 5.8%. The session had timed the new nets without wires (``EST-0027``: wire load
+models), and legalization beside cells that kept their places had spread the hold buffers: ``ig3_time[26]`` now
+passes nine buffers whose output wires carry up to 9.4 fF, 388 ps at SS, with a hold slack of 252 ps at SS and 89 ps
+at FF over the flat budgets. Over the same budgets ``g_pipe[3].u_ig_input.out_flow[0]`` read -23.2 ps at SS and
+``u_stream_out.spare_data[21]`` -2.7 ps at FF.
+
+``make top-eco7`` (``flow/lda_top/eco7.tcl``, commit ``989874f``) repairs on eco6's own extraction. It sets the
+inputs' budgets from the stand-in pin with their maximum delays moved by the difference between the SDC's reference
+register and that pin at SS (118.6 ps, read in the session), and checks that setup at SS reads the same with either
+set of budgets (-37.2 ps both). Setup repair only swaps and sizes cells: with the other wires kept, its buffer removal
+stopped on an 84-pin net for which the incremental global route had no route tree (``RSZ-0074``), and without the
+incremental global route the router's database callbacks crashed on the first swap. Hold repair then runs over the
+flat budgets:
+
+.. code-block:: text
+
+   eco7 before: slow setup -37.2 hold 27.6, fast setup 163.9 hold 7.1, typ setup 112.2 hold 17.0 ps
+   eco7 with the inputs' budgets from the flat reference: slow setup -37.2 hold -23.2, fast setup 123.8 hold 0.4, typ setup 86.5 hold -3.3 ps
+   eco7 after setup repair: slow setup 10.4 hold -23.2, fast setup 123.8 hold 0.4, typ setup 86.5 hold -3.3 ps
+   eco7 after hold repair: slow setup 10.4 hold 8.1, fast setup 123.8 hold 8.1, typ setup 86.5 hold 10.6 ps
+   eco7 after repair, the SDC's budgets: slow setup 10.4 hold 27.6, fast setup 163.9 hold 8.2, typ setup 112.2 hold 17.0 ps
+   eco7: 45 new or changed cells
+   eco7: 89 nets changed, globally routed again
+
+Setup repair moved 13 cells to a faster flavour and sized one up; hold repair worked on 32 endpoints. Detailed
+routing of every net went 8,177, 665, 373, 1 and 0 violations in 57 minutes at a peak of 27.1 GB. The flow's final
+report on eco7 read hold +29.1 ps (SS) and +8.2 ps (FF) and setup -6.7 ps at one input,
+``g_pipe[3].u_ig_input.out_flow[13]``, whose last hold buffer drives a 6.6 fF wire (65.8 ps at SS).
+
+``make top-eco8`` (``flow/lda_top/eco8.tcl``) works on eco7's wires as eco3 does: for each endpoint under 5 ps of
+setup slack it moves the cell with the largest stage delay on the worst path to a faster flavour of the same
+footprint and times the path again, so no wire is routed again.
+
+.. code-block:: text
+
+   eco8 before: slow setup -6.7 hold 29.1, fast setup 163.9 hold 8.2, typ setup 112.4 hold 16.9 ps
+   eco8: hold16785 BUFx2_ASAP7_75t_R to BUFx2_ASAP7_75t_L on the path to g_pipe[3].u_ig_input.out_flow[13]$_DFF_P_/D (slack -6.7 ps, stage 65.8 ps)
+   eco8 after, the SDC's budgets: slow setup 9.0 hold 29.1, fast setup 163.9 hold 8.2, typ setup 112.4 hold 16.9 ps
+   eco8 after, the inputs' budgets from the flat reference: slow setup 9.0 hold 1.7, fast setup 124.2 hold 6.6, typ setup 86.9 hold 9.7 ps
+
+eco8's final report reads setup +9.0 ps (SS), hold +29.1 ps (SS) and +8.2 ps (FF), 37,500 standard cells and SLVT
+5.8%; the clock report reads ``clk`` at 541.3 ps mean with 37.4 ps skew (SS).
+
+The whole sign-off of eco8 (``signoff run signoff/lda_top.toml -j 6 --record``, commit ``85ad98f``, 33 minutes at a
+peak of 11.3 GB) ended SIGNOFF OPEN with 27 checks passed and only ``ir`` and ``constrained`` open, as on eco5:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup SS (ps)
+     - Hold SS (ps)
+     - Hold TT (ps)
+     - Hold FF (ps)
+   * - ``func``, ``bist``
+     - +7.0
+     - +29.1
+     - +16.9
+     - +8.2
+   * - ``shift``
+     - +724.8
+     - +29.1
+     - +16.9
+     - +8.2
+
+The worst setup path runs from the input ``ig2_time[4]`` into ``g_pipe[2].u_ig_input.out_time[4]``, behind the
+inputs' new hold buffers, and the worst hold at FF from ``g_pipe[0].u_rx_buffer.g_entry[5].entry_q[6]`` into the next
+entry's scan input. No pin is over the slew limit (worst ``g_pipe[2].u_ig_input.u_payload_gate.u_icg/ENA`` at 0.293
+ns, SS). The clocks' worst register slew is 29.0 ps and the worst port skew 21.0 ps (at most 44.5), and ``drc``,
+``lvs``, ``routing``, ``gatesim`` (with the new backpressure phase) and ``mutants`` pass. The drop is 2.513% on VDD
+(VSS 2.202%) with 356.9 mW in all. ``make check-targets-top``, ``make scan-shift-top`` (104 of 104 chains) and
+``make four-state-layout`` pass on eco8, and ``make handoff-top`` wrote its views.
+
+``make flat-sta`` on eco8's views meets setup (+11.3 ps at SS) and meets ``shift`` (hold +14.3 ps at SS and +3.8 ps at
+FF, -41.8 and -13.8 ps on eco5). In ``func`` and ``bist`` hold misses by 2.4 ps at SS at one input (``eg3_time[17]``
+into ``g_pipe[3].u_eg_input.out_time[17]``) and by 1.5 ps at FF at 24 registers of ``u_stream_out`` behind
+``m_axis_tready``, which took the flat budget without the margin (-47.8 ps and -15.6 ps on eco5, 169 and 109
+endpoints). No path from a register misses hold. The slices' input pins, timed with sign-off's extraction and the
+slice's views: 17 over 288 ps at SS and 4 at FF, 4 over 320 ps at SS, all slice scan inputs, worst 335 ps at
+``u_slice3/scan_in[5]`` (616 ps and 168 pins over 320 ps on eco5). The DMA macro's clock pins read 383.0 ps at SS, as
+before.
+
+.. image:: images/lda_top_eco8.png
+
+The cells that the flow's repairs inserted or resized, from eco8's final report: the slew buffers of eco6 in rows at
+the slices' input pins along the spine, and the inputs' hold buffers along the south edge and around the input
+registers.
+
+.. image:: images/lda_top_eco8_resizer.png
+
+
 Left open
 ---------
 
 - The drop at the slices, 2.51% on VDD against 2.25% in the whole sign-off, where the locked macro power is added to
   the macro model's own 6.2 mW; 1.66% (VDD) and 1.15% (VSS) on eco5 with each macro at 3 mW
-  (``signoff/lda_top_ir_estimate.toml``, an estimate; 1.76% on VSS on eco3 and eco4).
-- Flat timing: hold misses at the top's input ports at both corners, whose flat budgets count from every register of
-  the flat design (``doc/signoff.rst``).
+  (``signoff/lda_top_ir_estimate.toml``, an estimate).
+- Flat timing: hold misses by 2.4 ps at one input at SS and by 1.5 ps behind ``m_axis_tready`` at FF, whose flat
+  budgets count from every register of the flat design (``doc/signoff.rst``).
 - The ``constrained`` row of ``signoff/pending``.
-- The slices' registers stand up to 51 ps before the top's at SS and up to 24 ps after them at FF: the feeds still
-  carry more wire delay than the register tree, and wire delay does not scale between the corners as cell delay does.
+- The slices' registers stand 37 to 66 ps before the top's at SS and from 17 ps before to 21 ps after them at FF on
+  eco8 (33 to 51 ps before and 5 ps before to 24 ps after on eco5; slice 1's ``clk`` pin arrives 14 ps earlier at SS
+  since eco6 routed every net again): the feeds still carry more wire delay than the register tree, and wire delay
+  does not scale between the corners as cell delay does.
+- 4 slice scan input pins over 320 ps at SS on eco8, and the DMA macro's clock pins at 383 ps, 116 um from their
+  buffer.
+- The repairs of eco5 to eco7 timed their new nets without wires (``EST-0027``), which is how eco6's hold buffers
+  came to cost 37 ps of setup after routing.
 - ``eco5.tcl`` prints the ``FLW-0972`` figures 10^12 times too large.
 - The incremental detailed route with the other wires kept, which stopped on DRT-1231 twice in round 5 and once in
-  round 1, has not been traced further.
+  round 1, has not been traced further; eco7's repair could not remove buffers with the other wires kept
+  (``RSZ-0074``).
