@@ -96,8 +96,9 @@ Open (each with its figure in `signoff/pending`):
   lda_slice`, 30 checks, its `record` matching `runs/signoff.csv`); the second one's slice netlist, database, LEF and
   Liberty views are byte-identical to the cached build's, and its GDS differs only in the dates of its library and
   structure records. On that build folder, clean clones of later commits have passed the slice's whole sign-off
-  again (commit `2c17dcd`) and built the top through its base route and final stage; the rest of the chain (eight
-  ECO stages, six of them routers of 45 to 60 minutes) takes longer than one working session. `make handoff` on the
+  again (commits `2c17dcd` and `989874f`, the latter with the slice testbench) and built the top through its base
+  route, `eco` and `eco2` (0 router violations each); the rest of the chain (eco3 to eco8, four of them routers of 45
+  to 60 minutes, then the top's sign-off) takes longer than the rest of one working session. `make handoff` on the
   cached products wrote every hand-off view of both levels: the slice's from its ECO at commit `4234584`, the top's
   from eco8 at commit `85ad98f`;
 - weaknesses that sign-off does not judge: on eco8, 17 slice input pins over 288 ps at SS, 4 of them scan inputs over
