@@ -23,8 +23,12 @@ period_ns = 10.0
 uncertainty_ns = [0.008, 0.025]
 
 [power]
-macro_mw.fakeregfile_128x64 = 3.0   # each macro at full rate, an estimate
+macro_mw.fakeregfile_128x64 = 0.0   # nothing added: the macro model's own power at full rate exceeds the 3 mW estimate
 
 [[goal]]
 figure = "macro_area_um2"
 min = 2247.0                   # eight 128x64 macros of 8.36 x 33.6 um
+
+[[goal]]
+figure = "die_area_um2"
+max = 10180.0                  # the outline at 54% starting utilization and 1.5:1, fixed at RTL freeze

@@ -90,12 +90,40 @@ driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 
 [[timing.port]]
+name = "scan_out*"
+modes = ["func", "bist"]
+output_ns = [0.0, 0.0]         # nothing samples a chain's end outside shift; the path is only held to one cycle
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "epoch_out*"
+modes = ["shift"]
+output_ns = [0.0, 0.400]       # the functional outputs keep their budgets while the chains shift
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "m_axis_*"
+modes = ["shift"]
+output_ns = [0.0, 0.480]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "s_axil_*"
+modes = ["shift"]
+output_ns = [0.0, 0.800]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 6
+
+[[timing.port]]
 name = "*"
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 
 [power]
-macro_mw.fakeregfile_128x64 = 3.0   # each macro at full rate, an estimate
+macro_mw.fakeregfile_128x64 = 0.0   # nothing added: the macro model's own power at full rate exceeds the 3 mW estimate
 
 [[goal]]
 figure = "bench_digests_per_cycle"
@@ -104,3 +132,7 @@ min = 8.0                      # four pipes, one ingress and one egress digest e
 [[goal]]
 figure = "bench_export_cycles"
 max = 136                      # an epoch's export sweep, about 130 cycles, stalls excluded
+
+[[goal]]
+figure = "die_area_um2"
+max = 88000.0                  # the outline at 52% starting utilization and 1.3:1, fixed at RTL freeze

@@ -51,45 +51,51 @@ source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival clk]
 set register_clock [at_mean_arrival aclk]
 
-# functional ports are timed in func and bist only: shift mode has no budget for them
+# functional inputs are timed in func and bist only: shift holds them still
 if {$mode ne "shift"} {
   # clk: digests from the pipe cluster
   set digests [get_ports {ig* eg*}]
   set_input_delay {*}$core_clock -max 400 $digests
   set_input_delay {*}$core_clock -min 0 $digests
 
-  # clk: epoch tag to the ingress pipes, time of day
-  set_output_delay {*}$core_clock -max 400 [get_ports epoch_out*]
-  set_output_delay {*}$core_clock -min 0 [get_ports epoch_out*]
+  # clk: time of day, stream ready
   set_input_delay {*}$core_clock -max 445 [get_ports tod_ns*]
   set_input_delay {*}$core_clock -min 0 [get_ports tod_ns*]
-
-  # clk: record stream to the telemetry DMA
   set_input_delay {*}$core_clock -max 480 [get_ports m_axis_tready]
   set_input_delay {*}$core_clock -min 0 [get_ports m_axis_tready]
-  set_output_delay {*}$core_clock -max 480 [get_ports -filter "direction == output" m_axis_*]
-  set_output_delay {*}$core_clock -min 0 [get_ports -filter "direction == output" m_axis_*]
 
-  # aclk: register port
+  # aclk: register port requests
   set_input_delay {*}$register_clock -max 800 [get_ports -filter "direction == input" s_axil_*]
   set_input_delay {*}$register_clock -min 0 [get_ports -filter "direction == input" s_axil_*]
-  set_output_delay {*}$register_clock -max 800 [get_ports -filter "direction == output" s_axil_*]
-  set_output_delay {*}$register_clock -min 0 [get_ports -filter "direction == output" s_axil_*]
 }
 
-# test: scan chains, timed against clk since both clocks run at one period in shift
+# outputs keep their budgets in every mode
+# clk: epoch tag to the ingress pipes, record stream to the telemetry DMA
+set_output_delay {*}$core_clock -max 400 [get_ports epoch_out*]
+set_output_delay {*}$core_clock -min 0 [get_ports epoch_out*]
+set_output_delay {*}$core_clock -max 480 [get_ports -filter "direction == output" m_axis_*]
+set_output_delay {*}$core_clock -min 0 [get_ports -filter "direction == output" m_axis_*]
+
+# aclk: register port responses
+set_output_delay {*}$register_clock -max 800 [get_ports -filter "direction == output" s_axil_*]
+set_output_delay {*}$register_clock -min 0 [get_ports -filter "direction == output" s_axil_*]
+
+# test: scan chains, timed against clk since both clocks run at one period in shift. outside shift nothing samples
+# a chain's end, so scan_out is held only to one cycle there
 if {$mode eq "shift"} {
   set_input_delay {*}$core_clock -max 3000 [get_ports scan_in*]
   set_input_delay {*}$core_clock -min 0 [get_ports scan_in*]
   set_output_delay {*}$core_clock -max 3000 [get_ports scan_out*]
   set_output_delay {*}$core_clock -min 0 [get_ports scan_out*]
-}
-# the flow times the chains at the core clock, with the shift mode's hold budget, so that hold repair covers
-# every scan path
-if {$mode eq "flow"} {
+} elseif {$mode eq "flow"} {
+  # the flow times the chains at the core clock, with the shift mode's hold budget, so that hold repair covers
+  # every scan path
   set_input_delay {*}$core_clock -max 200 [get_ports scan_in*]
   set_input_delay {*}$core_clock -min 0 [get_ports scan_in*]
   set_output_delay {*}$core_clock -max 200 [get_ports scan_out*]
+  set_output_delay {*}$core_clock -min 0 [get_ports scan_out*]
+} else {
+  set_output_delay {*}$core_clock -max 0 [get_ports scan_out*]
   set_output_delay {*}$core_clock -min 0 [get_ports scan_out*]
 }
 
