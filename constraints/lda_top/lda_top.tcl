@@ -39,6 +39,8 @@ if {![info exists abstract_view]} {
 set_load 4 [all_outputs]
 set_load 10 [get_ports -filter "direction == output" m_axis_*]
 set_load 6 [get_ports -filter "direction == output" s_axil_*]
+# the slices' views give their input pins no transition limit, so the library's own 320 ps is set for the design
+set_max_transition 320 [current_design]
 
 # derates
 set_timing_derate -early 0.95

@@ -12,6 +12,9 @@ export CORNER = WC
 export ASAP7_USE_VT = LVT RVT SLVT
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
+# each pipe's spine station stays a module of its own, so that its registers drive one slice alone. flat synthesis
+# merged the four stations' equal registers into one, whose outputs then crossed the spine into all four slices
+export SYNTH_KEEP_MODULES = $(foreach pipe,0 1 2 3,lda_spine_station$$lda_top.g_pipe[$(pipe)].u_station)
 # the slices are hardened blocks: their Liberty makes them black boxes in synthesis
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(SLICE_LEF)
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(SLICE_LIB)

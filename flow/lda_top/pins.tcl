@@ -14,14 +14,15 @@ foreach line [split [read $order_file] "\n"] {
 }
 close $order_file
 
-set west {clk aclk rst_n aresetn}
-set listed [concat $south $west]
+set west {aclk rst_n aresetn}
+set north {clk}
+set listed [concat $south $west $north]
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} {
     continue
   }
   if {[lsearch -exact $listed [$bterm getName]] < 0} {
-    utl::error FLW 910 "port [$bterm getName] is in neither the south pin order nor the west pins"
+    utl::error FLW 910 "port [$bterm getName] is in neither the south pin order nor the west or north pins"
   }
 }
 foreach name $listed {
@@ -54,3 +55,14 @@ foreach name $west {
   place_pin -pin_name $name -layer M6 -location [list 0 $y] -pin_size {0.4 0.032} -force_to_die_boundary
   set y [expr {$y - 2.0}]
 }
+
+# north edge: clk enters at the spine's centre, between the upper slices, so that the slices' feeds down the spine
+# are short and the register tree, whose sinks lie mostly in the south band, is the later branch, as the slices'
+# own tree latency asks
+set tech_layer [[ord::get_db_tech] findLayer M7]
+set width [expr {[$tech_layer getWidth] / double($dbu)}]
+lassign [[$block findTrackGrid $tech_layer] getGridPatternX 0] origin count step
+set wanted [expr {([$die xMin] + [$die xMax]) / 2.0}]
+set x [expr {($origin + round(($wanted - $origin) / double($step)) * $step) / double($dbu)}]
+place_pin -pin_name clk -layer M7 -location [list $x [expr {[$die yMax] / double($dbu)}]] -pin_size [list $width 0.4] \
+  -force_to_die_boundary

@@ -35,7 +35,7 @@ TOP_FLOORPLAN := flow/lda_top/floorplan.tcl flow/lda_top/pins.tcl flow/lda_top/p
 	flow/lda_top/scan_swap.tcl flow/lda_top/south_pins.txt scripts/check_grid.py
 TOP_PLACE := flow/lda_top/place_before.tcl flow/lda_top/scan_stitch.tcl
 TOP_BACKEND := flow/lda_top/backend.mk
-TOP_CLOCK := flow/lda_top/cts_before.tcl flow/lda_top/cts_after.tcl flow/lda_top/slice_view.tcl \
+TOP_CLOCK := flow/lda_top/cts_before.tcl flow/lda_top/cts_after.tcl flow/lda_top/scan_order.tcl flow/lda_top/slice_view.tcl \
 	flow/lda_top/clock_report.tcl
 TOP_ROUTE := flow/lda_top/route_report.tcl
 TOP_FINAL := flow/lda_top/layer_rc.tcl flow/lda_top/final_report.tcl flow/lda_top/slice_view.tcl \
