@@ -1,9 +1,9 @@
-import argparse
 import os
 import re
 import sys
 
-import odb
+from floorplan_common import (Report, arguments, load, microns, parser, pin_shapes, read_pending,
+                             read_settings, starting_utilization, utilization)
 
 START_UTILIZATION = 54.0
 UTILIZATION_TOLERANCE = 2.0
@@ -15,66 +15,6 @@ PIN_LAYERS = {"M2", "M4"}
 TOP_LAYER = "M5"
 CHAIN_LIMIT = 300
 TOLERANCE_UM = 0.05
-
-
-def read_settings(path):
-    settings = {}
-    with open(path) as handle:
-        for line in handle:
-            match = re.match(r"\s*export\s+(\w+)\s*[:?]?=\s*(.*?)\s*$", line)
-            if match:
-                settings[match.group(1)] = match.group(2)
-    return settings
-
-
-def load(path):
-    database = odb.dbDatabase.create()
-    if path.endswith(".odb"):
-        database = odb.read_db(database, path)
-    else:
-        raise SystemExit(f"check_floorplan: {path}: give an .odb database")
-    return database.getChip().getBlock()
-
-
-class Report:
-    def __init__(self, open_items=()):
-        self.failed = []
-        self.open_items = set(open_items)
-
-    # an item on the pending list is printed as open, and a listed item that passes fails, so the list stays true
-    def item(self, name, passed, text):
-        if name in self.open_items:
-            verdict = "FAIL" if passed else "OPEN"
-            text += "; listed as pending" if not passed else "; listed as pending but passes, remove the row"
-        else:
-            verdict = "PASS" if passed else "FAIL"
-        print(f"{verdict} {name}: {text}")
-        if verdict == "FAIL":
-            self.failed.append(name)
-
-
-def read_pending(path, prefix):
-    found = []
-    with open(path) as rows:
-        for row in rows:
-            words = row.split()
-            if words and words[0].startswith(prefix + "_"):
-                found.append(words[0][len(prefix) + 1:])
-    return found
-
-
-def microns(block, value):
-    return value / block.getDbUnitsPerMicron()
-
-
-def area_of(block, master):
-    return microns(block, master.getWidth()) * microns(block, master.getHeight())
-
-
-def utilization(block):
-    core = block.getCoreArea()
-    cells = sum(area_of(block, inst.getMaster()) for inst in block.getInsts())
-    return 100.0 * cells / (microns(block, core.dx()) * microns(block, core.dy()))
 
 
 def macro_side(name):
@@ -220,7 +160,7 @@ def check_pins(block, report, settings):
     for bterm in block.getBTerms():
         if bterm.getSigType() in ("POWER", "GROUND"):
             continue
-        boxes = [box for pin in bterm.getBPins() for box in pin.getBoxes()]
+        boxes = pin_shapes(bterm)
         if not boxes:
             wrong_edge.append(f"{bterm.getName()} (unplaced)")
             continue
@@ -352,29 +292,22 @@ def check_scan(block, report, settings):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="hold the slice's layout and flow settings to its floorplan and scan targets")
-    parser.add_argument("--odb", required=True, help="placed database")
-    parser.add_argument("--floorplan", help="floorplan database for the starting utilization (default: 2_floorplan.odb beside --odb)")
-    parser.add_argument("--config", required=True, help="the flow's config.mk")
-    parser.add_argument("--pending", help="pending list whose rows PREFIX_ITEM mark open items")
-    parser.add_argument("--prefix", default="slice_floorplan", help="key prefix of this check's rows in the pending list")
-    argv = sys.argv[1:]
-    if argv[:1] == ["--"]:
-        argv = argv[1:]
-    args = parser.parse_args(argv)
+    options = parser("hold the slice's layout and flow settings to its floorplan and scan targets")
+    options.add_argument("--pending", help="pending list whose rows PREFIX_ITEM mark open items")
+    options.add_argument("--prefix", default="slice_floorplan", help="key prefix of this check's rows in the pending list")
+    args = arguments(options)
 
     settings = read_settings(args.config)
     block = load(args.odb)
     report = Report(read_pending(args.pending, args.prefix) if args.pending else ())
 
-    floorplan = args.floorplan or os.path.join(os.path.dirname(args.odb), "2_floorplan.odb")
-    if os.path.isfile(floorplan):
-        start = utilization(load(floorplan))
+    floorplan, start = starting_utilization(args.odb, args.floorplan)
+    if start is None:
+        report.item("utilization", False, f"no floorplan database {floorplan}")
+    else:
         report.item("utilization", abs(start - START_UTILIZATION) <= UTILIZATION_TOLERANCE,
                     f"{start:.1f}% at the floorplan, target {START_UTILIZATION}% +- {UTILIZATION_TOLERANCE}; "
                     f"{utilization(block):.1f}% placed")
-    else:
-        report.item("utilization", False, f"no floorplan database {floorplan}")
 
     die = block.getDieArea()
     core = block.getCoreArea()
@@ -391,9 +324,7 @@ def main():
     check_layers(block, report, settings)
     check_scan(block, report, settings)
 
-    print(f"{'FAIL' if report.failed else 'PASS'} floorplan check: {len(report.failed)} items failed"
-          + (f" ({' '.join(report.failed)})" if report.failed else ""))
-    return 1 if report.failed else 0
+    return report.finish("floorplan check")
 
 
 if __name__ == "__main__":

@@ -1,9 +1,10 @@
-import argparse
-import os
 import re
 import sys
 
 import odb
+
+from floorplan_common import (Report, arguments, load, microns, parser, pin_shapes, read_settings,
+                             starting_utilization, utilization)
 
 START_UTILIZATION = 52.0
 UTILIZATION_TOLERANCE = 2.0
@@ -19,55 +20,9 @@ CHAIN_LIMIT = 300
 TOLERANCE = 2
 
 
-def read_settings(path):
-    settings = {}
-    with open(path) as handle:
-        for line in handle:
-            match = re.match(r"\s*export\s+(\w+)\s*[:?]?=\s*(.*?)\s*$", line)
-            if match:
-                settings[match.group(1)] = match.group(2)
-    return settings
-
-
 def read_order(path):
     with open(path) as handle:
         return [line.strip() for line in handle if line.strip() and not line.startswith("#")]
-
-
-def load(path):
-    if not path.endswith(".odb"):
-        raise SystemExit(f"check_floorplan_top: {path}: give an .odb database")
-    database = odb.read_db(odb.dbDatabase.create(), path)
-    return database.getChip().getBlock()
-
-
-class Report:
-    def __init__(self):
-        self.failed = []
-
-    def item(self, name, passed, text):
-        print(f"{'PASS' if passed else 'FAIL'} {name}: {text}")
-        if not passed:
-            self.failed.append(name)
-
-
-def microns(block, value):
-    return value / block.getDbUnitsPerMicron()
-
-
-def utilization(block):
-    core = block.getCoreArea()
-    cells = sum(microns(block, inst.getMaster().getWidth()) * microns(block, inst.getMaster().getHeight())
-                for inst in block.getInsts())
-    return 100.0 * cells / (microns(block, core.dx()) * microns(block, core.dy()))
-
-
-def pin_shapes(bterm):
-    shapes = []
-    for bpin in bterm.getBPins():
-        for box in bpin.getBoxes():
-            shapes.append(box)
-    return shapes
 
 
 def signal_pin_side(inst):
@@ -244,29 +199,22 @@ def check_scan(block, report, settings):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="hold the top's layout and flow settings to its floorplan targets")
-    parser.add_argument("--odb", required=True, help="placed database")
-    parser.add_argument("--floorplan", help="floorplan database (default: 2_floorplan.odb beside --odb)")
-    parser.add_argument("--config", required=True, help="the flow's config.mk")
-    parser.add_argument("--pins", required=True, help="the south-edge pin order file")
-    argv = sys.argv[1:]
-    if argv[:1] == ["--"]:
-        argv = argv[1:]
-    args = parser.parse_args(argv)
+    options = parser("hold the top's layout and flow settings to its floorplan targets")
+    options.add_argument("--pins", required=True, help="the south-edge pin order file")
+    args = arguments(options)
 
     settings = read_settings(args.config)
     block = load(args.odb)
     report = Report()
 
-    floorplan = args.floorplan or os.path.join(os.path.dirname(args.odb), "2_floorplan.odb")
-    if os.path.isfile(floorplan):
-        start = utilization(load(floorplan))
+    floorplan, start = starting_utilization(args.odb, args.floorplan)
+    if start is None:
+        report.item("utilization", False, f"no floorplan database {floorplan}")
+    else:
         report.item("utilization", abs(start - START_UTILIZATION) <= UTILIZATION_TOLERANCE
                     and float(settings.get("CORE_UTILIZATION", "0")) == START_UTILIZATION,
                     f"{start:.1f}% at the floorplan (CORE_UTILIZATION {settings.get('CORE_UTILIZATION')}), "
                     f"target {START_UTILIZATION}% +- {UTILIZATION_TOLERANCE}; {utilization(block):.1f}% placed")
-    else:
-        report.item("utilization", False, f"no floorplan database {floorplan}")
 
     core = block.getCoreArea()
     ratio = core.dx() / core.dy()
@@ -280,9 +228,7 @@ def main():
     check_layers(block, report, settings)
     check_scan(block, report, settings)
 
-    print(f"{'FAIL' if report.failed else 'PASS'} top floorplan check: {len(report.failed)} items failed"
-          + (f" ({' '.join(report.failed)})" if report.failed else ""))
-    return 1 if report.failed else 0
+    return report.finish("top floorplan check")
 
 
 if __name__ == "__main__":
