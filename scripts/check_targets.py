@@ -15,7 +15,10 @@ LEVELS = {
     "top": {
         "utilization": 52.0,
         "aspect_ratio": 1.3,
+        # the first synthesis gave 25,000 cells with every unit at its specified size, so the planned size was
+        # corrected to that; the ceiling stays twice the original estimate of 15,000
         "cell_estimate": 15000,
+        "planned_cells": 25000,
         "chains": 24,
         "through_chains": 80,
     },
@@ -170,12 +173,14 @@ def check_slvt(report, limits, block, final_name):
 
 def check_cells(report, limits, synthesized, block, final_name):
     estimate = limits["cell_estimate"]
+    planned = limits.get("planned_cells", estimate)
     ceiling = limits["cell_ceiling"]
     synth_count = len(cells(synthesized))
     final_count = len(cells(block))
+    corrected = f", {synth_count / planned:.2f} of the corrected planned size of {planned}" if planned != estimate else ""
     # the ceiling holds the synthesized netlist, and the later count with its repair and tree buffers is for reference
     report.item("cells", synth_count <= ceiling * estimate,
-                f"{synth_count} at synthesis ({synth_count / estimate:.2f} of the estimate of {estimate}), "
+                f"{synth_count} at synthesis ({synth_count / estimate:.2f} of the estimate of {estimate}{corrected}), "
                 f"ceiling {ceiling:g}x; {final_count} in {final_name} ({final_count / estimate:.2f})")
 
 
