@@ -9,24 +9,24 @@ top. The top divides each delay sum by its packet count and streams 64-bit recor
 
 The design has two levels. The slice ``lda_slice`` is hardened once and placed four times (``u_slice0`` to
 ``u_slice3``), and the top ``lda_top`` holds the spine, the record path and the control. Pipe ``p`` feeds slice ``p``.
-The ports, registers, record formats and orderings are given in the interface specification and are not repeated here.
-The target is ASAP7 at 1.125 GHz (889 ps) at the slow corner (SS, 0.63 V, 100 C).
+The target is ASAP7 at 1.125 GHz at the slow corner (SS, 0.63 V, 100 C), with memory BIST and full scan. The ports,
+registers, record formats and orderings are given in the interface specification and are not repeated here.
 
 Data flow
 ---------
 
 A digest enters at the south edge, is registered there, and is carried north through the spine to one station register
-at the height of its slice pair. The slice registers it again at its port stage, rebases its time, hashes its flow into
-one bucket in each of two rows, and updates both buckets in the update pipelines of its side. Every side, row and epoch
-parity has its own ``fakeregfile_128x64`` macro (1R1W, 128 words of 64 bits), eight in each slice.
+of its pipe. The slice registers it again at its port stage, rebases its time, hashes its flow into one bucket in each
+of two rows, and updates both buckets in the update pipelines of its side. Every side, row and epoch parity has its own
+``fakeregfile_128x64`` macro (1R1W, 128 words of 64 bits), eight in each slice.
 
 At the end of an epoch's guard the export engine of each slice sweeps the retired parity, writes records into its export
 queue and sends them over ``rec_*`` under credits. The records come south through one station into a receive buffer for
 each slice. A round-robin arbiter takes one record a cycle into the divider, which computes the mean delay, and the
-result is written into the DMA buffer, a 33rd macro, which feeds ``m_axis``. After the four slices' end markers have
-passed the divider, the export of the epoch is closed by a trailer beat.
+result is written into the DMA buffer, a 33rd macro, which feeds ``m_axis``. When the arbiter has taken the end markers
+of all four slices, a trailer beat closes the export of the epoch.
 
-.. list-table:: Register stages from the top's ports to the slices and back
+.. list-table:: Register stages between the top's ports and the slices
    :header-rows: 1
 
    * - Path
@@ -42,7 +42,7 @@ passed the divider, the export of the epoch is closed by a trailer beat.
    * - slice status, count pulses and BIST results to the top
      - slice output register, spine station, then the top's logic
    * - credit to the slice
-     - arbiter's credit register, spine station, slice port register
+     - receive buffer's credit register, spine station, slice port register
 
 Every slice sees the same number of stages on every path, whether it stands in the lower or the upper pair. Digests and
 the epoch control that judges them therefore reach a slice in the same cycle, and a digest is judged with the state that
@@ -69,8 +69,8 @@ Hash units
 
 Four hash units, one for each side and row, map the 16-bit flow index to a 7-bit bucket index with the fixed H3 matrices
 of the interface specification. Both sides use the same matrix for a row. A flow therefore hits the same bucket index on
-the ingress and the egress side, and the pairing at export needs no search. The hash is a tree of XOR gates and sits in
-the port stage's cycle.
+the ingress and the egress side, and the pairing at export needs no search. The hash is a tree of XOR gates in the port
+stage's cycle.
 
 Update pipelines
 ~~~~~~~~~~~~~~~~
@@ -88,12 +88,12 @@ side and row and selects one by bit 0 of the digest's tag.
    * - D
      - the macro's read data passes the forwarding select and is registered in the read data register
    * - U
-     - count, sum, flow and collision flag are updated, with a bypass from U's own result register, and the result
+     - count, sum, flow and collision flag are updated, with a bypass from U's result register, and the result
        register drives the macro's write port
    * - W
      - the written result is held one more cycle for forwarding
 
-A digest that follows another to the same bucket (same parity and index) gets the earlier result from the source below.
+A digest that follows another to the same bucket (same parity and index) takes the earlier result from the source below.
 When several earlier digests match, the newest result is taken.
 
 .. list-table::
@@ -112,19 +112,19 @@ When several earlier digests match, the newest result is taken.
 
 Each pipeline therefore takes one digest every cycle with no stall, a bucket's result feeds the next cycle's update to
 the same bucket, and the read data is registered directly behind the forwarding select. The macro model returns the
-inverted word when one address is read and written at the same edge, and a missing forward therefore fails in
-simulation.
+inverted word when one address is read and written at the same edge, so a missing forward fails in simulation.
 
 Export engine
 ~~~~~~~~~~~~~
 
-``exp_start`` arrives together with the fall of ``ep_late_ok``. The engine then waits ``SWEEP_START_DELAY`` cycles, the
-depth from the slice's port register to W, so that every accepted digest of the retired epoch has been written. It then
-reads index ``i`` of the four retired macros in one cycle, for ``i`` from 0 to 127, and writes zero to the four words as
-it goes. The pairing registers of each row compare the ingress and the egress word and form at most one record per row
-and index by the rule of the interface specification. The sweep takes 128 cycles plus its pipeline, about 132, and
-stalls in any cycle in which the export queue has no room for the records of the next index. Each stalled cycle gives
-one pulse on ``exp_stall``.
+``exp_start`` arrives together with the fall of ``ep_late_ok``. The engine issues its first read
+``SWEEP_START_DELAY`` (6) edges after the port register sampled the last digest that the guard accepted, the depth from
+that register to W, so that every accepted digest of the retired epoch has been written. It reads index ``i`` of the
+four retired macros in one cycle, for ``i`` from 0 to 127, and writes zero to the four words one edge after each read.
+The pairing registers of each row compare the ingress and the egress word and form at most one record per row and index
+by the rule of the interface specification. The sweep takes 128 cycles plus its pipeline, about 132, and stalls in any
+cycle in which the export queue lacks room for two records of every index in flight and of the next one. Each stalled
+cycle gives one pulse on ``exp_stall``.
 
 Once it has started, the sweep touches only the retired parity, which no accepted digest reaches again before the next
 switch, and the update pipelines touch only the open parity. The two never share a macro port.
@@ -132,12 +132,13 @@ switch, and the update pipelines touch only the open parity. The two never share
 Export queue
 ~~~~~~~~~~~~
 
-The export queue is a FIFO of ``EXPORT_QUEUE_DEPTH`` records. It is drained over ``rec_*`` at up to one beat a cycle
-while the slice holds a credit. After the last record the slice sends the end marker as a beat of its own
-(``rec_last``), which spends one credit like a record. ``exp_done`` rises once the last zero of the sweep is written.
+The export queue is a FIFO of ``EXPORT_QUEUE_DEPTH`` records, drained over ``rec_*`` at up to one beat a cycle while
+the slice holds a credit. After the last record the slice sends the end marker as a beat of its own (``rec_last``),
+which spends one credit like a record. ``exp_done`` rises once the last zero of the sweep is written.
 
-``EXPORT_QUEUE_DEPTH`` is the slice's sizing parameter. It is planned at 16 and may range from 8 to 24, and it is set at
-the first synthesis to bring the slice nearest its estimate of 22,000 cells.
+``EXPORT_QUEUE_DEPTH`` is the slice's sizing parameter. The statement of work plans it at 16 with a range of 8 to 24,
+set at the first synthesis to bring the slice nearest its estimate of 22,000 cells. That synthesis gave 16,799 cells at
+the depth of 16 and about 460 more for each entry, so the depth is 24, the nearest to the estimate in the range.
 
 Clear
 ~~~~~
@@ -164,20 +165,20 @@ Top
 Spine stations
 ~~~~~~~~~~~~~~
 
-The spine runs north between the two slice columns from the south band. Each slice has its station registers in the
-spine, next to its pin edge, so that every slice input is driven by a station register and every slice output is
-captured by one. The lower pair's stations are nearer the south band than the upper pair's, but both are one stage, and
-the latency is the same for the four slices. The longest hop is from the south band to the upper pair's stations, up to
-about 250 um, and it has a whole cycle.
+The spine runs north between the two slice columns from the south band. Each pipe has one station, a register stage
+that drives every input of its slice and captures every output. All four stations are one stage, so the latency is the
+same for the four slices. The placer places the station registers with no region to hold them, and some stand between
+the south band and their slice pair rather than at its height. The longest hop, from the south band to the upper pair,
+is up to about 250 um and has a whole cycle.
 
 Receive buffers and credits
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each slice has a receive buffer of eight beats in the south band. A record and an end marker each take one entry. The
-arbiter returns one credit to the slice for each beat that it takes, the end marker included, and the slice starts with
-eight credits after reset. The credit loop (slice output register, station, buffer write, arbiter, credit register,
-station, slice port register, credit counter) is about seven cycles. Eight credits cover it and let a lone slice send
-one record every cycle.
+buffer returns one credit to the slice for each beat that the arbiter takes, the end marker included, and the slice
+starts with eight credits after reset. The credit loop (slice output register, station, buffer write, arbiter, credit
+register, station, slice port register, credit counter) is about seven cycles. Eight credits cover it and let a lone
+slice send one record every cycle.
 
 Epoch timer
 ~~~~~~~~~~~
@@ -186,9 +187,9 @@ The epoch timer works in the ``clk`` domain on the registered ``tod_ns``. At eac
 the new parity (``ep_base0`` or ``ep_base1``), copies ``EPOCH_NS`` and ``GUARD_NS`` from the register block for the
 epoch that starts, drives ``epoch_out`` and ``ep_tag``, and raises ``ep_late_ok`` for the guard. When the guard ends it
 pulses ``exp_start`` and lowers ``ep_late_ok``, but not before the arbiter has taken all four end markers of the
-previous export. The records of two epochs therefore never interleave. A switch also waits until every slice has
-finished the previous export, because the new epoch reuses that export's macros, and a switch that waits is counted as
-an overrun.
+previous export. The records of two epochs therefore never interleave. A switch waits until the guard and export of the
+previous epoch have finished in every slice, because the new epoch reuses that export's macros, and a switch that waits
+is counted as an overrun.
 
 Clearing ``CTRL.ENABLE`` closes the open epoch by a normal switch to an idle tag that no slice accepts, with its guard
 and export as usual. Setting it again opens the tag after the idle one. After the core reset the idle tag is held for at
@@ -198,26 +199,27 @@ counted in a new epoch. The exact rules are in the interface specification (Epoc
 Arbiter
 ~~~~~~~
 
-The arbiter takes one beat a cycle from the four receive buffers in round-robin order. It takes a record only when the
+The arbiter takes one record a cycle from the four receive buffers in round-robin order. It takes a record only when the
 DMA buffer has room for it and for every record already in the divider, with one entry always kept back for the trailer.
-Once it has taken all four end markers of an export it takes no record of the next export until the trailer has been
-written. The markers pass the divider as flags with no record, so that the trailer follows the last record of the epoch.
+End markers carry nothing into the divider and are taken as soon as they reach a buffer's head, beside a record. The
+fourth marker of an export sends one trailer token into the divider, so the trailer follows the last record of the
+epoch, and no record of the next export is taken until the trailer has been written.
 
 Divider
 ~~~~~~~
 
 The divider computes the mean delay, the delay sum divided by the count, as 16 saturating quotient bits. It is a
-fixed-latency pipeline with no stall, about two quotient bits a stage, and the record's other fields and the marker flag
-travel along with it.
+fixed-latency pipeline of eight stages of two quotient bits with no stall, and the record's other fields and the trailer
+token travel along with it.
 
 DMA buffer
 ~~~~~~~~~~
 
 The DMA buffer is one ``fakeregfile_128x64`` used as a FIFO of 128 beats, with a two-entry output register in front of
-``m_axis``. The output register reads ahead from the macro and acts as a skid buffer. ``m_axis_tready`` therefore drives
-only registers and ``m_axis_tvalid`` and ``m_axis_tdata`` leave registers. With the trailer entry kept back by the
-arbiter no beat is lost however long ``m_axis_tready`` stays low. The slices then stall their sweeps on full export
-queues and the timer counts overruns.
+``m_axis``. A beat read from the macro waits in the macro's read data register until the output register takes it. The
+output register acts as a skid buffer, so ``m_axis_tready`` drives only registers, and ``m_axis_tvalid`` and
+``m_axis_tdata`` leave registers. With the trailer entry kept back by the arbiter no beat is lost however long
+``m_axis_tready`` stays low. The slices then stall their sweeps on full export queues and the timer counts overruns.
 
 Register block
 ~~~~~~~~~~~~~~
@@ -243,30 +245,65 @@ The controller broadcasts ``bist_cmd`` to the slices through the spine with the 
 expected data with each read. In any cycle it reads and writes different addresses, so a march element with a read and a
 write (such as ``r0, w1``) takes one address a cycle, with the write trailing the read by one address. A slice has only
 four read data registers for its eight macros, and the march therefore runs twice, once for each parity. The parity bit
-of ``bist_cmd`` steers each pipeline's forwarding select to that parity's macro and enables only its comparisons, and
-every one of the eight macros is observed. The DMA buffer macro has its own collar in the top and is marched with them.
+of ``bist_cmd`` steers each pipeline's forwarding select to that parity's macro and enables only its comparisons, so
+every one of the eight macros is observed. The DMA buffer macro has a collar in the top and is marched with them.
 A run takes six elements of 128 addresses for each parity, about 1,540 cycles, and the clear of 128 cycles follows.
 ``BIST_DONE`` and the fail bits are read over AXI4-Lite.
 
 Clocking
 --------
 
-``clk`` (1.125 GHz) and ``aclk`` (562.5 MHz) come from the same source, and each rising edge of ``aclk`` coincides with
-every other rising edge of ``clk``. The two are defined on their own ports with a common waveform origin and are not
-grouped apart. Every path between them is therefore timed as a synchronous path. The tightest relation is 889 ps in
-either direction. The two trees are balanced against each other, because their skew enters every one of these paths. The
-slice has ``clk`` only. The AXI4-Lite ports are timed against ``aclk`` at the boundary.
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period
+     - Derivation
+   * - ``clk``
+     - ``clk``
+     - 889 ps
+     - 1 / 1.125 GHz, rounded to the picosecond
+   * - ``aclk``
+     - ``aclk``
+     - 1,778 ps
+     - ``clk`` divided by two (562.5 MHz) outside the block
+   * - both in ``shift``
+     - ``clk``, ``aclk``
+     - 10 ns
+     - scan shift at 100 MHz
+
+``clk`` and ``aclk`` come from the same source, and each rising edge of ``aclk`` coincides with every other rising edge
+of ``clk``. The two are defined on their ports with a common waveform origin and are not grouped apart, so every
+path between them is timed as a synchronous path. The tightest relation is 889 ps in either direction. The two trees are
+balanced against each other, because their skew enters every one of these paths. The slice has ``clk`` only. The
+AXI4-Lite ports are timed against ``aclk`` at the boundary.
 
 No one-cycle pulse crosses between the domains. A value that crosses is held for at least one ``aclk`` cycle, and the
 receiver acts on a change of the value. The BIST start request crosses as a toggle, ``CTRL.ENABLE``, ``EPOCH_NS`` and
 ``GUARD_NS`` as levels, and counters and status as values sampled at the accepting ``aclk`` edge.
 
 The only asynchronous inputs are ``rst_n`` and ``aresetn``. Each enters a two-stage synchronizer (``lda_sync``) on its
-own clock, bounded by a maximum delay of 0.889 ns. There is no asynchronous clock domain.
+own clock, bounded by a maximum delay of 889 ps. There is no asynchronous clock domain.
 
 Clock gates are ``ICGx1_ASAP7_75t_R`` cells behind the wrapper ``lda_clock_gate``. The test enable of every gate is tied
-to ``test_mode``, which is high throughout shift and capture, and every gate is then open. In ``shift`` mode both clock
-ports run at 100 MHz.
+to ``test_mode``, which is high throughout shift and capture, and every gate is then open.
+
+The clock must reach the slices' registers and the DMA buffer's clock pins level with the top's registers at the slow
+and fast corners, because every spine transfer is timed between them and the port budgets count from the mean arrival
+at the registers.
+
+Top clock tree
+~~~~~~~~~~~~~~
+
+``clk`` and ``aclk`` enter on the west edge at the height of the south band. The flow's tree builder builds the register
+trees of both clocks without the macros' clock pins, which are taken off the clock nets before it runs. The DMA buffer's
+clock pins then get a separate buffer on the register tree's net whose arrival is nearest the registers' mean. Each
+slice's ``clk`` pin is fed from the ``clk`` port by a chain of the tree's buffers at most 140 um apart, along the
+channel south of the slices and up the spine, aimed to arrive before the top's registers by the latency that the
+slice's timing view gives. The register tree is delayed at its root until the latest feed meets its aim, and the earlier
+of ``clk`` and ``aclk`` gets buffers at its root until their mean arrivals meet. The fifth ECO stage adds a repeater
+halfway along the last stage of each feed, so that the edges at the slices' ``clk`` pins stay sharp.
 
 Resets
 ------
@@ -281,15 +318,26 @@ slices therefore enter and leave reset at the same edge, a fixed number of edges
 ``aclk`` domain sees the core reset as a level held for at least the core reset's minimum length, and holds the
 AXI4-Lite ready outputs low while it is active.
 
-The minimum lengths suffice for these reasons:
+The minimum lengths follow from what each reset must clear.
 
-- ``rst_n`` must cover its synchronizer (2 edges), the spine's two register stages to the slices (2 edges), the slice
-  pipeline from the port register to W that the export waits for (6 edges), and the credit loop (about 7 cycles), so
-  that a beat or credit that was in flight when the reset began has been flushed at both ends. That is 17 edges, within
-  the interface's figure.
-- ``aresetn`` must cover its synchronizer (2 ``aclk`` edges), one edge to clear the channel registers, and one ``aclk``
-  cycle for the crossing values (the enable and the BIST request toggle) to settle in the ``clk`` domain. That is 4
-  ``aclk`` edges, within the interface's figure.
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Must cover
+     - Edges
+     - Minimum given
+   * - ``rst_n``
+     - its synchronizer (2), the two register stages to the slices (2), the slice pipeline from the port register to W
+       that the export waits for (6), and the credit loop (about 7), so that a beat or credit in flight when the reset
+       began is flushed at both ends
+     - 17 ``clk``
+     - 32 ``clk`` cycles
+   * - ``aresetn``
+     - its synchronizer (2), one edge to clear the channel registers, and one cycle for the crossing values (the enable
+       and the BIST request toggle) to settle in the ``clk`` domain
+     - 4 ``aclk``
+     - 8 ``aclk`` cycles
 
 Test
 ----
@@ -305,31 +353,32 @@ ends of the pipelines' chains cross the slice's corridor.
    * - Level
      - Chains
      - Capacity at 300 flops
-     - Scan flops, estimate
+     - Scan flops
    * - ``lda_slice``
      - 20
      - 6,000
-     - about 4,000 (4,600 with a queue depth of 24)
+     - 4,241
    * - ``lda_top``, own logic
      - 24
      - 7,200
-     - 6,165 at the first synthesis
+     - 6,017 (6,165 at the first synthesis)
 
-The top brings out 104 chains, its own 24 and 20 from each slice. The plan's 16 chains for the top's own logic hold
-4,800 flops, fewer than the 6,165 of the first synthesis (the receive buffers alone hold 2,496), so the top has 24
-chains, with room for the scan flops that timing repair adds.
+The chain counts follow from the flop counts. The plan's 16 chains for the top's own logic hold 4,800 flops, fewer than
+the 6,165 of the first synthesis, so the top has 24 chains with room for the scan flops that timing repair adds. Its
+``aclk`` flops form one chain and its ``clk`` flops the other 23. The top brings out 104 chains, its own 24 and 20 from
+each slice.
 
 There are three modes. In ``func`` both clocks run at their full rates. ``bist`` differs from ``func`` only by case
-analysis on the BIST enable and is timed at 1.125 GHz. In ``shift`` the chains are loaded and unloaded with ``scan_en``
-and ``test_mode`` high.
+analysis on the BIST enable and is timed at 1.125 GHz. In ``shift`` the chains are loaded and unloaded at 10 ns with
+``scan_en`` and ``test_mode`` high.
 
 Floorplan
 ---------
 
-Slice
-~~~~~
+Slice core
+~~~~~~~~~~
 
-The slice's core follows from its cell estimate and its macros.
+The slice's core follows from its cell estimate, its macros and its starting utilization of 54%.
 
 .. list-table::
    :header-rows: 1
@@ -347,27 +396,34 @@ The slice's core follows from its cell estimate and its macros.
    * - core at 54% utilization
      - 9,828
 
-Two macros and a band of 14.9 um between them set the height, 2 x 33.6 + 14.9 = 82.1 um, which is 304 rows of 0.27 um
-(82.08 um). At 1.5:1 the width is 123.1 um. The core is therefore 123.1 x 82.08 um (10,104 um^2), on which the estimate
-gives 52.5%. The slice's outline is its core, with no margin, because the top's outline is derived from 10,100 um^2 per
-slice. The first synthesis corrects the width.
+The slice routes only up to M5, which is vertical, and its macros block M1 to M4, so the macros stand in two rows
+flush with the north and south core edges (see Slice macros below). Two macros and a band of 14.9 um between them set
+the height, 2 x 33.6 + 14.9 = 82.1 um, which is 304 rows of 0.27 um (82.08 um). At 1.5:1 the width is 123.12 um. The
+core is therefore 123.12 x 82.08 um (10,106 um^2). The outline adds one row north and south for the outer supply rails,
+so it is 123.12 x 82.62 um (10,172 um^2, 1.490:1), within the outline limit of 10,180 um^2.
 
-The macros block M1 to M4 and the slice routes only up to M5, which is vertical, so no east-west wire can cross a macro.
-The eight macros therefore stand in a grid of two rows and four columns in the western half, flush with the north and
-south core edges, with a corridor of 14.9 um between the rows. The north row holds the two ingress pipelines and the
-south row the two egress pipelines, with hash row 0 to the west and hash row 1 to the east. Each row's ingress channel
-thus stands directly above its egress channel. The two epoch macros of each pipeline face each other across a channel of
-18 um that holds the pipeline's A, D, U and W stages, the left macro mirrored (MY) so that both pin edges face the
-channel. The two pipelines of one macro row stand back to back. The grid is 4 x 8.36 + 2 x 18 = 69.4 um wide.
+The synthesized slice, 22,355 cells with 4,241 flops after the scan swap, fills 54.4% of that core with its macros.
 
-The plan's channel of 14 um is too narrow. A pipeline synthesizes to about 317 um^2, which fills a 14 um channel to 79%,
-and at placement the row-1 pipelines spilled east of their macros, so that their macro buses went round through the
-corridor's mouth. At 18 um a pipeline fills 59% of its channel. Each pipeline is fenced in its channel and each
-pairing in the corridor, and synthesis keeps these modules so that the fences can find their cells.
+Slice macros
+~~~~~~~~~~~~
 
-The pairing registers of each hash row sit where its two channels meet the corridor, so records rather than raw words
-cross the corridor. The eastern 53.6 um hold the port stage, the hash units, the export queue, the status and BIST
-control, and the pin edge.
+No east-west wire can cross a macro, because the macros block M1 to M4 and M5 is vertical. The eight macros therefore
+stand in a grid of two rows and four columns in the western part of the core, with a corridor between the rows. The
+north row holds the two ingress pipelines and the south row the two egress pipelines, with hash row 0 to the west and
+hash row 1 to the east, so each hash row's ingress channel stands directly above its egress channel. The two epoch
+macros of each pipeline face each other across a channel that holds the pipeline's A, D, U and W stages, the western
+macro mirrored (MY) so that both pin edges face the channel. The two pipelines of one macro row stand back to back. The
+pairing registers of each hash row sit where its two channels meet the corridor, so records rather than raw words cross
+the corridor.
+
+The channel width follows from the pipeline's area. A pipeline synthesizes to about 317 um^2. Between two macros with a
+halo of 1.0 um each, a 14 um channel leaves 12 x 33.6 = 403 um^2, which a pipeline fills to 79%. At that fill the row-1
+pipelines spilled east of their macros at the first placement, and their macro buses went round through the corridor's
+mouth. An 18 um channel leaves 16 x 33.6 = 538 um^2, which a pipeline fills to 59%. Each pipeline is fenced in its
+channel and each pairing in the corridor, and synthesis keeps these modules so that the fences can find their cells.
+
+The grid is then 4 x 8.36 + 2 x 18 = 69.4 um wide, and the eastern 53.5 um hold the port stage, the hash units, the
+export queue, the status and BIST control, and the pin edge.
 
 .. list-table:: Routing through the corridor and the channels
    :header-rows: 1
@@ -375,22 +431,26 @@ control, and the pin edge.
    * - Region
      - Tracks
      - Nets
-   * - corridor, 14.9 um of height (55 rows)
+   * - corridor, 14.9 um high (55 rows)
      - 330 on M2 (six in each row beside the rail) and 310 on M4, about 500 usable after pin access and vias
-     - about 320, made of two digest buses of 49 bits shared by both rows and the address and accept bits of the four
-       pipelines (about 130 west), two records of about 80 bits (east), and about 30 control and status nets
+     - about 320: two digest buses of 49 bits shared by both rows and the address and accept bits of the four pipelines
+       (about 130 west), two records of about 80 bits (east), and about 30 control and status nets
    * - channel, 18 um wide
      - 500 on M3 and 375 on M5, less the M5 straps
-     - about 200 along the channel, made of the digest bus, the address and accept bits, the BIST command and the read
-       data that the sweep takes to the pairing registers
+     - about 200 along the channel: the digest bus, the address and accept bits, the BIST command and the read data
+       that the sweep takes to the pairing registers
 
 The corridor is kept clear of cells except its repeaters and the pairing registers, and uses about two thirds of its
 usable tracks at its mouth. The four pipelines hold about 1,200 flops. With other cells in the estimate's ratio of 4.5
-to each flop they fill about 40% of the 2,420 um^2 of their channels; the synthesized pipelines fill 59%.
+to each flop they would fill about 40% of the 2,420 um^2 of their four channels, and the synthesized pipelines fill 59%
+of the channels less their halos.
+
+Slice pins
+~~~~~~~~~~
 
 All slice ports are on the edge that faces the spine (east at R0), on M2 and M4.
 
-.. list-table:: Slice signal pins
+.. list-table:: Slice signal pins on the east edge
    :header-rows: 1
 
    * - Group
@@ -409,27 +469,52 @@ All slice ports are on the edge that faces the spine (east at R0), on M2 and M4.
      - 42
    * - reset
      - 1
-   * - total (with ``clk``, 329)
-     - 328
+   * - clock
+     - 1
+   * - total
+     - 329
 
-On the 82.1 um edge that is one pin every 0.25 um, or one every 0.50 um on each of M2 and M4, which is one pin in about
-10 M4 tracks and 11 M2 tracks and uses under 10% of the tracks of either layer. The digest and export pins (181) stand
-in the middle, level with the corridor, with the epoch bases beside them, and the rest of the epoch control, status,
-BIST and scan above and below. Held to the middle 30 um, the digest and export pins still leave one pin every 0.33 um on
-each layer, about seven tracks.
+On the 82.6 um edge that is one pin every 0.25 um, or one every 0.50 um on each of M2 and M4, which is one pin in about
+10 M4 tracks and 11 M2 tracks, under 10% of the tracks of either layer. The digest and export pins (181) stand in the
+middle, level with the corridor, with the epoch bases beside them, and the rest of the epoch control, status, BIST and
+scan above and below. Held to the middle 30 um, the digest and export pins still leave one pin every 0.33 um on each
+layer, about seven tracks.
 
-Top
-~~~
+Top core
+~~~~~~~~
 
-The top's core holds the four slices, its own logic and the DMA buffer at 52%, which gives (4 x 10,100 + 2,300) / 0.52,
-about 82,100 um^2, or 327 x 251 um at 1.3:1. The slices count with their outlines, which equal their cores. The top's
-own logic area of 2,300 um^2 is the plan's estimate. The floorplan takes the core from the synthesized area at 52% and
-1.3:1, and the sizes below move with it. With the flop estimate of the Test section the top's own area comes nearer
-3,250 um^2 (6,000 flops, 9,000 other cells and the macro), which gives a core of about 330 x 254 um.
+The top's core holds the four slices at their outlines, the DMA buffer macro and the top's own logic at a starting
+utilization of 52% and 1.3:1. The plan took 10,100 um^2 for each slice and 2,300 um^2 for the top's own logic with the
+DMA buffer, which gives (4 x 10,100 + 2,300) / 0.52, about 82,100 um^2, or 327 x 251 um. The top's own logic has since
+come to 25,000 cells (see Size), and the floorplan takes the core from the synthesized area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Area (um^2)
+   * - four slices at their outline of 123.12 x 82.62 um
+     - 40,689
+   * - DMA buffer macro, 8.36 x 33.6 um
+     - 281
+   * - the top's own 25,000 cells at synthesis, before the scan swap
+     - 3,428
+   * - total
+     - 44,398
+   * - core at 52% utilization
+     - 85,381
+
+At 1.3:1 that is 333.2 x 256.3 um, which the floorplan puts on the row and track grid at 333.13 x 256.23 um. A margin
+of 2.16 um on every side gives an outline of 337.49 x 260.59 um (87,946 um^2), within the outline limit of
+88,000 um^2. With the scan flops swapped in, the starting utilization is 52.5%. The area of the top's logic was
+measured on the synthesized top of the frozen RTL in the build of commit ``85ad98f``.
+
+Top floorplan
+~~~~~~~~~~~~~
 
 The slices take the upper part in two columns. Slices 0 and 2 stand left of the spine in orientation R0, slices 1 and 3
 right of it in MY, which turns every slice's pin edge toward the spine. Slices 0 and 1 form the lower pair and 2 and 3
-the upper pair.
+the upper pair. A slice's origin must lie on a multiple of 2.16 um for its M2 and M4 pins to meet the top's tracks.
 
 .. list-table::
    :header-rows: 1
@@ -438,49 +523,66 @@ the upper pair.
      - Size
      - Derivation
    * - spine
-     - 80.8 um wide
-     - 327 - 2 x 123.1, with the slices flush with the west and east core edges
+     - 86.89 um wide
+     - 333.13 - 2 x 123.12, with the slices flush with the west and east core edges
    * - channel between stacked slices
-     - 4.32 um (16 rows)
-     - a plain channel, under the limit of 12 um, since no slice has pins on its north or south edge
+     - 3.78 um (14 rows)
+     - the least gap that keeps the lower pair on the 2.16 um grid, under the limit of 12 um. It is a plain channel,
+       since no slice has pins on its north or south edge
    * - slice stack
-     - 168.5 um
-     - 2 x 82.08 + 4.32, with the upper pair flush with the north core edge on a 2.16 um grid
+     - 169.02 um
+     - 2 x 82.62 + 3.78, with the upper pair within 2.16 um of the north core edge
    * - south band
-     - about 82 um high
-     - 251 - 168.5, holding the digest input registers, the DMA buffer macro next to the ``m_axis`` pins, the receive
-       buffers, arbiter and divider below the spine, the epoch timer, the register block and the BIST controller
+     - 86.40 um high
+     - the rest of the core height below the lower pair, holding the digest input registers, the DMA buffer macro next
+       to the ``m_axis`` pins, the receive buffers, arbiter and divider, the epoch timer, the register block and the
+       BIST controller
 
 The DMA buffer macro stands upright like the slice macros, so that its M4 pins are reached along M4's preferred
-direction. At the lower pair's height about 570 nets run along the spine to and from the upper pair (two pipes' digests,
-epoch control, BIST, records, status and scan), against about 1,680 M5 and 1,260 M7 tracks across the spine.
+direction. At the lower pair's height about 570 nets run along the spine to and from the upper pair (two pipes'
+digests, epoch control, BIST, records, status and scan), against about 1,800 M5 and 1,350 M7 tracks across the spine.
+
+Top pins
+~~~~~~~~
 
 Every port except the clocks and resets is on the south edge, in the pipe cluster's pin order for the digests, which the
-integration notes give.
+integration notes give. ``clk``, ``aclk``, ``rst_n`` and ``aresetn`` are on the west edge.
 
-.. list-table:: South edge signal pins
+.. list-table:: Top signal pins
    :header-rows: 1
 
    * - Group
+     - Edge
      - Pins
    * - digests
+     - south
      - 408
    * - ``epoch_out``
+     - south
      - 2
    * - ``tod_ns``
+     - south
      - 32
    * - ``m_axis_*``
+     - south
      - 67
    * - ``s_axil_*``
+     - south
      - 106
-   * - scan and test
-     - 194
+   * - scan and test (104 chains)
+     - south
+     - 210
+   * - clocks and resets
+     - west
+     - 4
    * - total
-     - 809
+     -
+     - 829
 
-On the 327 um edge that is one pin every 0.40 um, or one every 0.81 um on each of M5 and M7, which is one pin in about
-17 M5 tracks or 13 M7 tracks. If the 442 digest, epoch and time pins were held within the width of the spine, each layer
-would still carry only one pin every 0.37 um, about eight M5 tracks.
+The 825 south pins spread over the 333.5 um between points 2 um inside the die's corners, one pin every 0.40 um, or
+one every 0.81 um on each of M5 and M7. That is one pin in about 17 M5 tracks or 13 M7 tracks. If the 442 digest,
+epoch and time pins were held within the width of the spine, each layer would still carry one pin every 0.39 um, about
+eight M5 tracks.
 
 Power
 -----
@@ -491,15 +593,18 @@ crossed by at least one VDD and one VSS strap. The top's mesh is on M8 and M9 an
 own rows through via stacks. Supply bumps at a pitch of at most 40 um are the sources of the drop check, and at least
 six bump sites stand over every slice.
 
-Each macro is taken at 3 mW at full rate, which is an estimate, and the figures that follow rest on it. A slice draws
-about 46 mW (eight macros at 3 mW and about 22 mW of logic) over 0.0101 mm^2, about 4.6 W/mm^2. The whole top, with four
+The statement of work takes each macro at 3 mW at full rate, which is an estimate. On that basis a slice draws about
+46 mW (eight macros at 3 mW and about 22 mW of logic) over 0.0101 mm^2, about 4.6 W/mm^2. The whole top, with four
 slices, the DMA buffer macro and about 15 mW of its own logic, draws about 200 mW, or 2.5 W/mm^2 on average. The slices
 thus run at about twice the average density.
 
-The static drop limit of 3% is shared out as 0.75% in the slice (4.7 mV) and 2.25% at the top (14.2 mV), because the
-drops of the two levels add. The top takes the larger share because its path from the bumps through M8 and M9 and the
-via stacks is the longer and carries the current of all four slices, while a slice's path from its M5 pins to its rails
-is short. The top's mesh is sized for the slices' density, not for its average.
+The static drop limit of 3% per rail is shared out as 0.75% in the slice (4.7 mV) and 2.25% at the top (14.2 mV),
+because the drops of the two levels add. The top takes the larger share because its path from the bumps through M8 and
+M9 and the via stacks is the longer and carries the current of all four slices, while a slice's path from its M5 pins
+to its rails is short. The top's mesh is sized for the slices' density, not for its average.
+
+The macro model draws more than 3 mW at full rate on its own, so the drop check adds no power to it, and each slice
+counts in the top's drop at the power of its own sign-off run.
 
 Timing
 ------
@@ -522,8 +627,7 @@ rests on it is an estimate. The values below are read from the slow corner's Lib
    * - macro input setup, 50 ps with 10% derate (estimate)
      - 55 ps
 
-A path between two registers thus has 889 - 130 - 50 - 25 = 684 ps for logic and wire. The critical paths and what they
-have are:
+A path between two registers thus has 889 - 130 - 50 - 25 = 684 ps for logic and wire.
 
 .. list-table::
    :header-rows: 1
@@ -546,43 +650,84 @@ have are:
      - 684 ps
 
 The macro's inputs also have a hold time of 50 ps (55 ps with derate, an estimate). At the fast corner a scan flop's
-clock to output is about 54 ps with derate, less than the 63 ps that the macro's hold and the hold uncertainty need, and
+clock to output is about 54 ps with derate, less than the 63 ps that the macro's hold and the hold uncertainty need, so
 the macro input paths need hold buffering.
 
-The top's port budgets are those of the statement of work (Requirements), counted from the mean clock arrival at the
-registers. What they leave inside includes the register's own setup or clock to output.
+Top port budgets
+~~~~~~~~~~~~~~~~
+
+The top's port budgets are those of the statement of work, counted from the mean clock arrival at the registers. What
+they leave inside includes the register's setup or clock to output and the setup uncertainty. Inputs are driven by
+``BUFx2_ASAP7_75t_R``. The inputs have their budgets in ``func`` and ``bist``, and ``shift`` holds them still. Every
+output has a budget in every mode. What is left inside is given at the functional period of the port's clock, and
+at 10 ns for the scan ports in ``shift``.
 
 .. list-table::
    :header-rows: 1
 
    * - Ports
+     - Modes
      - Budget
      - Left inside
+     - Load
    * - ``ig*``, ``eg*`` (inputs)
+     - ``func``, ``bist``
      - 400 ps
      - 464 ps
+     -
    * - ``epoch_out`` (output)
+     - all
      - 400 ps
      - 464 ps
+     - 4 fF
    * - ``tod_ns`` (input)
+     - ``func``, ``bist``
      - 445 ps
      - 419 ps
-   * - ``m_axis_*`` (outputs and ``m_axis_tready``)
+     -
+   * - ``m_axis_tready`` (input)
+     - ``func``, ``bist``
      - 480 ps
      - 384 ps
-   * - ``s_axil_*`` (both ways, on ``aclk``, 1778 ps)
+     -
+   * - ``m_axis_*`` (outputs)
+     - all
+     - 480 ps
+     - 384 ps
+     - 10 fF
+   * - ``s_axil_*`` (inputs on ``aclk``, 1,778 ps)
+     - ``func``, ``bist``
      - 800 ps
      - 953 ps
-   * - ``scan_in``, ``scan_out`` (``shift``, 10 ns)
+     -
+   * - ``s_axil_*`` (outputs on ``aclk``)
+     - all
+     - 800 ps
+     - 953 ps
+     - 6 fF
+   * - ``scan_in``, ``scan_out`` (10 ns)
+     - ``shift``
      - 3.0 ns
      - 6.975 ns
+     - 4 fF
+   * - ``scan_out``
+     - ``func``, ``bist``
+     - 0 ps, held to one cycle
+     - 864 ps
+     - 4 fF
 
-The slice's port budgets follow from the spine stations. A slice input is driven by a station register at the slice's
-edge and a slice output is captured by one. Every slice input is registered at the port stage right behind its pin and
-every output leaves a register there, so the slice's side of a boundary path needs little more than a buffer and the
-wire from the pin edge, and the top's side gets the rest. Both directions are given 350 ps, which covers the station's
-share below with 100 ps to spare on inputs and 180 ps on outputs, and leaves the slice 514 ps inside. The budgets count
-from the mean clock arrival at the slice's registers, and they are the values that the slice's constraints use.
+Outside ``shift`` nothing samples a chain's end, so ``scan_out`` is only held to one cycle there. The resets have no
+budget and are bounded by a maximum delay of 889 ps into their synchronizers.
+
+Slice port budgets
+~~~~~~~~~~~~~~~~~~
+
+The slice's port budgets follow from the spine stations. A slice input is driven by a station register and a slice
+output is captured by one. Every slice input is registered at the port stage right behind its pin and every output
+leaves a register there, so the slice's side of a boundary path needs little more than a buffer and the wire from the
+pin edge, and the top's side gets the rest. Both directions are given 350 ps, which covers the station's share below
+with 100 ps to spare on inputs and 180 ps on outputs, and leaves the slice 889 - 350 - 25 = 514 ps inside. The budgets
+count from the mean clock arrival at the slice's registers, and they are the values that the slice's constraints use.
 
 .. list-table::
    :header-rows: 1
@@ -616,16 +761,29 @@ Size
    :header-rows: 1
 
    * - Level
-     - Cell estimate
+     - Estimate (statement of work)
+     - Planned size
+     - At synthesis
      - Ceiling in the sign-off limits
    * - ``lda_slice``
      - 22,000
+     - 22,000
+     - 22,355
      - 44,000
    * - ``lda_top``, own logic
      - 15,000
+     - 25,000
+     - 25,000
      - 30,000
 
-With four slices the design has about 103,000 cells and 33 macros. The estimates are the plan. The ``cells`` figure of
-the sign-off limits is a ceiling on the synthesized netlist, which synthesis settings alone can move by half, and not a
-target. The planned size is held by ``EXPORT_QUEUE_DEPTH``, by the first synthesis count reported against the estimate,
-and by the utilization targets of the floorplan.
+The first synthesis put the top's own logic at 25,000 cells (6,165 flops and 52 clock gates) with every unit at its
+specified size, most of it in the four receive buffers (2,496 flops), the divider and the counters. Nothing can be left
+out without taking a unit below its specified size, so the planned size of the top's own logic is corrected to 25,000
+cells. The estimate of 15,000 stays beside it as the statement of work's figure, and the ceiling of 30,000, twice that
+estimate, stands. With four slices the plan gave about 103,000 cells, and the corrected size is about 113,000, with 33
+macros.
+
+The ``cells`` figure of the sign-off limits is a ceiling on the synthesized netlist, which synthesis settings alone can
+move by half, and not a target. The planned size is held by ``EXPORT_QUEUE_DEPTH``, by the first synthesis count
+reported against it, and by the utilization targets of the floorplan, which the target check reports
+(``make check-targets-slice`` and ``make check-targets-top``).
