@@ -2,14 +2,14 @@ Interface
 =========
 
 This document specifies what is seen at the ports and registers of ``lda_top`` and of the slice partition
-``lda_slice``. It is complete enough to verify from. Times are in cycles of ``clk`` (889 ps) unless a port of
-``aclk`` is named. An edge means a rising edge of the clock named.
+``lda_slice``, complete enough to verify from. Times are in cycles of ``clk`` (889 ps) unless a port of ``aclk`` is
+named, and an edge is a rising edge of the clock named.
 
 Clocks and resets
 -----------------
 
-``clk`` runs at 1.125 GHz. ``aclk`` runs at 562.5 MHz from the same source, and each rising edge of ``aclk``
-coincides with every other rising edge of ``clk``. Every transfer between the two is a timed synchronous path.
+``clk`` runs at 1.125 GHz. ``aclk`` runs at 562.5 MHz from the same source, and each rising edge of ``aclk`` coincides
+with every other rising edge of ``clk``. Every transfer between the two is a timed synchronous path.
 
 .. list-table::
    :header-rows: 1
@@ -30,18 +30,19 @@ coincides with every other rising edge of ``clk``. Every transfer between the tw
      - second ``aclk`` edge after ``aresetn`` falls
      - second ``aclk`` edge after ``aresetn`` rises
 
-Both inputs are asynchronous and pass through two-stage synchronizers. The minimum lengths cover the synchronizer,
-the two spine stations, the slice pipelines and the credit loop. The clock of a domain must run during its reset.
+Both inputs are asynchronous and pass through two-stage synchronizers. The minimum lengths cover the synchronizer, the
+two spine stations, the slice pipelines and the credit loop. The clock of a domain must run during its reset.
 
 Reset of ``rst_n`` alone:
 
 - Digests are not counted and not accepted while the core reset is active. A digest is counted, as accepted or
   discarded, when the core reset is inactive at the edge at which the port samples it.
-- ``epoch_out`` is 0, which is the idle tag after reset. ``m_axis_tvalid`` is low.
+- ``epoch_out`` is 0, which is the idle tag after reset. ``m_axis_tvalid`` is low, and beats that the stream had not
+  yet delivered are lost with the export that they belong to.
 - The slices, the record path, the DMA buffer pointers, the counters, the BIST controller and its results return to
-  reset. Register values in the register block (``CTRL``, ``EPOCH_NS``, ``GUARD_NS``) are kept.
-- ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` are low while the core reset is active, as seen in
-  the ``aclk`` domain, so no register access is accepted while the logic behind it is in reset.
+  reset. The register block keeps ``CTRL``, ``EPOCH_NS`` and ``GUARD_NS``.
+- ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` are low while the core reset is active as seen in the
+  ``aclk`` domain, so no register access is accepted while the logic behind it is in reset.
 - After release each slice writes zero to its eight macros (128 cycles) and then raises ``ready``. The epoch timer keeps
   the idle tag on ``epoch_out`` for at least ``GUARD_NS`` ns of ``tod_ns`` after release, so that packets stamped
   before the reset have left the switch, and opens the first epoch, with tag 1, only when ``CTRL.ENABLE`` is set and
@@ -52,8 +53,9 @@ Reset of ``aresetn`` alone:
 - The register block returns to its reset values, ``CTRL.ENABLE`` falls, and the AXI4-Lite outputs are low.
 - The cleared enable closes an open epoch by the normal switch to the idle tag. The guard and export of the closed
   epoch run as usual with the lengths copied at its start, and its records and trailer are sent.
-- Later digests are discarded. A BIST request that was crossing to ``clk`` when ``aresetn`` fell is lost, and no
-  request is seen when it rises.
+- After that switch only retired digests within the guard are accepted, and every other digest is discarded. A BIST
+  request that was crossing to ``clk`` when ``aresetn`` fell is lost, and no request is seen when it rises. A BIST run
+  in progress goes on, and its results stay readable.
 
 With both resets, each domain behaves as for its own reset.
 
@@ -110,11 +112,26 @@ Every port except the clocks and resets is on the south edge. ``p`` is the pipe,
      - 2
      - ``clk``
      - epoch tag stamped by the ingress pipe from ``epoch_out``
-   * - ``eg<p>_valid``, ``eg<p>_flow``, ``eg<p>_time``, ``eg<p>_epoch``
+   * - ``eg<p>_valid``
      - in
-     - 1, 16, 32, 2
+     - 1
      - ``clk``
-     - egress digest, same fields; the tag is the one stamped at ingress
+     - egress digest valid, no backpressure
+   * - ``eg<p>_flow``
+     - in
+     - 16
+     - ``clk``
+     - flow index
+   * - ``eg<p>_time``
+     - in
+     - 32
+     - ``clk``
+     - timestamp in ns
+   * - ``eg<p>_epoch``
+     - in
+     - 2
+     - ``clk``
+     - the tag that the packet was stamped with at ingress
    * - ``epoch_out``
      - out
      - 2
@@ -130,53 +147,129 @@ Every port except the clocks and resets is on the south edge. ``p`` is the pipe,
      - 64
      - ``clk``
      - record or trailer
-   * - ``m_axis_tvalid``, ``m_axis_tlast``
+   * - ``m_axis_tvalid``
      - out
-     - 1, 1
+     - 1
      - ``clk``
-     - AXI4-Stream; ``tlast`` marks the trailer
+     - a beat is offered
+   * - ``m_axis_tlast``
+     - out
+     - 1
+     - ``clk``
+     - the beat is an epoch's trailer
    * - ``m_axis_tready``
      - in
      - 1
      - ``clk``
-     - AXI4-Stream
-   * - ``s_axil_awaddr``, ``s_axil_awvalid``, ``s_axil_awready``
-     - in, in, out
-     - 12, 1, 1
-     - ``aclk``
-     - AXI4-Lite write address
-   * - ``s_axil_wdata``, ``s_axil_wstrb``, ``s_axil_wvalid``, ``s_axil_wready``
-     - in, in, in, out
-     - 32, 4, 1, 1
-     - ``aclk``
-     - AXI4-Lite write data
-   * - ``s_axil_bresp``, ``s_axil_bvalid``, ``s_axil_bready``
-     - out, out, in
-     - 2, 1, 1
-     - ``aclk``
-     - AXI4-Lite write response
-   * - ``s_axil_araddr``, ``s_axil_arvalid``, ``s_axil_arready``
-     - in, in, out
-     - 12, 1, 1
-     - ``aclk``
-     - AXI4-Lite read address
-   * - ``s_axil_rdata``, ``s_axil_rresp``, ``s_axil_rvalid``, ``s_axil_rready``
-     - out, out, out, in
-     - 32, 2, 1, 1
-     - ``aclk``
-     - AXI4-Lite read data
-   * - ``scan_en``, ``test_mode``
+     - the DMA takes the beat
+   * - ``s_axil_awaddr``
      - in
-     - 1, 1
+     - 12
+     - ``aclk``
+     - write address
+   * - ``s_axil_awvalid``
+     - in
+     - 1
+     - ``aclk``
+     - write address valid
+   * - ``s_axil_awready``
+     - out
+     - 1
+     - ``aclk``
+     - write address taken
+   * - ``s_axil_wdata``
+     - in
+     - 32
+     - ``aclk``
+     - write data
+   * - ``s_axil_wstrb``
+     - in
+     - 4
+     - ``aclk``
+     - byte lanes to write
+   * - ``s_axil_wvalid``
+     - in
+     - 1
+     - ``aclk``
+     - write data valid
+   * - ``s_axil_wready``
+     - out
+     - 1
+     - ``aclk``
+     - write data taken
+   * - ``s_axil_bresp``
+     - out
+     - 2
+     - ``aclk``
+     - write response, OKAY or SLVERR
+   * - ``s_axil_bvalid``
+     - out
+     - 1
+     - ``aclk``
+     - write response valid
+   * - ``s_axil_bready``
+     - in
+     - 1
+     - ``aclk``
+     - write response taken
+   * - ``s_axil_araddr``
+     - in
+     - 12
+     - ``aclk``
+     - read address
+   * - ``s_axil_arvalid``
+     - in
+     - 1
+     - ``aclk``
+     - read address valid
+   * - ``s_axil_arready``
+     - out
+     - 1
+     - ``aclk``
+     - read address taken
+   * - ``s_axil_rdata``
+     - out
+     - 32
+     - ``aclk``
+     - read data
+   * - ``s_axil_rresp``
+     - out
+     - 2
+     - ``aclk``
+     - read response, OKAY or SLVERR
+   * - ``s_axil_rvalid``
+     - out
+     - 1
+     - ``aclk``
+     - read data valid
+   * - ``s_axil_rready``
+     - in
+     - 1
+     - ``aclk``
+     - read data taken
+   * - ``scan_en``
+     - in
+     - 1
      -
-     - scan shift enable, test mode (holds every clock gate open)
-   * - ``scan_in``, ``scan_out``
-     - in, out
-     - 104, 104
+     - scan shift enable
+   * - ``test_mode``
+     - in
+     - 1
      -
-     - chains 0 to 23 are the top's own; chains ``24 + 20 s`` to ``43 + 20 s`` are slice ``s``
+     - test mode, which holds every clock gate open
+   * - ``scan_in``
+     - in
+     - 104
+     -
+     - chain inputs: 0 to 23 are the top's own chains, ``24 + 20 s`` to ``43 + 20 s`` are slice ``s``
+   * - ``scan_out``
+     - out
+     - 104
+     -
+     - chain outputs, numbered as ``scan_in``
 
-In functional operation ``scan_en`` and ``test_mode`` are 0.
+In functional operation ``scan_en`` and ``test_mode`` are 0. The top's ports have no ``AWPROT`` or ``ARPROT``, and
+``s_axil_awaddr[1:0]`` and ``s_axil_araddr[1:0]`` are not read.
 
 Digests and epochs
 ------------------
@@ -190,35 +283,39 @@ Epoch timer
 Tags count 0, 1, 2, 3 and wrap. Epoch parity is bit 0 of the tag. The timer works on ``tod_ns`` as sampled at each
 edge. It has three phases: idle, open, and the guard after a switch.
 
-- **Open.** Epoch ``E`` opens when ``CTRL.ENABLE`` is set, every slice is ready, no BIST run or clear is in progress,
-  and no guard or export is in progress. ``epoch_out`` then changes to the tag after the current one. The start time of
-  the epoch is the ``tod_ns`` value sampled one edge before the edge that loads the new tag into ``epoch_out``. ``EPOCH_NS`` and
-  ``GUARD_NS`` are copied at that edge and serve epoch ``E`` and the guard after it.
-- **Switch.** When ``(tod_ns - start) mod 2^32 >= EPOCH_NS`` (copied value), the timer switches to the next tag, which
-  opens epoch ``E+1`` if ``CTRL.ENABLE`` is still set and otherwise is the idle tag. A switch waits until the guard and
-  export of the previous epoch are done in every slice. A switch that waits counts one overrun (``OVERRUN_COUNT``).
-  Clearing ``CTRL.ENABLE`` switches at once (subject to the same wait) to the idle tag.
-- **Guard.** After each switch that closes a real epoch, the retired tag is still accepted until the first edge at
-  which ``(tod_ns - switch start) mod 2^32 >= GUARD_NS`` (copied value), where the switch start is the start time
-  recorded at the switch. If the arbiter has not yet taken all four end markers of the previous export by then, the
-  guard is extended until it has. At the end of the guard the export of the retired epoch starts.
+- **Open.** Epoch ``E`` opens when ``CTRL.ENABLE`` is set, every slice is ready, no BIST run, request or clear is in
+  progress, no guard or export is in progress, and the hold after ``rst_n`` has passed. ``epoch_out`` then changes to
+  the tag after the current one. The start time of the epoch is the ``tod_ns`` value sampled one edge before the edge
+  that loads the new tag into ``epoch_out``. ``EPOCH_NS`` and ``GUARD_NS`` are copied at that edge and serve epoch
+  ``E`` and the guard after it.
+- **Switch.** At the first edge whose sampled ``tod_ns`` gives ``(tod_ns - start) mod 2^32 >= EPOCH_NS`` (the copied
+  value), the timer decides to switch, and the next edge loads the next tag. That tag opens epoch ``E+1`` if
+  ``CTRL.ENABLE`` is still set and is the idle tag otherwise. Clearing ``CTRL.ENABLE`` switches to the idle tag in the
+  same way without waiting for ``EPOCH_NS``. A switch waits until the guard and export of the previous epoch are done
+  in every slice, and a switch that waits counts one overrun (``OVERRUN_COUNT``).
+- **Guard.** After each switch that closes a real epoch, the retired tag is still accepted up to and including the first
+  edge whose sampled ``tod_ns`` gives ``(tod_ns - switch start) mod 2^32 >= GUARD_NS`` (the copied value), where the
+  switch start is the start time recorded at the switch. If the arbiter has not yet taken all four end markers of the
+  previous export by then, the guard is extended until it has. At the end of the guard the export of the retired epoch
+  starts.
 - **Idle.** With the idle tag on ``epoch_out`` no digest is accepted except retired ones during a guard. Setting
   ``CTRL.ENABLE`` again opens the tag after the idle one, never the idle tag itself.
 
-After ``rst_n`` the idle tag is 0 and the first epoch opens tag 1, no sooner than ``GUARD_NS`` ns after release.
+After ``rst_n`` the idle tag is 0 and the first epoch opens tag 1, no sooner than ``GUARD_NS`` ns of ``tod_ns`` after
+release.
 
 Acceptance
 ~~~~~~~~~~
 
-A digest sampled at a port edge is judged with the timer's state at that same edge:
+A digest sampled at a port edge is judged with the timer's state as that same edge leaves it:
 
-- accepted if an epoch is open and its tag equals ``epoch_out``;
-- accepted if its tag is the retired tag (``epoch_out - 1`` mod 4) and the guard of that epoch is running;
-- discarded otherwise, including while a slice is not ready.
+- It is accepted if an epoch is open and its tag equals ``epoch_out``.
+- It is accepted if its tag is the retired tag (``epoch_out - 1`` mod 4) and the guard of that epoch is running.
+- It is discarded otherwise, including while a slice is not ready (during its clear and during BIST).
 
 Every sampled digest is counted once, in the accepted or the discarded counter of its slice and side. A digest of the
 new tag sampled at the first edge after ``epoch_out`` changes is accepted into the new epoch. A retired digest sampled
-at the edge at which the guard ends is still accepted; one sampled at the next edge is discarded.
+at the last edge of the guard is still accepted, and one sampled at the next edge is discarded.
 
 Buckets
 ~~~~~~~
@@ -257,12 +354,13 @@ The bucket of a flow ``f`` in row ``r`` is ``h_r(f)``, the XOR of column ``k`` o
 
 An accepted digest updates its bucket in both rows of its side and parity:
 
-- an empty bucket (count 0) takes count 1, sum equal to the rebased time, the digest's flow and a clear flag;
-- otherwise the count increments unless it is 32,767, the sum adds the rebased time, the flow is kept, and the flag is
-  set if the digest's flow differs from the bucket's.
+- An empty bucket (count 0) takes count 1, the rebased time as its sum, the digest's flow and a clear flag.
+- Otherwise the count increments unless it is 32,767, the sum adds the rebased time, the flow is kept, and the flag is
+  set if the digest's flow differs from the bucket's. Once set, the flag stays set.
 
-Digests to one bucket in consecutive cycles, or 2, 3 or 4 cycles apart, or in longer chains, give exactly the
-result of applying them in order. Each slice takes one ingress and one egress digest every cycle without stalling.
+Digests to one bucket in consecutive cycles, or 2, 3 or 4 cycles apart, or in longer chains, give the result of
+applying them one after another in the order in which they were sampled. Each slice takes one ingress and one egress
+digest every cycle without stalling.
 
 Export
 ~~~~~~
@@ -302,7 +400,7 @@ The top divides each record's delay by its count and sends 64-bit records on ``m
    * - 63:48
      - flow
    * - 47:33
-     - count; 32,767 means the bucket saturated, and loss and mean are then not meaningful
+     - count, where 32,767 means that the bucket saturated and that loss and mean are not meaningful
    * - 32:18
      - loss
    * - 17:2
@@ -323,22 +421,46 @@ The top divides each record's delay by its count and sends 64-bit records on ``m
 
 Every export of a real epoch ends with one trailer, also when it has no records. The records of one slice keep their
 sweep order. Records of different slices interleave in an order that is free. Every record of epoch ``E`` and its
-trailer precede every record of epoch ``E+1``. ``m_axis_tvalid`` stays high with stable data until
-``m_axis_tready`` is seen high. The DMA buffer holds 128 beats in its macro, one more at the macro's read port and
-two in the output register, and one entry is always kept for the trailer, so no beat is lost or reordered however
-long ``m_axis_tready`` is low. While the stream is stalled the slices stall their sweeps and the timer counts
-overruns.
+trailer precede every record of epoch ``E+1``. ``m_axis_tvalid`` stays high with stable data until ``m_axis_tready`` is
+seen high. The DMA buffer holds 128 beats in its macro, one more at the macro's read port and two in the output
+register, and one entry is always kept for the trailer, so no beat is lost or reordered however long ``m_axis_tready``
+is low. While the stream is stalled the slices stall their sweeps, and switches that come due wait and count overruns.
 
 Register block
 --------------
 
-AXI4-Lite on ``aclk``, 12-bit byte addresses, 32-bit data. One write and one read are accepted at a time. A write
-takes effect at the ``aclk`` edge that accepts its data, in the byte lanes whose ``wstrb`` bit is set. A read and a
-write of one register accepted at the same edge return the value from before the write. Responses are OKAY, and
-SLVERR for an address that holds no register (the write is then ignored and the read returns 0). Address bits 1:0
-are ignored. A write to a read-only register is ignored and answered OKAY.
+AXI4-Lite on ``aclk``, with 12-bit byte addresses and 32-bit data.
 
-.. list-table::
+.. list-table:: Access rules
+   :header-rows: 1
+
+   * - Item
+     - Rule
+   * - write address
+     - taken when no write is held and no write response is waiting
+   * - write data
+     - taken at an edge after its address, so a write takes at least two ``aclk`` edges
+   * - write effect
+     - at the ``aclk`` edge that takes the data, in the byte lanes whose ``wstrb`` bit is set
+   * - write response
+     - ``bvalid`` rises at the edge that takes the data and stays until ``bready``
+   * - read address
+     - taken when no read response is waiting
+   * - read data
+     - one snapshot of all the register's bits, taken at the edge that takes the address. ``rvalid`` rises at that
+       edge and stays until ``rready``
+   * - outstanding
+     - one write and one read at a time, independent of each other
+   * - response
+     - OKAY, or SLVERR for an address that holds no register. Such a write is ignored, and such a read returns 0
+   * - address bits 1:0
+     - ignored
+   * - read-only register
+     - a write is ignored and answered OKAY
+   * - core reset
+     - ``awready``, ``wready`` and ``arready`` are low while the core reset is active as seen in the ``aclk`` domain
+
+.. list-table:: Register map
    :header-rows: 1
 
    * - Offset
@@ -350,7 +472,7 @@ are ignored. A write to a read-only register is ignored and answered OKAY.
      - ``CTRL``
      - RW
      - 0
-     - bit 0 ``ENABLE``; bit 1 ``BIST_START`` (writing 1 requests a BIST run; reads 0)
+     - control (fields below)
    * - 0x004
      - ``EPOCH_NS``
      - RW
@@ -365,13 +487,12 @@ are ignored. A write to a read-only register is ignored and answered OKAY.
      - ``STATUS``
      - RO
      - 0
-     - bit 0 ``READY`` (every slice ready); bit 1 ``BIST_DONE``; bit 2 ``BIST_FAIL`` (any fail bit);
-       bit 3 ``BIST_REFUSED``; bit 4 ``BIST_BUSY``; bit 5 ``RUNNING`` (an epoch is open)
+     - status (fields below)
    * - 0x010
      - ``BIST_FAIL_LO``
      - RO
      - 0
-     - fail bit of macro ``8 s + k`` of slice ``s`` at bit ``8 s + k``
+     - fail bit of macro ``k`` of slice ``s`` at bit ``8 s + k``
    * - 0x014
      - ``BIST_FAIL_HI``
      - RO
@@ -381,7 +502,7 @@ are ignored. A write to a read-only register is ignored and answered OKAY.
      - ``OVERRUN_COUNT``
      - RO
      - 0
-     - switches that waited for an export
+     - switches that waited for an export, wrapping
    * - 0x01C
      - ``EPOCH_SEQ``
      - RO
@@ -396,44 +517,94 @@ are ignored. A write to a read-only register is ignored and answered OKAY.
      - ``EG_OK(s)``
      - RO
      - 0
-     - egress digests accepted
+     - egress digests accepted, wrapping
    * - 0x108 + 0x20 s
      - ``IG_DROP(s)``
      - RO
      - 0
-     - ingress digests discarded
+     - ingress digests discarded, wrapping
    * - 0x10C + 0x20 s
      - ``EG_DROP(s)``
      - RO
      - 0
-     - egress digests discarded
+     - egress digests discarded, wrapping
    * - 0x110 + 0x20 s
      - ``EXPORT_CYCLES(s)``
      - RO
      - 0
-     - cycles of the last export sweep of slice ``s``: the cycles that its ``exp_done`` was low, less its
-       ``exp_stall`` pulses and less the fixed start delay ``SWEEP_START_DELAY``
+     - cycles of the last export sweep of slice ``s`` in bits 15:0: the cycles that its ``exp_done`` was low, less its
+       ``exp_stall`` pulses and less the fixed start delay ``SWEEP_START_DELAY`` (6). Bits 31:16 read 0
 
-``CTRL``, ``EPOCH_NS`` and ``GUARD_NS`` are reset by ``aresetn``. Every other register lives in the ``clk``
-domain, is reset by ``rst_n`` and is read as one snapshot of all its bits, taken at the ``aclk`` edge that accepts
-the read. A write of ``EPOCH_NS`` or ``GUARD_NS`` that takes effect at the edge of a switch is not seen by
-that switch and serves from the next one.
+Every other address holds no register. ``s`` is 0 to 3, and macro ``k`` of a slice is ``4 side + 2 row + parity``,
+with side 0 for ingress.
 
-Macro ``k`` of a slice is ``4 side + 2 row + parity``, with side 0 for ingress.
+.. list-table:: ``CTRL`` fields
+   :header-rows: 1
+
+   * - Bit
+     - Name
+     - Description
+   * - 0
+     - ``ENABLE``
+     - epochs run while it is set, and clearing it closes the open epoch
+   * - 1
+     - ``BIST_START``
+     - writing 1 requests a BIST run, and the bit reads 0
+   * - 31:2
+     -
+     - read 0, writes ignored
+
+Both fields are in byte lane 0, and a write with ``wstrb[0]`` low leaves ``CTRL`` as it is. A write that sets
+``BIST_START`` also writes ``ENABLE``, so software that requests BIST during traffic keeps bit 0 at its current value.
+
+.. list-table:: ``STATUS`` fields
+   :header-rows: 1
+
+   * - Bit
+     - Name
+     - Description
+   * - 0
+     - ``READY``
+     - every slice is ready
+   * - 1
+     - ``BIST_DONE``
+     - a BIST run has finished
+   * - 2
+     - ``BIST_FAIL``
+     - any fail bit of the last run is set
+   * - 3
+     - ``BIST_REFUSED``
+     - a BIST request was refused since the last accepted one
+   * - 4
+     - ``BIST_BUSY``
+     - a BIST run or the clear after it is in progress
+   * - 5
+     - ``RUNNING``
+     - an epoch is open
+   * - 31:6
+     -
+     - read 0
+
+``CTRL``, ``EPOCH_NS`` and ``GUARD_NS`` are reset by ``aresetn``. Every other register lives in the ``clk`` domain, is
+reset by ``rst_n`` and is read as one snapshot. A write of ``EPOCH_NS`` or ``GUARD_NS`` that takes effect at the edge
+of a switch is not seen by that switch and serves from the next one. A digest sampled at ``clk`` edge ``n`` changes its
+counter at edge ``n + 5``, so a read taken at edge ``n + 6`` or later includes it. ``EXPORT_CYCLES(s)`` changes when a
+sweep of slice ``s`` ends.
 
 BIST
 ----
 
 Writing ``CTRL.BIST_START`` requests a march of all 33 macros. The request is accepted only when no BIST run or clear
-is in progress, no epoch is open, no guard or export is in progress, every slice has finished its export, and the receive buffers, the divider, the DMA
+is in progress, no epoch is open, no guard or export is in progress, and the receive buffers, the divider, the DMA
 buffer and the output register are empty. Otherwise ``STATUS.BIST_REFUSED`` is set and nothing else changes. An
-accepted run clears ``BIST_REFUSED``, ``BIST_DONE`` and the fail bits and sets ``BIST_BUSY``.
+accepted run clears ``BIST_REFUSED``, ``BIST_DONE`` and the fail bits and sets ``BIST_BUSY``. A run accepted while a
+slice is still clearing its macros starts its march once every slice is ready.
 
 The run is March C- with all-zero and all-one words: up (w0); up (r0, w1); up (r1, w0); down (r0, w1); down (r1, w0);
 up (r0). The two parities of the slice macros are marched in turn, each with its own comparisons. When the march and
-the clear that follows it have finished in every slice, ``BIST_BUSY`` falls and ``BIST_DONE`` rises. A macro whose
-read differs from the expected word sets its fail bit. If ``CTRL.ENABLE`` and ``BIST_START`` are written together,
-or the enable is set during a run, the run goes first and the epoch opens after it.
+the clear that follows it have finished in every slice, ``BIST_BUSY`` falls, ``BIST_DONE`` rises and the fail bits
+show the run. A macro whose read differs from the expected word sets its fail bit. Digests that arrive during the run
+are discarded and counted.
 
 Slice ports
 -----------
@@ -455,22 +626,50 @@ Slice ports
      - in
      - 1
      - synchronous reset, active low, from the top's synchronizer through the spine
-   * - ``ig_valid``, ``ig_flow``, ``ig_time``, ``ig_epoch``
+   * - ``ig_valid``
      - in
-     - 1, 16, 32, 2
-     - ingress digest
-   * - ``eg_valid``, ``eg_flow``, ``eg_time``, ``eg_epoch``
+     - 1
+     - ingress digest valid
+   * - ``ig_flow``
      - in
-     - 1, 16, 32, 2
-     - egress digest
+     - 16
+     - ingress flow index
+   * - ``ig_time``
+     - in
+     - 32
+     - ingress timestamp in ns
+   * - ``ig_epoch``
+     - in
+     - 2
+     - ingress tag
+   * - ``eg_valid``
+     - in
+     - 1
+     - egress digest valid
+   * - ``eg_flow``
+     - in
+     - 16
+     - egress flow index
+   * - ``eg_time``
+     - in
+     - 32
+     - egress timestamp in ns
+   * - ``eg_epoch``
+     - in
+     - 2
+     - egress tag
    * - ``ep_tag``
      - in
      - 2
      - tag on ``epoch_out``
-   * - ``ep_base0``, ``ep_base1``
+   * - ``ep_base0``
      - in
-     - 32, 32
-     - start time of the epoch of each parity
+     - 32
+     - start time of the latest epoch of parity 0
+   * - ``ep_base1``
+     - in
+     - 32
+     - start time of the latest epoch of parity 1
    * - ``ep_run``
      - in
      - 1
@@ -490,7 +689,7 @@ Slice ports
    * - ``rec_data``
      - out
      - 76
-     - ``{delay[29:0], loss[14:0], count[14:0], flow[15:0]}``; zero with the marker
+     - ``{delay[29:0], loss[14:0], count[14:0], flow[15:0]}``, zero with the marker
    * - ``rec_last``
      - out
      - 1
@@ -506,15 +705,27 @@ Slice ports
    * - ``exp_done``
      - out
      - 1
-     - level: low from ``exp_start`` until the last zero of the sweep is written
+     - level: low from ``exp_start`` until the last zero of the sweep is written, high after reset
    * - ``exp_stall``
      - out
      - 1
      - one pulse for each sweep cycle stalled on a full export queue
-   * - ``cnt_ig_ok``, ``cnt_eg_ok``, ``cnt_ig_drop``, ``cnt_eg_drop``
+   * - ``cnt_ig_ok``
      - out
-     - 1 each
-     - one pulse for each digest accepted or discarded
+     - 1
+     - one pulse for each ingress digest accepted
+   * - ``cnt_eg_ok``
+     - out
+     - 1
+     - one pulse for each egress digest accepted
+   * - ``cnt_ig_drop``
+     - out
+     - 1
+     - one pulse for each ingress digest discarded
+   * - ``cnt_eg_drop``
+     - out
+     - 1
+     - one pulse for each egress digest discarded
    * - ``bist_en``
      - in
      - 1
@@ -527,20 +738,32 @@ Slice ports
      - out
      - 8
      - sticky fail bit for each macro, cleared when ``bist_en`` rises
-   * - ``scan_en``, ``test_mode``
+   * - ``scan_en``
      - in
-     - 1, 1
-     - scan shift enable, test mode
-   * - ``scan_in``, ``scan_out``
-     - in, out
-     - 20, 20
-     - scan chains
+     - 1
+     - scan shift enable
+   * - ``test_mode``
+     - in
+     - 1
+     - test mode
+   * - ``scan_in``
+     - in
+     - 20
+     - chain inputs
+   * - ``scan_out``
+     - out
+     - 20
+     - chain outputs
 
-Each beat on ``rec_*`` spends one credit. The slice starts with eight credits after reset, and the top returns one
-for each beat that its arbiter takes from the slice's receive buffer, the end marker included. ``bist_cmd`` words
-apply to every macro of the named parity; the write data and the expected read data are a 64-bit word of all
-``wr_data`` or all ``rd_expect`` bits. A command never reads and writes one address in the same cycle. After
-``bist_en`` falls the slice clears its macros and raises ``ready``.
+The slice judges a digest with ``ep_tag``, ``ep_run``, ``ep_late_ok`` and the base of the digest's parity as sampled at
+the same edge, by the rule of Acceptance. Its first sweep read comes ``SWEEP_START_DELAY`` (6) edges after the port
+register sampled the last digest that ``ep_late_ok`` admitted.
+
+Each beat on ``rec_*`` spends one credit. The slice starts with eight credits after reset, and the top returns one for
+each beat that its arbiter takes from the slice's receive buffer, the end marker included. ``bist_cmd`` words apply to
+every macro of the named parity. The write data and the expected read data are a 64-bit word of all ``wr_data`` or all
+``rd_expect`` bits. A command never reads and writes one address in the same cycle. After ``bist_en`` falls the slice
+clears its macros and raises ``ready``.
 
 Requests that meet
 ------------------
@@ -551,23 +774,53 @@ Requests that meet
    * - Case
      - Outcome
    * - digests to one bucket 1, 2, 3 or 4 cycles apart, and chains of them
-     - as if applied one after another in order of arrival
-   * - ingress and egress digests in one cycle
-     - independent: they update different macros
+     - as if applied one after another in the order in which they were sampled
+   * - ingress and egress digests of one slice in one cycle
+     - independent, since they update different macros
    * - a read and a write of one macro address in one cycle
-     - happens when a digest follows another to its bucket by three cycles; the read word is replaced by the
-       forwarded result from W. The sweep, the clear and BIST never read and write one address in one cycle.
-       The macro model returns the inverted word on such a read, so a missing forward shows in simulation
+     - happens when a digest follows another to its bucket by three cycles. The read word is replaced by the
+       forwarded result from W. The sweep, the clear and BIST never read and write one address in one cycle, and the
+       macro model returns the inverted word on such a read, so a missing forward shows in simulation
    * - update against export sweep
      - the sweep starts a fixed number of cycles after ``exp_start``, when every accepted digest of the retired epoch
        has been written, and touches only the retired parity, which no accepted digest can reach until the next switch
-   * - BIST against traffic
-     - a BIST request during an epoch, guard, export or with any record buffered is refused
+   * - records of different slices at the arbiter
+     - one record a cycle in round-robin order. The order between slices is free, and each slice's records keep their
+       order
    * - epoch switch against digests in flight
-     - judged with the timer state at the edge at which the port sampled them (see Acceptance)
-   * - AXI4-Lite read and write of one register together
-     - the read returns the value from before the write
+     - judged with the timer's state at the edge at which the port sampled them (see Acceptance)
+   * - AXI4-Lite write and read of one register taken at the same ``aclk`` edge
+     - the read returns the value from before the write. A read taken at a later edge returns the written value
+   * - AXI4-Lite write and read of different registers at the same edge
+     - independent
+   * - a write of ``CTRL.BIST_START`` and a read of ``STATUS`` taken at the same edge
+     - the read shows ``STATUS`` from before the request. A read taken at a later edge shows the run accepted
+       (``BIST_BUSY``) or refused (``BIST_REFUSED``)
    * - register write meeting the epoch switch
      - the switch copies the value from before the write
-   * - ``CTRL.ENABLE`` and ``BIST_START`` written together
-     - BIST runs first, then the epoch opens
+   * - ``BIST_START`` during traffic (an epoch open, a guard or export running, or records anywhere between the
+       receive buffers and the output register)
+     - refused. ``BIST_REFUSED`` is set, and with ``ENABLE`` written at its current value the epoch, the export and
+       the stream go on as before
+   * - ``BIST_START`` during a BIST run or its clear
+     - refused, and the run goes on
+   * - ``ENABLE`` and ``BIST_START`` written together while idle, or ``ENABLE`` set during a run
+     - BIST runs first, and the epoch opens after the run and its clear
+   * - digests during a BIST run
+     - discarded and counted as discarded
+   * - ``ENABLE`` cleared while the guard or export of the previous epoch is running
+     - the open epoch stays open and accepts its digests until that export has finished in every slice, then closes
+       by the switch to the idle tag with its own guard and export. The wait counts one overrun
+   * - ``ENABLE`` cleared and set again before the closing switch has taken place
+     - the epoch stays open. The overrun counted for the wait stays counted, and a later wait of that epoch's switch
+       counts no second one
+   * - ``ENABLE`` set during the guard or export of a closed epoch
+     - the next epoch opens when that export has finished in every slice and its end markers have been taken
+   * - ``m_axis_tready`` low across an epoch switch
+     - the trailer of the earlier epoch precedes every record of the later one. The later export's sweep starts only
+       after the arbiter has taken all four end markers of the earlier one
+   * - ``aresetn`` during an open epoch
+     - as clearing ``ENABLE``: the epoch closes with its guard and export, with the lengths copied at its start
+   * - ``rst_n`` during an export
+     - the export ends without its trailer, and ``m_axis_tvalid`` falls. The next trailer's sequence number starts
+       again at 0
