@@ -6,8 +6,12 @@ trailer, counter and register against its own scoreboard, which implements the i
 ``model`` run plays the case files that the Python reference model writes (``model/gen_cases.py`` into
 ``tests/cases/``) and compares the stream, slice by slice, with the model's expected beats. The slice is tested where
 it stands, as the four instances ``dut.u_slice0`` to ``dut.u_slice3``, and at its own ports by the slice testbench.
+Each figure below names the commit or build that gave it.
 
-Each run is a plusarg set of design.json. All eleven take about 3 s of simulation together.
+Top-level testbench
+-------------------
+
+Each run is one plusarg set of ``design.json``.
 
 .. list-table::
    :header-rows: 1
@@ -15,43 +19,99 @@ Each run is a plusarg set of design.json. All eleven take about 3 s of simulatio
    * - Run
      - What it checks
    * - ``+test=workload``
-     - all eight digest ports valid every cycle over several epochs; prints ``FIGURE digests_per_cycle`` from the
-       counters and ``FIGURE export_cycles`` from ``EXPORT_CYCLES``; the activity for power
+     - all eight digest ports valid every cycle over several epochs. It prints ``FIGURE digests_per_cycle`` from the
+       counters and ``FIGURE export_cycles`` from ``EXPORT_CYCLES``, and gives the activity for power
    * - ``+test=model``
      - the six model cases: hazards, collisions, loss, rebase (stamps before the base and a ``tod_ns`` wrap), epochs
        (parity reuse, late and discarded egress, wrong tags) and mixed traffic
    * - ``+test=hazards``
      - hits on one bucket 1, 2, 3 and 4 cycles apart and chains of them, on both sides
    * - ``+test=saturation``
-     - one flow above 32,767 packets in an epoch
+     - one flow a slice: far above 32,767 packets in an epoch, above it with egress lost, one below it and at it
    * - ``+test=epochs``
-     - late egress in each of the last cycles of the guard, stamps just before the base, disable and ``aresetn`` alone
-       in mid-epoch with traffic in flight
+     - late egress in each of the last cycles of the guard, stamps just before the base, a disable and ``aresetn``
+       alone in mid-epoch with traffic in flight
    * - ``+test=backpressure``
-     - a sweep that must end behind a blocked stream (see Mutants and coverage), ``m_axis_tready`` low across
-       switches with overruns, a full DMA buffer at the end of an epoch, end markers meeting backpressure, full export
-       queues in every slice, a lone slice streaming one record a cycle
+     - a sweep that must end behind a blocked stream (see Mutants), ``m_axis_tready`` low across switches with
+       overruns, a full DMA buffer at the end of an epoch, end markers meeting backpressure, full export queues in every
+       slice, and a lone slice streaming one record a cycle
    * - ``+test=bist``
-     - the march over AXI4-Lite on all 33 macros, refusals during traffic, during export and with records buffered,
-       ``ENABLE`` and ``BIST_START`` written together
+     - the march over AXI4-Lite on all 33 macros, refusals during an epoch, during an export and with records held in
+       the DMA buffer, digests arriving during the march, and ``ENABLE`` and ``BIST_START`` written together
    * - ``+test=bist_fault +macro_fault``
-     - one stuck read bit in every macro; all 33 fail bits must be set
+     - one stuck read bit in every macro, with all 33 fail bits expected
    * - ``+test=bist_fault +macro_fault=u_bank_p1``
-     - a stuck bit in the parity-1 slice macros alone; exactly their fail bits must be set
+     - a stuck bit in the parity-1 slice macros alone, with their fail bits and no others expected
    * - ``+test=resets``
      - each reset alone in mid-traffic at its minimum length, both together from a random state, a reset in each cycle
        of a register transfer between the clocks, an access in the first cycle after each reset, and old-tag egress
        during the idle hold after ``rst_n``
    * - ``+test=axil``
-     - every register, a read and a write of one register together, an unmapped address, byte strobes, a register
-       write meeting a switch
+     - every register, read and write of one register taken at one edge with the read 0 to 3 ``aclk`` cycles later,
+       unmapped addresses, byte strobes, writes to read-only registers, and a register write meeting a switch
+
+``signoff run signoff/lda_top.toml --only bench -j 2`` on the RTL and testbench of commit ``f0b6870`` passed all
+eleven runs in 1.6 s of simulation (54 s with compilation). The slice's configuration (``signoff/lda_slice.toml``)
+passed the same eleven runs there.
+
+.. list-table:: Results on the RTL and testbench of commit ``f0b6870``
+   :header-rows: 1
+
+   * - Run
+     - Records checked
+     - Trailers
+     - Exports predicted
+   * - ``workload``
+     - 1,800
+     - 5
+     - 5
+   * - ``model``
+     - 2,134
+     - 18
+     - 18
+   * - ``hazards``
+     - 144
+     - 5
+     - 5
+   * - ``saturation``
+     - 8
+     - 1
+     - 1
+   * - ``epochs``
+     - 4,314
+     - 14
+     - 14
+   * - ``backpressure``
+     - 6,142
+     - 15
+     - 15
+   * - ``bist``
+     - 1,600
+     - 7
+     - 7
+   * - ``bist_fault`` (both)
+     - 0
+     - 0
+     - 0
+   * - ``resets``
+     - 1,903
+     - 18
+     - 20
+   * - ``axil``
+     - 740
+     - 4
+     - 4
+
+The workload run printed ``FIGURE digests_per_cycle 8.00`` and ``FIGURE export_cycles 126``, against the targets of 8
+and at most 136. In ``resets`` the scoreboard predicted 20 exports and saw 18 trailers, because a core reset in
+mid-traffic drops the exports in flight from its expectations.
 
 Slice testbench
 ---------------
 
 ``lda_slice_tb`` (``tb/lda_slice_tb.sv``) drives one ``lda_slice`` at its own ports as the spine stations do and
-checks every beat that the slice sends toward the spine. It is an ``[[extra_bench]]`` of ``signoff/lda_slice.toml``,
-so it counts for the slice's coverage and mutants but not at a release. Its two runs take about 0.5 s together.
+checks every beat that the slice sends toward the spine. It is an ``[[extra_bench]]`` of ``signoff/lda_slice.toml``, so
+it counts for the slice's coverage and mutants but not at a release.
 
 ``rst_n`` is held low for 32 cycles, the core reset's minimum length, and ``ready`` must rise 127 to 132 cycles after
 the release. Epochs then follow the epoch timer's rules. A switch loads ``ep_tag`` and the new parity's base in the
@@ -72,7 +132,7 @@ checks the count pulses in every cycle, the end marker (its own beat, zero data,
 (cycles of low ``exp_done`` less ``exp_stall`` pulses and ``SWEEP_START_DELAY``, 120 to 136) and every output during
 reset. A run fails if it checked no record with loss in either parity, or none without loss.
 
-.. list-table::
+.. list-table:: Results at commit ``0d98324``
    :header-rows: 1
 
    * - Run
@@ -90,61 +150,102 @@ reset. A run fails if it checked no record with loss in either parity, or none w
        export, with records queued and credits out, and three more epochs and a close follow.
      - 240 records, 89 with loss, four sweeps of 126 cycles, 458 stalled cycles
 
-The testbench answers the epoch base survivor at the slice (see Mutants and coverage). With bit 22 of ``ep_base1_q``
-stuck at 1, every rebased time of a parity-1 epoch whose base has that bit clear moves by 2^20 units, so the delay of a
-record with loss ``L`` moves by ``L`` x 2^20 modulo 2^30. The check was seen to fail on a copy of the RTL in which the
-port stage loads ``ep_base1_q`` with bit 22 set. ``+test=traffic`` reported 22 mismatches, all in the export of the
-first epoch (base ``0x01234568``), such as ``expected flow 8024 count 14 loss 3 delay 1073741750, seen flow 8024 count
-14 loss 3 delay 3145654``, and ``+test=credits`` reported 43 in its two exports of parity-1 epochs whose base has bit
-22 clear. A copy whose export engine waits one cycle less before its first read failed both runs as well (188 and 119
-errors), because the sweep then reads bucket 0 at the edge at which the egress digest of the last guard cycle is
-written there.
+Both runs took about 0.5 s together. The testbench catches the epoch base survivor of the top at the slice (see
+Mutants). With bit 22 of ``ep_base1_q`` stuck at 1, every rebased time of a parity-1 epoch whose base has that bit clear
+moves by 2^20 units, so the delay of a record with loss ``L`` moves by ``L`` x 2^20 modulo 2^30. The check was seen to
+fail on a copy of the RTL in which the port stage loads ``ep_base1_q`` with bit 22 set. ``+test=traffic`` reported 22
+mismatches, all in the export of the first epoch (base ``0x01234568``), such as ``expected flow 8024 count 14 loss 3
+delay 1073741750, seen flow 8024 count 14 loss 3 delay 3145654``, and ``+test=credits`` reported 43 in its two exports
+of parity-1 epochs whose base has bit 22 clear. A copy whose export engine waits one cycle less before its first read
+failed both runs as well (188 and 119 errors), because the sweep then reads bucket 0 at the edge at which the egress
+digest of the last guard cycle is written there.
 
-Mutants and coverage
+Coverage and mutants
 --------------------
 
-``signoff`` draws the mutants and measures coverage, and both pass at both levels. With ``lda_tb`` and the slice
-testbench, ``signoff run signoff/lda_slice.toml --only bench,mutants,coverage -j 3`` caught 30 of 30 mutants (one more
-proved equivalent) and 20 of 20 in control logic, and covered 100% of the slice's lines and branches. ``lda_tb`` alone
-catches 29 of 30, the figure that binds at a release. The slice testbench alone, run against each mutant of that draw,
-catches 27 of 30 and 16 of 20. It misses six BIST mutants, since it runs no BIST, and the export engine's committed
-count below. The same run for ``lda_top`` caught 29 of 30 and 18 of 20.
+``signoff`` draws the mutants and measures coverage, and both pass at both levels.
 
-The first phase of the backpressure run answers a survivor of the export engine. With bit 1 of its committed count
-stuck at 1, the sweep also stalls when the count is exactly ``EXPORT_QUEUE_DEPTH``, that is when the queue could still
-take the two records of the next index. While records drain, such a stall lasts a few cycles, and ``EXPORT_CYCLES``
-leaves stalled cycles out. The stall lasts until the stream moves only when the queue holds ``EXPORT_QUEUE_DEPTH - 2``
-records behind a full record path. The phase therefore holds ``m_axis_tready`` low and gives slice 0 alone 160
-records, all from buckets below index 112. The path below the slice holds 138 of them: 127 in the DMA buffer, whose
-last entry is kept for the trailer, one read ahead at the macro's read port, two in the output register and eight in
-the receive buffer. The other 22 stay in the export queue, which then has room for every later index, so the sweep
-must reach index 127 with the stream still blocked. 1,500 cycles after the guard, ``EXPORT_CYCLES`` of every slice,
-zero since ``rst_n``, must read 120 to 136. The correct design reads 126. The check was seen to fail on a copy of the
-engine with that bit forced, which read 0, and in the slice's mutant run, where ``test=backpressure`` catches the
-mutant.
+.. list-table::
+   :header-rows: 1
 
-The survivors that remain change no output of ``lda_top``. Each fault was built by hand in a copy of the RTL, in every
-slice when it lies in the slice, and the outputs of ``lda_top`` and the functional outputs of slices 0 and 1 were
-compared with those of the correct design in every cycle of all eleven runs.
+   * - Level
+     - Benches
+     - Mutants caught
+     - In control logic
+     - Lines and branches covered
+     - Commit
+   * - ``lda_top``
+     - ``lda_tb``
+     - 29 of 30
+     - 18 of 20
+     - 99.7% and 99.3%
+     - ``c5f2ff4`` (mutants), ``2a91163`` (coverage)
+   * - ``lda_slice``
+     - ``lda_tb`` and the slice testbench
+     - 30 of 30, one more proved equivalent
+     - 20 of 20
+     - 100% and 100%
+     - ``0d98324``
+   * - ``lda_slice``
+     - ``lda_tb`` alone, the figure that binds at a release
+     - 29 of 30
+     -
+     -
+     - ``c5f2ff4``
+   * - ``lda_slice``
+     - the slice testbench alone, against each mutant of that draw
+     - 27 of 30
+     - 16 of 20
+     -
+     - ``0d98324``
 
-- A fault in bits 2 to 31 of an epoch base register, such as bit 22 stuck at 1 (slice) or bit 21 inverted in
-  ``u_slice1`` (top). A base is loaded only at a switch to a tag of its parity, and a switch waits until the guard of
-  the epoch before, the last one of that parity, has ended. The base is therefore constant while digests of its
-  parity are accepted, and every rebased time of the epoch moves by one multiple of 4 ns, modulo 2^30. The divider
-  gives a mean only when the loss is zero and the count is below 32,767, so the ingress and egress counts are then
-  equal and exact, and the shift cancels in the delay. The slice's own ``rec_data`` does change, in the delay field
-  of records with loss, and the divider drops that field. In the comparison ``rec_data`` differed in 117 beats with
-  bit 22 stuck at 1 and in 145 with bit 21 inverted, each of them a record with loss. ``rec_data`` is not an output
-  of ``lda_top``, so the mutant survives at the top. At the slice, ``+test=traffic`` of the slice testbench catches
-  it. Bits 0 and 1 change the rounding and show in the mean.
-- The arbiter's condition ``!trailer_pending`` in ``marker_ready``. A trailer is pending for the eight stages of the
-  divider after the fourth end marker is taken. The timer starts the next export only after the arbiter has taken all
-  four markers, and a slice sends its end marker after the last index of its sweep, more than 130 cycles later. In
-  the comparison no marker stood at a receive buffer's head while a trailer was pending, and the shortest time from a
-  trailer's token to the next marker was 278 cycles.
-- The BIST controller's condition ``&ready_fell`` in the test that ends its wait for the clear after the march. Every
-  slice holds ``ready`` low from a few cycles after ``bist_en`` rises until its clear has ended, so ``&slice_ready``
-  is false when the wait starts, and ``ready_fell`` is all ones one cycle later.
+The slice testbench alone misses six BIST mutants, since it runs no BIST, and the export engine's committed count
+below.
+
+The first phase of ``+test=backpressure`` answers a survivor of the export engine. With bit 1 of its committed count
+stuck at 1, the sweep also stalls when the count is ``EXPORT_QUEUE_DEPTH``, that is when the queue could still take the
+two records of the next index. While records drain, such a stall lasts a few cycles, and ``EXPORT_CYCLES`` leaves
+stalled cycles out. The stall lasts until the stream moves only when the queue holds ``EXPORT_QUEUE_DEPTH - 2`` records
+behind a full record path. The phase therefore holds ``m_axis_tready`` low and gives slice 0 alone 160 records, all
+from buckets below index 112. The path below the slice holds 138 of them: 127 in the DMA buffer, whose last entry is
+kept for the trailer, one read ahead at the macro's read port, two in the output register and eight in the receive
+buffer. The other 22 stay in the export queue, which then has room for every later index, so the sweep must reach index
+127 with the stream still blocked. 1,500 cycles after the guard, ``EXPORT_CYCLES`` of every slice, zero since
+``rst_n``, must read 120 to 136. The correct design reads 126. The check was seen to fail on a copy of the engine with
+that bit forced, which read 0, and in the slice's mutant run, where ``test=backpressure`` catches the mutant.
+
+Survivors at the top
+~~~~~~~~~~~~~~~~~~~~
+
+Three mutants survive at the top, and none changes an output of ``lda_top``. Each fault was built by hand in a copy of
+the RTL, in every slice when it lies in the slice, and the outputs of ``lda_top`` and the functional outputs of slices 0
+and 1 were compared with those of the correct design in every cycle of all eleven runs (commit ``c5f2ff4``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Why no output of ``lda_top`` changes
+   * - a fault in bits 2 to 31 of an epoch base register, such as bit 22 stuck at 1 (slice) or bit 21 inverted in
+       ``u_slice1`` (top)
+     - A base is loaded only at a switch to a tag of its parity, and a switch waits until the guard of the epoch before,
+       the last one of that parity, has ended. The base is therefore constant while digests of its parity are accepted,
+       and every rebased time of the epoch moves by one multiple of 4 ns, modulo 2^30. The divider gives a mean only
+       when the loss is zero and the count is below 32,767, so the ingress and egress counts are then equal and exact,
+       and the shift cancels in the delay. The slice's ``rec_data`` does change, in the delay field of records with
+       loss, and the divider drops that field. In the comparison ``rec_data`` differed in 117 beats with bit 22 stuck
+       at 1 and in 145 with bit 21 inverted, each of them a record with loss. ``rec_data`` is not an output of
+       ``lda_top``, so the mutant survives there, and ``+test=traffic`` of the slice testbench catches it at the slice.
+       Bits 0 and 1 change the rounding and show in the mean.
+   * - the arbiter's condition ``!trailer_pending`` in ``marker_ready``
+     - A trailer is pending for the eight stages of the divider after the fourth end marker is taken. The timer starts
+       the next export only after the arbiter has taken all four markers, and a slice sends its end marker after the
+       last index of its sweep, more than 130 cycles later. In the comparison no marker stood at a receive buffer's
+       head while a trailer was pending, and the shortest time from a trailer's token to the next marker was 278
+       cycles.
+   * - the BIST controller's condition ``&ready_fell`` in the test that ends its wait for the clear after the march
+     - Every slice holds ``ready`` low from a few cycles after ``bist_en`` rises until its clear has ended, so
+       ``&slice_ready`` is false when the wait starts, and ``ready_fell`` is all ones one cycle later.
 
 The lost reset of the update stage's valid bit in a pipeline changes nothing that lasts, and the slice run proved it
 equivalent. During a reset of at least 32 cycles the bit follows its upstream valid, which is reset, so it clears one
@@ -172,7 +273,8 @@ gives the chain's length. ``SDFHx*`` has only a ``QN`` output, so a chain of odd
 must match the length's parity. Every later bit is compared with the pattern, inverted for an odd length. A chain
 fails when its ``scan_out`` is unknown, when nothing arrives within the window, when any bit differs, or when it holds
 more than 300 flops. The lengths must then add up to the level's scan flops, with a block's flops counted once for
-each instance, and no flop without a scan input may remain.
+each instance, and no flop without a scan input may remain. The fault is made in the netlist that the script writes,
+never in the database, and ``make scan-shift-fault`` passes only when the run fails with the cut chain alone listed.
 
 .. list-table::
    :header-rows: 1
@@ -180,29 +282,48 @@ each instance, and no flop without a scan input may remain.
    * - Command
      - Database
      - Result
-     - Time
+     - Commit
    * - ``make scan-shift-slice``
      - slice, ``3_place.odb``
-     - 20 of 20 chains pass, two of 201 flops, four of 209, five of 210 and nine of 217. All 4,241 scan flops are on
-       the chains.
-     - 27 s
+     - 20 of 20 chains pass, two of 201 flops, four of 209, five of 210 and nine of 217, with all 4,241 scan flops on
+       the chains (27 s)
+     - ``9ec4830``
    * - ``make scan-shift-top``
      - top, ``3_place.odb``, with the slice's ``3_place.odb``
-     - 104 of 104 chains pass. The top's own chain 0 (``aclk``) holds 116 flops, chains 1 to 22 hold 257 or 258 and
-       chain 23 holds 246. The 80 slice chains have the slice's lengths. All 22,981 scan flops are on the chains.
-     - 2 min 49 s
+     - 104 of 104 chains pass. The top's chain 0 (``aclk``) holds 116 flops, chains 1 to 22 hold 257 or 258 and chain
+       23 holds 246. The 80 slice chains have the slice's lengths, and all 22,981 scan flops are on the chains
+       (2 min 49 s)
+     - ``9ec4830``
    * - ``make scan-shift-fault``
      - slice, ``3_place.odb``, with the scan input of the 100th flop of chain 6 left open in the netlist
-     - fails with ``FAIL chain 6: scan_out is x after 320 cycles of 0``, and the other 19 chains pass
-     - 23 s
-   * - ``scripts/scan_shift.py --cut-chain 1`` on the top's ``3_place.odb``
-     - top, with the scan input of the 100th flop of chain 1 left open in the netlist
-     - fails with ``FAIL chain 1: scan_out is x after 320 cycles of 0``, and the other 103 chains pass
-     - 2 min 54 s
+     - fails with ``FAIL chain 6: scan_out is x after 320 cycles of 0``, and the other 19 chains pass (23 s)
+     - ``9ec4830``
+   * - ``scripts/scan_shift.py --cut-chain 1``
+     - top, ``3_place.odb``, with the scan input of the 100th flop of chain 1 left open in the netlist
+     - fails with ``FAIL chain 1: scan_out is x after 320 cycles of 0``, and the other 103 chains pass (2 min 54 s)
+     - ``9ec4830``
+   * - ``make scan-shift-slice``, ``make scan-shift-top``
+     - ``6_final.odb`` of both levels, the top built on the placed slice's views
+     - 20 of 20 slice chains (201 to 217 flops) and 104 of 104 top chains (longest 258 flops) pass, with all 22,981
+       scan flops on the chains
+     - not recorded
+   * - ``make scan-shift-top``
+     - the top built on the routed slice's views, with buffers at its scan ports and beside the slices' ``scan_out``
+       pins
+     - 104 of 104 chains pass
+     - ``32343fb``
+   * - ``make scan-shift-slice``
+     - the slice's ECO, ``6_final.odb``
+     - 20 of 20 chains pass, 201 to 217 flops
+     - build of ``f93b348``
+   * - ``make scan-shift-top``
+     - the top's eco8, ``6_final.odb``, with the slice's ECO
+     - 104 of 104 chains pass
+     - ``85ad98f``
 
-The fault is made in the netlist that the script writes, never in the database. ``make scan-shift-fault`` passes only
-when the run fails with exactly the cut chain listed. The databases default to ``6_final.odb`` where it exists and to
-``3_place.odb`` otherwise, and ``SCAN_SLICE_ODB`` and ``SCAN_TOP_ODB`` name others.
+The final databases hold the clock trees' buffers and the hold buffers on the scan links. The databases default to
+``6_final.odb`` of each level's product where it exists and to ``3_place.odb`` otherwise, and ``SCAN_SLICE_ODB`` and
+``SCAN_TOP_ODB`` name others.
 
 Four-state simulation
 ---------------------
@@ -242,8 +363,9 @@ cycles.
 
 The run fails on any unknown bit, on a register access that is not answered within 200 ``aclk`` cycles, and when no
 record or trailer reaches ``m_axis``. ``scan_out`` is not checked in ``func``, because it shows the last flop of each
-chain, which may be an unreset datapath register. In the RTL an unknown ``if`` condition takes the ``else`` branch, which
-can hide an unknown. The netlist runs have no such optimism.
+chain, which may be an unreset datapath register. In the RTL an unknown ``if`` condition takes the ``else`` branch,
+which can hide an unknown. The netlist runs have no such optimism. ``make four-state-fault`` passes only when the run
+fails with an unknown ``s_axil_*`` output.
 
 .. list-table::
    :header-rows: 1
@@ -251,51 +373,104 @@ can hide an unknown. The netlist runs have no such optimism.
    * - Command
      - Design
      - Result
-     - Time
+     - Commit
    * - ``make four-state``
      - RTL
      - pass with no unknown bit, after 669 digests, 120 cycles of slice records, 114 beats with 2 trailers and 15
-       register reads
-     - 1 s
+       register reads (1 s)
+     - ``f0b6870``
    * - ``make four-state-netlist``
      - synthesized top (``1_2_yosys.v``) with the synthesized slice
-     - pass, with the same figures
-     - 39 s
+     - pass, with the same figures (39 s)
+     - ``9ec4830``
    * - ``make four-state-layout``
      - top's ``3_place.odb`` with the slice's ``3_place.odb``, both with their scan flops
+     - pass, with the same figures (61 s)
+     - ``9ec4830``
+   * - ``make four-state-layout``
+     - ``6_final.odb`` of both levels, the top built on the placed slice's views
      - pass, with the same figures
-     - 61 s
+     - not recorded
+   * - ``make four-state-layout``
+     - the top built on the routed slice's views
+     - pass (669 digests, 120 slice records, 114 stream beats, 2 trailers)
+     - ``32343fb``
+   * - ``make four-state-layout``
+     - the top's eco8 with the slice's ECO
+     - pass
+     - ``85ad98f``
    * - ``make four-state-fault``
      - RTL, ``aresetn`` left out
-     - fails with ``s_axil_bvalid`` and ``s_axil_rvalid`` unknown from cycle 17, 8,231 unknown samples in all
-     - 1 s
+     - fails with ``s_axil_bvalid``, ``s_axil_bresp``, ``s_axil_rvalid`` and ``s_axil_rresp`` unknown from cycle 17,
+       8,231 unknown samples in all
+     - ``f0b6870``
    * - ``scripts/four_state.py --omit-reset rst_n`` on the synthesized netlists
      - ``rst_n`` left out
      - fails with ``epoch_out``, ``m_axis_tvalid`` and the slices' outputs unknown from cycle 33, 31,554 unknown
-       samples in all
-     - 58 s
-
-``make four-state-fault`` passes only when the run fails with an unknown ``s_axil_*`` output.
-
-On the routed databases (``6_final.odb`` of both levels, the top's built on the placed slice's views),
-``make four-state-layout`` passed with no unknown bit and the same figures, ``make scan-shift-slice`` passed 20 of 20
-chains (201 to 217 flops) and ``make scan-shift-top`` passed 104 of 104 (longest 258 flops), with all 22,981 scan
-flops of the top and its four slices on the chains. The clock trees' buffers and the hold buffers on the scan links
-are in these netlists. On the top built on the routed slice's views (commit ``32343fb``), with buffers at its scan
-ports and beside the slices' ``scan_out`` pins, ``make scan-shift-top`` again passed 104 of 104 chains and ``make
-four-state-layout`` found no unknown control output (669 digests, 120 slice records, 114 stream beats, 2 trailers).
+       samples in all (58 s)
+     - ``9ec4830``
 
 Netlist simulation
 ------------------
 
 The sign-off ``gatesim`` check runs all eleven testbench runs on the synthesized and the final netlists of each level,
-from three random start states and from all ones: at the top with the slices as RTL, at the slice with the slice's
-netlist inside the top's RTL. All passed in the whole sign-off runs recorded in ``runs/signoff.csv``, including the
-march test started over AXI4-Lite (``+test=bist``) and both fault runs. At the top the final netlist is the one built
-on the routed slice's views (commit ``32343fb``).
+from three random start states and from all ones: at the top with the slices as RTL, and at the slice with the slice's
+netlist inside the top's RTL. It passed in the whole sign-off runs whose figures ``runs/signoff.csv`` records, which
+include the march test started over AXI4-Lite (``+test=bist``) and both fault runs: the slice's ECO at commit
+``81e841c`` (build of ``f93b348``) and the top's eco8 at commit ``85ad98f``. The slice's whole sign-off passed again at
+commit ``989874f``, with the slice testbench among its benches.
 
-Not run yet
+Flat timing
 -----------
 
-The review's rule that no update and sweep use one macro port in the same cycle cannot be asserted from the ports; it
-rests on the late-egress cases of ``+test=epochs`` and ``+test=model``.
+``make flat-sta`` times ``lda_top`` with its four slices flat in OpenSTA, in all three modes at the slow and fast
+corners, with each level's extracted SPEF. Its method, its items and the runs before eco8 are given in the project
+checks document, section Flat timing. On the views of the whole sign-off runs of the top after eco8 (commit ``85ad98f``)
+and of the slice after its ECO, it gave these figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup WNS (ps)
+     - Hold WNS (ps)
+     - Hold TNS (ps)
+   * - ``func``, ``bist``
+     - slow
+     - +11.3
+     - -2.4 (1 endpoint)
+     - -2.4
+   * - ``func``, ``bist``
+     - fast
+     - +194.6
+     - -1.5 (24 endpoints)
+     - -17.2
+   * - ``shift``
+     - slow
+     - +724.8
+     - +14.3
+     - 0
+   * - ``shift``
+     - fast
+     - +787.0
+     - +3.8
+     - 0
+
+No path from a register misses hold. The slow corner's miss is the input ``eg3_time[17]`` into
+``g_pipe[3].u_eg_input.out_time[17]``, and the fast corner's are 24 registers of ``u_stream_out`` behind
+``m_axis_tready``. The flat port budgets count from the mean clock arrival of every register of the flat design, slices
+included, while the top's own sign-off counts them from its own registers and meets hold at every input. These misses
+stand open in ``signoff/pending`` as ``flat_sta_func_*_hold`` and ``flat_sta_bist_*_hold``. On eco5 (commit
+``49ab60d``) the same run read -47.8 ps at the slow corner and -15.6 ps at the fast one.
+
+Not run
+-------
+
+- No assertion checks that an update and the sweep never use one macro port in the same cycle. The rule rests on the
+  late-egress cases of ``+test=epochs`` and ``+test=model`` and on the slice testbench's last-cycle egress.
+- The slice testbench runs no BIST, and it does not count at a release.
+- ``make signoff`` and ``make handoff`` from a clean checkout have not run to their end on the ECO products of both
+  levels. Clean clones rebuilt the slice to its whole sign-off and built the top through ``eco2``.
+- The scan shift and four-state simulations use the PDK's zero-delay models, so they check connectivity and reset
+  values, not timing. The slice's netlist stands for all four instances at the top.
