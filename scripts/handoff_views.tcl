@@ -1,27 +1,32 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/6_final.odb
-read_spef $::env(RESULTS_DIR)/6_final.spef
+set product $::env(HANDOFF_SOURCE)
+read_db $product/6_final.odb
 
 set level $::env(DESIGN_NAME)
-# the routed layout has its trees, so port budgets count from the registers' mean clock arrival
-set ::clock_tree_built 1
 set out $::env(HANDOFF_DIR)
-file mkdir $out
+set task $::env(HANDOFF_TASK)
+
+# netlist and physical view
+if {$task eq "netlist"} {
+  write_verilog $out/$level.v
+  exit
+}
+if {$task eq "lef"} {
+  write_abstract_lef -bloat_occupied_layers $out/$level.lef
+  exit
+}
+
+# the routed layout has its trees, so port budgets count from the registers' mean clock arrival
+read_spef $product/6_final.spef
+set ::clock_tree_built 1
 
 # one mode's constraints, written out resolved so that they stand without the project's scripts
-if {$::env(HANDOFF_TASK) eq "sdc"} {
+if {$task eq "sdc"} {
   set mode $::env(HANDOFF_MODE)
   source constraints/$level/$mode.sdc
   set_propagated_clock [all_clocks]
   write_sdc -no_timestamp $out/${level}_$mode.sdc
-  exit
-}
-
-# netlist and physical view, once
-if {$::env(HANDOFF_TASK) eq "netlist"} {
-  write_verilog $out/$level.v
-  write_abstract_lef -bloat_occupied_layers $out/$level.lef
   exit
 }
 
