@@ -1,48 +1,86 @@
 Integration notes
 =================
 
-``lda_top`` is delivered as one hard block with the four ``lda_slice`` partitions and the DMA buffer macro placed
-inside it. Chip integration places the block with its south edge against the pipe cluster, connects the signal pins
-along that edge, brings the clocks and resets to the west edge, and feeds the supply through bumps onto the block's M9
-straps. The block routes signals on M1 to M7 and uses M8 and M9 for power only.
+``lda_top`` is delivered as one hard block that contains the four ``lda_slice`` partitions and the DMA buffer macro.
+Chip integration places it with its south edge against the pipe cluster. Every signal port except the clocks and resets
+is on the south edge, the clocks and resets enter on the west edge, and the supply is fed through bumps onto the block's
+M9 straps. The block routes signals on M1 to M7 and uses M8 and M9 for power only. Its LEF abstract blocks M1 to M9 from
+the die's origin to the north-east corner of its core, so no wire of the parent may cross it.
 
-Outline
--------
+The slice is handed off as well, as the block that the top places four times. Its views are needed for flat timing and
+LVS of the hierarchy. The ports, registers and behaviour of both levels are given in the interface specification, and
+what a port does is not repeated here.
 
-The core is derived at the floorplan from the synthesized area at 52% utilization and 1.3:1, with every slice counted
-at its outline (123.12 x 82.62 um in the slice's first abstract). A margin of 2.16 um surrounds the core. The figures
-below are from a placement on that abstract, and move with the synthesized area and the slice outline.
+Outline and placement
+---------------------
+
+The top's core is derived from its synthesized area at 52% utilization and 1.3:1, with each slice counted at its
+outline, and a margin of 2.16 um surrounds it. The slice's outline is its core of 123.12 x 82.08 um (2,280 sites by 304
+rows) with one row of margin north and south, which keeps the vias of the outer supply rails inside the outline.
 
 .. list-table::
    :header-rows: 1
 
-   * - Item
-     - Size (um)
-   * - die
-     - 337.49 x 260.59
-   * - core
-     - 333.13 x 256.23, origin at (2.16, 2.16)
-   * - spine between the slice columns
-     - 86.89
-   * - south band below the lower slices
-     - 86.40
-   * - channel between the lower and upper slice of a column
-     - 3.78
+   * - Level
+     - Die (um)
+     - Core (um)
+   * - ``lda_top``
+     - 337.485 x 260.591
+     - 333.126 x 256.23, origin at (2.16, 2.16)
+   * - ``lda_slice``
+     - 123.12 x 82.62
+     - 123.12 x 82.08, origin at (0, 0.27)
 
-Slices 0 and 2 stand against the west core edge in orientation R0, and slices 1 and 3 against the east core edge in
-MY, so that every slice's pins face the spine. Slices 0 and 1 form the lower pair. A slice's origin must lie on a multiple of 2.16 um for its M2 and
-M4 pins to meet the top's tracks, so the upper pair stands within 2.16 um of the north core edge and the channel is the
-least gap that keeps the lower pair on that grid. The channel lies inside the row halos of both slices, holds no row and
-carries no signal, since no slice has pins on its north or south edge. The DMA buffer macro (``u_dma_buffer.u_sram.u_macro``) stands upright in the south band, 8.64 um above
-the core edge, centred over the ``m_axis_tdata`` pins, with its pin edge facing west toward the divider.
+The slices take the upper part of the top's core in two columns, against the west and east core edges, with the spine
+between them. Slices 0 and 1 form the lower pair. Every slice's pin edge faces the spine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Orientation
+     - Origin (um)
+     - Pin edge
+   * - ``u_slice0``
+     - R0
+     - (2.16, 88.56)
+     - east
+   * - ``u_slice1``
+     - MY
+     - (212.166, 88.56)
+     - west
+   * - ``u_slice2``
+     - R0
+     - (2.16, 174.96)
+     - east
+   * - ``u_slice3``
+     - MY
+     - (212.166, 174.96)
+     - west
+   * - ``u_dma_buffer.u_sram.u_macro``
+     - R0
+     - (186.98, 10.83)
+     - west
+
+This leaves a spine of 86.89 um between the columns and a south band of 86.40 um below the lower pair, which holds the
+digest input registers, the record path, the epoch timer, the register block and the BIST controller. A slice's origin
+lies on a multiple of 2.16 um, so that its M2 and M4 pins meet the top's tracks. The upper pair therefore stands 0.81 um
+below the north core edge, and the channel between the lower and the upper slice of a column is 3.78 um, the least gap
+that keeps the lower pair on that grid. The channel lies inside the row halos of both slices, holds no row and carries
+no signal, since no slice has pins on its north or south edge. The DMA buffer macro stands upright in the south band,
+8.67 um above the core edge, beside the ``m_axis_tdata`` pins, with its pin edge facing the divider.
 
 Pins
 ----
 
-Every signal port except ``clk``, ``aclk``, ``rst_n`` and ``aresetn`` is on the south edge, spread evenly from 2 um
-inside the west die corner to 2 um inside the east one, and alternating between M5 and M7 on their own tracks. The
-committed pin-order file lists them one bit a line from west to east, and the floorplan reads it. Within each bus bit 0
-is westmost.
+South edge
+~~~~~~~~~~
+
+Every signal port except ``clk``, ``aclk``, ``rst_n`` and ``aresetn`` is on the south edge. The pins are spread evenly
+from 2 um inside the west die corner to 2 um inside the east one, one every 0.404 um, each snapped to a track of its
+layer, and they alternate between M5 and M7. Their order is the pipe cluster's, and it is committed as
+``flow/lda_top/south_pins.txt``, one bit a line from west to east, which ``flow/lda_top/pin_order.py`` generates from
+the scan chain count in the RTL package and the floorplan reads. Within each bus bit 0 is westmost.
 
 .. list-table:: South edge, west to east
    :header-rows: 1
@@ -50,45 +88,174 @@ is westmost.
    * - Group
      - Ports
      - Pins
-   * - pipe 0 to pipe 3, in turn
-     - ``ig<p>_valid``, ``ig<p>_flow``, ``ig<p>_time``, ``ig<p>_epoch``, then the same for ``eg<p>``
-     - 408
+     - Span (um)
+   * - pipe 0
+     - ``ig0_valid``, ``ig0_flow``, ``ig0_time``, ``ig0_epoch``, then the same for ``eg0``
+     - 102
+     - 2.2 to 43.0
+   * - pipe 1
+     - the same for ``ig1`` and ``eg1``
+     - 102
+     - 43.5 to 84.2
+   * - pipe 2
+     - the same for ``ig2`` and ``eg2``
+     - 102
+     - 84.7 to 125.5
+   * - pipe 3
+     - the same for ``ig3`` and ``eg3``
+     - 102
+     - 125.9 to 166.7
    * - epoch and time
      - ``epoch_out``, ``tod_ns``
      - 34
+     - 167.1 to 180.5
    * - record stream
      - ``m_axis_tdata``, ``m_axis_tvalid``, ``m_axis_tlast``, ``m_axis_tready``
      - 67
+     - 180.9 to 207.6
    * - register port
      - ``s_axil_*`` in the order aw, w, b, ar, r
      - 106
+     - 208.0 to 250.4
    * - test
      - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
      - 210
+     - 250.8 to 335.3
    * - total
      -
      - 825
+     -
 
-The clocks and resets are on the west edge on M6, 2 um apart from north to south in the order ``clk``, ``aclk``,
-``rst_n``, ``aresetn``, at the middle of the south band, where the register block and the reset synchronizers sit.
+West edge
+~~~~~~~~~
 
-Clocks and resets
------------------
+The clocks and resets are on M6 at the west edge, level with the middle of the south band, where the register block and
+the reset synchronizers sit.
 
-``clk`` runs at 889 ps. ``aclk`` runs at 1,778 ps from the same source, and its rising edges must arrive at the block's
-pin together with every other rising edge of ``clk``. Every transfer between the two is a timed path, and the block
-balances their trees against each other, so the two pins must be driven with no skew beyond the budgets below. In scan
-shift both clocks run at 10 ns.
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Height (um)
+   * - ``clk``
+     - 48.78
+   * - ``aclk``
+     - 46.74
+   * - ``rst_n``
+     - 44.75
+   * - ``aresetn``
+     - 42.77
+
+Slice pin edge
+~~~~~~~~~~~~~~
+
+All 329 slice pins, ``clk`` included, are on the edge that faces the spine (east at R0), on M2 and M4. Their order is
+committed as ``flow/lda_slice/pin_order.txt``, one bit a line from north to south, and the slice's floorplan reads it
+and fails if it misses or repeats a port. MY mirrors the slice about its vertical axis only, so slices 1 and 3 keep the
+same north to south order on their west edge. The digest and record pins stand level with the slice's corridor (33.9 to
+48.8 um), with the epoch bases beside them.
+
+.. list-table:: Slice pin edge, north to south, heights in the slice at R0
+   :header-rows: 1
+
+   * - Group
+     - Ports
+     - Pins
+     - Span (um)
+   * - BIST
+     - ``bist_fail``, ``bist_cmd``, ``bist_en``
+     - 28
+     - 69.0 to 61.6
+   * - reset and epoch control
+     - ``rst_n``, ``exp_start``, ``ep_run``, ``ep_late_ok``, ``ep_tag``, ``ep_base1``
+     - 38
+     - 61.4 to 51.3
+   * - ingress digest
+     - ``ig_valid``, ``ig_epoch``, ``ig_flow``, ``ig_time``
+     - 51
+     - 51.3 to 46.8
+   * - clock
+     - ``clk``
+     - 1
+     - 46.65
+   * - egress digest and base
+     - ``eg_valid``, ``eg_epoch``, ``eg_flow``, ``eg_time``, ``ep_base0``
+     - 83
+     - 46.6 to 39.2
+   * - export
+     - ``rec_credit``, ``rec_valid``, ``rec_last``, ``rec_data``
+     - 79
+     - 39.1 to 32.1
+   * - status
+     - ``ready``, ``exp_done``, ``exp_stall``, ``cnt_*``
+     - 7
+     - 31.7 to 30.1
+   * - test
+     - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - 42
+     - 29.7 to 18.8
+
+Clocks
+------
+
+``clk`` runs at 889 ps and ``aclk`` at 1,778 ps, divided by two from the same source. The block's constraints take both
+as ideal at their pins with a common origin, so the rising edge of ``aclk`` must arrive at its pin together with every
+other rising edge of ``clk``. Every transfer between the two domains is a timed synchronous path, and the block balances
+its ``aclk`` tree against its ``clk`` tree. Skew between the two pins takes from the setup uncertainty of 25 ps and the
+hold uncertainty of 8 ps, which are all the margin that the block's sign-off keeps for it. In scan shift both clocks run
+at 10 ns.
+
+``clk`` enters at the west edge and drives the register tree of the top's own logic and a feed to each slice's ``clk``
+pin. The DMA buffer macro's clock pins hang on the register tree through a buffer of their own. Each slice feed is a
+chain of tree buffers along the channel south of the slices and up the spine, with a repeater halfway along its last
+stage so that the slice's pin sees a sharp edge. A feed is timed so that the slice's pin arrival plus the latency that
+the slice's view carries comes level with the top's registers, and the root of the register tree is delayed until the
+latest feed meets it. The slice's Liberty views hold scalar arcs taken with an ideal edge at its ``clk`` pin. A slow
+edge at that pin delays the slice's own root buffer, which the views do not show, so a parent that times a slice by its
+views must drive its ``clk`` pin with a sharp edge from a buffer near it, or keep hold margin at the slice's inputs and
+check the result with flat timing (``make flat-sta``).
+
+Every port budget counts from the mean clock arrival at the block's registers, not from the ``clk`` pin. The parent must
+therefore see the block's registers at the pin's edge plus the block's insertion delay. A parent that times the block by
+its Liberty views gets this from the views, whose arcs carry the block's own clock latency. A parent that works from the
+budgets alone must clock the registers that face the block at the block's mean register arrival, or move the budgets by
+the difference. The insertion delay of the current build is given under Figures of the current build.
+
+Resets
+------
 
 ``rst_n`` and ``aresetn`` are asynchronous and active low. Each reaches only its own two-stage synchronizer
 (``u_rst_sync`` in the ``clk`` domain, ``u_aresetn_sync`` in the ``aclk`` domain), and the path from the pin to the
-first stage is held to 889 ps. The minimum reset lengths are those of the interface specification.
+first stage is held to 889 ps, with no hold requirement. Both assertion and release take effect at the second edge of
+the domain's clock after the pin changes, and every functional register then resets synchronously, so the clock of a
+domain must run throughout its reset. The core reset reaches the slices through the spine stations as a synchronous
+signal on their ``rst_n`` pins, which are timed like any other slice input.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Domain
+     - Minimum low time
+   * - ``rst_n``
+     - ``clk``: slices, spine, epoch timer, record path, counters, BIST controller
+     - 32 ``clk`` cycles
+   * - ``aresetn``
+     - ``aclk``: register block
+     - 8 ``aclk`` cycles
+
+The minimum lengths cover the synchronizer, the spine stations, the slice pipelines and the credit loop, as the
+specification derives in its section Resets. What each reset does alone and together is given in the interface
+specification, section Clocks and resets. After ``rst_n`` the slices clear their macros for 128 cycles before
+``STATUS.READY`` rises, and the AXI4-Lite ready outputs stay low while the core reset is active.
 
 Port budgets
 ------------
 
-Each budget is the part of the cycle that is spent outside the block, counted from the mean clock arrival at the
-block's registers. Inputs are driven by ``BUFx2_ASAP7_75t_R``.
+Each budget is the part of the cycle that is spent outside the block, counted from the mean clock arrival at the block's
+registers. The block's sign-off drives every input from ``BUFx2_ASAP7_75t_R`` and loads every output with the
+capacitance below. The functional budgets apply in ``func`` and ``bist``, and the scan budgets in ``shift``. Every
+minimum delay is 0 ps.
 
 .. list-table::
    :header-rows: 1
@@ -123,106 +290,297 @@ block's registers. Inputs are driven by ``BUFx2_ASAP7_75t_R``.
      - 800
      - 800
      - 6
-   * - ``scan_in``, ``scan_out`` (shift only)
+   * - ``scan_in``, ``scan_out``
      - ``clk`` at 10 ns
      - 3,000
      - 3,000
      - 4
 
-The block's own sign-off counts these budgets from its own registers, where the slices enter as timing views. Flat
-timing of the whole block counts them from the mean over every register, the slices' included; on the top after eco5
-that reference stood 57.7 ps before the top's own at SS and 25.6 ps before it at FF. From eco6 the top's hold repair
-at the digest, time-of-day and scan inputs works against the flat reference, so the block meets hold at those inputs
-counted either way; ``m_axis_tready``, whose paths have little setup slack at SS, is repaired against the flat
-reference without the hold margin (``runs/top_eco.rst``, round 8). A parent that budgets the inputs from its own clock
-at the block's pin should take the flat figures.
+The block's own sign-off counts these budgets from the top's registers, with the slices entering as timing views. Flat
+timing of the whole block counts them from the mean over every register, the slices' included. The two references differ
+while the slices' registers are not level with the top's, and the block's hold repair at its digest, time-of-day, scan
+and ``m_axis_tready`` inputs works against the flat reference. Where the two differ, flat timing is the closer model of
+the block inside a chip, whose timing sees the clock arrival of every register.
 
 Slice budgets
 -------------
 
-Every slice port is driven by a register of the spine station of its pipe (``g_pipe[p].u_station``) and every slice
-output is captured by a station register, so a slice budget covers one register's clock-to-output and the wire across
-the spine. The station of each pipe is meant to stand in the spine at the height of its slice pair.
+Every slice input is driven by a register of the spine station of its pipe (``g_pipe[p].u_station``) and every slice
+output is captured by one. A slice budget therefore covers one station register and the wire between it and the slice's
+pin, and the slice keeps the rest of the cycle for the path between its pin and its port register. The station registers
+are placed by the timing-driven placer with no region of their own, so the wire share below holds only where the placer
+puts them near the slice.
 
 .. list-table::
    :header-rows: 1
 
-   * - Direction
-     - Outside the slice, max (ps)
-     - Outside the slice, min (ps)
-   * - slice inputs
+   * - Slice ports
+     - Station's share (ps)
+     - Maximum delay (ps)
+     - Minimum delay (ps)
+     - Left inside the slice (ps)
+   * - inputs
+     - 250: clock to output 130, buffer and wire 80, clock arrival margin between the levels 40
      - 350
      - 40
-   * - slice outputs
+     - 514
+   * - outputs
+     - 170: buffer and wire 80, station setup 50, clock arrival margin 40
      - 350
      - 0
+     - 514
 
-The slice keeps 889 - 350 = 539 ps for the path from its pin into its port register, less the uncertainty of 25 ps.
-After placement the longest arrival at a slice input is 328 ps (into ``u_slice1/eg_time[30]``), which leaves only
-22 ps of the input budget, because the placer puts some station registers between the south input registers and the
-slices rather than at the slice pair's height.
+The 350 ps cover the station's share with 100 ps to spare on inputs and 180 ps on outputs. The slice keeps the period
+less the budget and the setup uncertainty of 25 ps. The minimum input delay stays below the station's fastest clock to
+output, about 54 ps at the fast corner with derate. The budgets count from the mean clock arrival at the slice's
+registers, they are the values of the slice's constraints, and hold across the boundary is judged in flat timing.
 
-The slice's sign-off drives its inputs from a BUFx2, and its views give the input pins no slew limit. In the top the
-``ep_base`` broadcasts, one spine driver to all four slices, reached the slices' pins with up to 616 ps at SS on eco5,
-168 pins over the library's 320 ps. eco6 buffers the nets whose slice pins were over 288 ps, 90% of that limit. On
-eco8's sign-off extraction 17 slice input pins are over 288 ps at SS and 4 at FF; the 4 over 320 ps, all at SS, are
-slice scan inputs (worst 335 ps at ``u_slice3/scan_in[5]``), which toggle only in shift at 10 ns
-(``runs/top_eco.rst``, round 8).
-
-Scan
-----
-
-The scan ports carry 104 chains, each of at most 300 flops and each in one clock domain. Both clocks run at 10 ns in
-shift, with ``scan_en`` and ``test_mode`` high and the functional inputs held still. The shift mode's constraints hold
-the ``ig*_valid`` and ``eg*_valid`` inputs high and the other functional inputs low: the clock gates pass the clock
-with ``test_mode`` high whatever their enables, but the timer takes a gate whose enable is held low as shut.
-
-.. list-table::
-   :header-rows: 1
-
-   * - ``scan_in`` / ``scan_out`` bits
-     - Chains
-   * - 0 to 23
-     - the top's own logic
-   * - 24 + 20 s to 43 + 20 s
-     - chains 0 to 19 of slice ``s``, through a buffer at each port and at each slice ``scan_out`` pin
-
-The top's own chains are stitched by the flow after global placement, one chain of ``aclk`` flops (116) and 23 of
-``clk`` flops (246 to 258). In the RTL ``scan_out[23:0]`` is tied low and ``scan_in[23:0]`` is unread until then.
+The slice's sign-off drives its inputs from a BUFx2, and its views give the input pins no transition limit. A parent
+must keep every slice input under the library's 320 ps at the slow corner itself. A net that feeds the same port of
+several slices, such as the ``ep_base`` broadcasts, needs a driver sized for all of them.
 
 Power
 -----
 
-The block has one supply pair, VDD and VSS. Its supply pins are the M9 straps, 1.9 um wide, with a VDD and a VSS strap
-in every 5.8 um starting 2.7 um inside the core's west edge, running the full core height. The standard cell rows have
-M1 and M2 rails joined by via stacks to M5 straps 0.12 um wide, a VDD and a VSS strap in every 10.8 um. M8 straps
-1.7 um wide, a VDD and a VSS strap in every 5.4 um, run east-west over the rows, the slices and the DMA buffer macro;
-they join the M5 straps, the slices' M5 supply pins and the M5 straps that cross the macro's M4 pins through stacks of
-eight rows of cuts, and the M9 straps of their net at every crossing. M8 and M9 carry no signal.
+The block has one supply pair, VDD and VSS, and no other supply pin.
 
-Chip integration feeds the straps from bumps of 16 um at a pitch of 32.4 um for each net, with the VSS array shifted
-by half a pitch in both directions. The drop check takes these bumps as feed points on the straps under each pad, in
-steps of 4 um. The list is generated from the floorplan database into ``flow/lda_top/bumps.toml``. The top's share of
-the static drop limit is 2.25%, because the slices' 0.75% adds to it.
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Layer
+     - Shapes
+     - Role
+   * - ``lda_top``
+     - M9
+     - straps 1.9 um wide, a VDD and a VSS strap in every 5.8 um, the first centred 2.7 um inside the core's west
+       edge, over the full core height
+     - supply pins, fed from the bumps
+   * - ``lda_top``
+     - M8
+     - straps 1.7 um wide, a VDD and a VSS strap in every 5.4 um, east to west over the rows, the slices and the DMA
+       buffer macro
+     - join the M9 straps of their net at every crossing, and the M5 straps and the slices' M5 pins through stacks
+       of eight rows of cuts
+   * - ``lda_top``
+     - M5
+     - straps 0.12 um wide, a pair in every 10.8 um, and a pair in every 1.08 um across the DMA buffer macro
+     - join the rows, and the macro's M4 supply pins
+   * - ``lda_top``, ``lda_slice``
+     - M1, M2
+     - rails on every row
+     -
+   * - ``lda_slice``
+     - M5
+     - straps 0.12 um wide, 0.072 um apart, a pair in every 5.4 um over the full height, and a pair at each channel edge
+       that faces a macro
+     - supply pins, and join the macros' M4 supply pins
+
+M8 and M9 carry no signal. Chip integration feeds the M9 straps from bumps of 16 um at a pitch of 32.4 um for each net,
+VDD from (10.26, 10.26) um and VSS shifted by half a pitch in both directions. The drop check takes these bumps as feed
+points on the straps under each pad, one every 4 um. The list is generated from the floorplan database by
+``flow/lda_top/bumps.py`` into ``flow/lda_top/bumps.toml``. A parent that places the bumps differently must check the
+drop again.
+
+The static drop limit of 3% is shared out as 0.75% in the slice and 2.25% at the top, because the drops of the two
+levels add at every slice cell. The measured drops are given under Figures of the current build.
+
+Scan
+----
+
+The scan ports carry 104 chains, each of at most 300 flops and each in one clock domain. In shift both clocks run at 10
+ns with ``scan_en`` and ``test_mode`` high. ``test_mode`` opens every clock gate. The shift mode's constraints hold the
+``ig*_valid`` and ``eg*_valid`` inputs high and every other functional input low, and the tester must drive them so,
+because the timer takes a gate whose enable is held low as shut. In functional operation ``scan_en`` and ``test_mode``
+must be low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``scan_in`` and ``scan_out`` bits
+     - Chains
+     - Flops a chain
+   * - 0
+     - the top's ``aclk`` flops
+     - 116
+   * - 1 to 23
+     - the top's ``clk`` flops
+     - 246 to 258
+   * - 24 + 20 s to 43 + 20 s
+     - chains 0 to 19 of slice ``s``, with a buffer at each top port and at each slice ``scan_out`` pin
+     - 201 to 217
+
+The chains of both levels are stitched by the flow after global placement, by location and clock domain. In the RTL of
+each level the scan outputs of its own chains are tied low and its scan inputs are unread, so scan patterns apply only
+to the netlists of the hand-off.
+
+BIST
+----
+
+The BIST controller marches all 33 macros at once at 1.125 GHz, started over AXI4-Lite. The rule that decides whether a
+start is taken, and the fail bit of each macro, are given in the interface specification, section BIST. In outline,
+software runs it as follows:
+
+1. Clear ``CTRL.ENABLE`` and keep ``m_axis_tready`` high until the closed epoch's trailer has been sent, so that every
+   buffer of the record path is empty.
+2. Write 1 to ``CTRL.BIST_START``.
+3. Read ``STATUS``. ``BIST_REFUSED`` means that the start was not taken and can be tried again, ``BIST_BUSY`` that the
+   run goes on, and ``BIST_DONE`` that the march and the clear after it have finished.
+4. Read ``BIST_FAIL_LO`` for the 32 slice macros and ``BIST_FAIL_HI`` bit 0 for the DMA buffer macro.
+
+A run takes about 1,540 cycles for the march and 128 for the clear, under 2 us. The macros are zero afterwards, and
+epochs can be enabled again. The ``bist`` mode of the constraints times this run, and differs from ``func`` only by the
+case analysis on the BIST enable.
 
 Hand-off views
 --------------
 
-``make handoff`` writes each level's views into ``build/handoff/lda_slice`` and ``build/handoff/lda_top``: the GDS, a
-LEF abstract, Liberty at the slow, typical and fast corners, the netlist, the extracted SPEF and one SDC for each mode
-(``func``, ``bist``, ``shift``). Each Liberty view is written in a session with one corner loaded, with propagated
-clocks and without a driving cell on the inputs, so that its arcs hold the block's own clock latency and no driver
-delay. The slice's Liberty views are those of ``make slice-abstract`` and cover every mode. The top's views model ``func``.
-The SDC files are written out by the timing tool after the project's constraints are read, so they name the
-reference registers of the port budgets and need no project script. The macro's timing view is typical only, so every
-timing view is an estimate.
+``make handoff`` writes each level's views into ``build/handoff/lda_slice`` and ``build/handoff/lda_top`` from the
+level's product, the database that sign-off reads. ``make handoff-slice`` and ``make handoff-top`` write one level.
 
-The Liberty views hold scalar arcs taken with an ideal edge at the ``clk`` port. A slow edge at that pin delays the
-block's own root buffer, which the view does not show: in this top, whose feed reaches the slices' ``clk`` pins with
-edges of 121 to 229 ps at FF, flat timing of the top after eco3 read hold at the slices' input registers 12.0 to
-22.0 ps worse than the top timed with the slice's fast view (``runs/top_eco.rst``, round 6). A parent that times a
-slice by its views should drive its ``clk`` pin with a sharp edge from a buffer near it, or keep that much hold
-margin at the slice's inputs and check the result with flat timing (``make flat-sta``). The top after eco5 does the
-first as well as the second: a repeater halfway along each feed's last wire gives the pins edges of 36 to 53 ps at
-FF, and eco4's margins stay (``runs/top_eco.rst``, round 7).
+.. list-table::
+   :header-rows: 1
 
+   * - File
+     - Content
+   * - ``LEVEL.gds``
+     - the product's GDS. The top's holds the slice's GDS merged into its four instances
+   * - ``LEVEL.lef``
+     - the abstract, with every occupied layer blocked. The slice's is the abstract that the top was built with
+   * - ``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``
+     - timing views of the slow, typical and fast corners. The slice's are those that the top was built with and
+       cover every mode. The top's model ``func``
+   * - ``LEVEL.v``
+     - the product's netlist, physical cells included
+   * - ``LEVEL.spef``
+     - the flow's extraction of the product
+   * - ``LEVEL_func.sdc``, ``LEVEL_bist.sdc``, ``LEVEL_shift.sdc``
+     - one mode's constraints, written out by the timing tool with the product and its parasitics loaded
+
+Each Liberty view is written in a session with one corner loaded, with propagated clocks, no driving cell on the inputs
+and no derate, so that its arcs hold the level's own clock latency and no driver delay. With several corners in one
+session every view took the slow clock to output. The SDC files name the reference register of each port budget and need
+no project script.
+
+The recipes call ``scripts/handoff.sh``, which can also be run by hand from the repository root with the level, the
+product's results folder, the folder of the slice's LEF and Liberty views, the output folder and a work folder for the
+logs:
+
+.. code-block:: text
+
+   NUM_CORES=2 scripts/handoff.sh lda_top build/lda_top/results/asap7/lda_top/eco8 build/lda_slice/abstract \
+       build/handoff/lda_top build/lda_top
+
+Every step stops the script when it fails. Each timing session runs through the flow's ``run`` target
+(``scripts/handoff_views.tcl``) under the flow variant ``handoff`` and must leave a log in
+``WORK/logs/asap7/LEVEL/handoff`` with no error and a file that is not empty. The make targets rerun only when the
+product, the slice's views, the constraints or these scripts change, and they check that every listed file holds data.
+
+Estimates
+---------
+
+The ``fakeregfile_128x64`` macro has only a typical timing view (0.7 V, 25 C), which is used at every corner with a 10%
+derate, and its power comes from that view. Every timing figure on a path through a macro, the Liberty views of both
+levels at every corner, and every power and drop figure are therefore estimates. The top's Liberty views and its own
+sign-off also rest on the slice's views, and are estimates for that reason as well. Flat timing reads the netlists and
+extractions of both levels, and only the macro's view makes its figures estimates. The GDS, LEF, netlists, SPEF and SDC
+are not estimates.
+
+Figures of the current build
+----------------------------
+
+The figures in this section are measured on the current products and change with every build. The top's clock structure
+is to be rebuilt as one structure from the clock port to the registers, the slices and the DMA buffer, so the clock
+figures and the timing that rests on them will move. Every other section describes the design as it stands.
+
+The products are the slice's ECO variant (the run record Slice ECO after routing, round 4, build of commit ``f93b348``,
+whole sign-off ``SIGNOFF PASS lda_slice`` at commit ``81e841c``) and the top's eco8 (the run record Top ECO stage,
+routed again from a fresh global route, round 8, build and whole sign-off at commit ``85ad98f``). The top's whole
+sign-off is ``SIGNOFF OPEN``, open only on the drop and on the output budgets that the locked limits give in some modes
+only, so the design is not signed off as a whole.
+
+.. list-table:: Clock of the top (eco8, the top's final clock report)
+   :header-rows: 1
+
+   * - Item
+     - Slow (ps)
+     - Fast (ps)
+   * - ``clk`` mean insertion at the top's registers
+     - 541.3
+     - 344.0
+   * - ``clk`` skew at the top's registers
+     - 37.4
+     - 33.4
+   * - ``aclk`` mean less ``clk`` mean
+     - +14.3
+     - -22.7
+   * - latency of the slice's views
+     - 236.6
+     - 174.8
+   * - slices' registers (pin arrival plus view latency) against the top's mean
+     - -65.9 to -36.6
+     - -16.5 to +21.0
+   * - DMA buffer macro's clock pins against the top's mean
+     - +7.7 to +8.4
+     - +55.6 to +56.3
+
+The slices' ``clk`` pins saw edges of 36 to 53 ps at the fast corner on eco5, the last build on which they were
+measured. The DMA buffer macro's clock pins see 383 ps at the slow corner, 116 um from their buffer. The worst register
+clock slew is 29.0 ps and the worst port skew 21.0 ps against 44.5 ps.
+
+.. list-table:: Timing of the top (eco8)
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - sign-off, ``func`` and ``bist``
+     - setup +7.0 ps (SS), hold +29.1 ps (SS), +16.9 ps (TT), +8.2 ps (FF)
+   * - sign-off, ``shift``
+     - setup +724.8 ps (SS), hold +8.2 ps (FF)
+   * - flat timing, every mode
+     - setup +11.3 ps (SS), ``shift`` met
+   * - flat timing, ``func`` and ``bist``
+     - hold -2.4 ps (SS) at ``eg3_time[17]`` and -1.5 ps (FF) at 24 registers behind ``m_axis_tready``, open
+   * - slice input pins
+     - 17 over 288 ps at SS and 4 at FF. The 4 over 320 ps, all at SS, are slice scan inputs (worst 335 ps at
+       ``u_slice3/scan_in[5]``), which toggle only in shift at 10 ns
+
+Flat timing misses only at inputs, where its budgets count from every register of the flat design, the slices' included,
+and no path from a register misses. Most station registers of the upper pair stand at its height, while at least half of
+the lower pair's stand within 17 um of the south edge, far from their slices' pins.
+
+.. list-table:: Static drop
+   :header-rows: 1
+
+   * - Level and run
+     - Power
+     - VDD
+     - VSS
+     - Limit
+   * - ``lda_slice``, ECO round 4 sign-off
+     - 83.8 mW, each macro at 9.2 mW
+     - 0.706% (4.94 mV)
+     - 0.521% (3.64 mV)
+     - 0.75%
+   * - ``lda_top``, eco8 sign-off
+     - 356.9 mW, each macro at 9.2 mW
+     - 2.513% (17.6 mV at ``u_slice3``), open
+     - 2.202% (15.4 mV at ``u_slice2``)
+     - 2.25%
+   * - ``lda_top``, eco8, ``make signoff-top-ir-estimate``
+     - 158.6 mW, each macro at 3 mW
+     - 1.658% (11.6 mV)
+     - 1.108% (7.76 mV)
+     - 2.25%
+
+The sign-off runs add the locked 3 mW of each macro to the macro model's own 6.2 mW at full rate, while the requirements
+take each macro at 3 mW, which the estimate row follows with each slice at 34.2 mW. All three rows are estimates. At a
+slice cell the two levels add up to 3.22% on VDD with the sign-off's power, and to about 2.36% with the top's estimate
+and the slice's sign-off figure, against 3%.
+
+The march test over AXI4-Lite passes on all 33 macros in the top's sign-off simulation of its final netlist with the
+slices' RTL, and on the slice's own netlists. The whole design's netlists have not been simulated together.
+
+``scripts/handoff.sh`` wrote all ten files of each level from these products, the slice's in 57 s and the top's in 2 min
+26 s on two threads, and they are identical to those of the earlier ``make handoff`` on the same products. ``make
+handoff`` from a clean checkout has not run to its end.
