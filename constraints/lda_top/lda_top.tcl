@@ -95,7 +95,8 @@ if {$mode eq "shift"} {
   set_output_delay {*}$core_clock -max 200 [get_ports scan_out*]
   set_output_delay {*}$core_clock -min 0 [get_ports scan_out*]
 } else {
-  set_output_delay {*}$core_clock -max 0 [get_ports scan_out*]
+  # 1 ps and not 0: the budget counts from the reference register, which stands a fraction of a ps from the mean
+  set_output_delay {*}$core_clock -max 1 [get_ports scan_out*]
   set_output_delay {*}$core_clock -min 0 [get_ports scan_out*]
 }
 
