@@ -20,10 +20,10 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(SLICE_LEF)
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(SLICE_LIB)
 
 # floorplan
-# the core follows the synthesized area: 52% with the slices counted, 1.3:1 wide
-export CORE_UTILIZATION = 52
-export CORE_ASPECT_RATIO = 0.7692
-export CORE_MARGIN = 2.16
+# the outline is fixed at RTL freeze: the core that 52% with the slices counted and 1.3:1 gave on the first
+# synthesis, with a margin of 2.16 um
+export DIE_AREA = 0 0 337.485 260.591
+export CORE_AREA = 2.16 2.16 335.286 258.39
 export FOOTPRINT_TCL = flow/lda_top/pins.tcl
 export TOP_PIN_ORDER = flow/lda_top/south_pins.txt
 export MACRO_PLACEMENT_TCL = flow/lda_top/floorplan.tcl
