@@ -3,5 +3,5 @@
 set mode flow
 set clk_period 889
 set aclk_period 1778
-set bist_enable_nets {*bist_en}
+set bist_enable_cells {*bist_en$_*}
 source constraints/lda_top/lda_top.tcl

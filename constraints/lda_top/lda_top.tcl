@@ -25,10 +25,10 @@ if {$mode eq "shift"} {
   set_case_analysis 0 [get_ports scan_in*]
 }
 # the bist mode differs from func only in this value: the BIST controller owns all 33 macros, and its enable
-# register and the spine stations' copies of it (which synthesis may merge) are held
+# register and the spine stations' copies of it are held. Their flops drive only QN, so QN is held to the inverse
 if {$mode ne "flow"} {
-  set bist_enable [get_pins -of_objects [get_nets $bist_enable_nets] -filter "direction == output"]
-  set_case_analysis [expr {$mode eq "bist"}] $bist_enable
+  set bist_enable [get_pins -of_objects [get_cells -hierarchical $bist_enable_cells] -filter "direction == output"]
+  set_case_analysis [expr {$mode ne "bist"}] $bist_enable
 }
 
 # drivers and loads
