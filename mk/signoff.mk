@@ -1,6 +1,6 @@
 # whole sign-off of both levels from a clean checkout, then the project's own checks
 SIGNOFF_JOBS ?= 4
-OWN_CHECKS := check-targets-slice check-targets-top flat-sta scan-shift-slice scan-shift-top four-state four-state-layout
+OWN_CHECKS := check-targets-slice check-targets-top flat-sta scan-shift-slice scan-shift-top four-state four-state-layout march-netlist
 
 .PHONY: signoff signoff-slice signoff-top signoff-top-ir-estimate own-checks handoff
 
