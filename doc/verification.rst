@@ -420,6 +420,17 @@ include the march test started over AXI4-Lite (``+test=bist``) and both fault ru
 ``81e841c`` (build of ``f93b348``) and the top's eco8 at commit ``85ad98f``. The slice's whole sign-off passed again at
 commit ``989874f``, with the slice testbench among its benches.
 
+The march test also runs on the whole design's netlists. ``make march-netlist`` writes the final netlists of both
+levels from the top's and the slice's ``6_final.odb`` with OpenROAD, takes the slice's netlist for each of the four
+instances and ``tb/models/fakeregfile_128x64.sv`` for all 33 macros, and gives the PDK's cell models the 20 ps
+clock-to-output of the scan shift simulation. ``lda_tb`` runs ``+test=bist`` in Verilator, with every register and
+memory starting at all ones, and a monitor at the register port requires ``BIST_DONE`` and all 33 fail bits to read
+pass. ``make march-netlist-fault`` runs ``+test=bist_fault +macro_fault=u_slice2.u_pipe_eg_r1.u_bank_p0`` on the same
+build and must fail on fail bit 22 alone. At commit ``95ad9a4``, on the top's eco8 and the slice's ECO, the march
+passed on 33 of 33 macros (11,708 cycles) after a build of 464 s and a run of 274 s, and the fault run failed on bit 22
+alone in 44 s. Verilator has no unknown state, so a fail bit that reset leaves alone is not seen as unknown here, and
+only the fail bits read after the first march of ``+test=bist`` are judged.
+
 Flat timing
 -----------
 
