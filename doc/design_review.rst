@@ -143,8 +143,8 @@ a reachable special case or missed a target. Low means that a result could not b
      - high
      - The top has 24 chains of its own, so ``scan_in`` and ``scan_out`` are 104 bits wide, with slice ``s`` on chains
        ``24 + 20 s`` to ``43 + 20 s``.
-     - the scan shift simulation through every chain and the chain-length check of the floorplan script (open until
-       the chains are stitched)
+     - ``make scan-shift-top``: all 104 chains shift on the final netlists (eco8, commit ``85ad98f``), and ``make
+       check-targets-top``: 24 chains of the top's own flops, at most 300 each
    * - S8
      - At the first placement a pipeline of about 317 um^2 filled its 14 um channel to 79%, the row-1 pipelines spilled
        east of their macros, and a trial global route overflowed 1,428 times at the corridor's mouth.
@@ -170,7 +170,9 @@ One finding was not taken.
      - The limit is a ceiling on the synthesized netlist, which synthesis settings alone move by half. The planned size
        is held by ``EXPORT_QUEUE_DEPTH``, by the first synthesis count reported against the estimate, and by the
        utilization targets of the floorplan.
-     - ``signoff`` check ``cells`` at both levels, and the first synthesis count in its run record (open)
+     - ``signoff`` check ``size`` at both levels (the top's 23,448 cells against 45,000 on eco8 at commit ``85ad98f``),
+       and ``make check-targets-top``, which reads the synthesized count against the estimate of 15,000 and the
+       corrected planned size of 25,000
 
 The review also worked through these cases and found them sound: forwarding at distances of 1 to 4 cycles against the
 macro's synchronous read and same-edge write, chains of three hits, the bucket and record widths, the reuse of an epoch
