@@ -121,8 +121,17 @@ foreach corner {slow fast} lib_file [list $::env(SLICE_LIB) $::env(SLICE_FAST_LI
   dict set view_latency $corner [expr {$included ? $latency : 0.0}]
 }
 line ""
-line "macro clock pins (ps): arrival, the latency that a slice view adds to its arcs, and the sum against the registers' mean"
-line [format "%-34s %-5s %9s %9s %9s %9s" pin corner arrival latency registers offset]
+set register_slew 0.0
+foreach pin [sta::all_registers -clock_pins] {
+  if {[[[$pin instance] cell] name] ni [::clock_arrival::macros]} {
+    set register_slew [expr {max($register_slew, [get_property $pin slew_max])}]
+  }
+}
+line [format "worst clock pin slew of the registers, any corner: %.1f ps" $register_slew]
+line ""
+line "macro clock pins (ps): arrival, the latency that a slice view adds to its arcs, the sum against the registers'"
+line "mean, and the pin's worst slew at any corner"
+line [format "%-34s %-5s %9s %9s %9s %9s %9s" pin corner arrival latency registers offset slew]
 foreach inst [[ord::get_db_block] getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
@@ -138,8 +147,9 @@ foreach inst [[ord::get_db_block] getInsts] {
     foreach corner $::env(CORNERS) {
       set arrival [sta::time_sta_ui [dict get $arrivals clk $corner]]
       set latency [expr {$is_slice ? [dict get $view_latency $corner] : 0.0}]
-      line [format "%-34s %-5s %9.1f %9.1f %9.1f %+9.1f" $name $corner $arrival $latency [expr {$arrival + $latency}] \
-        [expr {$arrival + $latency - [dict get $means clk $corner]}]]
+      line [format "%-34s %-5s %9.1f %9.1f %9.1f %+9.1f %9.1f" $name $corner $arrival $latency \
+        [expr {$arrival + $latency}] [expr {$arrival + $latency - [dict get $means clk $corner]}] \
+        [get_property $pin slew_max]]
     }
   }
 }
