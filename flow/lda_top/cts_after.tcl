@@ -174,7 +174,7 @@ estimate_parasitics -placement
 # slices
 # clk enters at the north end of the spine, between the upper slices, whose clock pins face the spine like the lower
 # ones'. A trunk buffer at the port drives a hub buffer at the height of the four pins' centre, which drives a branch
-# buffer at each edge of the spine, each feeding the clock pins of the two slices on its side, all of them
+# buffer beside each slice's clock pin, so that the pin sees a sharp edge as the slice's views assume, all of them
 # RVT buffers. The slices' registers lag their pins by their views' latency, so their pins must lead the registers'
 # mean by about that much. The views' latency scales less between corners than the SLVT register tree, and the
 # RVT feeds more, which keeps the slices' offset at the slow and the fast corner close. Delay buffers at the register
@@ -209,19 +209,14 @@ if {[llength $slices]} {
   [$trunk findITerm A] connect [[$block findBTerm $clock] getNet]
   set hub [new_clock_buffer $feed_master clkhub $spine_x $hub_y]
   [$hub findITerm A] connect [[$trunk findITerm Y] getNet]
-  set branches [dict create]
   foreach entry $slices {
     lassign $entry inst_name pin_name
     set inst [$block findInst $inst_name]
-    set side [$inst getOrient]
-    if {![dict exists $branches $side]} {
-      lassign [pin_location [$inst findITerm $pin_name]] pin_x pin_y
-      set x [expr {$pin_x + ($side eq "R0" ? 2 : -3) * $dbu}]
-      set branch [new_clock_buffer $feed_master clkfeed_[string tolower $side] $x $hub_y]
-      [$branch findITerm A] connect [[$hub findITerm Y] getNet]
-      dict set branches $side $branch
-    }
-    [$inst findITerm $pin_name] connect [[[dict get $branches $side] findITerm Y] getNet]
+    lassign [pin_location [$inst findITerm $pin_name]] pin_x pin_y
+    set x [expr {$pin_x + ([$inst getOrient] eq "R0" ? 2 : -3) * $dbu}]
+    set branch [new_clock_buffer $feed_master clkfeed_$inst_name $x $pin_y]
+    [$branch findITerm A] connect [[$hub findITerm Y] getNet]
+    [$inst findITerm $pin_name] connect [[$branch findITerm Y] getNet]
   }
   estimate_parasitics -placement
 

@@ -95,6 +95,26 @@ proc next_step {net port} {
   return {}
 }
 
+# the input of the last buffer on the way to a scan output port that serves the port alone. The first buffer after
+# the last flop can also drive functional loads, and must not move
+proc end_pin {port} {
+  set net [[[ord::get_db_block] findBTerm $port] getNet]
+  set pin NULL
+  for {set depth 0} {$depth < 12} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]
+        || [llength [input_loads $net]] + [llength [$net getBTerms]] != 1} {
+      break
+    }
+    set pin [[$driver getInst] findITerm A]
+    set net [$pin getNet]
+  }
+  if {$pin eq "NULL"} {
+    utl::error FLW 951 "scan order: $port has no buffer of its own"
+  }
+  return $pin
+}
+
 proc distance {x0 y0 x1 y1} {
   return [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
 }
@@ -125,7 +145,7 @@ for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
       utl::error FLW 949 "scan order: chain $chain leads nowhere from [$net getName]"
     }
     if {[lindex $step 0] eq "end"} {
-      set end_buffer [lindex $step 1]
+      set end_buffer [end_pin $out_port]
       break
     }
     set inst [[lindex $step 1] getInst]

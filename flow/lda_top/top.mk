@@ -97,6 +97,32 @@ top-final: top-route
 		$(TOP_ORFS) run RUN_SCRIPT=flow/lda_top/final_report.tcl RUN_LOG_NAME_STEM=final_timing && \
 		$(TOP_ORFS) run RUN_SCRIPT=flow/lda_top/clock_report.tcl RUN_LOG_NAME_STEM=clock_final TOP_STAGE=final"
 
+# eco on the routed top: hold repaired on the flow's extraction at both corners, and only the nets of new and
+# resized cells routed again on the kept wires of the rest, into the flow variant eco, then the final stage there
+TOP_ECO_VARIANT := eco
+TOP_ECO_HOLD_MARGIN ?= 4
+TOP_ECO_RESULTS := $(TOP_WORK)/results/asap7/lda_top/$(TOP_ECO_VARIANT)
+TOP_ECO_LOGS := $(TOP_WORK)/logs/asap7/lda_top/$(TOP_ECO_VARIANT)
+TOP_ECO_REPORTS := $(TOP_WORK)/reports/asap7/lda_top/$(TOP_ECO_VARIANT)
+TOP_ECO_ORFS = $(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO_VARIANT)
+TOP_ECO_MERGE := $(if $(SLICE_GDS),&& $(or $(PYTHON_EXE),python3) flow/lda_top/merge_slice.py \
+	$(TOP_ECO_RESULTS)/6_final.gds $(SLICE_GDS))
+
+.PHONY: top-eco
+top-eco: top-final
+	$(STAMP) $(TOP_STAMPS)/eco --inputs $(TOP_STAMPS)/final $(TOP_SETTINGS) $(TOP_BACKEND) $(TOP_FINAL) \
+		flow/lda_top/eco.tcl \
+		--outputs $(TOP_ECO_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_final.gds $(TOP_ECO_REPORTS)/final_timing.txt \
+		$(TOP_ECO_REPORTS)/clock_final.txt -- \
+		sh -c "rm -f $(TOP_ECO_RESULTS)/5_route.odb $(TOP_ECO_RESULTS)/6_* && mkdir -p $(TOP_ECO_RESULTS) && \
+		$(TOP_ECO_ORFS) run RUN_SCRIPT=flow/lda_top/eco.tcl RUN_LOG_NAME_STEM=5_eco ECO_SOURCE=$(TOP_RESULTS) \
+		TOP_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) && \
+		test -f $(TOP_ECO_RESULTS)/5_route.odb && ! grep -E '^Error' $(TOP_ECO_LOGS)/5_eco.log && \
+		$(TOP_ECO_ORFS) do-final && \
+		$(TOP_ECO_ORFS) GDS_ALLOW_EMPTY='$(TOP_GDS_ALLOW_EMPTY)' ADDITIONAL_GDS= do-gds $(TOP_ECO_MERGE) && \
+		$(TOP_ECO_ORFS) run RUN_SCRIPT=flow/lda_top/final_report.tcl RUN_LOG_NAME_STEM=final_timing && \
+		$(TOP_ECO_ORFS) run RUN_SCRIPT=flow/lda_top/clock_report.tcl RUN_LOG_NAME_STEM=clock_final TOP_STAGE=final"
+
 # the product is the top's final stage: sign-off, the hand-off views and the layout checks read it
 TOP_PRODUCT := top-final
 TOP_PRODUCT_STAMP := $(TOP_STAMPS)/final
