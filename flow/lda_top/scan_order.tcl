@@ -119,6 +119,22 @@ proc distance {x0 y0 x1 y1} {
   return [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
 }
 
+# every load of every net but the scan inputs, to show at the end that no functional connection moved
+proc functional_loads {} {
+  set loads [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    set names {}
+    foreach iterm [input_loads $net] {
+      if {[[$iterm getMTerm] getName] ne "SI"} {
+        lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+    dict set loads [$net getName] [lsort $names]
+  }
+  return $loads
+}
+set loads_before [functional_loads]
+
 # chains as stitched
 sta::worst_slack_cmd max
 set domains [dict create]
@@ -187,6 +203,7 @@ set late_before 0
 set late_after 0
 set reordered 0
 set chain_count 0
+set end_pins {}
 dict for {domain chains} $domains {
   set leaves [dict create]
   set unit_data [dict create]
@@ -337,6 +354,7 @@ dict for {domain chains} $domains {
     }
     $end_buffer disconnect
     $end_buffer connect $previous
+    lappend end_pins "[[$end_buffer getInst] getName]/A"
     incr reordered $flop_count
     incr chain_count
     utl::info FLW 958 "scan order: chain $chain, $domain, $flop_count flops"
@@ -345,13 +363,51 @@ dict for {domain chains} $domains {
 
 # buffers that served the old links alone
 set removed 0
+set removed_names {}
 foreach buffer [lreverse $link_buffers] {
   set out_net [[$buffer findITerm Y] getNet]
   if {![llength [input_loads $out_net]] && ![llength [$out_net getBTerms]]} {
+    lappend removed_names [$buffer getName]
     odb::dbInst_destroy $buffer
     odb::dbNet_destroy $out_net
     incr removed
   }
+}
+# the only functional pins that may have moved are the ports' own buffers at the chains' ends and the removed link
+# buffers
+set allowed [dict create]
+foreach pin $end_pins {
+  set net [[[$block findInst [string range $pin 0 end-2]] findITerm Y] getNet]
+  for {set depth 0} {$depth < 12 && ![llength [$net getBTerms]]} {incr depth} {
+    set loads [input_loads $net]
+    if {[llength $loads] != 1 || ![is_buffer_input [lindex $loads 0]]} {
+      break
+    }
+    set net [[[[lindex $loads 0] getInst] findITerm Y] getNet]
+  }
+  if {[llength [input_loads $net]] == 0 && [llength [$net getBTerms]] == 1
+      && [string match scan_out* [[lindex [$net getBTerms] 0] getName]]} {
+    dict set allowed $pin 1
+  }
+}
+foreach name $removed_names {
+  dict set allowed $name/A 1
+}
+set loads_after [functional_loads]
+set moved 0
+dict for {net names} $loads_before {
+  set before [lmap name $names {expr {[dict exists $allowed $name] ? [continue] : $name}}]
+  set after {}
+  if {[dict exists $loads_after $net]} {
+    set after [lmap name [dict get $loads_after $net] {expr {[dict exists $allowed $name] ? [continue] : $name}}]
+  }
+  if {$before ne $after} {
+    utl::warn FLW 952 "scan order: the functional loads of $net changed from {$before} to {$after}"
+    incr moved
+  }
+}
+if {$moved} {
+  utl::error FLW 953 "scan order: $moved nets changed their functional loads"
 }
 utl::info FLW 957 [format "scan order: %d flops of %d chains stitched again; before, links %.0f um, %d between leaves, %d clocked later; after, %.0f um, %d between leaves, %d clocked later; %d link buffers removed" \
   $reordered $chain_count $total_before $changes_before $late_before $total_after $changes_after $late_after $removed]
