@@ -102,11 +102,26 @@ them with ideal clocks, which serves only until the levels are routed.
 Every transfer across the slice boundary is timed with the wires on both sides, because OpenSTA joins the top's and
 the slice's parasitic networks at the slice's pins. The port budgets of the top's SDC count from the mean clock
 arrival at every register of the flat design, slices included, and the summary names the reference register of each
-clock. In ``shift`` the clock gates are open, since ``test_mode`` holds their SE pins high. OpenSTA passes no clock
+clock. That is the reference that the SDC's own procedure finds in a flat netlist, and the one that a chip-level run
+over the flat design would use, whereas the top's sign-off counts the budgets from the top's own registers, with the
+slices as views. The two references meet when the slices' registers stand level with the top's, which the top's
+clock tree aims at (the specification, section Top clock tree), so the flow repairs the inputs against the top's own
+reference and keeps no margin for the flat one. In ``shift`` the clock gates are open, since ``test_mode`` holds their SE pins high. OpenSTA passes no clock
 through an ICG whose SE is held at 1 or whose ENA is held at 0, so in that mode the script disconnects ENA and SE of
 every gate that ``test_mode`` reaches before it reads the SDC, and these pins are not counted as unconstrained. The
 same edit made after the SDC left most gates without a clock edge. Open items use the keys
 ``flat_sta_MODE_CORNER_ITEM``, in which ``*`` may stand for any part.
+
+Power and drop
+--------------
+
+Sign-off refuses the limits' ``macro_mw.fakeregfile_128x64 = 0.0`` (``power.macro_mw: fakeregfile_128x64 must be a
+macro of the layout, with a power above zero``), so its ``power`` and ``ir`` checks cannot run at either level, and
+rows starting with ``tool:`` in ``signoff/pending`` hold them open. ``make signoff-power-standin``
+(``scripts/power_standin.py``) writes copies of both configurations under ``build/standin`` in which that one value
+is 0.001 mW, runs ``signoff run --only power,ir`` on the slice and then on the top with each slice at the slice run's
+power, and fails unless both drops pass. ``make signoff-power-standin-fault`` runs it with 10 mW added to each macro
+and must fail on the drop.
 
 Fault runs
 ----------

@@ -296,14 +296,18 @@ at the registers.
 Top clock tree
 ~~~~~~~~~~~~~~
 
-``clk`` and ``aclk`` enter on the west edge at the height of the south band. The flow's tree builder builds the register
-trees of both clocks without the macros' clock pins, which are taken off the clock nets before it runs. The DMA buffer's
-clock pins then get a separate buffer on the register tree's net whose arrival is nearest the registers' mean. Each
-slice's ``clk`` pin is fed from the ``clk`` port by a chain of the tree's buffers at most 140 um apart, along the
-channel south of the slices and up the spine, aimed to arrive before the top's registers by the latency that the
-slice's timing view gives. The register tree is delayed at its root until the latest feed meets its aim, and the earlier
-of ``clk`` and ``aclk`` gets buffers at its root until their mean arrivals meet. The fifth ECO stage adds a repeater
-halfway along the last stage of each feed, so that the edges at the slices' ``clk`` pins stay sharp.
+``clk`` enters on the north edge at the centre of the spine, between the upper slices, and ``aclk`` on the west edge
+at the height of the south band. The slices' registers lag their ``clk`` pins by the latency that their timing views
+give (236.6 ps at SS and 174.8 ps at FF), so each slice's pin must be clocked that much before the top's registers.
+The slices' pins all face the spine, so their feed is short: a trunk buffer at the port drives a hub in the spine at
+the height of the four pins' centre, and the hub drives a buffer beside each slice's pin, so that the pin sees a sharp
+edge as the views assume. The tree builder builds the register trees of both clocks, without the macros' clock pins,
+which are taken off the clock nets before it runs. The register tree is built of SLVT buffers and the feeds of RVT
+buffers, because the views' latency scales less between the slow and the fast corner than a tree of buffers does and
+the slower feeds make up the difference. Delay buffers at the register tree's root then centre the slices' offset
+from the registers' mean between the two corners. The DMA buffer's clock pins get a buffer beside them, hung on the
+register tree's net within 60 um whose arrival is nearest the registers' mean, and the earlier of ``clk`` and
+``aclk`` gets buffers at its root until their mean arrivals, averaged over both corners, meet.
 
 Resets
 ------

@@ -1,0 +1,105 @@
+Top rebuilt with its clock, drivers and scan chains designed in
+================================================================
+
+The top of ``runs/top_eco.rst`` reached its sign-off only through eight ECO stages after its route, six of them
+full routes of 44 to 57 minutes. Their causes lay in the base stages: one station register drove each broadcast
+into all four slices, the register tree was delayed at its root until long feeds from the west edge met it, and
+the chains were stitched by location before the tree existed, so hold repair added thousands of buffers. This run
+record follows the top rebuilt from synthesis with each of those fixed in the stage where it arises, on the same
+slice views (the slice's ECO, round 4 of ``runs/slice_eco.rst``). Every timing figure rests on the macro's
+typical-only view and on the slice's views, so it is an estimate.
+
+Commands
+--------
+
+.. code-block:: text
+
+   make top-final NUM_CORES=6 TOP_ONLY=1
+   signoff run signoff/lda_top.toml -j 4
+
+Causes and fixes
+----------------
+
+**Broadcasts into the slices.** The top's floorplan database held 93 nets that feed more than one slice. Besides
+``clk``, ``scan_en`` and ``test_mode``, 91 came from ``g_pipe[0].u_station``: flat synthesis had merged the four
+pipes' equal station registers (``ep_base0``, ``ep_base1``, ``ep_tag``, ``ep_run``, ``ep_late_ok``, ``exp_start``,
+``slice_rst_n`` and the BIST controls) into one, whose ``INVx1`` outputs crossed the spine into all four slices. Each
+station is now kept as a module (``SYNTH_KEEP_MODULES``), so every slice has its own copy, 288 flops more (6,305
+in all, 25,462 cells at synthesis). The only nets left into several slices are ``clk``, ``scan_en`` and
+``test_mode``, and the last two get a ``BUFx4f`` beside each slice's pin before global placement
+(``flow/lda_top/place_before.tcl``). The SDC sets the library's 320 ps as the design's transition limit, so that
+repair sees the slices' input pins, whose views give none. With the stations kept as modules the BIST enable's
+case analysis is set at the enable registers' outputs, found by cell name, since no net named ``bist_en`` is left at
+the top.
+
+**Outline.** The kept stations grew the synthesized area, and the utilization-derived die to 337.95 x 260.95 um
+(88,191 um^2), over the limit of 88,000 um^2. The die and core are now fixed at the RTL freeze's outline,
+337.485 x 260.591 um with the core 2.16 um inside.
+
+**Clock.** ``clk`` entered on the west edge at the south band's height, so each slice's feed was a chain of 214 to
+382 um, and the register tree was delayed at its root by eight buffers until the latest feed could meet it (541 ps
+of insertion at SS). The slices' registers lag their clock pins by their views' latency (236.6 ps at SS, 174.8 ps at
+FF), so their pins must lead the registers' mean by about that much. ``clk`` now enters on the north edge at the
+spine's centre. A trunk buffer at the port drives a hub at the height of the four slice pins, which drives a branch
+buffer beside each pin (``flow/lda_top/cts_after.tcl``). The register tree is built by the tree builder from the same
+port. The views' latency scales less between SS and FF than a tree does, so the register tree is built of SLVT
+buffers and the feeds of RVT buffers, and delay buffers at the register tree's root then centre the slices' offset
+between the two corners. The DMA macro's clock pins get their buffer beside them, hung on a tree net within 60 um.
+
+The steps that led there, at the clock tree stage (placement parasitics, clock wires on M5):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock entry and feeds
+     - Slices' offset SS (ps)
+     - Slices' offset FF (ps)
+     - Registers' mean SS (ps)
+   * - west edge, hub tapped from the register tree (earliest net near the hub at 156.9 ps)
+     - +120.6
+     - +107.1
+     - 391.5
+   * - north edge, LVT tree and LVT feeds, 4 root delay buffers
+     - -19.0
+     - +22.3
+     - 409.0
+   * - north edge, SLVT tree and RVT feeds, 8 root delay buffers
+     - -14.1
+     - +2.7
+     - 433.3
+
+**Scan chains.** The chains were stitched by location at global placement. Hold on a link whose two flops hang on
+different leaves of the tree loses most of its slack to the 5% derates on the tree's unshared part, so after the
+tree is built the flops of the top's own 24 chains are stitched again, domain by domain, leaf by leaf
+(``flow/lda_top/scan_order.tcl``), and the path is cut into the domain's chains of equal length. The script checks
+that no functional load moved. A first form took the first buffer after a chain's last flop for the port's own, and
+moved a buffer that also drove ``u_slice1/eg_time[29]``, which sign-off's ``equiv`` caught on the first route of
+this rebuild (``1 of 1018 macro inputs differ from the synthesised netlist``). It now moves only the buffers that
+serve the scan output port alone, and the check fails on the first form's choice (6 nets changed on that run's clock
+tree database).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Scan order after the tree (each from the chains as stitched by location)
+     - Links between leaves
+     - Link wire (um)
+     - Hold endpoints
+     - Hold buffers
+   * - each chain again, the nearest flop clocked no later (20 of 24 chains)
+     - not counted
+     - not counted
+     - 3,215
+     - 4,988
+   * - each chain again, leaf by leaf (20 of 24 chains)
+     - 3,219 to 1,048
+     - 13,330 to 18,578
+     - 1,716
+     - 3,234
+   * - all chains of a domain, leaf by leaf (24 chains)
+     - 4,067 to 518
+     - 16,053 to 20,343
+     - 819
+     - 1,818
+
+The first two forms missed four chains, whose port buffer drives a repair buffer before the first flop.
