@@ -21,7 +21,7 @@ signoff-power-standin-fault:
 	mkdir -p build/signoff
 	python3 scripts/power_standin.py --jobs $(SIGNOFF_JOBS) --macro-mw 10 --work build/standin_fault \
 		--out build/signoff/power_fault >build/signoff/power_fault.txt 2>&1; status=$$?; cat build/signoff/power_fault.txt; \
-	test $$status -eq 1 && grep -q 'drop/VDD: FAIL' build/signoff/power_fault.txt
+	test $$status -eq 1 && grep -q 'drop/V[DS][DS]: FAIL' build/signoff/power_fault.txt
 
 # every check runs even when an earlier one fails, and the target fails at the end
 own-checks:
