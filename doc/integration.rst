@@ -3,7 +3,8 @@ Integration notes
 
 ``lda_top`` is delivered as one hard block that contains the four ``lda_slice`` partitions and the DMA buffer macro.
 Chip integration places it with its south edge against the pipe cluster. Every signal port except the clocks and resets
-is on the south edge, the clocks and resets enter on the west edge, and the supply is fed through bumps onto the block's
+is on the south edge, ``clk`` enters on the north edge at the spine's centre, ``aclk`` and the resets enter on the west
+edge, and the supply is fed through bumps onto the block's
 M9 straps. The block routes signals on M1 to M7 and uses M8 and M9 for power only. Its LEF abstract blocks M1 to M9 from
 the die's origin to the north-east corner of its core, so no wire of the parent may cross it.
 
@@ -126,25 +127,31 @@ the scan chain count in the RTL package and the floorplan reads. Within each bus
      - 825
      -
 
-West edge
-~~~~~~~~~
+West and north edges
+~~~~~~~~~~~~~~~~~~~~
 
-The clocks and resets are on M6 at the west edge, level with the middle of the south band, where the register block and
-the reset synchronizers sit.
+``aclk`` and the resets are on M6 at the west edge, level with the middle of the south band, where the register block
+and the reset synchronizers sit. ``clk`` is on M7 at the north edge, at the centre of the spine between the upper
+slices, where the slices' clock feeds start (section Clocks).
 
 .. list-table::
    :header-rows: 1
 
    * - Port
-     - Height (um)
+     - Edge, layer
+     - Centre (um)
    * - ``clk``
-     - 48.78
+     - north, M7
+     - x = 168.72
    * - ``aclk``
-     - 46.74
+     - west, M6
+     - y = 48.78
    * - ``rst_n``
-     - 44.75
+     - west, M6
+     - y = 46.74
    * - ``aresetn``
-     - 42.77
+     - west, M6
+     - y = 44.75
 
 Slice pin edge
 ~~~~~~~~~~~~~~
@@ -205,15 +212,15 @@ its ``aclk`` tree against its ``clk`` tree. Skew between the two pins takes from
 hold uncertainty of 8 ps, which are all the margin that the block's sign-off keeps for it. In scan shift both clocks run
 at 10 ns.
 
-``clk`` enters at the west edge and drives the register tree of the top's own logic and a feed to each slice's ``clk``
-pin. The DMA buffer macro's clock pins hang on the register tree through a buffer of their own. Each slice feed is a
-chain of tree buffers along the channel south of the slices and up the spine, with a repeater halfway along its last
-stage so that the slice's pin sees a sharp edge. A feed is timed so that the slice's pin arrival plus the latency that
-the slice's view carries comes level with the top's registers, and the root of the register tree is delayed until the
-latest feed meets it. The slice's Liberty views hold scalar arcs taken with an ideal edge at its ``clk`` pin. A slow
-edge at that pin delays the slice's own root buffer, which the views do not show, so a parent that times a slice by its
-views must drive its ``clk`` pin with a sharp edge from a buffer near it, or keep hold margin at the slice's inputs and
-check the result with flat timing (``make flat-sta``).
+``clk`` enters at the north edge and drives the register tree of the top's own logic and a feed to each slice's ``clk``
+pin: a trunk buffer at the port, a hub in the spine at the height of the slices' pins, and a buffer beside each slice's
+pin, so that the pin sees a sharp edge. The feed is timed so that the slice's pin arrival plus the latency that the
+slice's view carries comes level with the top's registers, at the slow and the fast corner, and the register tree's
+root is delayed to centre that offset between the two. The DMA buffer macro's clock pins hang on the register tree
+through a buffer beside them. The slice's Liberty views hold scalar arcs taken with an ideal edge at its ``clk`` pin. A
+slow edge at that pin delays the slice's own root buffer, which the views do not show, so a parent that times a slice by
+its views must drive its ``clk`` pin with a sharp edge from a buffer near it, or keep hold margin at the slice's inputs
+and check the result with flat timing (``make flat-sta``).
 
 Every port budget counts from the mean clock arrival at the block's registers, not from the ``clk`` pin. The parent must
 therefore see the block's registers at the pin's edge plus the block's insertion delay. A parent that times the block by

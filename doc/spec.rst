@@ -550,7 +550,8 @@ Top pins
 ~~~~~~~~
 
 Every port except the clocks and resets is on the south edge, in the pipe cluster's pin order for the digests, which the
-integration notes give. ``clk``, ``aclk``, ``rst_n`` and ``aresetn`` are on the west edge.
+integration notes give. ``clk`` is on the north edge at the centre of the spine, and ``aclk``, ``rst_n`` and
+``aresetn`` are on the west edge.
 
 .. list-table:: Top signal pins
    :header-rows: 1
@@ -576,9 +577,12 @@ integration notes give. ``clk``, ``aclk``, ``rst_n`` and ``aresetn`` are on the 
    * - scan and test (104 chains)
      - south
      - 210
-   * - clocks and resets
+   * - ``clk``
+     - north
+     - 1
+   * - ``aclk`` and resets
      - west
-     - 4
+     - 3
    * - total
      -
      - 829
