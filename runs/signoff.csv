@@ -15,16 +15,15 @@ lda_slice,timed_endpoints,27776
 lda_slice,wire_length_um,179270
 lda_top,bench_digests_per_cycle,8
 lda_top,bench_export_cycles,126
-lda_top,cell_area_um2,5242.44
+lda_top,cell_area_um2,4860.96
 lda_top,core_area_um2,85356.9
 lda_top,die_area_um2,87945.6
 lda_top,excepted_endpoints,12
 lda_top,exceptions,11
-lda_top,hold_slack_ns,0.008231
+lda_top,hold_slack_ns,-0.006967
 lda_top,max_delays_ns,0.889
 lda_top,period_ns,0.889
-lda_top,power_mw,356.89
-lda_top,setup_slack_ns,0.006987
-lda_top,synth_cells,25000
-lda_top,timed_endpoints,38701
-lda_top,wire_length_um,336507
+lda_top,setup_slack_ns,0.011976
+lda_top,synth_cells,25462
+lda_top,timed_endpoints,40718
+lda_top,wire_length_um,343371

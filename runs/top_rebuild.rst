@@ -103,3 +103,99 @@ tree database).
      - 1,818
 
 The first two forms missed four chains, whose port buffer drives a repair buffer before the first flop.
+
+Route
+-----
+
+The commit that built it is ``98a7c76``. Global route overflowed nothing (7.3% of the routing resources used), and
+its repairs left setup at +10.0 ps and hold at +10.0 ps on the global route's estimate with 191 hold buffers:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             1270161        170866           13.45%             0 /  0 /  0
+   M3             1659794        263718           15.89%             0 /  0 /  0
+   M4             1256835         83014            6.61%             0 /  0 /  0
+   M5             1229145         70225            5.71%             0 /  0 /  0
+   M6             1218476          5752            0.47%             0 /  0 /  0
+   M7             1619254          8043            0.50%             0 /  0 /  0
+   Total          8253665        601618            7.29%             0 /  0 /  0
+
+Detailed routing ended with no violation after 9,010, 780, 309, 9, 4, 4 and 0 violations, in 39.5 minutes at a peak
+of 24.4 GB on six threads, as the old base route did (44 minutes, 24.0 GB). Its cost lies in the router's first two
+passes over the whole die, not in the number of cells.
+
+.. list-table:: Wall time of the top's stages on six threads (build of ``98a7c76``)
+   :header-rows: 1
+
+   * - Stage
+     - Minutes
+   * - synthesis and floorplan
+     - 2
+   * - placement
+     - 8
+   * - clock tree, scan order and repair
+     - 5
+   * - global route and repair
+     - 4
+   * - detailed route
+     - 42
+   * - final stage, GDS and reports
+     - 8
+
+The flow's final report (``reports/asap7/lda_top/base/final_timing.txt``, ``func``, the flow's extraction): setup
++12.0 ps (SS), hold -2.8 ps (SS) and -3.4 ps (FF) at a few inputs, 30,296 standard cells (37,500 after eco8),
+SLVT 13.8%, 54% of the core.
+
+The clock report on the extracted layout (``clock_final.txt``):
+
+.. code-block:: text
+
+   clk    slow       6189    384.0    402.2    432.7     48.7        576       30.5
+   clk    fast       6189    252.6    269.2    295.2     42.6        576       25.9
+   aclk mean minus clk mean, slow: +10.8 ps
+   aclk mean minus clk mean, fast: -20.2 ps
+   worst clock pin slew of the registers, any corner: 43.2 ps
+   pin                                corner   arrival   latency registers    offset      slew
+   u_dma_buffer.u_sram.u_macro/wclk   slow      390.2       0.0     390.2     -12.1      31.7
+   u_dma_buffer.u_sram.u_macro/wclk   fast      260.3       0.0     260.3      -8.9      31.7
+   u_slice0/clk                       slow      164.6     236.6     401.1      -1.1      23.1
+   u_slice0/clk                       fast      100.2     174.8     275.0      +5.8      23.1
+   u_slice1/clk                       slow      164.3     236.6     400.8      -1.4      23.0
+   u_slice1/clk                       fast       99.9     174.8     274.7      +5.5      23.0
+   u_slice2/clk                       slow      169.8     236.6     406.3      +4.1      23.4
+   u_slice2/clk                       fast      104.5     174.8     279.3     +10.1      23.4
+   u_slice3/clk                       slow      169.0     236.6     405.6      +3.4      23.3
+   u_slice3/clk                       fast      103.8     174.8     278.6      +9.4      23.3
+
+.. list-table:: Clock before and after (slow corner unless named)
+   :header-rows: 1
+
+   * - Figure
+     - eco8 (``runs/top_eco.rst``)
+     - rebuilt base
+   * - ``clk`` mean insertion
+     - 541.3 ps
+     - 402.2 ps
+   * - slices' registers against the top's, SS
+     - -65.9 to -36.6 ps
+     - -1.4 to +4.1 ps
+   * - slices' registers against the top's, FF
+     - -16.5 to +21.0 ps
+     - +5.5 to +10.1 ps
+   * - DMA macro's clock pins, slew
+     - 383 ps
+     - 32 ps
+   * - slices' clock pins, slew
+     - 36 to 53 ps (FF, eco5)
+     - 23 ps
+   * - ``clk`` skew at the registers
+     - 37.4 ps
+     - 48.7 ps
+
+The slices' offsets are estimates, since they rest on the views' latency. The register tree's skew grew by 11 ps,
+which the sign-off's port-skew limit still meets (section Sign-off below).
+
+.. image:: images/lda_top_rebuild_clocks.png
+
+The clock nets on the extracted layout: ``clk`` from the north edge down the spine, ``aclk`` from the west edge.

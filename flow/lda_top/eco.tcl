@@ -15,12 +15,9 @@ source $::env(TOP_FLOW_SDC)
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $source_dir/6_final.spef
 }
-set_dont_use $::env(DONT_USE_CELLS)
-source $::env(FASTROUTE_TCL)
-
-set block [ord::get_db_block]
 set reports $::env(REPORTS_DIR)
 set hold_margin $::env(TOP_ECO_HOLD_MARGIN)
+set setup_margin 5.0
 
 proc report_state {label} {
   set figures {}
@@ -29,62 +26,67 @@ proc report_state {label} {
       [sta::format_time [sta::worst_slack_scene [sta::find_scene $corner] max] 1] \
       [sta::format_time [sta::worst_slack_scene [sta::find_scene $corner] min] 1]]
   }
-  utl::info FLW 980 [format "eco %s: %s ps; slew violations %d" $label [join $figures ", "] \
-    [sta::max_slew_violation_count]]
+  utl::info FLW 980 [format "eco %s: %s ps" $label [join $figures ", "]]
 }
 report_state "before"
 report_checks -path_delay min -group_path_count 20 -format end > $reports/eco_hold_before.txt
 
-# placement before the repair
-set placed [dict create]
-foreach inst [$block getInsts] {
-  dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
-}
-
-# hold repair on the extracted wires
-remove_fillers
-global_route -start_incremental
-repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -verbose
-report_state "after hold repair"
-
-# only new and resized cells move in legalization, with a free site on each side
-set moving {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $placed $name]} {
-    lappend moving $inst
+# hold by threshold swaps
+# a new buffer would need its nets routed again, and the router then goes over the whole die for an hour, so the last
+# hold misses are mended by moving cells of the failing path to a slower flavour of the same footprint (SLVT to LVT,
+# LVT to RVT), the one with the largest stage delay first, while setup keeps its margin
+set swapped 0
+set refused {}
+set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
+for {set round 1} {$round <= 200} {incr round} {
+  set path [lindex [find_timing_paths -path_delay min -group_path_count 1 -sort_by_slack] 0]
+  if {$path eq "" || [get_property $path slack] >= $hold_margin} {
+    break
+  }
+  set endpoint [get_full_name [get_property $path endpoint]]
+  set best ""
+  set best_delay -1
+  set previous ""
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    set arrival [get_property $point arrival]
+    if {$previous ne "" && [get_property $pin direction] eq "output" && ![get_property $pin is_port]} {
+      set cell [get_cells -of_objects $pin]
+      set master [get_property [get_lib_cells -of_objects $cell] name]
+      if {[regexp {^(.*_ASAP7_75t_)(L|SL)$} $master] && ![string match *DFF* $master] && ![string match *SDF* $master]
+          && [lsearch -exact $refused [get_full_name $cell]] < 0} {
+        set delay [expr {$arrival - $previous}]
+        if {$delay > $best_delay} {
+          set best $cell
+          set best_delay $delay
+        }
+      }
+    }
+    set previous $arrival
+  }
+  if {$best eq ""} {
+    utl::warn FLW 984 [format "eco: no cell with a slower flavour left on the path to %s (hold slack %.1f ps)" \
+      $endpoint [get_property $path slack]]
+    break
+  }
+  set master [get_property [get_lib_cells -of_objects $best] name]
+  regexp {^(.*_ASAP7_75t_)(L|SL)$} $master -> stem flavour
+  set slower $stem[dict get {SL L L R} $flavour]
+  replace_cell $best $slower
+  set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  if {$setup < min($setup_margin, $setup_before)} {
+    replace_cell $best $master
+    lappend refused [get_full_name $best]
     continue
   }
-  lassign [dict get $placed $name] master location status
-  if {$status eq "PLACED" && [[$inst getMaster] getName] eq $master && [$inst getLocation] eq $location} {
-    $inst setPlacementStatus LOCKED
-  } elseif {$status eq "PLACED"} {
-    lappend moving $inst
-  }
+  incr swapped
+  utl::info FLW 985 [format "eco: %s %s to %s on the path to %s (hold slack %.1f ps)" [get_full_name $best] $master \
+    $slower $endpoint [get_property $path slack]]
 }
-utl::info FLW 981 "eco: [llength $moving] new or changed cells"
-if {[llength $moving]} {
-  set_placement_padding -instances [lmap inst $moving {get_cells [$inst getName]}] -left 1 -right 1
-  detailed_placement
-}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
-  }
-}
-check_placement -verbose
+utl::info FLW 986 "eco: $swapped cells swapped, [llength $refused] refused for setup"
+report_state "after"
+report_checks -path_delay min -group_path_count 20 -format end > $reports/eco_hold_after.txt
 
-# the touched nets routed again on the kept wires of every other net
-global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
-detailed_route -output_drc $reports/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
-set violations [detailed_route_num_drvs]
-utl::info FLW 982 "eco: $violations router violations"
-if {$violations > 0} {
-  utl::error FLW 983 "eco: detailed routing left $violations violations"
-}
-
-filler_placement $::env(FILL_CELLS)
-global_connect
 check_placement
 write_db $::env(RESULTS_DIR)/5_route.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
+file copy -force $source_dir/5_route.sdc $::env(RESULTS_DIR)/5_route.sdc

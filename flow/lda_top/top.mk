@@ -97,10 +97,11 @@ top-final: top-route
 		$(TOP_ORFS) run RUN_SCRIPT=flow/lda_top/final_report.tcl RUN_LOG_NAME_STEM=final_timing && \
 		$(TOP_ORFS) run RUN_SCRIPT=flow/lda_top/clock_report.tcl RUN_LOG_NAME_STEM=clock_final TOP_STAGE=final"
 
-# eco on the routed top: hold repaired on the flow's extraction at both corners, and only the nets of new and
-# resized cells routed again on the kept wires of the rest, into the flow variant eco, then the final stage there
+# eco on the routed top: the last hold misses on the flow's extraction at both corners mended by threshold swaps of
+# the same footprint, so that no wire is routed again, into the flow variant eco, then the final stage there. the
+# margin covers the sign-off's extraction, which read the base's worst hold 3 ps below the flow's
 TOP_ECO_VARIANT := eco
-TOP_ECO_HOLD_MARGIN ?= 4
+TOP_ECO_HOLD_MARGIN ?= 6
 TOP_ECO_RESULTS := $(TOP_WORK)/results/asap7/lda_top/$(TOP_ECO_VARIANT)
 TOP_ECO_LOGS := $(TOP_WORK)/logs/asap7/lda_top/$(TOP_ECO_VARIANT)
 TOP_ECO_REPORTS := $(TOP_WORK)/reports/asap7/lda_top/$(TOP_ECO_VARIANT)
