@@ -12,6 +12,7 @@ foreach corner $::env(CORNERS) {
 }
 set ::clock_tree_built 1
 source $::env(TOP_FLOW_SDC)
+set_propagated_clock [all_clocks]
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $source_dir/6_final.spef
 }
