@@ -30,7 +30,6 @@ proc report_state {label} {
   utl::info FLW 980 [format "eco %s: %s ps" $label [join $figures ", "]]
 }
 report_state "before"
-report_checks -path_delay min -group_path_count 20 -format end > $reports/eco_hold_before.txt
 
 # hold by threshold swaps
 # a new buffer would need its nets routed again, and the router then goes over the whole die for an hour, so the last
