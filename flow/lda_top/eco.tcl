@@ -43,7 +43,9 @@ for {set round 1} {$round <= 200} {incr round} {
   if {$path eq "" || [get_property $path slack] >= $hold_margin} {
     break
   }
+  # the path object dies with the next timing update, so its figures are read first
   set endpoint [get_full_name [get_property $path endpoint]]
+  set slack [get_property $path slack]
   set best ""
   set best_delay -1
   set previous ""
@@ -66,7 +68,7 @@ for {set round 1} {$round <= 200} {incr round} {
   }
   if {$best eq ""} {
     utl::warn FLW 984 [format "eco: no cell with a slower flavour left on the path to %s (hold slack %.1f ps)" \
-      $endpoint [get_property $path slack]]
+      $endpoint $slack]
     break
   }
   set master [get_property [get_lib_cells -of_objects $best] name]
@@ -81,7 +83,7 @@ for {set round 1} {$round <= 200} {incr round} {
   }
   incr swapped
   utl::info FLW 985 [format "eco: %s %s to %s on the path to %s (hold slack %.1f ps)" [get_full_name $best] $master \
-    $slower $endpoint [get_property $path slack]]
+    $slower $endpoint $slack]
 }
 utl::info FLW 986 "eco: $swapped cells swapped, [llength $refused] refused for setup"
 report_state "after"
