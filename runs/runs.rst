@@ -281,3 +281,12 @@ is not kept. The macro has only a typical timing view, so every timing figure he
      - 0
      - 0 router violations (eco7), 0 slew pins
      - 37,500 cells
+   * - `top_rebuild <top_rebuild.rst>`_, whole sign-off run
+     - ``lda_top``
+     - final stage, whole sign-off (SIGNOFF FAIL on hold)
+     - +12.0
+     - 0
+     - -7.0
+     - 0
+     - 0 router violations, ``drc`` passes
+     - 53.9% of 85,357 um2, 30,296 cells

@@ -199,3 +199,58 @@ which the sign-off's port-skew limit still meets (section Sign-off below).
 .. image:: images/lda_top_rebuild_clocks.png
 
 The clock nets on the extracted layout: ``clk`` from the north edge down the spine, ``aclk`` from the west edge.
+
+Sign-off
+--------
+
+``signoff run signoff/lda_top.toml -j 4`` on the rebuilt base at commit ``81dc438`` (the flow's inputs as at
+``98a7c76``): SIGNOFF FAIL, with 25 checks passed, ``slack`` failed and ``power``, ``ir`` and ``levels`` open on the
+rows that sign-off's refusal of the limits' macro power needs. ``equiv``, ``lvs``, ``drc``, ``routing``,
+``electrical``, ``clocks``, ``constrained``, ``sdc``, ``gatesim`` and ``mutants`` (29 of 30, 18 of 20 in control
+logic) pass, and ``goals`` reads the die at 87,946 um^2.
+
+.. code-block:: text
+
+   pass setup/func/SS 0.011976 ns (at least 0), u_epoch_timer.tod_q[2]$_DFF_P_/QN to u_epoch_timer.ep_base1[3]$_DFFE_PP_/D
+   fail hold/func/SS -0.006491 ns (at least 0), ig0_time[29] to g_pipe[0].u_ig_input.out_time[29]$_DFF_P_/D; 3 of 13474 endpoints miss
+   fail hold/func/FF -0.00648 ns (at least 0), ig0_time[29] to g_pipe[0].u_ig_input.out_time[29]$_DFF_P_/D; 6 of 13474 endpoints miss
+   fail hold/shift/SS -0.006967 ns (at least 0), scan_in[9] to u_divider.count[0][85]$_DFF_P_/SI; 1 of 13130 endpoints miss
+   fail hold/shift/FF -0.003153 ns (at least 0), scan_in[18] to u_counters.eg_drop[88]$_SDFF_PN0_/SI; 4 of 13130 endpoints miss
+   slew/func/SS 0 pins over; worst g_pipe[1].u_ig_input.out_flow[12]$_DFF_P_/D 0.3102 ns (at most 0.32)
+   port_skew/func/SS/clk 0.030486 ns (at most 0.04445), g_pipe[0].u_eg_input.out_valid$_DFF_P_/CLK at 0.4327, mean 0.4022
+
+The slices' input pins now carry the design's 320 ps limit, and none is over it. ``make check-targets-top``,
+``make scan-shift-top`` (104 of 104 chains), ``make four-state-layout`` and ``make march-netlist`` (33 of 33 macros)
+pass on this build.
+
+Flat timing (``make flat-sta`` on the sign-off's views and the slice's ECO) meets setup (+12.0 ps at SS) and finds
+every output constrained in every mode, but misses hold at the inputs: -35.5 ps at SS (81 endpoints) and -33.9 ps at
+FF (249) in ``func`` and ``bist``, -36.0 ps at SS at scan inputs in ``shift``. Its budgets count from the mean of every
+register, the slices' included, and the slices' registers stand later than the views' latency on which the top
+levels them: the slice's own clock report reads a register mean of 268.9 ps at SS against the views' 236.6 ps, which
+puts the flat reference about 23 ps after the top's.
+
+The ECO stage
+-------------
+
+The first form of ``make top-eco`` repaired hold on the flow's extraction (14 endpoints, 8 hold buffers, hold from -3.4
+to +4.2 ps at FF) and routed the touched nets again on the kept wires of the rest. The router did not keep them: it
+assigned tracks to all 215,000 wires again, read 455 violations after its first pass (14 minutes, 24.6 GB) and 454
+after its second, and was stopped. The stage now mends hold by threshold swaps of the same footprint, with no
+routing, while setup keeps 5 ps. On this build it swapped one cell and found none with a slower flavour on the scan
+input's path:
+
+.. code-block:: text
+
+   eco before: slow setup 12.0 hold -3.2, fast setup 177.1 hold -3.4 ps
+   eco: input335 BUFx2_ASAP7_75t_L to BUFx2_ASAP7_75t_R on the path to g_pipe[0].u_ig_input.out_time[29]$_DFF_P_/D (hold slack -3.4 ps)
+   eco: no cell with a slower flavour left on the path to u_divider.count[0][85]$_DFF_P_/SI (hold slack -3.2 ps)
+   eco after: slow setup 12.0 hold -3.2, fast setup 177.1 hold -1.8 ps
+
+The ECO variant is therefore not the product, and the last hold misses stay open.
+
+What was not run
+----------------
+
+The whole sign-off of the slice with the new limits fails only on the rows that sign-off's refusal of the macro power
+needs, and the slice was not rebuilt this round. ``make signoff`` from a clean checkout was not run.
