@@ -475,7 +475,7 @@ logs:
 
 .. code-block:: text
 
-   NUM_CORES=2 scripts/handoff.sh lda_top build/lda_top/results/asap7/lda_top/eco8 build/lda_slice/abstract \
+   NUM_CORES=2 scripts/handoff.sh lda_top build/lda_top/results/asap7/lda_top/base build/lda_slice/abstract \
        build/handoff/lda_top build/lda_top
 
 Every step stops the script when it fails. Each timing session runs through the flow's ``run`` target
@@ -496,67 +496,66 @@ are not estimates.
 Figures of the current build
 ----------------------------
 
-The figures in this section are measured on the current products and change with every build. The top's clock structure
-is to be rebuilt as one structure from the clock port to the registers, the slices and the DMA buffer, so the clock
-figures and the timing that rests on them will move. Every other section describes the design as it stands.
+The figures in this section are measured on the current products and change with every build. The products are the
+slice's ECO variant (the run record Slice ECO after routing, round 4, build of commit ``f93b348``, whole sign-off
+``SIGNOFF PASS lda_slice`` at commit ``81e841c``, before the limits changed) and the rebuilt top's final stage (the run
+record Top rebuilt with its clock, drivers and scan chains designed in, build of commit ``98a7c76``, whole sign-off at
+commit ``81dc438``). The top's whole sign-off fails on hold at a few inputs and leaves power and drop open, so the design
+is not signed off.
 
-The products are the slice's ECO variant (the run record Slice ECO after routing, round 4, build of commit ``f93b348``,
-whole sign-off ``SIGNOFF PASS lda_slice`` at commit ``81e841c``) and the top's eco8 (the run record Top ECO stage,
-routed again from a fresh global route, round 8, build and whole sign-off at commit ``85ad98f``). The top's whole
-sign-off is ``SIGNOFF OPEN``, open only on the drop and on the output budgets that the locked limits give in some modes
-only, so the design is not signed off as a whole.
-
-.. list-table:: Clock of the top (eco8, the top's final clock report)
+.. list-table:: Clock of the top (the final clock report on the flow's extraction)
    :header-rows: 1
 
    * - Item
      - Slow (ps)
      - Fast (ps)
    * - ``clk`` mean insertion at the top's registers
-     - 541.3
-     - 344.0
+     - 402.2
+     - 269.2
    * - ``clk`` skew at the top's registers
-     - 37.4
-     - 33.4
+     - 48.7
+     - 42.6
    * - ``aclk`` mean less ``clk`` mean
-     - +14.3
-     - -22.7
+     - +10.8
+     - -20.2
    * - latency of the slice's views
      - 236.6
      - 174.8
    * - slices' registers (pin arrival plus view latency) against the top's mean
-     - -65.9 to -36.6
-     - -16.5 to +21.0
+     - -1.4 to +4.1
+     - +5.5 to +10.1
    * - DMA buffer macro's clock pins against the top's mean
-     - +7.7 to +8.4
-     - +55.6 to +56.3
+     - -12.1 to -11.2
+     - -8.9 to -8.1
 
-The slices' ``clk`` pins saw edges of 36 to 53 ps at the fast corner on eco5, the last build on which they were
-measured. The DMA buffer macro's clock pins see 383 ps at the slow corner, 116 um from their buffer. The worst register
-clock slew is 29.0 ps and the worst port skew 21.0 ps against 44.5 ps.
+The slices' ``clk`` pins see edges of 23 ps and the DMA buffer macro's clock pins 32 ps, at the worst corner. The
+worst register clock slew is 43.2 ps in the flow's report (39.7 ps at TT in sign-off, against 60 ps) and the worst port
+skew 30.5 ps against 44.5 ps. The slice's own clock report reads a register mean of 268.9 ps at SS, later than the
+views' latency, which matters to flat timing (below).
 
-.. list-table:: Timing of the top (eco8)
+.. list-table:: Timing of the top
    :header-rows: 1
 
    * - Check
      - Result
    * - sign-off, ``func`` and ``bist``
-     - setup +7.0 ps (SS), hold +29.1 ps (SS), +16.9 ps (TT), +8.2 ps (FF)
+     - setup +12.0 ps (SS); hold -6.5 ps (SS and FF) at 3 to 6 digest inputs, open
    * - sign-off, ``shift``
-     - setup +724.8 ps (SS), hold +8.2 ps (FF)
+     - setup +733.2 ps (SS); hold -7.0 ps (SS) and -3.2 ps (FF) at scan inputs, open
    * - flat timing, every mode
-     - setup +11.3 ps (SS), ``shift`` met
-   * - flat timing, ``func`` and ``bist``
-     - hold -2.4 ps (SS) at ``eg3_time[17]`` and -1.5 ps (FF) at 24 registers behind ``m_axis_tready``, open
+     - setup +12.0 ps (SS), every output constrained in every mode
+   * - flat timing, hold
+     - -35.5 ps (SS) and -33.9 ps (FF) at the digest and time inputs, -36.0 ps (SS) at scan inputs, open
    * - slice input pins
-     - 17 over 288 ps at SS and 4 at FF. The 4 over 320 ps, all at SS, are slice scan inputs (worst 335 ps at
-       ``u_slice3/scan_in[5]``), which toggle only in shift at 10 ns
+     - every pin within the design's 320 ps limit, which the top's SDC sets since the views give none
 
-Flat timing misses only at inputs, where its budgets count from every register of the flat design, the slices' included,
-and no path from a register misses. Most station registers of the upper pair stand at its height, while at least half of
-the lower pair's stand within 17 um of the south edge, far from their slices' pins.
+Flat timing misses only at inputs, where its budgets count from every register of the flat design, the slices'
+included, and no path from a register misses.
 
-.. list-table:: Static drop
+Sign-off cannot run its power and drop checks on the current limits, which set the macro's added power to 0.0 and
+which sign-off refuses. ``make signoff-power-standin`` measures both with sign-off itself and 0.001 mW in its place.
+
+.. list-table:: Static drop, stand-in runs
    :header-rows: 1
 
    * - Level and run
@@ -564,30 +563,19 @@ the lower pair's stand within 17 um of the south edge, far from their slices' pi
      - VDD
      - VSS
      - Limit
-   * - ``lda_slice``, ECO round 4 sign-off
-     - 83.8 mW, each macro at 9.2 mW
+   * - ``lda_slice``, ECO round 4
+     - 59.8 mW
      - 0.706% (4.94 mV)
      - 0.521% (3.64 mV)
      - 0.75%
-   * - ``lda_top``, eco8 sign-off
-     - 356.9 mW, each macro at 9.2 mW
-     - 2.513% (17.6 mV at ``u_slice3``), open
-     - 2.202% (15.4 mV at ``u_slice2``)
-     - 2.25%
-   * - ``lda_top``, eco8, ``make signoff-top-ir-estimate``
-     - 158.6 mW, each macro at 3 mW
-     - 1.658% (11.6 mV)
-     - 1.108% (7.76 mV)
+   * - ``lda_top``, rebuilt, each slice at 59.8 mW
+     - 260.2 mW
+     - 1.793% (12.6 mV at ``u_slice3``)
+     - 2.014% (14.1 mV at a clock leaf buffer in the spine)
      - 2.25%
 
-The sign-off runs add the locked 3 mW of each macro to the macro model's own 6.2 mW at full rate, while the requirements
-take each macro at 3 mW, which the estimate row follows with each slice at 34.2 mW. All three rows are estimates. At a
-slice cell the two levels add up to 3.22% on VDD with the sign-off's power, and to about 2.36% with the top's estimate
-and the slice's sign-off figure, against 3%.
+Both rows are estimates, since the macro has only a typical view and the slices count at their own run's power.
 
-The march test over AXI4-Lite passes on all 33 macros in the top's sign-off simulation of its final netlist with the
-slices' RTL, and on the slice's own netlists. The whole design's netlists have not been simulated together.
-
-``scripts/handoff.sh`` wrote all ten files of each level from these products, the slice's in 57 s and the top's in 2 min
-26 s on two threads, and they are identical to those of the earlier ``make handoff`` on the same products. ``make
-handoff`` from a clean checkout has not run to its end.
+The march test over AXI4-Lite passes on all 33 macros in the simulation of the whole design's final netlists (``make
+march-netlist``), and ``scripts/handoff.sh`` wrote all ten files of each level from these products. ``make handoff``
+from a clean checkout has not run to its end.

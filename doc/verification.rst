@@ -431,6 +431,10 @@ passed on 33 of 33 macros (11,708 cycles) after a build of 464 s and a run of 27
 alone in 44 s. Verilator has no unknown state, so a fail bit that reset leaves alone is not seen as unknown here, and
 only the fail bits read after the first march of ``+test=bist`` are judged.
 
+On the rebuilt top (build of commit ``98a7c76``, checks at commit ``81dc438``), ``make scan-shift-top`` shifted all
+104 chains (the longest 270 flops), ``make four-state-layout`` found no control output unknown, ``make march-netlist``
+passed on 33 of 33 macros, and the top's whole sign-off passed ``gatesim`` (22 items) and ``equiv``.
+
 Flat timing
 -----------
 
