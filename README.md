@@ -18,7 +18,8 @@ routes in one pass with no ECO stage, and its whole sign-off (build of commit `9
 `81dc438`) fails only on hold, by 6.5 ps at a few digest inputs and 7.0 ps at one scan input, besides the power and
 drop checks that sign-off cannot run: it refuses the limits' macro power of 0.0, and a stand-in run of sign-off with
 0.001 mW measures the drop instead. The slice's product is still its ECO variant, whose whole sign-off passed before
-the limits changed (`SIGNOFF PASS lda_slice`, commit `81e841c`). Flat timing across both levels meets setup
+the limits changed (`SIGNOFF PASS lda_slice`, commit `81e841c`) and is `SIGNOFF OPEN` with them, open only on the
+power rows (commit `15dedef`). Flat timing across both levels meets setup
 everywhere but misses hold at the inputs by about 35 ps, because the slices' registers stand later than their views'
 latency says. Every miss stands in `signoff/pending`, and release 1.0 is not made.
 
@@ -96,7 +97,7 @@ Icarus Verilog, KLayout and Python 3 with pytest (`.ci/run` installs pytest).
 The test command is `make ci`, which `.ci/run` calls after installing what it needs. It runs `signoff run --only
 lock,design,bench,mutants,coverage` at both levels, the model's tests, the slice through global placement with its
 floorplan check, and `signoff run --early` on the placed slice and on the top synthesized over the placed slice's views.
-It took 13 minutes on this machine at commit `2730d8e`, from a clean clone with an empty HOME, while other runs shared
+It took 12 minutes on this machine at commit `92e2b99`, from a clean clone with an empty HOME, while other runs shared
 the machine.
 
 | command | what it does |
