@@ -179,7 +179,7 @@ Coverage and mutants
      - 29 of 30
      - 18 of 20
      - 99.7% and 99.3%
-     - ``c5f2ff4`` (mutants), ``2a91163`` (coverage)
+     - ``c5f2ff4`` and ``fb9426c`` (mutants), ``2a91163`` (coverage)
    * - ``lda_slice``
      - ``lda_tb`` and the slice testbench
      - 30 of 30, one more proved equivalent
@@ -246,6 +246,15 @@ and 1 were compared with those of the correct design in every cycle of all eleve
    * - the BIST controller's condition ``&ready_fell`` in the test that ends its wait for the clear after the march
      - Every slice holds ``ready`` low from a few cycles after ``bist_en`` rises until its clear has ended, so
        ``&slice_ready`` is false when the wait starts, and ``ready_fell`` is all ones one cycle later.
+
+The mutation run of commit ``fb9426c``, whose RTL and testbench are those of ``c5f2ff4``, drew the same mutants and
+left the same three survivors. The comparison was repeated there on every output of ``lda_top``, with no difference in
+any cycle of the eleven runs. A count over the same runs of the cycles in which a mutated term would change the value
+that it drives found none for ``!trailer_pending`` (an end marker at a receive buffer's head while a trailer is
+pending) and none for ``&ready_fell`` (``&slice_ready`` true in the wait while ``ready_fell`` is incomplete). The
+inverted base bit moved the rebased time of every accepted parity-1 digest of slice 1 (5,764 ingress digests in
+``workload`` and 33,500 in ``saturation``) and still changed no output. The testbench observes ``lda_top`` at its
+ports only, so no run of it can catch these three, and no run was added for them.
 
 The lost reset of the update stage's valid bit in a pipeline changes nothing that lasts, and the slice run proved it
 equivalent. During a reset of at least 32 cycles the bit follows its upstream valid, which is reset, so it clears one
