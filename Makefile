@@ -112,7 +112,8 @@ SLICE_ABSTRACT := $(SLICE_WORK)/abstract
 slice-abstract: $(SLICE_PRODUCT)
 	$(STAMP) $(SLICE_STAMPS)/abstract --inputs $(SLICE_PRODUCT_STAMP) $(SLICE_SETTINGS) flow/lda_slice/abstract.tcl \
 		--outputs $(SLICE_ABSTRACT)/lda_slice.lef $(SLICE_ABSTRACT)/lda_slice_slow.lib \
-		$(SLICE_ABSTRACT)/lda_slice_typ.lib $(SLICE_ABSTRACT)/lda_slice_fast.lib -- \
+		$(SLICE_ABSTRACT)/lda_slice_typ.lib $(SLICE_ABSTRACT)/lda_slice_fast.lib \
+		$(SLICE_ABSTRACT)/lda_slice_slow.clock $(SLICE_ABSTRACT)/lda_slice_fast.clock -- \
 		sh -c "rm -f $(SLICE_STAMPS)/abstract_place && \
 		$(SLICE_PRODUCT_ORFS) run RUN_SCRIPT=flow/lda_slice/abstract.tcl RUN_LOG_NAME_STEM=abstract_slow CORNER=WC CORNERS= VIEW=slow && \
 		$(SLICE_PRODUCT_ORFS) run RUN_SCRIPT=flow/lda_slice/abstract.tcl RUN_LOG_NAME_STEM=abstract_typ CORNER=TC CORNERS= VIEW=typ && \
@@ -125,7 +126,8 @@ slice-abstract-place: slice-place
 	rm -f $(SLICE_STAMPS)/abstract
 	$(STAMP) $(SLICE_STAMPS)/abstract_place --inputs $(SLICE_STAMPS)/place flow/lda_slice/abstract.tcl \
 		--outputs $(SLICE_ABSTRACT)/lda_slice.lef $(SLICE_ABSTRACT)/lda_slice_slow.lib \
-		$(SLICE_ABSTRACT)/lda_slice_typ.lib $(SLICE_ABSTRACT)/lda_slice_fast.lib -- \
+		$(SLICE_ABSTRACT)/lda_slice_typ.lib $(SLICE_ABSTRACT)/lda_slice_fast.lib \
+		$(SLICE_ABSTRACT)/lda_slice_slow.clock $(SLICE_ABSTRACT)/lda_slice_fast.clock -- \
 		sh -c "$(SLICE_ORFS) run RUN_SCRIPT=flow/lda_slice/abstract.tcl RUN_LOG_NAME_STEM=abstract_place_slow CORNER=WC CORNERS= VIEW=slow ABSTRACT_STAGE=3_place && \
 		$(SLICE_ORFS) run RUN_SCRIPT=flow/lda_slice/abstract.tcl RUN_LOG_NAME_STEM=abstract_place_typ CORNER=TC CORNERS= VIEW=typ ABSTRACT_STAGE=3_place && \
 		$(SLICE_ORFS) run RUN_SCRIPT=flow/lda_slice/abstract.tcl RUN_LOG_NAME_STEM=abstract_place_fast CORNER=BC CORNERS= VIEW=fast ABSTRACT_STAGE=3_place && \

@@ -214,9 +214,12 @@ at 10 ns.
 
 ``clk`` enters at the north edge and drives the register tree of the top's own logic and a feed to each slice's ``clk``
 pin: a trunk buffer at the port, a hub in the spine at the height of the slices' pins, and a buffer beside each slice's
-pin, so that the pin sees a sharp edge. The feed is timed so that the slice's pin arrival plus the latency that the
-slice's view carries comes level with the top's registers, at the slow and the fast corner, and the register tree's
-root is delayed to centre that offset between the two. The DMA buffer macro's clock pins hang on the register tree
+pin, so that the pin sees a sharp edge. The feed is timed so that the slice's pin arrival plus its registers' mean
+latency comes level with the mean of the top's registers, at the slow and the fast corner, and the register tree's
+root is delayed to centre that offset between the two. The slice's abstract stage writes that mean beside each view
+(``lda_slice_CORNER.clock``, with the earliest and latest register), since the Liberty gives only the longest and
+shortest branch; both levels' port budgets count from their registers' mean, so the budgets add up only when the
+means stand level. The DMA buffer macro's clock pins hang on the register tree
 through a buffer beside them. The slice's Liberty views hold scalar arcs taken with an ideal edge at its ``clk`` pin. A
 slow edge at that pin delays the slice's own root buffer, which the views do not show, so a parent that times a slice by
 its views must drive its ``clk`` pin with a sharp edge from a buffer near it, or keep hold margin at the slice's inputs
@@ -457,6 +460,9 @@ level's product, the database that sign-off reads. ``make handoff-slice`` and ``
    * - ``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``
      - timing views of the slow, typical and fast corners. The slice's are those that the top was built with and
        cover every mode. The top's model ``func``
+   * - ``lda_slice_slow.clock``, ``lda_slice_typ.clock``, ``lda_slice_fast.clock``
+     - the slice's register count and the mean, earliest and latest clock latency from its ``clk`` pin at each corner,
+       written beside the views by the same sessions; the top's tree levels the slices by the mean
    * - ``LEVEL.v``
      - the product's netlist, physical cells included
    * - ``LEVEL.spef``

@@ -104,9 +104,14 @@ the slice's parasitic networks at the slice's pins. The port budgets of the top'
 arrival at every register of the flat design, slices included, and the summary names the reference register of each
 clock. That is the reference that the SDC's own procedure finds in a flat netlist, and the one that a chip-level run
 over the flat design would use, whereas the top's sign-off counts the budgets from the top's own registers, with the
-slices as views. The two references meet when the slices' registers stand level with the top's, which the top's
-clock tree aims at (the specification, section Top clock tree), so the flow repairs the inputs against the top's own
-reference and keeps no margin for the flat one. In ``shift`` the clock gates are open, since ``test_mode`` holds their SE pins high. OpenSTA passes no clock
+slices as views. The flat run keeps the flat reference, since that is where a chip-level run would count from. The
+two references meet when the slices' registers stand level with the top's in the mean, which the top's clock tree
+aims at (the specification, section Top clock tree): the slice's abstract stage writes its registers' mean latency
+beside each view (``lda_slice_CORNER.clock``), and the top levels each slice's pin arrival plus that mean with its
+own registers' mean. The flow therefore repairs the inputs against the top's own reference and keeps no margin for
+the flat one. Levelled by the views' ``max_clock_tree_path`` (the slice's latest register) instead, as before, the
+slices' registers stood 40 to 45 ps before the top's in flat timing, and the flat reference about 30 ps before the
+top's own, which was the whole of the flat run's hold miss at the inputs. In ``shift`` the clock gates are open, since ``test_mode`` holds their SE pins high. OpenSTA passes no clock
 through an ICG whose SE is held at 1 or whose ENA is held at 0, so in that mode the script disconnects ENA and SE of
 every gate that ``test_mode`` reaches before it reads the SDC, and these pins are not counted as unconstrained. The
 same edit made after the SDC left most gates without a clock edge. Open items use the keys

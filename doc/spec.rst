@@ -297,8 +297,12 @@ Top clock tree
 ~~~~~~~~~~~~~~
 
 ``clk`` enters on the north edge at the centre of the spine, between the upper slices, and ``aclk`` on the west edge
-at the height of the south band. The slices' registers lag their ``clk`` pins by the latency that their timing views
-give (236.6 ps at SS and 174.8 ps at FF), so each slice's pin must be clocked that much before the top's registers.
+at the height of the south band. The slices' registers lag their ``clk`` pins by their own tree's latency, 189.8 ps
+at SS and 126.3 ps at FF in the mean (167 to 228 ps and 112 to 158 ps from the earliest to the latest register, on
+the slice's ECO views), so each slice's pin must be clocked that much before the top's registers' mean. Both levels'
+port budgets count from their registers' mean, so the means, and not the latest registers, are levelled. The slice's
+abstract stage measures the mean at each corner and writes it beside the view, since the Liberty gives only the
+longest and shortest branch.
 The slices' pins all face the spine, so their feed is short: a trunk buffer at the port drives a hub in the spine at
 the height of the four pins' centre, and the hub drives a buffer beside each slice's pin, so that the pin sees a sharp
 edge as the views assume. The tree builder builds the register trees of both clocks, without the macros' clock pins,

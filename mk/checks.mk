@@ -41,13 +41,13 @@ check-targets-faults:
 	@$(call expect_fail,$(CHECK_TARGETS) --level slice --odb $(FAULTS)/slice_cut_chain.odb $(SLICE_FAULT_INPUTS),slice_cut_chain,scan_chains)
 	openroad -no_init -exit -python scripts/fault_targets.py lower_slice $(TOP_TARGETS_ODB) $(FAULTS)/top_lower_slice.odb
 	@$(call expect_fail,$(CHECK_TARGETS) --level top --odb $(FAULTS)/top_lower_slice.odb $(TOP_FAULT_INPUTS),top_lower_slice,channels)
-	@$(call expect_fail,$(CHECK_TARGETS) --level top --odb $(TOP_TARGETS_ODB) --slice-odb $(SLICE_TARGETS_ODB) \
+	@$(call expect_fail,$(CHECK_TARGETS) --level top --odb $(TOP_TARGETS_ODB) $(TOP_FAULT_INPUTS) \
 		--limit utilization=48,top_utilization,utilization)
-	@$(call expect_fail,$(CHECK_TARGETS) --level top --odb $(TOP_TARGETS_ODB) --slice-odb $(SLICE_TARGETS_ODB) \
+	@$(call expect_fail,$(CHECK_TARGETS) --level top --odb $(TOP_TARGETS_ODB) $(TOP_FAULT_INPUTS) \
 		--limit aspect_ratio=1.33,top_aspect_ratio,aspect_ratio)
-	@$(call expect_fail,$(CHECK_TARGETS) --level top --odb $(TOP_TARGETS_ODB) --slice-odb $(SLICE_TARGETS_ODB) \
+	@$(call expect_fail,$(CHECK_TARGETS) --level top --odb $(TOP_TARGETS_ODB) $(TOP_FAULT_INPUTS) \
 		--limit slvt_pct=2,top_slvt,slvt)
-	@$(call expect_fail,$(CHECK_TARGETS) --level top --odb $(TOP_TARGETS_ODB) --slice-odb $(SLICE_TARGETS_ODB) \
+	@$(call expect_fail,$(CHECK_TARGETS) --level top --odb $(TOP_TARGETS_ODB) $(TOP_FAULT_INPUTS) \
 		--limit cell_estimate=12000,top_cells,cells)
 
 # flat timing on the routed levels, from the views that a sign-off run with layout and timing writes

@@ -14,7 +14,8 @@ handoff: handoff-slice handoff-top
 # the slice's LEF and Liberty are copied from the abstract that the top was built with
 HANDOFF_SLICE_FILES := $(call handoff_files,lda_slice)
 HANDOFF_SLICE_INPUTS = $(SLICE_PRODUCT_STAMP) $(SLICE_ABSTRACT)/lda_slice.lef \
-	$(HANDOFF_CORNERS:%=$(SLICE_ABSTRACT)/lda_slice_%.lib) $(SLICE_SETTINGS) $(HANDOFF_SCRIPTS)
+	$(HANDOFF_CORNERS:%=$(SLICE_ABSTRACT)/lda_slice_%.lib) $(HANDOFF_CORNERS:%=$(SLICE_ABSTRACT)/lda_slice_%.clock) \
+	$(SLICE_SETTINGS) $(HANDOFF_SCRIPTS)
 handoff-slice: slice-abstract
 	$(STAMP) $(SLICE_STAMPS)/handoff --inputs $(HANDOFF_SLICE_INPUTS) --outputs $(HANDOFF_SLICE_FILES) -- \
 		scripts/handoff.sh lda_slice $(SLICE_PRODUCT_RESULTS) $(SLICE_ABSTRACT) $(HANDOFF)/lda_slice $(SLICE_WORK)

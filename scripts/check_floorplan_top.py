@@ -3,6 +3,7 @@ import sys
 
 import odb
 
+from check_targets import LEVELS, is_scan_flop, trace, trace_all
 from floorplan_common import (Report, arguments, load, microns, parser, pin_shapes, read_settings,
                              starting_utilization, utilization)
 
@@ -189,18 +190,46 @@ def check_layers(block, report, settings):
                 f"signal pins and {routed} routed nets up to {TOP_LAYER}, supply pins on {SUPPLY_LAYER}")
 
 
-def check_scan(block, report, settings):
-    claimed = int(settings.get("SCAN_CHAINS", "0") or 0)
-    flops = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("SDF")]
-    if not claimed:
-        report.item("scan_chains", True, f"chains not yet stitched ({len(flops)} scan flops); the flow claims none")
-        return
-    report.item("scan_chains", False, f"the flow claims {claimed} chains, which this check cannot trace yet")
+def check_scan(block, report, settings, pkg):
+    # the flow's SCAN_CHAINS is a make expression over the package, so the count is read from the package itself
+    claimed = settings.get("SCAN_CHAINS", "")
+    if not claimed.isdigit():
+        with open(pkg) as handle:
+            found = re.search(r"TOP_SCAN_CHAINS\s*=\s*(\d+)\s*;", handle.read())
+        if not found:
+            report.item("scan_chains", False, f"no TOP_SCAN_CHAINS in {pkg}")
+            return
+        claimed = found.group(1)
+    claimed = int(claimed)
+    own = LEVELS["top"]["chains"]
+    through = LEVELS["top"]["through_chains"]
+    ports = sum(1 for bterm in block.getBTerms() if bterm.getName().startswith("scan_in["))
+    flops = [inst for inst in block.getInsts() if is_scan_flop(inst.getMaster())]
+    # the top's own chains are traced port to port, and those through the slices up to the slice they enter, whose
+    # own chains the target check traces on the final databases
+    chains, members, problems = trace_all(block, own)
+    lengths = [chains[chain][0] for chain in range(own)]
+    for chain in range(own, own + through):
+        length, found, end, problem = trace(block, chain, None)
+        if problem and "no slice database was given" not in problem:
+            problems.append(problem)
+        members |= found
+    outside = [inst.getName() for inst in flops if inst.getName() not in members]
+    passed = (not problems and not outside and claimed == own and ports == own + through
+              and max(lengths, default=0) <= CHAIN_LIMIT)
+    text = f"{ports} scan_in ports for {own} own chains ({claimed} in the package) and {through} through the " \
+           f"slices; own chains of {min(lengths, default=0)} " \
+           f"to {max(lengths, default=0)} flops (limit {CHAIN_LIMIT}); {len(outside)} of {len(flops)} scan flops " \
+           f"outside them"
+    if problems:
+        text += "; " + "; ".join(problems[:4])
+    report.item("scan_chains", passed, text)
 
 
 def main():
     options = parser("hold the top's layout and flow settings to its floorplan targets")
     options.add_argument("--pins", required=True, help="the south-edge pin order file")
+    options.add_argument("--package", default="rtl/lda_pkg.sv", help="the package that sets TOP_SCAN_CHAINS")
     args = arguments(options)
 
     settings = read_settings(args.config)
@@ -211,9 +240,11 @@ def main():
     if start is None:
         report.item("utilization", False, f"no floorplan database {floorplan}")
     else:
-        report.item("utilization", abs(start - START_UTILIZATION) <= UTILIZATION_TOLERANCE
-                    and float(settings.get("CORE_UTILIZATION", "0")) == START_UTILIZATION,
-                    f"{start:.1f}% at the floorplan (CORE_UTILIZATION {settings.get('CORE_UTILIZATION')}), "
+        # the outline is fixed by DIE_AREA and CORE_AREA since the RTL freeze, so CORE_UTILIZATION is no longer set
+        source = (f"CORE_AREA {settings['CORE_AREA']}" if settings.get("CORE_AREA")
+                  else f"CORE_UTILIZATION {settings.get('CORE_UTILIZATION')}")
+        report.item("utilization", abs(start - START_UTILIZATION) <= UTILIZATION_TOLERANCE,
+                    f"{start:.1f}% at the floorplan ({source}), "
                     f"target {START_UTILIZATION}% +- {UTILIZATION_TOLERANCE}; {utilization(block):.1f}% placed")
 
     core = block.getCoreArea()
@@ -226,7 +257,7 @@ def main():
     check_keepouts(block, report, settings)
     check_pins(block, report, read_order(args.pins))
     check_layers(block, report, settings)
-    check_scan(block, report, settings)
+    check_scan(block, report, settings, args.package)
 
     return report.finish("top floorplan check")
 

@@ -74,6 +74,10 @@ case $level in
     copy "$views/lda_slice_slow.lib" lda_slice_slow.lib
     copy "$views/lda_slice_typ.lib" lda_slice_typ.lib
     copy "$views/lda_slice_fast.lib" lda_slice_fast.lib
+    # the registers' mean clock latency at each corner, which a parent levels the slice by
+    copy "$views/lda_slice_slow.clock" lda_slice_slow.clock
+    copy "$views/lda_slice_typ.clock" lda_slice_typ.clock
+    copy "$views/lda_slice_fast.clock" lda_slice_fast.clock
     ;;
   lda_top)
     session lda_top.lef lef slow

@@ -53,22 +53,30 @@ source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival clk]
 set register_clock [at_mean_arrival aclk]
 
+# inputs' hold budget. The flow repairs input paths to 20 ps beyond its own hold margin (HOLD_SLACK_MARGIN), since
+# the global route's estimate misprices them: an input's budget counts from a reference register on another branch
+# of the tree, so no common clock path is credited, and the wire from a pin's buffer to its register runs up to
+# 160 um, which the estimate priced at 19.5 fF where extraction read 7.9 (net334 into ig0_time[29]'s register).
+# On the rebuilt top two such paths lost 27 and 28 ps of hold between the global route and sign-off. Sign-off's
+# modes keep the specification's 0
+set input_min [expr {$mode eq "flow" ? -20 : 0}]
+
 # functional inputs are timed in func and bist only: shift holds them still
 if {$mode ne "shift"} {
   # clk: digests from the pipe cluster
   set digests [get_ports {ig* eg*}]
   set_input_delay {*}$core_clock -max 400 $digests
-  set_input_delay {*}$core_clock -min 0 $digests
+  set_input_delay {*}$core_clock -min $input_min $digests
 
   # clk: time of day, stream ready
   set_input_delay {*}$core_clock -max 445 [get_ports tod_ns*]
-  set_input_delay {*}$core_clock -min 0 [get_ports tod_ns*]
+  set_input_delay {*}$core_clock -min $input_min [get_ports tod_ns*]
   set_input_delay {*}$core_clock -max 480 [get_ports m_axis_tready]
-  set_input_delay {*}$core_clock -min 0 [get_ports m_axis_tready]
+  set_input_delay {*}$core_clock -min $input_min [get_ports m_axis_tready]
 
   # aclk: register port requests
   set_input_delay {*}$register_clock -max 800 [get_ports -filter "direction == input" s_axil_*]
-  set_input_delay {*}$register_clock -min 0 [get_ports -filter "direction == input" s_axil_*]
+  set_input_delay {*}$register_clock -min $input_min [get_ports -filter "direction == input" s_axil_*]
 }
 
 # outputs keep their budgets in every mode
@@ -86,14 +94,14 @@ set_output_delay {*}$register_clock -min 0 [get_ports -filter "direction == outp
 # a chain's end, so scan_out is held only to one cycle there
 if {$mode eq "shift"} {
   set_input_delay {*}$core_clock -max 3000 [get_ports scan_in*]
-  set_input_delay {*}$core_clock -min 0 [get_ports scan_in*]
+  set_input_delay {*}$core_clock -min $input_min [get_ports scan_in*]
   set_output_delay {*}$core_clock -max 3000 [get_ports scan_out*]
   set_output_delay {*}$core_clock -min 0 [get_ports scan_out*]
 } elseif {$mode eq "flow"} {
   # the flow times the chains at the core clock, with the shift mode's hold budget, so that hold repair covers
   # every scan path
   set_input_delay {*}$core_clock -max 200 [get_ports scan_in*]
-  set_input_delay {*}$core_clock -min 0 [get_ports scan_in*]
+  set_input_delay {*}$core_clock -min $input_min [get_ports scan_in*]
   set_output_delay {*}$core_clock -max 200 [get_ports scan_out*]
   set_output_delay {*}$core_clock -min 0 [get_ports scan_out*]
 } else {

@@ -34,4 +34,24 @@ set_timing_derate -late -cell_delay 1.0 [get_lib_cells */fakeregfile_128x64]
 set out [expr {[info exists ::env(ABSTRACT_DIR)] ? $::env(ABSTRACT_DIR) : "$::env(WORK_HOME)/abstract"}]
 file mkdir $out
 write_timing_model -library_name lda_slice_$::env(VIEW) $out/lda_slice_$::env(VIEW).lib
+
+# the registers' clock latency from the clk pin, at this corner alone: the top levels each slice by its registers'
+# mean, against which the slice's port budgets count, and not by the Liberty's max_clock_tree_path (the latest
+# register, 40 ps after the mean on the routed slice)
+set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
+if {![dict exists $latencies clk]} {
+  utl::error FLW 990 "abstract: no register clocked by clk"
+}
+set times {}
+dict for {pin corners} [dict get $latencies clk] {
+  lappend times [sta::time_sta_ui [lindex [dict values $corners] 0]]
+}
+set channel [open $out/lda_slice_$::env(VIEW).clock w]
+puts $channel "# clock latency from the clk pin to the registers of lda_slice, $::env(VIEW) corner, in ps, with an ideal"
+puts $channel "# edge at the pin and no derate; written by flow/lda_slice/abstract.tcl"
+puts $channel [format "registers %d" [llength $times]]
+puts $channel [format "mean %.1f" [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]]
+puts $channel [format "min %.1f" [tcl::mathfunc::min {*}$times]]
+puts $channel [format "max %.1f" [tcl::mathfunc::max {*}$times]]
+close $channel
 write_abstract_lef -bloat_occupied_layers $out/lda_slice.lef

@@ -35,11 +35,13 @@ TOP_FLOORPLAN := flow/lda_top/floorplan.tcl flow/lda_top/pins.tcl flow/lda_top/p
 	flow/lda_top/scan_swap.tcl flow/lda_top/south_pins.txt scripts/check_grid.py
 TOP_PLACE := flow/lda_top/place_before.tcl flow/lda_top/scan_stitch.tcl
 TOP_BACKEND := flow/lda_top/backend.mk
+# the slices' mean register latency beside their views, by which the tree levels them
+SLICE_CLOCK := $(SLICE_VIEWS)/lda_slice_slow.clock $(SLICE_VIEWS)/lda_slice_fast.clock
 TOP_CLOCK := flow/lda_top/cts_before.tcl flow/lda_top/cts_after.tcl flow/lda_top/scan_order.tcl flow/lda_top/slice_view.tcl \
-	flow/lda_top/clock_report.tcl
+	flow/lda_top/clock_report.tcl $(SLICE_CLOCK)
 TOP_ROUTE := flow/lda_top/route_report.tcl
 TOP_FINAL := flow/lda_top/layer_rc.tcl flow/lda_top/final_report.tcl flow/lda_top/slice_view.tcl \
-	flow/lda_top/clock_report.tcl flow/lda_top/merge_slice.py $(SLICE_GDS)
+	flow/lda_top/clock_report.tcl flow/lda_top/merge_slice.py $(SLICE_CLOCK) $(SLICE_GDS)
 TOP_REPORTS := $(TOP_WORK)/reports/asap7/lda_top/base
 
 .PHONY: top-synth top-floorplan top-place top-bumps top-check-floorplan top-cts top-route top-final
@@ -73,6 +75,18 @@ top-bumps: top-floorplan
 top-check-floorplan: top-place
 	openroad -no_init -exit -threads $(TOP_CORES) -python scripts/check_floorplan_top.py -- \
 		--odb $(TOP_RESULTS)/3_place.odb --config flow/lda_top/config.mk --pins flow/lda_top/south_pins.txt
+
+# the same check fails on a copy of the placed top with one chain cut
+TOP_FLOORPLAN_FAULT := $(TOP_WORK)/faults
+.PHONY: top-check-floorplan-fault
+top-check-floorplan-fault: top-place
+	mkdir -p $(TOP_FLOORPLAN_FAULT)
+	openroad -no_init -exit -python scripts/fault_targets.py cut_chain $(TOP_RESULTS)/3_place.odb \
+		$(TOP_FLOORPLAN_FAULT)/3_place.odb
+	openroad -no_init -exit -threads $(TOP_CORES) -python scripts/check_floorplan_top.py -- \
+		--odb $(TOP_FLOORPLAN_FAULT)/3_place.odb --floorplan $(TOP_RESULTS)/2_floorplan.odb \
+		--config flow/lda_top/config.mk --pins flow/lda_top/south_pins.txt >$(TOP_FLOORPLAN_FAULT)/check.txt 2>&1; \
+	cat $(TOP_FLOORPLAN_FAULT)/check.txt; grep -q '^FAIL scan_chains:' $(TOP_FLOORPLAN_FAULT)/check.txt
 
 # clock trees, with the macros' clock pins on the register tree, and their skew and insertion delay
 top-cts: top-place
