@@ -4,8 +4,8 @@ related_clocks = [["clk", "aclk"]]
 
 [files]
 synth = "build/lda_top/results/asap7/lda_top/base/1_2_yosys.v"
-odb = "build/lda_top/results/asap7/lda_top/base/6_final.odb"
-gds = "build/lda_top/results/asap7/lda_top/base/6_final.gds"
+odb = "build/lda_top/results/asap7/lda_top/eco/6_final.odb"
+gds = "build/lda_top/results/asap7/lda_top/eco/6_final.gds"
 
 [[mode]]
 name = "func"

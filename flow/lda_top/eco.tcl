@@ -31,12 +31,75 @@ proc report_state {label} {
 }
 report_state "before"
 
+# slew by threshold swaps
+# a pin within 5% of the design's 320 ps transition limit has its driver moved to a faster flavour of the same
+# footprint (RVT to LVT, LVT to SLVT), which sharpens the edge with no new wire, while hold keeps its margin
+set slew_limit [expr {0.95 * 320}]
+set_max_transition $slew_limit [current_design]
+set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
+set slew_swaps 0
+set slew_left {}
+set slew_cells {}
+for {set round 1} {$round <= 20} {incr round} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set pins [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $text]
+  if {![llength $pins]} {
+    break
+  }
+  set progress 0
+  foreach {line name} $pins {
+    # a bus bit of a block's pin is found by its name as given, a flattened register's name with its brackets escaped
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} {
+      set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    }
+    if {![llength $pin]} {
+      utl::warn FLW 989 "eco: no pin $name"
+      lappend slew_left $name
+      continue
+    }
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      lappend slew_left $name
+      continue
+    }
+    set cell [get_cells -of_objects $driver]
+    set master [get_property [get_lib_cells -of_objects $cell] name]
+    if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> stem flavour]} {
+      lappend slew_left $name
+      continue
+    }
+    set faster $stem[dict get {R L L SL} $flavour]
+    set slew [get_property $pin slew_max]
+    replace_cell $cell $faster
+    set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    if {$hold < min($hold_margin, $hold_before)} {
+      replace_cell $cell $master
+      lappend slew_left $name
+      continue
+    }
+    incr slew_swaps
+    lappend slew_cells [get_full_name $cell]
+    incr progress
+    utl::info FLW 987 [format "eco: %s %s to %s, slew at %s from %.1f to %.1f ps" [get_full_name $cell] $master \
+      $faster $name $slew [get_property $pin slew_max]]
+  }
+  if {!$progress} {
+    break
+  }
+}
+utl::info FLW 988 "eco: $slew_swaps drivers swapped for slew, [llength [lsort -unique $slew_left]] pins left over [format %.0f $slew_limit] ps"
+set_max_transition 320 [current_design]
+
 # hold by threshold swaps
 # a new buffer would need its nets routed again, and the router then goes over the whole die for an hour, so the last
 # hold misses are mended by moving cells of the failing path to a slower flavour of the same footprint (SLVT to LVT,
 # LVT to RVT), the one with the largest stage delay first, while setup keeps its margin
+# the drivers sped up for slew stay as they are
 set swapped 0
-set refused {}
+set refused $slew_cells
 set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
 for {set round 1} {$round <= 200} {incr round} {
   set path [lindex [find_timing_paths -path_delay min -group_path_count 1 -sort_by_slack] 0]
@@ -85,7 +148,7 @@ for {set round 1} {$round <= 200} {incr round} {
   utl::info FLW 985 [format "eco: %s %s to %s on the path to %s (hold slack %.1f ps)" [get_full_name $best] $master \
     $slower $endpoint $slack]
 }
-utl::info FLW 986 "eco: $swapped cells swapped, [llength $refused] refused for setup"
+utl::info FLW 986 "eco: $swapped cells swapped, [expr {[llength $refused] - [llength $slew_cells]}] refused for setup"
 report_state "after"
 report_checks -path_delay min -group_path_count 20 -format end > $reports/eco_hold_after.txt
 

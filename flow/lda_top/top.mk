@@ -111,9 +111,10 @@ top-final: top-route
 		$(TOP_ORFS) run RUN_SCRIPT=flow/lda_top/final_report.tcl RUN_LOG_NAME_STEM=final_timing && \
 		$(TOP_ORFS) run RUN_SCRIPT=flow/lda_top/clock_report.tcl RUN_LOG_NAME_STEM=clock_final TOP_STAGE=final"
 
-# eco on the routed top: the last hold misses on the flow's extraction at both corners mended by threshold swaps of
-# the same footprint, so that no wire is routed again, into the flow variant eco, then the final stage there. the
-# margin covers the sign-off's extraction, which read the base's worst hold 3 ps below the flow's
+# eco on the routed top: pins within 5% of the transition limit and the last hold misses on the flow's extraction at
+# both corners, mended by threshold swaps of the same footprint so that no wire is routed again, into the flow
+# variant eco, then the final stage there. the hold margin counts under the flow's SDC, whose inputs already carry
+# 20 ps more than sign-off's
 TOP_ECO_VARIANT := eco
 TOP_ECO_HOLD_MARGIN ?= 6
 TOP_ECO_RESULTS := $(TOP_WORK)/results/asap7/lda_top/$(TOP_ECO_VARIANT)
@@ -138,8 +139,8 @@ top-eco: top-final
 		$(TOP_ECO_ORFS) run RUN_SCRIPT=flow/lda_top/final_report.tcl RUN_LOG_NAME_STEM=final_timing && \
 		$(TOP_ECO_ORFS) run RUN_SCRIPT=flow/lda_top/clock_report.tcl RUN_LOG_NAME_STEM=clock_final TOP_STAGE=final"
 
-# the product is the top's final stage: sign-off, the hand-off views and the layout checks read it
-TOP_PRODUCT := top-final
-TOP_PRODUCT_STAMP := $(TOP_STAMPS)/final
-TOP_PRODUCT_RESULTS := $(TOP_RESULTS)
-TOP_PRODUCT_ORFS = $(TOP_ORFS)
+# the product is the top's eco stage: sign-off, the hand-off views and the layout checks read it
+TOP_PRODUCT := top-eco
+TOP_PRODUCT_STAMP := $(TOP_STAMPS)/eco
+TOP_PRODUCT_RESULTS := $(TOP_ECO_RESULTS)
+TOP_PRODUCT_ORFS = $(TOP_ECO_ORFS)
