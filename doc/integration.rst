@@ -504,10 +504,10 @@ Figures of the current build
 
 The figures in this section are measured on the current products and change with every build. The products are the
 slice's ECO variant (the run record Slice ECO after routing, round 4, build of commit ``f93b348``, whole sign-off
-``SIGNOFF PASS lda_slice`` at commit ``81e841c``, before the limits changed) and the rebuilt top's final stage (the run
-record Top rebuilt with its clock, drivers and scan chains designed in, build of commit ``98a7c76``, whole sign-off at
-commit ``81dc438``). The top's whole sign-off fails on hold at a few inputs and leaves power and drop open, so the design
-is not signed off.
+``SIGNOFF PASS lda_slice`` at commit ``81e841c`` before the limits changed, and ``SIGNOFF OPEN`` on the power rows alone
+with them at commit ``15dedef``) and the top's eco stage (the run record Top, round 2, build of commit ``50e321b``, eco
+stage and whole sign-off at commit ``967f3ff``, ``SIGNOFF OPEN`` on the power rows alone). Sign-off cannot run power and
+drop on the current limits, so the design is not signed off.
 
 .. list-table:: Clock of the top (the final clock report on the flow's extraction)
    :header-rows: 1
@@ -516,28 +516,27 @@ is not signed off.
      - Slow (ps)
      - Fast (ps)
    * - ``clk`` mean insertion at the top's registers
-     - 402.2
-     - 269.2
+     - 346.8
+     - 234.6
    * - ``clk`` skew at the top's registers
-     - 48.7
-     - 42.6
+     - 50.0
+     - 43.1
    * - ``aclk`` mean less ``clk`` mean
-     - +10.8
-     - -20.2
-   * - latency of the slice's views
-     - 236.6
-     - 174.8
-   * - slices' registers (pin arrival plus view latency) against the top's mean
-     - -1.4 to +4.1
-     - +5.5 to +10.1
+     - -5.2
+     - -25.0
+   * - the slice's registers' mean latency from its ``clk`` pin (``lda_slice_CORNER.clock``)
+     - 189.8
+     - 126.3
+   * - slices' registers (pin arrival plus that mean) against the top's mean
+     - +7.8 to +13.0
+     - -8.0 to -3.7
    * - DMA buffer macro's clock pins against the top's mean
-     - -12.1 to -11.2
-     - -8.9 to -8.1
+     - -11.3 to -10.4
+     - -8.2 to -7.4
 
 The slices' ``clk`` pins see edges of 23 ps and the DMA buffer macro's clock pins 32 ps, at the worst corner. The
-worst register clock slew is 43.2 ps in the flow's report (39.7 ps at TT in sign-off, against 60 ps) and the worst port
-skew 30.5 ps against 44.5 ps. The slice's own clock report reads a register mean of 268.9 ps at SS, later than the
-views' latency, which matters to flat timing (below).
+worst register clock slew is 46.3 ps in the flow's report (42.7 ps at TT in sign-off, against 60 ps) and the worst port
+skew 31.4 ps against 44.5 ps. The slices' pins arrive at 164.7 to 169.9 ps at SS and 100.3 to 104.6 ps at FF.
 
 .. list-table:: Timing of the top
    :header-rows: 1
@@ -545,18 +544,14 @@ views' latency, which matters to flat timing (below).
    * - Check
      - Result
    * - sign-off, ``func`` and ``bist``
-     - setup +12.0 ps (SS); hold -6.5 ps (SS and FF) at 3 to 6 digest inputs, open
+     - setup +19.1 ps (SS); hold +18.1 ps (SS) and +2.3 ps (FF)
    * - sign-off, ``shift``
-     - setup +733.2 ps (SS); hold -7.0 ps (SS) and -3.2 ps (FF) at scan inputs, open
+     - setup +748.4 ps (SS); hold as in ``func``
    * - flat timing, every mode
-     - setup +12.0 ps (SS), every output constrained in every mode
-   * - flat timing, hold
-     - -35.5 ps (SS) and -33.9 ps (FF) at the digest and time inputs, -36.0 ps (SS) at scan inputs, open
+     - setup +18.9 ps (SS); hold +8.7 ps (SS) and +1.3 ps (FF); every output constrained in every mode
    * - slice input pins
-     - every pin within the design's 320 ps limit, which the top's SDC sets since the views give none
-
-Flat timing misses only at inputs, where its budgets count from every register of the flat design, the slices'
-included, and no path from a register misses.
+     - every pin within the design's 320 ps limit, which the top's SDC sets since the views give none (worst
+       ``u_slice3/scan_in[14]``, 306.0 ps at SS)
 
 Sign-off cannot run its power and drop checks on the current limits, which set the macro's added power to 0.0 and
 which sign-off refuses. ``make signoff-power-standin`` measures both with sign-off itself and 0.001 mW in its place.

@@ -652,3 +652,49 @@ The slow corner's miss is the input ``eg3_time[17]`` into ``g_pipe[3].u_eg_input
 are 24 registers of ``u_stream_out`` behind ``m_axis_tready``, which took the flat budget without the hold margin
 because its paths had 13 ps of setup slack at SS. No path from a register misses hold. These misses are the pending
 rows ``flat_sta_func_*_hold`` and ``flat_sta_bist_*_hold``; ``shift`` now meets hold and has no row.
+
+Top, round 2, on the slice's ECO
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's tree levels each slice by its registers' mean latency (``runs/top_round2.rst``), so the flat reference and
+the top's own meet: at the slow corner the flat reference register of ``clk`` is one of the top's
+(``u_divider.remainder[0][130]``). The flow keeps no margin for the flat reference. ``make flat-sta`` on the views of
+the whole sign-off run of the top's eco stage (commit ``967f3ff``) and of the slice after its ECO:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup WNS (ps)
+     - Setup TNS (ps)
+     - Hold WNS (ps)
+     - Hold TNS (ps)
+   * - ``func``, ``bist``
+     - slow
+     - +18.9
+     - 0
+     - +8.7
+     - 0
+   * - ``func``, ``bist``
+     - fast
+     - +180.6
+     - 0
+     - +1.3
+     - 0
+   * - ``shift``
+     - slow
+     - +748.4
+     - 0
+     - +8.7
+     - 0
+   * - ``shift``
+     - fast
+     - +811.2
+     - 0
+     - +1.3
+     - 0
+
+Every mode meets setup and hold at both corners, and every output is constrained in every mode. The worst hold path
+runs from a spine station into a slice (``g_pipe[3].u_station/u_eg.out_time[12]`` into
+``u_slice3/u_port.u_egress/time_q[12]`` at FF). The ``flat_sta_*_hold`` rows are removed from the pending list.

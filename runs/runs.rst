@@ -290,3 +290,12 @@ is not kept. The macro has only a typical timing view, so every timing figure he
      - 0
      - 0 router violations, ``drc`` passes
      - 53.9% of 85,357 um2, 30,296 cells
+   * - `top_round2 <top_round2.rst>`_, whole sign-off run
+     - ``lda_top``
+     - eco stage (one driver swap for slew, one for hold, no routing), whole sign-off: SIGNOFF OPEN, open only on the ``tool:`` rows; flat timing met in every mode
+     - +19.1
+     - 0
+     - +2.3 (FF), +18.1 (SS)
+     - 0
+     - 0 router violations, ``drc`` passes
+     - 53.6% of 85,357 um2, 29,652 cells
