@@ -569,7 +569,7 @@ which sign-off refuses. ``make signoff-power-standin`` measures both with sign-o
      - 0.706% (4.94 mV)
      - 0.521% (3.64 mV)
      - 0.75%
-   * - ``lda_top``, rebuilt, each slice at 59.8 mW
+   * - ``lda_top``, round 2 (eco stage), each slice at 59.8 mW
      - 260.2 mW
      - 1.793% (12.6 mV at ``u_slice3``)
      - 2.014% (14.1 mV at a clock leaf buffer in the spine)
@@ -578,5 +578,5 @@ which sign-off refuses. ``make signoff-power-standin`` measures both with sign-o
 Both rows are estimates, since the macro has only a typical view and the slices count at their own run's power.
 
 The march test over AXI4-Lite passes on all 33 macros in the simulation of the whole design's final netlists (``make
-march-netlist``), and ``scripts/handoff.sh`` wrote all ten files of each level from these products. ``make handoff``
-from a clean checkout has not run to its end.
+march-netlist``), and ``make handoff`` wrote the ten files of each level from these products, with the slice's three
+``.clock`` files besides (3 min 29 s). ``make handoff`` from a clean checkout has not run to its end.

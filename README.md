@@ -43,7 +43,7 @@ view is an estimate.
 | flat timing across both levels | all modes, slow and fast, no violation | setup +18.9 ps (SS), hold +8.7 ps (SS) and +1.3 ps (FF) in every mode; every output constrained in every mode | `make flat-sta`, [runs/top_round2.rst](runs/top_round2.rst) |
 | slice routing | no global-route overflow, no DRC | the ECO's fresh global route overflows 20 edges in the corridor, which detailed routing clears (**open** as a global-route figure); 0 router violations; `routing`, `lvs` and `drc` pass | [runs/slice_eco.rst](runs/slice_eco.rst), round 4 |
 | top routing | no overflow, no DRC | global route 0 overflow (7.3% used); 0 router violations after 5 passes (45 min, 25.4 GB); `routing`, `lvs` and `drc` pass, with no marker beyond the classes that stock blocks show | [runs/top_round2.rst](runs/top_round2.rst) |
-| IR drop | 0.75% slice, 2.25% top | sign-off refuses the limits' macro power of 0.0 (**open**, a `tool:` row); the stand-in with 0.001 mW reads the slice at 0.706% VDD and 0.521% VSS (59.8 mW) and the rebuilt top at 1.79% VDD and 2.01% VSS (260.2 mW, each slice at 59.8 mW) | `make signoff-power-standin` |
+| IR drop | 0.75% slice, 2.25% top | sign-off refuses the limits' macro power of 0.0 (**open**, a `tool:` row); the stand-in with 0.001 mW reads the slice at 0.706% VDD and 0.521% VSS (59.8 mW) and the top's round 2 at 1.79% VDD and 2.01% VSS (260.2 mW, each slice at 59.8 mW) | `make signoff-power-standin` |
 | slice cells | estimate 22,000, ceiling 44,000 | 22,355 at synthesis, 27,445 after the ECO stage | `make check-targets-slice` |
 | top's own cells | estimate 15,000, corrected planned size 25,000, ceiling 30,000 | 25,462 at synthesis (the stations kept as modules), 29,652 after routing | `make check-targets-top` |
 | slice outline | 1.5:1, start utilization 54%, die at most 10,180 um^2 | outline 1.490:1 (core 1.500:1), 54.4%, 10,172 um^2 | `make check-targets-slice`, sign-off `goals` |
