@@ -444,6 +444,11 @@ On the rebuilt top (build of commit ``98a7c76``, checks at commit ``81dc438``), 
 104 chains (the longest 270 flops), ``make four-state-layout`` found no control output unknown, ``make march-netlist``
 passed on 33 of 33 macros, and the top's whole sign-off passed ``gatesim`` (22 items) and ``equiv``.
 
+On the top's round 2 (build of commit ``50e321b``, eco stage and checks at commit ``967f3ff``), the same four ran
+again: ``make scan-shift-top`` shifted all 104 chains, ``make four-state-layout`` found no control output unknown,
+``make march-netlist`` passed on 33 of 33 macros, ``make march-netlist-fault`` failed on the stuck bit's macro alone,
+and the whole sign-off passed ``gatesim`` (22 items) and ``equiv``.
+
 Flat timing
 -----------
 
@@ -487,6 +492,10 @@ No path from a register misses hold. The slow corner's miss is the input ``eg3_t
 included, while the top's own sign-off counts them from its own registers and meets hold at every input. These misses
 stand open in ``signoff/pending`` as ``flat_sta_func_*_hold`` and ``flat_sta_bist_*_hold``. On eco5 (commit
 ``49ab60d``) the same run read -47.8 ps at the slow corner and -15.6 ps at the fast one.
+
+On the top's round 2 (commit ``967f3ff``), whose tree levels the slices by their registers' mean, every mode meets
+setup and hold at both corners: setup +18.9 ps at SS, hold +8.7 ps at SS and +1.3 ps at FF, the worst from a spine
+station into slice 3. The ``flat_sta_*_hold`` rows are removed (the project checks document, section Flat timing).
 
 Not run
 -------
