@@ -299,3 +299,12 @@ is not kept. The macro has only a typical timing view, so every timing figure he
      - 0
      - 0 router violations, ``drc`` passes
      - 53.6% of 85,357 um2, 29,652 cells
+   * - `router_cost <router_cost.rst>`_, router probe and grid trial
+     - ``lda_top``
+     - first detailed-route pass without the rail vias (12.7 GB against 23.2); trial grid with M1 rails only, routed and signed off in part: drop 6.59% and ``V1.S.3`` markers, not taken
+     - -5.0 (trial)
+     - -5.0 (trial)
+     - +3.1 (trial, FF)
+     - 0
+     - 0 router violations (trial), ``drc`` fails on ``V1.S.3``
+     - 29,640 cells (trial)

@@ -76,9 +76,11 @@ Open (each with its figure in `signoff/pending` where sign-off or a project chec
   stand-in measures power and drop with sign-off itself;
 - the slice's base route is not yet its product: the ECO's fresh global route overflows 20 edges in the corridor
   (review findings R1 and S8), and the slice's ECO routes every net again;
-- detailed routing costs 45 minutes and 25 GB at the top and an hour and 10 to 16 GB at the slice; `make signoff` from
-  a clean checkout has not run to its end within one session, so its wall time is not measured and release 1.0 is not
-  made;
+- detailed routing costs 45 minutes and 25 GB at the top and an hour and 10 to 16 GB at the slice. The M1-to-M2 rail
+  vias are about 10.5 GB of the top's 23 GB in the router's first pass (`runs/router_cost.rst`); a grid without the
+  M2 rails routed in 14.5 GB but tripled the drop and broke a via rule, so the next form spaces the rail cuts instead;
+- `make signoff` from a clean checkout has not run to its end within one session, so its wall time is not measured
+  and release 1.0 is not made;
 - three surviving mutants at the top, which pass the bars and which no test at the top's ports can catch: a repeated
   comparison finds no output of `lda_top` that differs in any cycle (`doc/verification.rst`); the epoch-base fault
   among them is caught at the slice's own ports by the slice testbench;
