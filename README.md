@@ -98,7 +98,7 @@ Icarus Verilog, KLayout and Python 3 with pytest (`.ci/run` installs pytest).
 The test command is `make ci`, which `.ci/run` calls after installing what it needs. It runs `signoff run --only
 lock,design,bench,mutants,coverage` at both levels, the model's tests, the slice through global placement with its
 floorplan check, and `signoff run --early` on the placed slice and on the top synthesized over the placed slice's views.
-It took 12 minutes (726 s) on this machine at commit `e2ad00a`, from a clean clone with an empty HOME, while other runs shared
+It took 11 minutes (660 s) on this machine at commit `79d1bbd`, from a clean clone with an empty HOME, while other runs shared
 the machine.
 
 | command | what it does |
