@@ -31,7 +31,9 @@ export SLICE_RTL
 # each stamp also holds its command, so a setting given on the command line reruns its stage
 SLICE_SETTINGS := flow/lda_slice/config.mk $(wildcard constraints/lda_slice/*.sdc)
 SLICE_FLOORPLAN := $(wildcard flow/common/*.tcl) flow/lda_slice/floorplan.tcl flow/lda_slice/pins.tcl \
-	flow/lda_slice/pdn.tcl flow/lda_slice/pdn_corridor.tcl flow/lda_slice/fences.tcl flow/lda_slice/pin_order.txt
+	flow/lda_slice/pdn.tcl flow/lda_slice/pdn_corridor.tcl flow/lda_slice/fences.tcl flow/lda_slice/pin_order.txt \
+	flow/lda_slice/fastroute.tcl
+SLICE_PLACE := flow/lda_slice/scan.tcl
 SLICE_CTS := flow/lda_slice/cts_before.tcl flow/lda_slice/cts_after.tcl
 
 .PHONY: slice-synth slice-floorplan slice-place slice-cts slice-route slice-final slice-eco slice-abstract \
@@ -48,7 +50,7 @@ slice-floorplan: slice-synth
 		$(SLICE_ORFS) do-floorplan
 
 slice-place: slice-floorplan
-	$(STAMP) $(SLICE_STAMPS)/place --inputs $(SLICE_STAMPS)/floorplan $(SLICE_SETTINGS) $(SLICE_FLOORPLAN) \
+	$(STAMP) $(SLICE_STAMPS)/place --inputs $(SLICE_STAMPS)/floorplan $(SLICE_SETTINGS) $(SLICE_FLOORPLAN) $(SLICE_PLACE) \
 		--outputs $(SLICE_RESULTS)/3_place.odb -- \
 		$(SLICE_ORFS) do-place
 	$(STAMP) $(SLICE_STAMPS)/report --inputs $(SLICE_STAMPS)/place flow/lda_slice/report.tcl \
@@ -61,15 +63,10 @@ slice-cts: slice-place
 		--outputs $(SLICE_RESULTS)/4_cts.odb -- \
 		$(SLICE_ORFS) do-cts
 
-# global routing leaves a few overflowed edges at the corridor's mouth from one placement to the next, and 100
-# extra iterations did no better than 30. detailed routing goes on over them, and the overflow stands as a miss.
-# every incremental route of the global route stage stops on any overflow, so that stage keeps its database as it
-# failed, without the repairs that follow (the tree's repair left setup and hold met), and detailed routing routes
-# it again with the overflow allowed
 slice-route: slice-cts
-	$(STAMP) $(SLICE_STAMPS)/route --inputs $(SLICE_STAMPS)/cts $(SLICE_SETTINGS) flow/lda_slice/route_guides.tcl \
+	$(STAMP) $(SLICE_STAMPS)/route --inputs $(SLICE_STAMPS)/cts $(SLICE_SETTINGS) flow/lda_slice/route_check.tcl \
 		--outputs $(SLICE_RESULTS)/5_route.odb -- \
-		$(SLICE_ORFS) do-route GENERATE_ARTIFACTS_ON_FAILURE=1 PRE_DETAIL_ROUTE_TCL=flow/lda_slice/route_guides.tcl
+		$(SLICE_ORFS) do-route
 
 # the flow's run target ends in tee, so each script's report is the proof that it ran
 slice-final: slice-route

@@ -20,10 +20,11 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 
 # corners
-# from placement on, repair sees the slow and the fast corner in one session. the macro has only its
-# typical view, which serves both
-export CORNERS = slow fast
+# from placement on, repair sees the slow, typical and fast corners in one session, as sign-off times
+# them. the macro has only its typical view, which serves all three
+export CORNERS = slow typ fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export HOLD_SLACK_MARGIN = 10
 export SKIP_REPORT_METRICS = 1
@@ -41,13 +42,14 @@ export MACRO_ROWS_HALO_Y = 0.54
 # are widened, which leaves the eastern logic at about 40%
 export MACRO_CHANNEL = 18.0
 export PDN_TCL = flow/lda_slice/pdn.tcl
+export FASTROUTE_TCL = flow/lda_slice/fastroute.tcl
 export POST_PDN_TCL = flow/lda_slice/pdn_corridor.tcl
 
 # placement
 export PLACE_DENSITY = 0.68
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = flow/common/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = flow/lda_slice/scan.tcl
 export PRE_DETAIL_PLACE_TCL = flow/lda_slice/fences.tcl
 # improve_placement moves cells across fence edges (DPL-0008)
 export ENABLE_DPO = 0
@@ -58,6 +60,9 @@ export SCAN_CHAIN_LIMIT = 300
 # the port budgets count from the registers' mean clock arrival, so timing is repaired only once the tree
 # is built and the SDC is read again
 export SKIP_CTS_REPAIR_TIMING = 1
+# a leaf cluster of 50 um took registers on both sides of a macro column, and its wire went round through the
+# corridor (clock slew up to 115 ps). sinks on either side of one column stand at least 10.4 um apart
+export CTS_CLUSTER_DIAMETER = 9
 export PRE_CTS_TCL = flow/lda_slice/cts_before.tcl
 export POST_CTS_TCL = flow/lda_slice/cts_after.tcl
 export SLICE_FLOW_SDC = $(SDC_FILE)
@@ -65,6 +70,9 @@ export SLICE_FLOW_SDC = $(SDC_FILE)
 # routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M5
+export POST_GLOBAL_ROUTE_TCL = flow/lda_slice/route_check.tcl
+# a report after every pass of the detailed router shows where its violations stand
+export DETAILED_ROUTE_ARGS = -droute_end_iter 64 -verbose 1 -drc_report_iter_step 1
 
 # final
 export POST_FINAL_REPORT_TCL = flow/lda_slice/final_report.tcl

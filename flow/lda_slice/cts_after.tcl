@@ -29,6 +29,28 @@ proc pin_centre {iterm} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# the macros block every layer below M5, which runs north and south only, so a clock wire cannot cross one.
+# a leaf qualifies only where the box between the pin and the leaf's register holds no macro, less a margin
+# for the pin's own macro
+set ::macro_boxes {}
+set margin [ord::microns_to_dbu 0.5]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend ::macro_boxes [list [expr {[$box xMin] + $margin}] [expr {[$box yMin] + $margin}] \
+      [expr {[$box xMax] - $margin}] [expr {[$box yMax] - $margin}]]
+  }
+}
+proc crosses_macro {x1 y1 x2 y2} {
+  foreach box $::macro_boxes {
+    lassign $box left bottom right top
+    if {max($x1, $x2) > $left && min($x1, $x2) < $right && max($y1, $y2) > $bottom && min($y1, $y2) < $top} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # latest rising arrival at a pin over both corners, which is the slow one's
 proc late_arrival {iterm} {
   set vertex [lindex [[sta::find_pin [$iterm getName /]] vertices] 0]
@@ -82,9 +104,12 @@ foreach entry $::macro_clock_pins {
     foreach location $locations {
       lassign $location x y
       set here [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-      if {$distance < 0 || $here < $distance} {
+      if {($distance < 0 || $here < $distance) && ![crosses_macro $x $y $pin_x $pin_y]} {
         set distance $here
       }
+    }
+    if {$distance < 0} {
+      continue
     }
     if {$distance > $reach} {
       continue

@@ -1,13 +1,13 @@
 # parasitics at each corner
 # the stock report reads the SPEF once, for the first corner only, which left hold at the fast corner
 # unannotated
-foreach corner {slow fast} {
+foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
 }
 set out [file normalize $::env(WORK_HOME)/reports]
 
 set summary [open $out/final_summary.txt w]
-foreach corner {slow fast} {
+foreach corner $::env(CORNERS) {
   set scene [sta::find_scene $corner]
   puts $summary [format "%s: worst setup slack %s ps, total negative slack %s ps, worst hold slack %s ps" $corner \
     [sta::format_time [sta::worst_slack_scene $scene max] 1] \

@@ -105,8 +105,9 @@ puts $summary [format "utilization %.1f%% (cells, taps and macros over the core 
   [expr {100.0 * $area / $core_area}] $core_area]
 close $summary
 
-# congestion by global routing, which is not kept
+# congestion by global routing, which is not kept, with each layer derated 5% more than in the flow
 set_global_routing_layer_adjustment M2-M5 0.3
+set_global_routing_layer_adjustment M4 0.2
 set_routing_layers -signal M2-M5 -clock M2-M5
 global_route -allow_congestion -congestion_report_file $out/place_congestion.rpt -verbose
 
