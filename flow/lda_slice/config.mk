@@ -27,6 +27,11 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export HOLD_SLACK_MARGIN = 10
+# slew and capacitance are repaired on estimated wires, short of the limits that sign-off reads on the
+# extracted ones. a broadcast net to all eight banks, repaired 10% short at global route, read 320.02 ps
+# against 320 once extracted
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 10
 export SKIP_REPORT_METRICS = 1
 
 # floorplan
@@ -46,7 +51,11 @@ export FASTROUTE_TCL = flow/lda_slice/fastroute.tcl
 export POST_PDN_TCL = flow/lda_slice/pdn_corridor.tcl
 
 # placement
-export PLACE_DENSITY = 0.68
+# the eastern half is about 40% full. at a target of 0.68 the placer packed the queue into the middle of the
+# east edge at 65 to 95% in 5.4 um bins, with empty rows above and below, and three fifths of the detailed
+# router's violations after its second pass lay there. the fences keep the density that the placer derives
+# from their own free area (0.76)
+export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = flow/lda_slice/scan.tcl

@@ -1,8 +1,8 @@
 set block [ord::get_db_block]
 
 # macro clock pins on the register tree
-# each macro clock pin joins the leaf net, near its pin, whose registers' arrival at the slow corner is
-# closest to the mean of all registers. a macro clocked late by its nearest leaf would lose setup on its read
+# each macro's clock pins hang on a copy of the buffer of the leaf net, near its pins, whose registers'
+# arrival at the slow corner is closest to the mean of all registers. a macro clocked late by its nearest leaf would lose setup on its read
 # path and need more hold buffers on its inputs. only leaves that the root drives through buffers alone
 # qualify, so that no clock gate's enable reaches a macro.
 proc ungated_leaf {net} {
@@ -88,11 +88,29 @@ foreach inst [$block getInsts] {
 set target [expr {$total / $count}]
 utl::info FLW 955 [format "clock tree: registers' mean arrival %.1f ps at the slow corner" $target]
 
+# each macro's two clock pins take 50 fF, three times a leaf's own registers. on a register leaf they slowed
+# the leaf and reached the macro 60 ps after its collar's flops, which broke hold at the fast corner once
+# extracted. each macro gets a copy of the chosen leaf's buffer instead, on the same parent net, beside its pins
 set reach [ord::microns_to_dbu 30]
+set macro_pins [dict create]
 foreach entry $::macro_clock_pins {
   lassign $entry inst_name pin_name
-  set iterm [[$block findInst $inst_name] findITerm $pin_name]
-  lassign [pin_centre $iterm] pin_x pin_y
+  dict lappend macro_pins $inst_name $pin_name
+}
+set halo [ord::microns_to_dbu 1.2]
+set copies 0
+dict for {inst_name pin_names} $macro_pins {
+  set inst [$block findInst $inst_name]
+  set iterms [lmap pin_name $pin_names {$inst findITerm $pin_name}]
+  set pin_x 0
+  set pin_y 0
+  foreach iterm $iterms {
+    lassign [pin_centre $iterm] x y
+    incr pin_x $x
+    incr pin_y $y
+  }
+  set pin_x [expr {$pin_x / [llength $iterms]}]
+  set pin_y [expr {$pin_y / [llength $iterms]}]
   set best ""
   set best_score -1
   dict for {name leaf} $leaves {
@@ -108,10 +126,7 @@ foreach entry $::macro_clock_pins {
         set distance $here
       }
     }
-    if {$distance < 0} {
-      continue
-    }
-    if {$distance > $reach} {
+    if {$distance < 0 || $distance > $reach} {
       continue
     }
     # about 0.5 ps for each um of wire to the macro
@@ -125,11 +140,30 @@ foreach entry $::macro_clock_pins {
     }
   }
   if {$best eq ""} {
-    utl::error FLW 953 "clock tree: no ungated leaf net within 30 um of $inst_name/$pin_name"
+    utl::error FLW 953 "clock tree: no ungated leaf net within 30 um of the clock pins of $inst_name"
   }
-  $iterm connect [$block findNet $best]
-  utl::info FLW 954 [format "clock tree: %s/%s joins %s, whose registers arrive at %.1f ps, %.1f um away" \
-    $inst_name $pin_name $best $best_mean [ord::dbu_to_microns $best_distance]]
+
+  set leaf_buffer [[[$block findNet $best] getFirstOutput] getInst]
+  set master [$leaf_buffer getMaster]
+  set copy [odb::dbInst_create $block $master clkbuf_macro_$copies]
+  incr copies
+  set box [$inst getBBox]
+  if {$pin_x - [$box xMin] < [$box xMax] - $pin_x} {
+    set x [expr {[$box xMin] - $halo - [$master getWidth]}]
+  } else {
+    set x [expr {[$box xMax] + $halo}]
+  }
+  $copy setLocation $x [expr {$pin_y - [$master getHeight] / 2}]
+  $copy setPlacementStatus PLACED
+  set net [odb::dbNet_create $block [$copy getName]_net]
+  $net setSigType CLOCK
+  [$copy findITerm A] connect [[$leaf_buffer findITerm A] getNet]
+  [$copy findITerm Y] connect $net
+  foreach iterm $iterms {
+    $iterm connect $net
+  }
+  utl::info FLW 954 [format "clock tree: %s has its own copy of %s, whose registers arrive at %.1f ps, %.1f um away" \
+    $inst_name [$leaf_buffer getName] $best_mean [ord::dbu_to_microns $best_distance]]
 }
 
 # timing repair on the built tree
