@@ -71,7 +71,7 @@ slice-route: slice-cts
 # the flow's run target ends in tee, so each script's report is the proof that it ran
 slice-final: slice-route
 	$(STAMP) $(SLICE_STAMPS)/final --inputs $(SLICE_STAMPS)/route $(SLICE_SETTINGS) flow/lda_slice/final_report.tcl \
-		--outputs $(SLICE_RESULTS)/6_final.odb $(SLICE_RESULTS)/6_final.gds $(SLICE_WORK)/reports/final_summary.txt -- \
+		--outputs $(addprefix $(SLICE_RESULTS)/6_final,.odb .gds .spef .v) $(SLICE_WORK)/reports/final_summary.txt -- \
 		sh -c "$(SLICE_ORFS) do-finish && $(SLICE_ORFS) do-gds"
 	$(STAMP) $(SLICE_STAMPS)/clock --inputs $(SLICE_STAMPS)/final flow/lda_slice/clock_report.tcl \
 		--outputs $(SLICE_WORK)/reports/clock_slow.txt $(SLICE_WORK)/reports/clock_fast.txt -- \
@@ -80,8 +80,9 @@ slice-final: slice-route
 		! grep -E '^(\[ERROR|Error)' $(SLICE_LOGS)/clock_slow.log $(SLICE_LOGS)/clock_fast.log"
 
 # eco on the routed slice: port buffers, slew, setup, hold and clock slew repair, then the whole slice routed again,
-# into the flow variant eco, which is the slice's product (runs/slice_eco.rst). the router's result follows its thread count, so the eco runs on six threads whatever
-# NUM_CORES says. the eco session also loads the typical corner, where sign-off found hold misses too
+# into the flow variant eco (runs/slice_eco.rst). it was the product while the base route overflowed and skipped the
+# global route's repairs, and it still runs on the base variant. the router's result follows its thread count, so
+# the eco runs on six threads whatever NUM_CORES says. the eco session also loads the typical corner
 SLICE_ECO_RESULTS := $(SLICE_WORK)/results/asap7/lda_slice/eco
 SLICE_ECO_LOGS := $(SLICE_WORK)/logs/asap7/lda_slice/eco
 SLICE_ECO_ORFS = $(SLICE_ORFS) FLOW_VARIANT=eco NUM_CORES=6
@@ -96,13 +97,13 @@ slice-eco: slice-final
 		test -f $(SLICE_ECO_RESULTS)/5_route.odb && ! grep -E '^Error' $(SLICE_ECO_LOGS)/5_eco.log && \
 		$(SLICE_ECO_ORFS) do-finish POST_FINAL_REPORT_TCL=flow/lda_slice/eco_report.tcl && $(SLICE_ECO_ORFS) do-gds"
 
-# the slice's product is its eco variant: its views, GDS, sign-off, hand-off, scan and four-state checks read it.
-# the base variant stays the eco's source and holds the synthesized, floorplanned and placed databases
-SLICE_PRODUCT := slice-eco
-SLICE_PRODUCT_STAMP := $(SLICE_STAMPS)/eco
-SLICE_PRODUCT_RESULTS := $(SLICE_ECO_RESULTS)
-SLICE_PRODUCT_LOGS := $(SLICE_ECO_LOGS)
-SLICE_PRODUCT_ORFS = $(SLICE_ECO_ORFS)
+# the slice's product is its base variant, routed without overflow after the global route's own repairs
+# (runs/slice_base_route.rst): its views, GDS, sign-off, hand-off, scan and four-state checks read it
+SLICE_PRODUCT := slice-final
+SLICE_PRODUCT_STAMP := $(SLICE_STAMPS)/final
+SLICE_PRODUCT_RESULTS := $(SLICE_RESULTS)
+SLICE_PRODUCT_LOGS := $(SLICE_LOGS)
+SLICE_PRODUCT_ORFS = $(SLICE_ORFS)
 
 # timing views of the routed slice for the top, written one corner per session
 SLICE_ABSTRACT := $(SLICE_WORK)/abstract

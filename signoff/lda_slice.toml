@@ -3,8 +3,8 @@ design = "designs/lda_slice.json"
 
 [files]
 synth = "build/lda_slice/results/asap7/lda_slice/base/1_2_yosys.v"
-odb = "build/lda_slice/results/asap7/lda_slice/eco/6_final.odb"
-gds = "build/lda_slice/results/asap7/lda_slice/eco/6_final.gds"
+odb = "build/lda_slice/results/asap7/lda_slice/base/6_final.odb"
+gds = "build/lda_slice/results/asap7/lda_slice/base/6_final.gds"
 
 [[mode]]
 name = "func"
