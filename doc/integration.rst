@@ -402,7 +402,9 @@ The scan ports carry 104 chains, each of at most 300 flops and each in one clock
 ns with ``scan_en`` and ``test_mode`` high. ``test_mode`` opens every clock gate. The shift mode's constraints hold the
 ``ig*_valid`` and ``eg*_valid`` inputs high and every other functional input low, and the tester must drive them so,
 because the timer takes a gate whose enable is held low as shut. In functional operation ``scan_en`` and ``test_mode``
-must be low.
+must be low. ``scan_en`` may change only while the clocks run at the shift rate, at least 10 ns before the next
+rising edge of ``clk``, because the slice's layout times its scan enable tree to 11 core periods (9.78 ns) and not to
+one.
 
 .. list-table::
    :header-rows: 1

@@ -117,6 +117,33 @@ every gate that ``test_mode`` reaches before it reads the SDC, and these pins ar
 same edit made after the SDC left most gates without a clock edge. Open items use the keys
 ``flat_sta_MODE_CORNER_ITEM``, in which ``*`` may stand for any part.
 
+Timing exceptions
+-----------------
+
+Every exception in the constraints is listed here with its reason. Each relaxes a path that sign-off's modes never
+time with a changing value, so none of them widens what sign-off accepts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Exception
+     - File
+     - Reason
+   * - ``set_max_delay 889 -ignore_clock_latency`` and ``set_false_path -hold`` from ``rst_n`` and ``aresetn``
+     - ``constraints/lda_top/lda_top.tcl``
+     - Both resets are asynchronous and reach only the first stage of their two-stage synchronizers, so the wire into
+       that stage is bounded to one core period instead of carrying a port budget. Hold has no meaning for an
+       asynchronous input. The synchronizers are checked by sign-off's ``crossings``.
+   * - ``set_multicycle_path -setup 11`` and ``-hold 10`` from ``scan_en``
+     - ``constraints/lda_slice/flow.sdc`` (flow only)
+     - Sign-off holds ``scan_en`` constant in every mode (0 in ``func`` and ``bist``, 1 in ``shift``), so this setting
+       changes only what the flow's repair aims for. ``scan_en`` changes only while the chains are clocked at the shift
+       rate of 100 MHz (the specification, section Clocks), so a change launched at one clock edge is captured at
+       the next, 10 ns later, and 11 core periods are 9.78 ns. The hold setting keeps the hold check at the launch
+       edge, as for a single-cycle path. At one core period, setup repair at global route removed buffers from the
+       slice's scan enable tree and left 26 pins at up to 385 ps of slew (run record Slice base route).
+
 Power and drop
 --------------
 

@@ -125,3 +125,5 @@ foreach net_name {VDD VSS} {
 }
 utl::info FLW 916 [format "power grid: %d rail vias and pads removed in the corridor at channel edges %s and in the mouth" \
   $removed [join [lmap x $channel_edges {format %.2f [ord::dbu_to_microns $x]}] {, }]]
+
+source flow/lda_slice/pin_edges.tcl
