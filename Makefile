@@ -29,7 +29,7 @@ SLICE_RTL ?= $(sort $(wildcard rtl/*.sv))
 export SLICE_RTL
 
 # each stamp also holds its command, so a setting given on the command line reruns its stage
-SLICE_SETTINGS := flow/lda_slice/config.mk $(wildcard constraints/lda_slice/*.sdc)
+SLICE_SETTINGS := flow/lda_slice/config.mk flow/lda_slice/set_rc.tcl $(wildcard constraints/lda_slice/*.sdc)
 SLICE_FLOORPLAN := $(wildcard flow/common/*.tcl) flow/lda_slice/floorplan.tcl flow/lda_slice/pins.tcl \
 	flow/lda_slice/pdn.tcl flow/lda_slice/pdn_corridor.tcl flow/lda_slice/pin_edges.tcl flow/lda_slice/fences.tcl flow/lda_slice/pin_order.txt \
 	flow/lda_slice/fastroute.tcl

@@ -33,6 +33,7 @@ export HOLD_SLACK_MARGIN = 10
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 10
 export SKIP_REPORT_METRICS = 1
+export LAYER_PARASITICS_FILE = flow/lda_slice/set_rc.tcl
 
 # floorplan
 # core 123.12 x 82.08 um (2280 sites by 304 rows). one row of margin north and south keeps the vias of the
