@@ -297,14 +297,15 @@ if {[llength $slices]} {
 
 # clk and aclk
 # every transfer between the two clocks is timed, so the earlier tree gets a chain of small buffers at its root
-# until the mean arrivals meet, averaged over both corners since the chain and the trees scale apart. The first
-# buffer can make the root faster, since it unloads the port's driver, so the chain is judged only once the sign
-# of the difference changes
+# until the mean arrivals meet, averaged over both corners. The chain takes the trees' own flavour (SLVT), so that
+# it scales with them between corners: with LVT buffers aclk stood 9 ps before clk at SS and 28 ps at FF, and a
+# transfer from aclk to clk missed hold at FF by 2.3 ps. The first buffer can make the root faster, since it
+# unloads the port's driver, so the chain is judged only once the sign of the difference changes
 proc insert_root_buffer {port name} {
   set block [ord::get_db_block]
   set bterm [$block findBTerm $port]
   set root [$bterm getNet]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] $name]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4f_ASAP7_75t_SL] $name]
   set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
   foreach iterm [$root getITerms] {
