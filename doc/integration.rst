@@ -505,11 +505,10 @@ Figures of the current build
 ----------------------------
 
 The figures in this section are measured on the current products and change with every build. The products are the
-slice's ECO variant (the run record Slice ECO after routing, round 4, build of commit ``f93b348``, whole sign-off
-``SIGNOFF PASS lda_slice`` at commit ``81e841c`` before the limits changed, and ``SIGNOFF OPEN`` on the power rows alone
-with them at commit ``15dedef``) and the top's eco stage (the run record Top, round 2, build of commit ``50e321b``, eco
-stage and whole sign-off at commit ``967f3ff``, ``SIGNOFF OPEN`` on the power rows alone). Sign-off cannot run power and
-drop on the current limits, so the design is not signed off.
+slice's base route (the run record Slice base route, build of commit ``cdd5f10``, whole sign-off ``SIGNOFF OPEN
+lda_slice`` on the power rows alone) and the top's eco stage on it (the run record Top, round 3, build of commit
+``6293ced``, whole sign-off at the same commit). Sign-off cannot run power and drop on the current limits, so the
+design is not signed off.
 
 .. list-table:: Clock of the top (the final clock report on the flow's extraction)
    :header-rows: 1
@@ -518,27 +517,27 @@ drop on the current limits, so the design is not signed off.
      - Slow (ps)
      - Fast (ps)
    * - ``clk`` mean insertion at the top's registers
-     - 346.8
-     - 234.6
+     - 347.2
+     - 235.0
    * - ``clk`` skew at the top's registers
-     - 50.0
-     - 43.1
+     - 45.0
+     - 42.9
    * - ``aclk`` mean less ``clk`` mean
-     - -5.2
-     - -25.0
+     - +5.0
+     - -4.7
    * - the slice's registers' mean latency from its ``clk`` pin (``lda_slice_CORNER.clock``)
-     - 189.8
-     - 126.3
+     - 192.8
+     - 129.2
    * - slices' registers (pin arrival plus that mean) against the top's mean
-     - +7.8 to +13.0
-     - -8.0 to -3.7
+     - +11.8 to +17.2
+     - -4.5 to -0.1
    * - DMA buffer macro's clock pins against the top's mean
-     - -11.3 to -10.4
-     - -8.2 to -7.4
+     - -10.5 to -9.6
+     - -7.5 to -6.7
 
-The slices' ``clk`` pins see edges of 23 ps and the DMA buffer macro's clock pins 32 ps, at the worst corner. The
-worst register clock slew is 46.3 ps in the flow's report (42.7 ps at TT in sign-off, against 60 ps) and the worst port
-skew 31.4 ps against 44.5 ps. The slices' pins arrive at 164.7 to 169.9 ps at SS and 100.3 to 104.6 ps at FF.
+The slices' ``clk`` pins see edges of 23 ps and the DMA buffer macro's clock pins 33 ps, at the worst corner. The
+worst register clock slew is 36.3 ps in the flow's report (32.9 ps at TT in sign-off, against 60 ps) and the worst port skew 22.8 ps against 44.5 ps. The slices' pins arrive at 166.2 to 171.6 ps at SS
+and 101.3 to 105.7 ps at FF.
 
 .. list-table:: Timing of the top
    :header-rows: 1
@@ -546,14 +545,14 @@ skew 31.4 ps against 44.5 ps. The slices' pins arrive at 164.7 to 169.9 ps at SS
    * - Check
      - Result
    * - sign-off, ``func`` and ``bist``
-     - setup +19.1 ps (SS); hold +18.1 ps (SS) and +2.3 ps (FF)
+     - setup +18.3 ps (SS); hold +21.3 ps (SS), +11.8 ps (TT) and +6.0 ps (FF)
    * - sign-off, ``shift``
-     - setup +748.4 ps (SS); hold as in ``func``
+     - setup +740.3 ps (SS); hold as in ``func``
    * - flat timing, every mode
-     - setup +18.9 ps (SS); hold +8.7 ps (SS) and +1.3 ps (FF); every output constrained in every mode
+     - setup +16.6 ps (SS); hold +11.6 ps (SS) and +3.1 ps (FF); every output constrained in every mode
    * - slice input pins
      - every pin within the design's 320 ps limit, which the top's SDC sets since the views give none (worst
-       ``u_slice3/scan_in[14]``, 306.0 ps at SS)
+       ``u_slice3/scan_in[11]``, 296.1 ps at SS)
 
 Sign-off cannot run its power and drop checks on the current limits, which set the macro's added power to 0.0 and
 which sign-off refuses. ``make signoff-power-standin`` measures both with sign-off itself and 0.001 mW in its place.
@@ -566,19 +565,19 @@ which sign-off refuses. ``make signoff-power-standin`` measures both with sign-o
      - VDD
      - VSS
      - Limit
-   * - ``lda_slice``, ECO round 4
+   * - ``lda_slice``, base route
      - 59.8 mW
-     - 0.706% (4.94 mV)
-     - 0.521% (3.64 mV)
+     - 0.570% (3.99 mV at a clock buffer)
+     - 0.467% (3.27 mV at a clock leaf buffer)
      - 0.75%
-   * - ``lda_top``, round 2 (eco stage), each slice at 59.8 mW
-     - 260.2 mW
+   * - ``lda_top``, round 3 (eco stage), each slice at 59.8 mW
+     - 260.1 mW
      - 1.793% (12.6 mV at ``u_slice3``)
-     - 2.014% (14.1 mV at a clock leaf buffer in the spine)
+     - 1.917% (13.4 mV at a clock buffer of an input stage in the spine)
      - 2.25%
 
 Both rows are estimates, since the macro has only a typical view and the slices count at their own run's power.
 
 The march test over AXI4-Lite passes on all 33 macros in the simulation of the whole design's final netlists (``make
 march-netlist``), and ``make handoff`` wrote the ten files of each level from these products, with the slice's three
-``.clock`` files besides (3 min 29 s). ``make handoff`` from a clean checkout has not run to its end.
+``.clock`` files besides (3 min 2 s). ``make handoff`` from a clean checkout has not run to its end.

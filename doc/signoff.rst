@@ -725,3 +725,48 @@ the whole sign-off run of the top's eco stage (commit ``967f3ff``) and of the sl
 Every mode meets setup and hold at both corners, and every output is constrained in every mode. The worst hold path
 runs from a spine station into a slice (``g_pipe[3].u_station/u_eg.out_time[12]`` into
 ``u_slice3/u_port.u_egress/time_q[12]`` at FF). The ``flat_sta_*_hold`` rows are removed from the pending list.
+
+Top, round 3, on the slice's base route
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make flat-sta`` on the views of the whole sign-off run of the top's round 3 (build and sign-off of commit
+``6293ced``) and of the slice's base route (build of commit ``cdd5f10``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup WNS (ps)
+     - Setup TNS (ps)
+     - Hold WNS (ps)
+     - Hold TNS (ps)
+   * - ``func``, ``bist``
+     - slow
+     - +16.6
+     - 0
+     - +11.6
+     - 0
+   * - ``func``, ``bist``
+     - fast
+     - +171.0
+     - 0
+     - +3.1
+     - 0
+   * - ``shift``
+     - slow
+     - +740.3
+     - 0
+     - +11.6
+     - 0
+   * - ``shift``
+     - fast
+     - +805.7
+     - 0
+     - +3.1
+     - 0
+
+Every mode meets setup and hold at both corners, and every output is constrained in every mode. The worst hold path
+at FF runs from a slice into a spine station (``u_slice1/u_port.u_egress/cnt_ok`` into
+``g_pipe[1].u_station/cnt_eg_ok``), and at SS from a station into slice 3. The worst setup path is the stream's
+``m_axis_tready`` input into ``u_stream_out``. The run took 161 s.

@@ -297,9 +297,9 @@ Top clock tree
 ~~~~~~~~~~~~~~
 
 ``clk`` enters on the north edge at the centre of the spine, between the upper slices, and ``aclk`` on the west edge
-at the height of the south band. The slices' registers lag their ``clk`` pins by their own tree's latency, 189.8 ps
-at SS and 126.3 ps at FF in the mean (167 to 228 ps and 112 to 158 ps from the earliest to the latest register, on
-the slice's ECO views), so each slice's pin must be clocked that much before the top's registers' mean. Both levels'
+at the height of the south band. The slices' registers lag their ``clk`` pins by their own tree's latency, 192.8 ps
+at SS and 129.2 ps at FF in the mean (151 to 216 ps and 107 to 159 ps from the earliest to the latest register, on
+the views of the slice's base route at commit ``cdd5f10``), so each slice's pin must be clocked that much before the top's registers' mean. Both levels'
 port budgets count from their registers' mean, so the means, and not the latest registers, are levelled. The slice's
 abstract stage measures the mean at each corner and writes it beside the view, since the Liberty gives only the
 longest and shortest branch.
@@ -311,7 +311,8 @@ buffers, because the views' latency scales less between the slow and the fast co
 the slower feeds make up the difference. Delay buffers at the register tree's root then centre the slices' offset
 from the registers' mean between the two corners. The DMA buffer's clock pins get a buffer beside them, hung on the
 register tree's net within 60 um whose arrival is nearest the registers' mean, and the earlier of ``clk`` and
-``aclk`` gets buffers at its root until their mean arrivals, averaged over both corners, meet.
+``aclk`` gets buffers at its root until their mean arrivals, averaged over both corners, meet. These buffers are SLVT
+like both trees, so that the two clocks stay level at each corner and not only on average.
 
 Resets
 ------

@@ -449,6 +449,11 @@ again: ``make scan-shift-top`` shifted all 104 chains, ``make four-state-layout`
 ``make march-netlist`` passed on 33 of 33 macros, ``make march-netlist-fault`` failed on the stuck bit's macro alone,
 and the whole sign-off passed ``gatesim`` (22 items) and ``equiv``.
 
+On the slice's base route (build of commit ``cdd5f10``) and the top's round 3 on it (build and checks of commit
+``6293ced``), ``make scan-shift-slice`` shifted all 20 chains (the longest 217 flops), ``make scan-shift-top`` all 104
+(the longest 271 flops), ``make four-state`` and ``make four-state-layout`` found no control output unknown, ``make
+march-netlist`` passed on 33 of 33 macros, ``make march-netlist-fault`` failed on the stuck bit's macro alone (fail bit 22), and both whole sign-offs passed ``gatesim`` and ``equiv`` (22 items each).
+
 Flat timing
 -----------
 
@@ -497,13 +502,17 @@ On the top's round 2 (commit ``967f3ff``), whose tree levels the slices by their
 setup and hold at both corners: setup +18.9 ps at SS, hold +8.7 ps at SS and +1.3 ps at FF, the worst from a spine
 station into slice 3. The ``flat_sta_*_hold`` rows are removed (the project checks document, section Flat timing).
 
+On the top's round 3 on the slice's base route (commit ``6293ced``), every mode meets setup and hold at both corners:
+setup +16.6 ps at SS, hold +11.6 ps at SS and +3.1 ps at FF, the worst at FF from slice 1 into its spine station.
+
 Not run
 -------
 
 - No assertion checks that an update and the sweep never use one macro port in the same cycle. The rule rests on the
   late-egress cases of ``+test=epochs`` and ``+test=model`` and on the slice testbench's last-cycle egress.
 - The slice testbench runs no BIST, and it does not count at a release.
-- ``make signoff`` and ``make handoff`` from a clean checkout have not run to their end on the ECO products of both
-  levels. Clean clones rebuilt the slice to its whole sign-off and built the top through ``eco2``.
+- ``make signoff`` and ``make handoff`` from a clean checkout have not run to their end. The figures of the slice's
+  base route and the top's round 3 come from one build folder that started empty, built one make target at a time in
+  order (the run records Slice base route and Top, round 3).
 - The scan shift and four-state simulations use the PDK's zero-delay models, so they check connectivity and reset
   values, not timing. The slice's netlist stands for all four instances at the top.

@@ -104,5 +104,136 @@ What was not run
 ----------------
 
 The slice's grid was not changed, and neither level's product carries the change. The trial's other sign-off checks
-(bench, coverage, mutants, gatesim and the rest) were not run, since its RTL and synthesis are the product's. No cut
-pitch for the M1 to M2 connection was tried.
+(bench, coverage, mutants, gatesim and the rest) were not run, since its RTL and synthesis are the product's.
+
+Spaced rail cuts
+----------------
+
+The next form keeps the M1 and M2 rails and joins each pair by a single row of V1 cuts 0.54 um apart
+(``add_pdn_connect -layers {M1 M2} -cut_pitch 0.54`` in ``flow/lda_top/pdn.tcl``) instead of the full array at the
+minimum pitch of 0.036 um. Nothing else in the grid or the flow changed.
+
+The pitch was chosen from three figures. The top's own cells draw about 15 mW of the stand-in's 260 mW, about 21 mA at
+0.7 V over 77,400 um of rail of each net, which is 0.27 uA per um of rail. A cut then collects about 0.15 uA through at
+most 0.27 um of M1 (70 ohm/um in the platform's RC table) and one V1 (17 ohm), well under 0.1 mV even at ten times the
+average density. The controlled run's rate is about 2.4 kB of router memory per cut, so at 0.54 um the rail cuts hold
+about 0.7 GB, and a wider pitch could save no more than that. The pitch also equals the rails' own pitch.
+
+The floorplan stage counts 287,502 rail cuts (143,519 on VDD, 143,983 on VSS) on the 1,090 rail shapes. Every rail
+shape has cuts, no two neighbouring cuts are more than 0.540 um apart, and no rail end lies more than 0.243 um beyond
+its last cut. ``scripts/check_grid.py`` passed in that stage. The router's region query shows the same count plus the
+94,839 V1 shapes that the controlled run left, so the product's rails carry 4,307,270 cuts (4,402,109 less
+94,839).
+
+Builds: commit ``96f7b35`` (0.54 um) and then commit ``9b70f69`` (0.18 um, below), each built by ``make top-eco
+NUM_CORES=6 TOP_ONLY=1`` from the floorplan on, in a build folder of their own on the product's slice views. Neither is
+merged:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Round 2 top (product)
+     - Trial, M1 rails to M5 by stacks
+     - Spaced cuts, 0.54 um
+     - Spaced cuts, 0.18 um
+   * - V1 shapes in the region query
+     - 4,402,109
+     - 137,862
+     - 382,341
+     - 956,785
+   * - M2 routing resource at global route
+     - 1,270,161
+     - 1,472,897
+     - 1,270,161
+     - 1,270,161
+   * - detailed route: passes, elapsed, peak memory (stage)
+     - 5, 45 min 19 s, 25.4 GB
+     - 4, 37 min 15 s, 14.5 GB
+     - 5, 40 min 33 s, 14.9 GB
+     - 5, 45 min 25 s, 16.3 GB
+   * - first pass: elapsed, peak memory
+     - 15 min 27 s, 23.2 GB
+     - 13 min 50 s, 12.7 GB
+     - 13 min 32 s, 13.3 GB
+     - 14 min 39 s, 14.6 GB
+   * - violations after the first pass
+     - 8,700
+     - 8,194
+     - 8,700
+     - 8,798
+   * - flow's final report: setup (SS), hold (FF)
+     - +19.1 ps, +2.3 ps
+     - -5.0 ps, +3.1 ps
+     - +19.1 ps, +2.3 ps
+     - +16.0 ps, +3.3 ps
+   * - flow's own drop estimate (``6_report``, VDD / VSS)
+     - 2.46% / 2.51%
+     - 8.35% / 5.78%
+     - 2.86% / 2.99%
+     - 2.67% / 2.69%
+   * - stand-in drop (``make signoff-power-standin``, VDD / VSS)
+     - 1.79% / 2.01%
+     - 6.59% / 4.58%
+     - 1.97% / 2.40%
+     - 1.82% / 2.15%
+   * - ``drc``
+     - passed
+     - failed, 47 ``V1.S.3``
+     - passed
+     - passed
+
+The product's first-pass figures are those of the controlled run. The router's memory fell by 10.5 GB and its time by
+almost 5 minutes, as the controlled run predicted, while the violations after the first pass and the final report's
+slack equal the product's.
+
+The 0.54 um build's sign-off run (``--only`` drc, grid, lvs, routing, slack, electrical) passed all six checks. Its
+``drc`` ran on 184 of the die's 918 windows and found no marker outside the rules that stock blocks also break. A second
+draw of 184 windows (``--only drc --seed 2``) passed as well, so the spaced cuts, which keep their M2 rail above them,
+do not show the trial's ``V1.S.3``. Its ``slack`` read +19.1 ps of setup and
++2.3 ps of hold, and its ``electrical`` put the worst slew at ``u_slice3/scan_in[14]`` (306 ps against 320 ps).
+
+The drop fails on VSS. The stand-in's lines (260.2 mW, each slice at 59.8 mW)::
+
+   lda_top drop/VDD: PASS 1.9704 % (at most 2.25), 13.8 mV at clkbuf_leaf_84_clk_regs (198.45, 9.45)
+   lda_top drop/VSS: FAIL 2.3987 % (at most 2.25), 16.8 mV at clkbuf_leaf_41_clk_regs (208.17, 234.9)
+
+Against the product this is 1.3 mV more on VDD and 2.7 mV more on VSS, far above the estimate above, and the worst
+points are clock leaf buffers, where one cell's current is far above the rail's average. The product's margin on VSS is
+0.24% (1.7 mV), so a spaced connection must add less than that at the worst leaf buffer. The pitch of 0.54 um is
+therefore not taken.
+
+Second pitch
+~~~~~~~~~~~~
+
+A cell's current runs along M1 to its nearest cuts, so the drop that the spacing adds at a cell grows with the pitch.
+Scaled from the 0.39% that 0.54 um added on VSS, a pitch of 0.18 um (five times the minimum) should add about 0.13%,
+for about 2.14% on VSS. Commit ``9b70f69`` sets ``-cut_pitch 0.18`` and changes nothing else.
+
+The floorplan stage counts 861,946 rail cuts (430,277 on VDD, 431,669 on VSS), a fifth of the full array's 4,307,270.
+Every rail shape has cuts, no two neighbouring cuts are more than 0.180 um apart, and no rail end lies more than
+0.063 um beyond its last cut. ``scripts/check_grid.py`` passed in that stage. The router's region query holds 956,785
+V1 shapes, which is the same count plus the 94,839 of the controlled run.
+
+The drop now passes on both nets. The stand-in's lines (260.2 mW, each slice at 59.8 mW)::
+
+   lda_top drop/VDD: PASS 1.817 % (at most 2.25), 12.7 mV at clkbuf_leaf_84_clk_regs (198.45, 9.45)
+   lda_top drop/VSS: PASS 2.1464 % (at most 2.25), 15 mV at clkbuf_leaf_41_clk_regs (208.17, 234.9)
+
+VSS reads 0.14% above the product and 0.10% (0.7 mV) under the limit, within 0.01% of the estimate, and the worst
+points are the same two leaf buffers.
+
+The detailed route peaked at 16.3 GB and its first pass at 14.6 GB, 1.4 GB and 1.3 GB above the 0.54 um build and
+9.1 GB and 8.6 GB under the product. It needed five passes as before. Its elapsed time of 45 min 25 s matches the
+product's, but other routes shared the machine during the run, and the router's CPU time (user and system) grew only
+from 3 h 53 min at 0.54 um to 4 h 3 min.
+
+The build's sign-off run (``--only`` drc, grid, lvs, routing, slack, electrical) passed all six checks. Its ``drc``
+ran on 184 windows with the default seed, as the first build's run did, and found no marker outside the stock rules
+(52,870 markers against 52,934) and none of ``V1.S.3``. Its ``slack`` read +16.0 ps of setup and +3.3 ps of hold,
+and its ``electrical`` put the worst slew at ``u_slice3/scan_in[14]`` again (306 ps against 320 ps). The pitch of
+0.18 um therefore meets the drop limit and frees about 9 GB of the router's memory, with 0.10% of margin left on VSS.
+
+Equivalence, placement, antennas, parasitics, clocks and the rest of the sign-off were not run on either build, and
+the slice's grid was not changed. The drop and timing figures rest on the slice's abstract view and the typical-only
+SRAM model, so they are estimates. The product still carries the full array.

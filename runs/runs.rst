@@ -308,3 +308,66 @@ is not kept. The macro has only a typical timing view, so every timing figure he
      - 0
      - 0 router violations (trial), ``drc`` fails on ``V1.S.3``
      - 29,640 cells (trial)
+   * - `slice_base_route <slice_base_route.rst>`_, commit ``37699d5``
+     - ``lda_slice``
+     - base route with the global route's repairs, whole sign-off: failed ``electrical`` (scan enable slew, 12 pins at SS)
+     - +66.1
+     - 0
+     - +1.8 (FF)
+     - 0
+     - 0 router violations, ``drc`` passes
+     - 3,681 um2 of cells
+   * - `slice_base_route <slice_base_route.rst>`_, ``scan_en`` multicycle
+     - ``lda_slice``
+     - detailed route stopped after 31 passes with 3 violations at a macro's pin edge and a clock gate
+     - not routed
+     - not routed
+     - not routed
+     - 0
+     - 3 router violations
+     - not routed
+   * - `slice_base_route <slice_base_route.rst>`_, commit ``50e1ccc``
+     - ``lda_slice``
+     - pin edges kept off M5, routed in 11 passes, whole sign-off: failed ``electrical`` (2 pins at 331 and 323 ps)
+     - +35.7
+     - 0
+     - +2.8 (FF)
+     - 0
+     - 0 router violations, ``drc`` passes
+     - 59.3% of 10,106 um2, 26,457 cells
+   * - `slice_base_route <slice_base_route.rst>`_, commit ``cdd5f10``, product
+     - ``lda_slice``
+     - extracted M2 and M3 resistance in repair's estimate, routed in 10 passes, whole sign-off: SIGNOFF OPEN, open only on the ``tool:`` rows
+     - +50.0
+     - 0
+     - +6.2 (FF)
+     - 0
+     - 0 router violations, ``drc`` passes
+     - 59.8% of 10,106 um2, 26,969 cells
+   * - `router_cost <router_cost.rst>`_, spaced rail cuts
+     - ``lda_top``
+     - trial builds with one V1 cut every 0.54 um (drop 2.40% on VSS, not taken) and every 0.18 um (detailed route 16.3 GB against 25.4, drop 2.15%, ``drc`` passes), not in the product
+     - +16.0 (0.18 um)
+     - 0
+     - +3.3 (FF, 0.18 um)
+     - 0
+     - 0 router violations, ``drc`` passes
+     - product's cells
+   * - `top_round3 <top_round3.rst>`_, first build on the base route (commit ``50e1ccc``)
+     - ``lda_top``
+     - eco stage, whole sign-off: SIGNOFF FAIL on hold at FF, ``aclk`` to ``clk``
+     - +6.6 (flow's report)
+     - 0
+     - -2.3 (FF)
+     - 0
+     - 0 router violations, ``drc`` passes
+     - not read
+   * - `top_round3 <top_round3.rst>`_, whole sign-off run
+     - ``lda_top``
+     - eco stage (two driver swaps for slew, no routing), whole sign-off: SIGNOFF OPEN, open only on the ``tool:`` rows; flat timing met in every mode
+     - +18.3
+     - 0
+     - +6.0 (FF), +21.3 (SS)
+     - 0
+     - 0 router violations, ``drc`` passes
+     - 53.8% of 85,357 um2, 29,546 cells

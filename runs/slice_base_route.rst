@@ -1,16 +1,19 @@
 Slice base route
 ================
 
-The slice's product is meant to be its base variant, routed after the global route stage's own repairs, with no
-ECO stage. Three builds of the base variant are recorded here. The first (commit ``e7b9729``) reached a global route
-without overflow and routed clean. The second (commit ``37699d5``) fixed its clock and hold misses and routed clean,
-but left slew over the limit at the scan enables. The third adds a multicycle path on ``scan_en`` to the flow's
-constraints and was rebuilt from synthesis, and its detailed route stopped at three violations that it could not
-clear. The macro has only a typical timing view, so every timing figure here is an estimate.
+The slice's product is its base variant, routed after the global route stage's own repairs, with no ECO stage. Five
+builds of the base variant are recorded here. The first (commit ``e7b9729``) reached a global route without overflow
+and routed clean. The second (commit ``37699d5``) fixed its clock and hold misses and routed clean, but left slew over
+the limit at the scan enables. The third adds a multicycle path on ``scan_en`` to the flow's constraints, and its
+detailed route stopped at three violations that it could not clear. The fourth (commit ``50e1ccc``) keeps M5 off the
+macros' pin edges and routed clean, but left two pins over the slew limit. The fifth (commit ``cdd5f10``) gives the
+repair's wire estimate the extracted M2 and M3 resistance, and is the product: its whole sign-off is open only on the
+power rows that sign-off refuses to run. The macro has only a typical timing view, so every timing figure here is an
+estimate.
 
 .. image:: images/lda_slice_base_route.png
 
-The picture is the routed database of commit ``37699d5`` (``base/6_final.odb``), the base product as it stands.
+The picture is the routed database of the build of commit ``cdd5f10`` (``base/6_final.odb``), the product.
 
 Commands
 --------
@@ -247,13 +250,154 @@ Own checks
      - the same, reach 0.3 um
      - fails on the rail ends, as it must
 
+Pin edges kept off M5
+---------------------
+
+The router of the third build left an M4 segment of ``rdata_out[22]`` inside the macro's obstruction because the
+global route had led the net down M5 over the macro's pin edge. The macro's signal pins stand in the last 0.024 um of
+its edge, and its M4 obstruction begins 0.1 um inside, so a via from M5 over the macro can reach the pin only across
+the obstruction. ``flow/lda_slice/pin_edges.tcl`` (sourced after the grid) lays an M5 obstruction over the last
+micrometre of each macro's pin edge, found from the side where its signal pins stand, so that both routers reach every
+pin on M4 from the channel:
+
+.. code-block:: text
+
+   [INFO FLW-0977] pin edges: M5 kept off the pin edge of 8 macros, 1.0 um wide
+
+The build of commit ``50e1ccc`` (merged with the multicycle path) routed to 0 violations:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5 to 7
+     - 8 to 10
+     - 11
+   * - commit ``50e1ccc``
+     - 9,783
+     - 1,870
+     - 1,525
+     - 103
+     - 48
+     - 46, 45, 45
+     - 2, 2, 2
+     - 0
+   * - commit ``cdd5f10``
+     - 9,938
+     - 1,946
+     - 1,472
+     - 117
+     - 60
+     - 59, 59, 13
+     - 13, 0
+     -
+
+The last violations of the fourth build lay at the corridor corners of two macros and at the queue's clock gate, as
+before, and no wire entered a macro. Its whole sign-off passed 26 checks and failed ``electrical`` on two pins:
+
+.. code-block:: text
+
+   fail slew/func/SS: 2 pins over; worst u_pipe_ig_r0/a_time[13]$_DFF_P_/D 0.3314 ns (at most 0.32),
+        u_pipe_ig_r1/a_time[13]$_DFF_P_/D 0.3227 ns (at most 0.32)
+
+Both are loads of ``digest_time[13]``, which an ``XOR2x2`` of the port stage at x = 114 um drives, unbuffered, to the
+two ingress pipelines' registers at x = 44 and 24 um. Repair at global route passed the net, since it prices wires
+with the platform's resistance. A fit of the extracted resistance and capacitance over the routed nets of that build
+(4,973 nets of 5 um or more, from the DEF and SPEF of ``6_final``) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Resistance fitted (ohm/um, vias included)
+     - Platform (ohm/um)
+     - Capacitance fitted (fF/um)
+     - Platform (fF/um)
+   * - M2
+     - 77.3
+     - 46.2
+     - 0.185
+     - 0.185
+   * - M3
+     - 56.9
+     - 36.3
+     - 0.166
+     - 0.154
+   * - M4
+     - 20.6
+     - 20.3
+     - 0.200
+     - 0.189
+   * - M5
+     - 18.8
+     - 19.3
+     - 0.145
+     - 0.172
+
+Extracted resistance and repair's estimate
+-------------------------------------------
+
+``flow/lda_slice/set_rc.tcl`` (the flow's ``LAYER_PARASITICS_FILE``) reads the platform's figures and sets M2 and M3 to
+the fitted resistance, so that repair at global route prices those wires as extraction will. The fifth build, from
+synthesis, found more to repair there:
+
+.. code-block:: text
+
+   [INFO RSZ-0034] Found 147 slew violations.
+   [INFO RSZ-0038] Inserted 235 buffers in 143 nets.
+   [INFO RSZ-0094] Found 1 endpoints with setup violations.
+   [INFO RSZ-0046] Found 939 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 1051 hold buffers.
+   [INFO FLW-0973] global route: 264049 guides, none over a macro below M5
+
+Its detailed route ended with no violation after 10 passes in 1 h 18 min at a peak of 12.6 GB on six threads, while
+a top's route shared the machine. The whole sign-off (``signoff run signoff/lda_slice.toml -j 4 --record``) is
+``SIGNOFF OPEN lda_slice``: 27 checks passed, and only ``power`` and ``ir`` are open, on their ``tool:`` rows. The
+record's figures were written to ``runs/signoff.csv``, without the power that sign-off cannot measure, so the slice's
+``record`` row in ``signoff/pending`` is removed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - commit ``50e1ccc``
+     - commit ``cdd5f10`` (product)
+   * - slew buffers, hold buffers at global route
+     - 164 on 94 nets, 610
+     - 235 on 143 nets, 1,051
+   * - detailed route
+     - 0 violations, 11 passes, 1 h 13 min, 13.3 GB
+     - 0 violations, 10 passes, 1 h 18 min, 12.6 GB
+   * - setup (SS), hold (SS, TT, FF)
+     - +35.7 ps; +13.7, +14.4, +2.8 ps
+     - +50.0 ps; +16.6, +14.7, +6.2 ps
+   * - worst slew at SS
+     - 331.4 ps (2 pins over 320 ps)
+     - 301.2 ps (``u_pipe_ig_r0/a_time[13]$_DFF_P_/D``)
+   * - clock slew (TT), clock skew, port skew
+     - 40.8 ps, 68.3 ps, 40.4 ps
+     - 40.2 ps, 66.0 ps, 38.4 ps (against 44.45 ps)
+   * - placed cells, cell area, wire length
+     - 26,457, 3,693 um^2, 173,987 um
+     - 26,969, 3,742 um^2, 174,597 um
+   * - sign-off
+     - 26 passed, failed ``electrical``
+     - 27 passed, open ``power`` and ``ir`` (``tool:`` rows)
+
+The slice stages took 99 minutes from synthesis to the abstract views, sharing the machine with a top's route: global
+route 8 min 15 s, detailed route 1 h 18 min, the rest 13 minutes.
+
 Left open
 ---------
 
-- The rebuilt slice has no detailed route, so the fix of the scan enable slew is shown only on the global route's
-  estimate. Its extracted slew, timing and the whole sign-off are not measured.
-- The base product of commit ``37699d5`` fails sign-off on slew (12 pins at SS, 26 at FF), so the base variant does
-  not sign off yet. The ECO variant, which passed before, is still built by ``make slice-eco``.
-- The estimate's M2 and M3 resistance is about half the extracted one. Long nets of weak drivers can therefore pass
-  repair and fail sign-off, as ``push_record[63]`` and ``push_record[70]`` did.
-- Hold at FF is +1.8 ps on commit ``37699d5`` and is not known for the rebuilt slice.
+- The detailed route still needs 10 or 11 passes, the last few at the corridor corners of two macros and at the queue's
+  clock gate, where a root net of the gated clock with the tree's double-spacing rule passes a VDD via stack on M4.
+- The resistance fit is of one build. A long net whose extracted resistance departs further from the fit can still
+  pass repair and fail sign-off.
+- Power and drop cannot run under sign-off while the limits hold a macro power of 0.0. The stand-in's figures are in
+  the integration notes.

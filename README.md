@@ -8,29 +8,25 @@ records to the telemetry DMA on AXI4-Stream. The block has four mirrored slice p
 128 x 64 macros each) around a spine in the top (`lda_top`, one more macro for the DMA buffer), memory BIST and full
 scan, and targets ASAP7 at 1.125 GHz with OpenROAD-flow-scripts.
 
-![lda_top, round 2, after its eco stage](runs/images/lda_top_round2.png)
+![lda_top, round 3, after its eco stage](runs/images/lda_top_round3.png)
 
 The design is not signed off, because sign-off cannot run its power and drop checks on the locked limits: it refuses
 the limits' macro power of 0.0 at both levels (`tool:` rows in `signoff/pending`), and a stand-in run of sign-off with
-0.001 mW measures the drop instead, within both limits. Every other check passes at both levels. The top's whole
-sign-off of its product (`runs/top_round2.rst`, build of commit `50e321b`, eco stage and sign-off at commit `967f3ff`)
-is `SIGNOFF OPEN lda_top` with 27 checks passed and only `power`, `ir` and `levels` open, the last because it reads the
-slice's run, which ends open on the same rows. The top's clock levels each slice's registers, in the mean that the
-slice's abstract stage measures, with the top's registers, so flat timing across both levels now meets setup and hold
-in every mode at both corners. The slice's product is its ECO variant, whose whole sign-off is `SIGNOFF OPEN
-lda_slice`, open only on the power rows (commit `15dedef`). The slice's base route, which would make its ECO stage
-unnecessary, is not yet its product, `make signoff` from a clean checkout has not run to its end within one session,
-and release 1.0 is not made.
+0.001 mW measures the drop instead. The whole sign-off of each level's product is open only on those rows: the slice's base route is `SIGNOFF OPEN lda_slice` with 27 checks passed (`runs/slice_base_route.rst`), and the top's round 3 on it is `SIGNOFF OPEN lda_top` with 26 checks passed and only `power`, `ir` and `levels` open, the last because it reads the slice's open run (`runs/top_round3.rst`). Flat timing across both levels meets setup and hold in every mode at both corners, and the project's own checks pass.
+
+The slice's product is now its base route, with no ECO stage: the global route keeps its repairs, M5 stays off the
+macros' pin edges, and repair prices M2 and M3 wires at their extracted resistance (`runs/slice_base_route.rst`). The
+top was rebuilt on it (`runs/top_round3.rst`). `make signoff` from a clean checkout has not yet run to its end, so its
+wall time is estimated from this build's stages, and release 1.0 is not made.
 
 The RTL is frozen at commit `9fa6093`. A later RTL change needs a reason from a report, a review or a failing test.
 
 ## Targets and results
 
-Figures come from the whole sign-off runs of both levels and the project's own checks: the slice after its ECO stage,
-round 4 (`runs/slice_eco.rst`, build of commit `f93b348`, sign-off at commit `81e841c` and with the new limits at
-`15dedef`, `runs/signoff.csv`), and the top's round 2 (`runs/top_round2.rst`, build of commit `50e321b`, eco stage,
-sign-off and checks at commit `967f3ff`). Every figure that rests on the macro's typical-only timing view or on a slice
-view is an estimate.
+Figures come from the whole sign-off runs of both levels and the project's own checks on the slice's base route
+(`runs/slice_base_route.rst`, build of commit `cdd5f10`, sign-off recorded in `runs/signoff.csv`) and the top's round 3
+(`runs/top_round3.rst`, build of commit `6293ced` on that slice, eco stage, sign-off and checks at the same commit).
+Every figure that rests on the macro's typical-only timing view or on a slice view is an estimate.
 
 | target | requirement | result | from |
 |---|---|---|---|
@@ -38,54 +34,56 @@ view is an estimate.
 | export sweep | at most 136 cycles, stalls excluded | 126 | bench `+test=workload` (`FIGURE export_cycles`) |
 | march test over AXI4-Lite on all 33 macros | passes in netlist simulation | passes on the whole design's final netlists, the top's with each slice's (`make march-netlist`, 33 of 33 macros), and the fault run fails on its one bit | `make march-netlist`, sign-off `gatesim` |
 | coverage | 90% of lines and branches | top 99.7% and 99.3%, slice 100% and 100% | sign-off `coverage` |
-| slice setup and hold, all modes, SS/TT/FF, extracted | no violation | setup +40.0 ps (SS), hold +6.0 ps (FF), +10.1 ps (TT), +13.1 ps (SS), in `func`, `bist` and `shift`; no pin over the slew limit, every port buffered | [runs/slice_eco.rst](runs/slice_eco.rst), round 4 |
-| top setup and hold, all modes, extracted | no violation | setup +19.1 ps (SS), hold +18.1 ps (SS) and +2.3 ps (FF) in `func`, `bist` and `shift`; no pin over the 320 ps limit, the slices' input pins included (worst 306.0 ps at SS, after the eco stage's one driver swap) | [runs/top_round2.rst](runs/top_round2.rst) |
-| flat timing across both levels | all modes, slow and fast, no violation | setup +18.9 ps (SS), hold +8.7 ps (SS) and +1.3 ps (FF) in every mode; every output constrained in every mode | `make flat-sta`, [runs/top_round2.rst](runs/top_round2.rst) |
-| slice routing | no global-route overflow, no DRC | the ECO's fresh global route overflows 20 edges in the corridor, which detailed routing clears (**open** as a global-route figure); 0 router violations; `routing`, `lvs` and `drc` pass | [runs/slice_eco.rst](runs/slice_eco.rst), round 4 |
-| top routing | no overflow, no DRC | global route 0 overflow (7.3% used); 0 router violations after 5 passes (45 min, 25.4 GB); `routing`, `lvs` and `drc` pass, with no marker beyond the classes that stock blocks show | [runs/top_round2.rst](runs/top_round2.rst) |
-| IR drop | 0.75% slice, 2.25% top | sign-off refuses the limits' macro power of 0.0 (**open**, a `tool:` row); the stand-in with 0.001 mW reads the slice at 0.706% VDD and 0.521% VSS (59.8 mW) and the top's round 2 at 1.79% VDD and 2.01% VSS (260.2 mW, each slice at 59.8 mW) | `make signoff-power-standin` |
-| slice cells | estimate 22,000, ceiling 44,000 | 22,355 at synthesis, 27,445 after the ECO stage | `make check-targets-slice` |
-| top's own cells | estimate 15,000, corrected planned size 25,000, ceiling 30,000 | 25,462 at synthesis (the stations kept as modules), 29,652 after routing | `make check-targets-top` |
+| slice setup and hold, all modes, SS/TT/FF, extracted | no violation | setup +50.0 ps (SS), hold +6.2 ps (FF), +14.7 ps (TT), +16.6 ps (SS), in `func`, `bist` and `shift`; no pin over the slew limit (worst 301.2 ps at SS) | [runs/slice_base_route.rst](runs/slice_base_route.rst) |
+| top setup and hold, all modes, extracted | no violation | setup +18.3 ps (SS), hold +21.3 ps (SS), +11.8 ps (TT) and +6.0 ps (FF) in `func`, `bist` and `shift`; no pin over the 320 ps limit, the slices' input pins included (worst `u_slice3/scan_in[11]`, 296.1 ps at SS, after the eco stage's two driver swaps) | [runs/top_round3.rst](runs/top_round3.rst) |
+| flat timing across both levels | all modes, slow and fast, no violation | setup +16.6 ps (SS), hold +11.6 ps (SS) and +3.1 ps (FF) in every mode; every output constrained in every mode | `make flat-sta`, [runs/top_round3.rst](runs/top_round3.rst) |
+| slice routing | no global-route overflow, no DRC | global route 0 overflow with its repairs kept; 0 router violations after 10 passes (1 h 18 min, 12.6 GB); `routing`, `lvs` and `drc` pass | [runs/slice_base_route.rst](runs/slice_base_route.rst) |
+| top routing | no overflow, no DRC | global route 0 overflow (7.25% used); 0 router violations after 7 passes (45 min, 24.5 GB); `routing`, `lvs` and `drc` pass, with no marker beyond the classes that stock blocks show | [runs/top_round3.rst](runs/top_round3.rst) |
+| IR drop | 0.75% slice, 2.25% top | sign-off refuses the limits' macro power of 0.0 (**open**, a `tool:` row); the stand-in with 0.001 mW reads the slice at 0.570% VDD and 0.467% VSS (59.8 mW) and the top's round 3 at 1.79% VDD and 1.92% VSS (260.1 mW, each slice at 59.8 mW) | `make signoff-power-standin` |
+| slice cells | estimate 22,000, ceiling 44,000 | 22,355 at synthesis, 26,969 after routing | `make check-targets-slice` |
+| top's own cells | estimate 15,000, corrected planned size 25,000, ceiling 30,000 | 25,462 at synthesis (the stations kept as modules), 29,546 after routing | `make check-targets-top` |
 | slice outline | 1.5:1, start utilization 54%, die at most 10,180 um^2 | outline 1.490:1 (core 1.500:1), 54.4%, 10,172 um^2 | `make check-targets-slice`, sign-off `goals` |
 | top outline | 1.3:1, start utilization 52%, die at most 88,000 um^2 | outline 1.295:1 (core 1.300:1), 52.7%, 87,946 um^2 | `make check-targets-top`, sign-off `goals` |
 | channel between stacked slices | at most 12 um | 3.78 um | `make check-targets-top` |
-| SLVT share | at most 35% at each level | slice 21.0% (after its ECO), top 13.9% | `make check-targets-*` |
-| scan chains | at most 300 flops | slice 20 of 201 to 217; top 24 of 116 to 270, with 80 through the slices; all 104 shift in simulation | `make check-targets-*`, `make scan-shift-*` |
-| control outputs after reset | never unknown | none unknown on RTL, synthesized and routed netlists | `make four-state*` |
-| slice clock tree | balanced, macros on the register tree | mean insertion 250 ps and skew 62 ps (SS); worst register clock slew 57.2 ps against 60 ps (TT); port skew 23.3 ps against 44.5 ps | sign-off `clocks`, [runs/slice_eco.rst](runs/slice_eco.rst) round 4 |
-| top clock trees | `clk` and `aclk` balanced, slices level with the top's registers | `clk` insertion 347 ps and skew 50.0 ps (SS; 402 ps in the rebuilt top); slices' registers, in their mean, +7.8 to +13.0 ps from the top's mean at SS and -8.0 to -3.7 ps at FF; slices' and DMA macro's clock pins at 23 and 32 ps of slew; `aclk` -5.2 ps (SS) and -25.0 ps (FF) from `clk`; port skew 31.4 ps against 44.5 ps | [runs/top_round2.rst](runs/top_round2.rst) |
+| SLVT share | at most 35% at each level | slice 21.2%, top 13.9% | `make check-targets-*` |
+| scan chains | at most 300 flops | slice 20 of 201 to 217; top 24 of 116 to 270, with 80 through the slices; all 104 top chains and all 20 slice chains shift in simulation | `make check-targets-*`, `make scan-shift-*` |
+| control outputs after reset | never unknown | none unknown on RTL and on the routed netlists of both levels | `make four-state*` |
+| slice clock tree | balanced, macros on the register tree | mean insertion 251 ps and skew 66 ps (SS); worst register clock slew 40.2 ps against 60 ps (TT); port skew 38.4 ps against 44.5 ps | sign-off `clocks`, [runs/slice_base_route.rst](runs/slice_base_route.rst) |
+| top clock trees | `clk` and `aclk` balanced, slices level with the top's registers | `clk` insertion 347 ps and skew 45.0 ps (SS); slices' registers, in their mean, +11.8 to +17.2 ps from the top's mean at SS and -4.5 to -0.1 ps at FF; slices' and DMA macro's clock pins at 23 and 33 ps of slew; `aclk` +5.0 ps (SS) and -4.7 ps (FF) from `clk`; worst register clock slew 32.9 ps at TT; port skew 22.8 ps against 44.5 ps | [runs/top_round3.rst](runs/top_round3.rst) |
 
 ## Closed and open
 
 Closed: the specification, interface, integration notes and review table (`doc/`), the reference model with its case
 files, the RTL of both levels at full size, the top-level testbench (eleven runs) and the slice testbench (two runs)
 with coverage and mutants at both levels, scan at both levels (shifted in simulation), the four-state check, the march
-test on the whole design's netlists, the slice's ECO stage as its product, the slice's grid and routed abstract with
-its registers' mean clock latency beside each view, the top rebuilt with its clock designed from the floorplan (one
-feed structure for the slices, levelled by their registers' mean, an SLVT register tree, the DMA macro's clock buffer
-beside it), a driver in each spine station for its own slice, the design's transition limit at the slices' input
-pins, scan chains stitched leaf by leaf after the tree with a check that no functional load moves, the inputs' hold
-repaired with a margin for the global route's estimate, the top's outline fixed at the limits, every top output
-budgeted in every mode, the top's timing in its own sign-off and flat across both levels in every mode and corner, a
-single top ECO stage of threshold swaps with no routing, the hand-off scripts, the power stand-in, and the project's
-target and floorplan checks, each seen failing once on a bad input (`doc/signoff.rst`, `doc/verification.rst`).
+test on the whole design's netlists, the slice's base route as its product with no ECO stage (global route without
+overflow and with its repairs, M5 kept off the macros' pin edges, repair's wire estimate fitted to extraction on M2 and
+M3), the slice's grid and routed abstract with its registers' mean clock latency beside each view, the top's clock
+designed from the floorplan (one feed structure for the slices, levelled by their registers' mean, an SLVT register
+tree, the DMA macro's clock buffer beside it, `aclk` balanced to `clk` by a chain of the trees' own flavour), a driver
+in each spine station for its own slice, the design's transition limit at the slices' input pins, scan chains stitched
+leaf by leaf after the tree with a check that no functional load moves, the inputs' hold repaired with a margin for the
+global route's estimate, the top's outline fixed at the limits, every top output budgeted in every mode, every timing
+exception listed with its reason (`doc/signoff.rst`), a single top ECO stage of threshold swaps with no routing, the
+hand-off scripts, the power stand-in, and the project's target and floorplan checks, each seen failing once on a bad
+input (`doc/signoff.rst`, `doc/verification.rst`).
 
 Open (each with its figure in `signoff/pending` where sign-off or a project check reports it):
 - power and drop: sign-off refuses the limits' `macro_mw` of 0.0 at both levels (`tool:` rows), so `power` and `ir`
-  cannot run, the slice's `record` cannot measure its power, and the top's `levels` reads the slice's open run; the
-  stand-in measures power and drop with sign-off itself;
-- the slice's base route is not yet its product: the ECO's fresh global route overflows 20 edges in the corridor
-  (review findings R1 and S8), and the slice's ECO routes every net again;
-- detailed routing costs 45 minutes and 25 GB at the top and an hour and 10 to 16 GB at the slice. The M1-to-M2 rail
-  vias are about 10.5 GB of the top's 23 GB in the router's first pass (`runs/router_cost.rst`); a grid without the
-  M2 rails routed in 14.5 GB but tripled the drop and broke a via rule, so the next form spaces the rail cuts instead;
-- `make signoff` from a clean checkout has not run to its end within one session, so its wall time is not measured
-  and release 1.0 is not made;
+  cannot run and the top's `levels` reads the slice's open run; the stand-in measures power and drop with sign-off
+  itself;
+- detailed routing of the top takes 45 minutes and 24.5 GB, most of it for the 4.3 million V1 cuts between the M1 and
+  M2 rails (`runs/router_cost.rst`). Trial builds with the cuts spaced found 0.18 um to route at 16.3 GB with the
+  stand-in's drop at 2.15% against 2.25% on VSS and `drc` passing. It is not yet in the product, and the slice's grid,
+  whose own route takes 1 h 18 min at 12.6 GB, keeps its full array;
+- the slices' registers stand up to 17.2 ps after the top's at SS (slices 2 and 3), against the 15 ps that the
+  clock structure aims at;
+- `make signoff` from a clean checkout has not run to its end, so its wall time is not measured and release 1.0 is not
+  made. This build's stages sum to about 4 hours on six threads (slice 1 h 39 min to its views, top 1 h 15 min to its
+  eco stage, sign-off and checks about 1 hour);
 - three surviving mutants at the top, which pass the bars and which no test at the top's ports can catch: a repeated
   comparison finds no output of `lda_top` that differs in any cycle (`doc/verification.rst`); the epoch-base fault
-  among them is caught at the slice's own ports by the slice testbench;
-- `aclk` stands 25 ps before `clk` at FF (5 ps at SS): the root buffers balance the two trees' mean over both corners,
-  and every transfer between them is timed and met.
+  among them is caught at the slice's own ports by the slice testbench.
 
 ## Tools
 
@@ -98,13 +96,13 @@ Icarus Verilog, KLayout and Python 3 with pytest (`.ci/run` installs pytest).
 The test command is `make ci`, which `.ci/run` calls after installing what it needs. It runs `signoff run --only
 lock,design,bench,mutants,coverage` at both levels, the model's tests, the slice through global placement with its
 floorplan check, and `signoff run --early` on the placed slice and on the top synthesized over the placed slice's views.
-It took 11 minutes (660 s) on this machine at commit `79d1bbd`, from a clean clone with an empty HOME, while other runs shared
-the machine.
+It took 20 minutes (1,181 s) on this machine at commit `6293ced`, from a clean clone with an empty HOME, while two
+detailed routes shared the machine (11 minutes at commit `79d1bbd` with less load).
 
 | command | what it does |
 |---|---|
-| `make slice-place`, `slice-cts`, `slice-route`, `slice-final` | `lda_slice` by stage to GDS under `build/lda_slice` |
-| `make slice-eco` | the ECO stage on the routed slice, into the flow variant `eco`: the slice's product, which sign-off, its views and hand-off read |
+| `make slice-place`, `slice-cts`, `slice-route`, `slice-final` | `lda_slice` by stage to GDS under `build/lda_slice`; the final stage is the slice's product, which sign-off, its views and hand-off read |
+| `make slice-eco` | an ECO stage that routes the slice again, into the flow variant `eco` (`runs/slice_eco.rst`); no longer the product |
 | `make slice-abstract` | the routed slice's LEF and one Liberty view a corner, each in its own session |
 | `make top-place`, `top-cts`, `top-route`, `top-final` | `lda_top` by stage to GDS, with the slice as a hardened block |
 | `make top-eco` | pins near the transition limit and the last hold misses of the routed top mended by threshold swaps with no wire routed again, into the flow variant `eco`: the top's product, which sign-off and hand-off read |
