@@ -12,7 +12,11 @@ scan, and targets ASAP7 at 1.125 GHz with OpenROAD-flow-scripts.
 
 The design is not signed off, because sign-off cannot run its power and drop checks on the locked limits: it refuses
 the limits' macro power of 0.0 at both levels (`tool:` rows in `signoff/pending`), and a stand-in run of sign-off with
-0.001 mW measures the drop instead. The whole sign-off of each level's product is open only on those rows: the slice's base route is `SIGNOFF OPEN lda_slice` with 27 checks passed (`runs/slice_base_route.rst`), and the top's round 3 on it is `SIGNOFF OPEN lda_top` with 26 checks passed and only `power`, `ir` and `levels` open, the last because it reads the slice's open run (`runs/top_round3.rst`). Flat timing across both levels meets setup and hold in every mode at both corners, and the project's own checks pass.
+0.001 mW measures the drop instead. The whole sign-off of each level's product is open only on those rows: the slice's
+base route is `SIGNOFF OPEN lda_slice` with 27 checks passed (`runs/slice_base_route.rst`), and the top's round 3 on it
+is `SIGNOFF OPEN lda_top` with 26 checks passed and only `power`, `ir` and `levels` open, the last because it reads the
+slice's open run (`runs/top_round3.rst`). Flat timing across both levels meets setup and hold in every mode at both
+corners, and the project's own checks pass.
 
 The slice's product is now its base route, with no ECO stage: the global route keeps its repairs, M5 stays off the
 macros' pin edges, and repair prices M2 and M3 wires at their extracted resistance (`runs/slice_base_route.rst`). The
@@ -96,8 +100,7 @@ Icarus Verilog, KLayout and Python 3 with pytest (`.ci/run` installs pytest).
 The test command is `make ci`, which `.ci/run` calls after installing what it needs. It runs `signoff run --only
 lock,design,bench,mutants,coverage` at both levels, the model's tests, the slice through global placement with its
 floorplan check, and `signoff run --early` on the placed slice and on the top synthesized over the placed slice's views.
-It took 20 minutes (1,181 s) on this machine at commit `6293ced`, from a clean clone with an empty HOME, while two
-detailed routes shared the machine (11 minutes at commit `79d1bbd` with less load).
+It took 12 minutes (706 s) on this machine at commit `9e22b24`, from a clean clone with an empty HOME.
 
 | command | what it does |
 |---|---|
