@@ -31,6 +31,71 @@ proc report_state {label} {
 }
 report_state "before"
 
+# slices levelled by their feed buffers' flavour
+# each slice's registers (its clock pin's arrival plus its view's mean latency) should stand within 15 ps of the
+# top's registers' mean at both corners. The tree step levels the slices' pins on estimated wires, and the routed
+# hub net can reach one pair of feed buffers later than the other. A slice beyond the aim has its feed buffer moved
+# to a faster flavour when late, a slower one when early, of the same footprint, so that no wire changes; a swap
+# stays only if it brings the worse of the two corners' offsets closer to zero. The figures come from this database
+source flow/lda_top/slice_view.tcl
+set level_aim 15.0
+set ::view_latency [dict create]
+foreach corner {slow fast} lib_file [list $::env(SLICE_LIB) $::env(SLICE_FAST_LIB)] {
+  lassign [view_clock_pin $lib_file] latency included
+  dict set ::view_latency $corner [expr {$included ? $latency : 0.0}]
+}
+proc slice_offsets {inst_name} {
+  set means [dict create]
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+    dict for {corner time} $corners {
+      dict lappend means $corner [sta::time_sta_ui $time]
+    }
+  }
+  set arrivals [::clock_arrival::at_vertex [lindex [[sta::find_pin $inst_name/clk] vertices] 0] rise]
+  set offsets {}
+  foreach corner {slow fast} {
+    set mean [expr {[tcl::mathop::+ {*}[dict get $means $corner]] / [llength [dict get $means $corner]]}]
+    lappend offsets [expr {[sta::time_sta_ui [dict get $arrivals clk $corner]] + [dict get $::view_latency $corner] \
+      - $mean}]
+  }
+  return $offsets
+}
+proc worse {offsets} {
+  return [tcl::mathfunc::max {*}[lmap offset $offsets {expr {abs($offset)}}]]
+}
+set level_swaps 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] ne "lda_slice"} {
+    continue
+  }
+  set inst_name [$inst getName]
+  set offsets [slice_offsets $inst_name]
+  set feed [get_cells -quiet clkfeed_$inst_name]
+  while {[worse $offsets] > $level_aim && [llength $feed]} {
+    set master [get_property [get_lib_cells -of_objects $feed] name]
+    set late [expr {[tcl::mathop::+ {*}$offsets] > 0}]
+    if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $master -> stem flavour]
+        || ($late && $flavour eq "SL") || (!$late && $flavour eq "R")} {
+      break
+    }
+    set other $stem[dict get [expr {$late ? {R L L SL} : {SL L L R}}] $flavour]
+    replace_cell $feed $other
+    set new_offsets [slice_offsets $inst_name]
+    if {[worse $new_offsets] >= [worse $offsets]} {
+      replace_cell $feed $master
+      break
+    }
+    utl::info FLW 979 [format "eco: clkfeed_%s %s to %s, slice's registers from %+.1f / %+.1f to %+.1f / %+.1f ps (slow / fast)" \
+      $inst_name $master $other {*}$offsets {*}$new_offsets]
+    set offsets $new_offsets
+    incr level_swaps
+  }
+  utl::info FLW 978 [format "eco: %s registers %+.1f ps (slow) and %+.1f ps (fast) from the top's mean" $inst_name \
+    {*}$offsets]
+}
+utl::info FLW 977 "eco: $level_swaps feed buffers swapped to level the slices"
+report_state "after levelling"
+
 # slew by threshold swaps
 # a pin within 5% of the design's 320 ps transition limit has its driver moved to a faster flavour of the same
 # footprint (RVT to LVT, LVT to SLVT), which sharpens the edge with no new wire, while hold keeps its margin
