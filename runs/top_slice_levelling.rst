@@ -129,8 +129,24 @@ The hold figure of 6.0 ps in the record line is the whole run's worst, in ``bist
 the upper slices' late clock had made the closest paths at SS and TT (the stations' outputs into ``u_slice3``) are no
 longer among the worst. ``make flat-sta`` passed in all three modes at both corners (144 s).
 
+Drop
+----
+
+``make signoff-power-standin`` on this stage (8 min 56 s):
+
+.. code-block:: text
+
+   lda_top drop/VDD: PASS 1.793 % (at most 2.25), 12.6 mV at u_slice3 (243.95, 215.635)
+   lda_top drop/VSS: PASS 1.9897 % (at most 2.25), 13.9 mV at clkfeed_u_slice3 (209.088, 221.94)
+   lda_top power: 260.1 mW
+
+The LVT branch buffers draw 22.3 uW each against 19.1 uW in RVT (the stand-in's ``instances.tsv``), and the worst
+point on VSS moves to ``clkfeed_u_slice3``, 0.072% above round 3's 1.917%, with 0.26% left under the limit. The
+buffers stand at the ends of the spine's rails, about 9 um of rail from the nearest VSS strap that crosses them
+(``runs/router_cost.rst``).
+
 What was not run
 ----------------
 
-The stand-in's drop, the own checks other than flat timing, and a build from a clean checkout with this change. The
-27 checks that passed include ``drc`` on 184 of 918 windows.
+The own checks other than flat timing, and a build from a clean checkout with this change. The 27 checks that passed
+include ``drc`` on 184 of 918 windows.
