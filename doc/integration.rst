@@ -229,7 +229,7 @@ Every port budget counts from the mean clock arrival at the block's registers, n
 therefore see the block's registers at the pin's edge plus the block's insertion delay. A parent that times the block by
 its Liberty views gets this from the views, whose arcs carry the block's own clock latency. A parent that works from the
 budgets alone must clock the registers that face the block at the block's mean register arrival, or move the budgets by
-the difference. The insertion delay of the current build is given under Figures of the current build.
+the difference. The insertion delay of the current build is given under Figures of release 1.0.
 
 Resets
 ------
@@ -393,7 +393,7 @@ points on the straps under each pad, one every 4 um. The list is generated from 
 drop again.
 
 The static drop limit of 3% is shared out as 0.75% in the slice and 2.25% at the top, because the drops of the two
-levels add at every slice cell. The measured drops are given under Figures of the current build.
+levels add at every slice cell. The measured drops are given under Figures of release 1.0.
 
 Scan
 ----
@@ -501,14 +501,13 @@ sign-off also rest on the slice's views, and are estimates for that reason as we
 extractions of both levels, and only the macro's view makes its figures estimates. The GDS, LEF, netlists, SPEF and SDC
 are not estimates.
 
-Figures of the current build
-----------------------------
+Figures of release 1.0
+----------------------
 
-The figures in this section are measured on the current products and change with every build. The products are the
-slice's base route (the run record Slice base route, build of commit ``cdd5f10``, whole sign-off ``SIGNOFF OPEN
-lda_slice`` on the power rows alone) and the top's eco stage on it (the run record Top, round 3, build of commit
-``6293ced``, whole sign-off at the same commit). Sign-off cannot run power and drop on the current limits, so the
-design is not signed off.
+The figures in this section are measured on the products of release 1.0 (commit ``526051a``), built by one clean ``make
+signoff`` (the run record Release 1.0), from which ``make handoff`` wrote the hand-off files. Every stage of that run
+gave the same result as the builds recorded in the run records Slice base route and Top, round 3. Sign-off cannot run
+power and drop on the current limits, so the design is not signed off.
 
 .. list-table:: Clock of the top (the final clock report on the flow's extraction)
    :header-rows: 1
@@ -580,4 +579,9 @@ Both rows are estimates, since the macro has only a typical view and the slices 
 
 The march test over AXI4-Lite passes on all 33 macros in the simulation of the whole design's final netlists (``make
 march-netlist``), and ``make handoff`` wrote the ten files of each level from these products, with the slice's three
-``.clock`` files besides (3 min 2 s). ``make handoff`` from a clean checkout has not run to its end.
+``.clock`` files besides (2 min 57 s in release 1.0's folder).
+
+After release 1.0 the top's eco stage also levels the slices by the flavour of their branch buffers, measured on the
+routed database (the run record Top: the slices levelled on the routed database). On that stage the slices' registers
+stand +4.3 to +12.3 ps from the top's mean at SS and -6.2 to -4.2 ps at FF, two branch buffers are LVT, and the
+stand-in reads 1.990% on VSS at ``clkfeed_u_slice3``. Hand-off files of that stage are not part of release 1.0.

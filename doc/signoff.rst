@@ -770,3 +770,18 @@ Every mode meets setup and hold at both corners, and every output is constrained
 at FF runs from a slice into a spine station (``u_slice1/u_port.u_egress/cnt_ok`` into
 ``g_pipe[1].u_station/cnt_eg_ok``), and at SS from a station into slice 3. The worst setup path is the stream's
 ``m_axis_tready`` input into ``u_stream_out``. The run took 161 s.
+
+Release 1.0
+~~~~~~~~~~~
+
+``make flat-sta`` inside the clean ``make signoff`` of release 1.0 (commit ``526051a``, the run record Release 1.0)
+read the same figures as the table above in every mode and corner, and passed (2 min 22 s).
+
+Top with the slices levelled
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make flat-sta`` on the top's eco stage that levels the slices by their branch buffers' flavour (the run record Top:
+the slices levelled on the routed database), on round 3's routed top and the slice's base route: setup +17.6 ps at SS,
+hold +25.5 ps at SS and +3.2 ps at FF, in all three modes, every output constrained. The hold path at SS from a
+station into slice 3 is no longer the worst; the worst at FF is still from slice 1 into its spine station. The run
+took 144 s.

@@ -511,8 +511,8 @@ Not run
 - No assertion checks that an update and the sweep never use one macro port in the same cycle. The rule rests on the
   late-egress cases of ``+test=epochs`` and ``+test=model`` and on the slice testbench's last-cycle egress.
 - The slice testbench runs no BIST, and it does not count at a release.
-- ``make signoff`` and ``make handoff`` from a clean checkout have not run to their end. The figures of the slice's
-  base route and the top's round 3 come from one build folder that started empty, built one make target at a time in
-  order (the run records Slice base route and Top, round 3).
+- ``make signoff`` from a clean checkout ran once, for release 1.0 (commit ``526051a``, the run record Release 1.0),
+  with ``make handoff`` and ``make march-netlist-fault`` after it in the same folder. The top's eco stage that levels
+  the slices, added after the release, has not been through a clean ``make signoff``.
 - The scan shift and four-state simulations use the PDK's zero-delay models, so they check connectivity and reset
   values, not timing. The slice's netlist stands for all four instances at the top.

@@ -237,3 +237,49 @@ and its ``electrical`` put the worst slew at ``u_slice3/scan_in[14]`` again (306
 Equivalence, placement, antennas, parasitics, clocks and the rest of the sign-off were not run on either build, and
 the slice's grid was not changed. The drop and timing figures rest on the slice's abstract view and the typical-only
 SRAM model, so they are estimates. The product still carries the full array.
+
+On the product's build
+----------------------
+
+The 0.18 um pitch was built again on the product: the folder of the top's round 3 (``runs/top_round3.rst``, slice
+built at commit ``cdd5f10``) with ``-cut_pitch 0.18`` in ``flow/lda_top/pdn.tcl`` and nothing else changed, so that the
+top ran again from its floorplan (``make top-eco``, ``make signoff-top``, ``make signoff-power-standin``, six threads,
+other runs on the machine).
+
+The route came out the same as the product's. The detailed route's passes left 8,046, 685, 293, 10, 4, 4 and 0
+violations, as round 3's did, and the eco stage read the same slack (setup +18.3 ps at SS, hold -3.1 ps at FF with
+its margins counted). The detailed route took 46 min 53 s at a peak of 16.3 GB, against 45 min and 24.5 GB. The
+whole sign-off was ``SIGNOFF OPEN lda_top`` with 27 checks passed and the same figures as round 3's (setup +18.3 ps,
+hold +6.0 ps), open only on ``power``, ``ir`` and ``levels``. ``grid`` passed, and ``drc`` ran on 184 of 918 windows
+with no marker outside the stock rules (53,364 markers).
+
+The stand-in's drop (260.1 mW, each slice at 59.8 mW)::
+
+   lda_top drop/VDD: PASS 1.793 % (at most 2.25), 12.6 mV at u_slice3 (243.95, 215.635)
+   lda_top drop/VSS: PASS 2.2481 % (at most 2.25), 15.7 mV at clkfeed_u_slice3 (209.088, 221.94)
+
+against the product's 1.793% and 1.9173% (13.4 mV at ``clkbuf_2_0__f_g_pipe[2].u_eg_input.payload_clk``). The worst
+point on VSS is now one of the slices' feed buffers, the ``BUFx24`` cells that the round's clock structure added
+beside each slice's clock pin, which the earlier trial builds did not have. Such a cell draws the largest current of
+any cell from its rails, and the spaced cuts leave 9 cuts along its 1.62 um of rail in place of 45. With 0.002% left
+under the limit, 0.18 um is not taken.
+
+Third pitch, with the slices levelled
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A third build took the pitch to 0.108 um, three times the full array's 0.036 um, on top of the eco stage that levels
+the slices by their branch buffers' flavour (``runs/top_slice_levelling.rst``), which moves ``clkfeed_u_slice2`` and
+``clkfeed_u_slice3`` from RVT to LVT. The router's region query held 1,531,229 V1 shapes; the detailed route again left
+8,046, 685, 293, 10, 4, 4 and 0 violations, in 40 min 52 s at a peak of 18.3 GB. The stand-in's drop::
+
+   lda_top drop/VDD: PASS 1.793 % (at most 2.25), 12.6 mV at u_slice3 (243.95, 215.635)
+   lda_top drop/VSS: FAIL 2.6664 % (at most 2.25), 18.7 mV at clkfeed_u_slice3 (209.088, 221.94)
+
+The denser cuts did not lower the drop at the feed buffer: it rose from 15.7 to 18.7 mV, while the buffer's power rose
+from 19.1 to 22.3 uW with its LVT flavour (the stand-in's ``instances.tsv``); scaled by that power, 0.108 um reads
+about what 0.18 um read. The same levelled eco stage on the full array reads 13.9 mV (1.990%) at the same buffer. The
+feed buffers stand at the ends of the spine's rails, which stop at x = 210.0 um short of the slice; the VSS strap on
+M5 at x = 210.8 um passes beyond that end, and the nearest one that crosses the rails is at x = 200.0 um, about 9 um
+from ``clkfeed_u_slice3``. Their current therefore runs along 9 um of M1 and M2 rail, which the spacing of the cuts
+alone does not mend: the feed buffers need a strap, or a rail connection, beside them. This build is not taken, and the
+product keeps the full array. Its sign-off was not run to its end.

@@ -371,3 +371,30 @@ is not kept. The macro has only a typical timing view, so every timing figure he
      - 0
      - 0 router violations, ``drc`` passes
      - 53.8% of 85,357 um2, 29,546 cells
+   * - `release_1_0 <release_1_0.rst>`_, ``make signoff`` from a clean checkout of commit ``526051a``
+     - both
+     - both levels to GDS in 3 h 51 min, whole sign-off SIGNOFF OPEN at both levels on the ``tool:`` rows alone, own checks pass; ``--release`` SIGNOFF FAIL on ``power``, ``ir`` (and the top's ``levels``) alone; hand-off written
+     - +50.0 (slice), +18.3 (top)
+     - 0
+     - +6.2 (slice, FF), +6.0 (top, FF)
+     - 0
+     - 0 router violations, ``drc`` passes
+     - 26,969 and 29,546 cells
+   * - `top_slice_levelling <top_slice_levelling.rst>`_
+     - ``lda_top``
+     - eco stage levels the slices by their branch buffers' flavour: slices within 12.3 ps of the top's registers at SS and FF; whole sign-off SIGNOFF OPEN on the ``tool:`` rows; stand-in VSS 1.990%
+     - +18.3
+     - 0
+     - +6.0 (FF), +26.6 (SS)
+     - 0
+     - 0 router violations, ``drc`` passes
+     - 29,546 cells
+   * - `router_cost <router_cost.rst>`_, spaced rail cuts on the product's build
+     - ``lda_top``
+     - 0.18 um: route identical at 16.3 GB, whole sign-off as the product's, stand-in VSS 2.248% (0.002% under the limit), not taken; 0.108 um with the levelled slices: 18.3 GB, VSS 2.666%, fails
+     - +18.3
+     - 0
+     - +6.0 (FF, 0.18 um)
+     - 0
+     - 0 router violations, ``drc`` passes (0.18 um)
+     - 29,546 cells
