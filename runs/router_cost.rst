@@ -282,4 +282,6 @@ feed buffers stand at the ends of the spine's rails, which stop at x = 210.0 um 
 M5 at x = 210.8 um passes beyond that end, and the nearest one that crosses the rails is at x = 200.0 um, about 9 um
 from ``clkfeed_u_slice3``. Their current therefore runs along 9 um of M1 and M2 rail, which the spacing of the cuts
 alone does not mend: the feed buffers need a strap, or a rail connection, beside them. This build is not taken, and the
-product keeps the full array. Its sign-off was not run to its end.
+product keeps the full array. Its whole sign-off (``make signoff-top``, 26 min 30 s) was ``SIGNOFF OPEN lda_top`` with
+27 checks passed, setup +18.3 ps and hold +6.0 ps, open only on the ``tool:`` rows, with ``grid`` passing and ``drc``
+passing on 184 of 918 windows; the drop is the stand-in's, which sign-off cannot run.

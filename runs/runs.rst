@@ -391,7 +391,7 @@ is not kept. The macro has only a typical timing view, so every timing figure he
      - 29,546 cells
    * - `router_cost <router_cost.rst>`_, spaced rail cuts on the product's build
      - ``lda_top``
-     - 0.18 um: route identical at 16.3 GB, whole sign-off as the product's, stand-in VSS 2.248% (0.002% under the limit), not taken; 0.108 um with the levelled slices: 18.3 GB, VSS 2.666%, fails
+     - 0.18 um: route identical at 16.3 GB, whole sign-off as the product's, stand-in VSS 2.248% (0.002% under the limit), not taken; 0.108 um with the levelled slices: 18.3 GB, whole sign-off as the product's, VSS 2.666%, fails
      - +18.3
      - 0
      - +6.0 (FF, 0.18 um)
