@@ -1,6 +1,7 @@
 # whole sign-off of both levels from a clean checkout, then the project's own checks
 SIGNOFF_JOBS ?= 4
-OWN_CHECKS := check-targets-slice check-targets-top flat-sta scan-shift-slice scan-shift-top four-state four-state-layout march-netlist
+OWN_CHECKS := check-targets-slice check-targets-top flat-sta scan-shift-slice scan-shift-top four-state four-state-layout march-netlist \
+	march-netlist-fault
 
 .PHONY: signoff signoff-slice signoff-top signoff-power-standin signoff-power-standin-fault own-checks handoff
 
