@@ -106,7 +106,7 @@ Icarus Verilog, KLayout and Python 3 with pytest (`.ci/run` installs pytest).
 The test command is `make ci`, which `.ci/run` calls after installing what it needs. It runs `signoff run --only
 lock,design,bench,mutants,coverage` at both levels, the model's tests, the slice through global placement with its
 floorplan check, and `signoff run --early` on the placed slice and on the top synthesized over the placed slice's views.
-It took 10 minutes (594 s) on this machine at commit `00678ae`, from a clean clone with an empty HOME.
+It took 10 minutes (599 s) on this machine at commit `659ee13`, from a clean clone with an empty HOME.
 
 | command | what it does |
 |---|---|
