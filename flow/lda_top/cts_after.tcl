@@ -174,7 +174,7 @@ estimate_parasitics -placement
 # slices
 # clk enters at the north end of the spine, between the upper slices, whose clock pins face the spine like the lower
 # ones'. A trunk buffer at the port drives a hub buffer at the height of the four pins' centre, which drives a branch
-# buffer beside each slice's clock pin, so that the pin sees a sharp edge as the slice's views assume, all of them
+# buffer in the row of each slice's clock pin, 7 to 10 um from it between two straps (feed_x below), so that the pin sees a sharp edge as the slice's views assume, all of them
 # RVT buffers. The slices' registers lag their pins by their views' latency, so their pins must lead the registers'
 # mean by about that much. The views' latency scales less between corners than the SLVT register tree, and the
 # RVT feeds more, which keeps the slices' offset at the slow and the fast corner close. Delay buffers at the register
@@ -205,6 +205,57 @@ if {[llength $slices]} {
   set spine_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
   set core [$block getCoreArea]
   set feed_master BUFx24_ASAP7_75t_R
+
+  # a feed buffer draws the largest current of any cell from its rails, so it stands midway between the nearest VDD
+  # and VSS straps on M5 that cross its row, about 2.7 um from each. Beside the slice's pin it stood at the spine rows'
+  # end, 9 um from the nearest VSS strap that crosses them (the VSS strap at the slice's edge passes beyond the rows'
+  # end), and its current ran along 9 um of rail: the largest drop on VSS of the whole top. The buffer drives the 8 to
+  # 10 um of wire to the pin instead
+  proc feed_x {pin_x pin_y width} {
+    set block [ord::get_db_block]
+    set row_box {}
+    foreach row [$block getRows] {
+      set box [$row getBBox]
+      if {$pin_y < [$box yMin] || $pin_y >= [$box yMax]} {
+        continue
+      }
+      set gap [expr {max([$box xMin] - $pin_x, $pin_x - [$box xMax], 0)}]
+      if {![llength $row_box] || $gap < [lindex $row_box 0]} {
+        set row_box [list $gap [$box xMin] [$box xMax]]
+      }
+    }
+    if {![llength $row_box]} {
+      utl::error FLW 925 "clock tree: no row at the height of a slice's clock pin"
+    }
+    lassign $row_box -> row_min row_max
+    set centre {}
+    foreach net_name {VDD VSS} {
+      set best {}
+      foreach swire [[$block findNet $net_name] getSWires] {
+        foreach wire [$swire getWires] {
+          if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M5" || [$wire getDX] > [$wire getDY]} {
+            continue
+          }
+          set x [expr {([$wire xMin] + [$wire xMax]) / 2}]
+          if {$x < $row_min || $x > $row_max || $pin_y < [$wire yMin] || $pin_y > [$wire yMax]} {
+            continue
+          }
+          if {![llength $best] || abs($x - $pin_x) < abs($best - $pin_x)} {
+            set best $x
+          }
+        }
+      }
+      if {![llength $best]} {
+        utl::error FLW 926 "clock tree: no $net_name strap on M5 crosses the row of a slice's clock pin"
+      }
+      lappend centre $best
+    }
+    set x [expr {([lindex $centre 0] + [lindex $centre 1]) / 2 - $width / 2}]
+    utl::info FLW 956 [format "clock tree: feed buffer for the pin at %.3f um centred at %.3f um, between straps at %.3f (VDD) and %.3f um (VSS)" \
+      [expr {$pin_x / double([$block getDbUnitsPerMicron])}] [expr {($x + $width / 2) / double([$block getDbUnitsPerMicron])}] \
+      [expr {[lindex $centre 0] / double([$block getDbUnitsPerMicron])}] [expr {[lindex $centre 1] / double([$block getDbUnitsPerMicron])}]]
+    return $x
+  }
   set trunk [new_clock_buffer $feed_master clktrunk $spine_x [expr {[$core yMax] - 2 * $dbu}]]
   [$trunk findITerm A] connect [[$block findBTerm $clock] getNet]
   set hub [new_clock_buffer $feed_master clkhub $spine_x $hub_y]
@@ -213,7 +264,7 @@ if {[llength $slices]} {
     lassign $entry inst_name pin_name
     set inst [$block findInst $inst_name]
     lassign [pin_location [$inst findITerm $pin_name]] pin_x pin_y
-    set x [expr {$pin_x + ([$inst getOrient] eq "R0" ? 2 : -3) * $dbu}]
+    set x [feed_x $pin_x $pin_y [[[$block getDb] findMaster $feed_master] getWidth]]
     set branch [new_clock_buffer $feed_master clkfeed_$inst_name $x $pin_y]
     [$branch findITerm A] connect [[$hub findITerm Y] getNet]
     [$inst findITerm $pin_name] connect [[$branch findITerm Y] getNet]

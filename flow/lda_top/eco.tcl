@@ -158,13 +158,70 @@ for {set round 1} {$round <= 20} {incr round} {
 utl::info FLW 988 "eco: $slew_swaps drivers swapped for slew, [llength [lsort -unique $slew_left]] pins left over [format %.0f $slew_limit] ps"
 set_max_transition 320 [current_design]
 
+# setup by threshold swaps
+# a setup miss that the base stages' repair left, counted with the routed wires, is mended without a new wire: cells of
+# the failing path move to a faster flavour of the same footprint (RVT to LVT, LVT to SLVT), the one with the largest
+# stage delay first, until the worst path has the setup margin, while hold keeps its margin. No wire changes, and the
+# cells so moved are not slowed again for hold
+set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
+set setup_cells {}
+set setup_refused $slew_cells
+for {set round 1} {$round <= 100} {incr round} {
+  set path [lindex [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack] 0]
+  if {$path eq "" || [get_property $path slack] >= $setup_margin} {
+    break
+  }
+  set endpoint [get_full_name [get_property $path endpoint]]
+  set slack [get_property $path slack]
+  set best ""
+  set best_delay -1
+  set previous ""
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    set arrival [get_property $point arrival]
+    if {$previous ne "" && [get_property $pin direction] eq "output" && ![get_property $pin is_port]} {
+      set cell [get_cells -of_objects $pin]
+      set master [get_property [get_lib_cells -of_objects $cell] name]
+      if {[regexp {^(.*_ASAP7_75t_)(R|L)$} $master] && ![string match *DFF* $master] && ![string match *SDF* $master]
+          && [lsearch -exact $setup_refused [get_full_name $cell]] < 0} {
+        set delay [expr {$arrival - $previous}]
+        if {$delay > $best_delay} {
+          set best $cell
+          set best_delay $delay
+        }
+      }
+    }
+    set previous $arrival
+  }
+  if {$best eq ""} {
+    utl::warn FLW 981 [format "eco: no cell with a faster flavour left on the path to %s (setup slack %.1f ps)" \
+      $endpoint $slack]
+    break
+  }
+  set master [get_property [get_lib_cells -of_objects $best] name]
+  regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> stem flavour
+  set faster $stem[dict get {R L L SL} $flavour]
+  replace_cell $best $faster
+  set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  if {$hold < min($hold_margin, $hold_before)} {
+    replace_cell $best $master
+    lappend setup_refused [get_full_name $best]
+    continue
+  }
+  lappend setup_cells [get_full_name $best]
+  utl::info FLW 982 [format "eco: %s %s to %s on the path to %s (setup slack %.1f ps)" [get_full_name $best] $master \
+    $faster $endpoint $slack]
+}
+utl::info FLW 983 [format "eco: %d cells swapped for setup, worst setup slack %.1f ps" [llength $setup_cells] \
+  [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+
 # hold by threshold swaps
 # a new buffer would need its nets routed again, and the router then goes over the whole die for an hour, so the last
 # hold misses are mended by moving cells of the failing path to a slower flavour of the same footprint (SLVT to LVT,
 # LVT to RVT), the one with the largest stage delay first, while setup keeps its margin
-# the drivers sped up for slew stay as they are
+# the drivers sped up for slew or setup stay as they are
 set swapped 0
-set refused $slew_cells
+set refused [concat $slew_cells $setup_cells]
 set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
 for {set round 1} {$round <= 200} {incr round} {
   set path [lindex [find_timing_paths -path_delay min -group_path_count 1 -sort_by_slack] 0]
@@ -213,7 +270,7 @@ for {set round 1} {$round <= 200} {incr round} {
   utl::info FLW 985 [format "eco: %s %s to %s on the path to %s (hold slack %.1f ps)" [get_full_name $best] $master \
     $slower $endpoint $slack]
 }
-utl::info FLW 986 "eco: $swapped cells swapped, [expr {[llength $refused] - [llength $slew_cells]}] refused for setup"
+utl::info FLW 986 "eco: $swapped cells swapped, [expr {[llength $refused] - [llength $slew_cells] - [llength $setup_cells]}] refused for setup"
 report_state "after"
 report_checks -path_delay min -group_path_count 20 -format end > $reports/eco_hold_after.txt
 

@@ -15,7 +15,11 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 5.28 -pitch 10.8 -offset 3.44
 add_pdn_stripe -grid top -layer M8 -width 1.7 -spacing 1.0 -pitch 5.4 -offset 2.7
 add_pdn_stripe -grid top -layer M9 -width 1.9 -spacing 1.0 -pitch 5.8 -offset 2.7
-add_pdn_connect -grid top -layers {M1 M2}
+# the rails join their M2 twins by one V1 cut every 0.18 um rather than a full array, whose 4.4 million cuts held
+# about 10 GB of the detailed router's memory. a cell current reaches its cut through at most 0.09 um of M1. at
+# 0.54 um the clock leaf buffers' drop on VSS went over its limit, and at 0.18 um the slices' feed buffers' while they
+# stood at the spine rows' end, 9 um from a VSS strap; they now stand between two straps (cts_after.tcl)
+add_pdn_connect -grid top -layers {M1 M2} -cut_pitch 0.18
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.078 -max_rows 8
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
