@@ -285,3 +285,97 @@ alone does not mend: the feed buffers need a strap, or a rail connection, beside
 product keeps the full array. Its whole sign-off (``make signoff-top``, 26 min 30 s) was ``SIGNOFF OPEN lda_top`` with
 27 checks passed, setup +18.3 ps and hold +6.0 ps, open only on the ``tool:`` rows, with ``grid`` passing and ``drc``
 passing on 184 of 918 windows; the drop is the stand-in's, which sign-off cannot run.
+
+Feed buffers between the straps
+-------------------------------
+
+Commit ``9fe44ed`` takes the 0.18 um pitch together with the fix at the feed buffers. The clock step
+(``flow/lda_top/cts_after.tcl``, ``feed_x``) no longer puts each slice's feed buffer at its clock pin, which legalised
+it at the spine rows' end; it finds the nearest VDD and the nearest VSS strap on M5 that cross the row of the pin and
+centres the buffer midway between them, about 2.7 um from each. The buffer then drives 7.3 um (left slices) or 9.6 um
+(right slices) of wire to the pin. The same commit lets the eco stage mend a setup miss without a new wire, as it mends
+hold: cells of the failing path move to a faster flavour of the same footprint, the one with the largest stage delay
+first, while hold keeps its margin (``flow/lda_top/eco.tcl``).
+
+Build: branch commits ``8706a06`` and ``756cc8f``, equal to ``9fe44ed`` but for the numbers of two error messages and
+two comments, built by ``make top-eco NUM_CORES=6 TOP_ONLY=1`` from the floorplan on, in a build folder of its own on
+the slice views of release 1.0, then ``make signoff-top``, ``make signoff-power-standin`` and ``make flat-sta``. Two
+clean ``make signoff`` runs shared the machine. The clock step's lines::
+
+   clock tree: feed buffer for the pin at 212.266 um centred at 202.700 um, between straps at 205.400 (VDD) and 200.000 um (VSS)
+   clock tree: feed buffer for the pin at 125.180 um centred at 132.500 um, between straps at 129.800 (VDD) and 135.200 um (VSS)
+
+.. image:: images/lda_top_feed_straps.png
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Product (round 3, slices levelled, full array)
+     - Feed buffers between the straps, 0.18 um
+   * - V1 shapes in the router's region query
+     - 4,402,109
+     - 956,785
+   * - detailed route: passes, elapsed, peak memory (stage)
+     - 7, 43 min 51 s (release 1.0), 24.7 GB
+     - 5, 37 min 56 s, 16.1 GB
+   * - violations after each pass
+     - 8,046, 685, 293, 10, 4, 4, 0
+     - 5,184, 634, 227, 1, 0
+   * - eco stage
+     - 2 slew swaps, 2 feed buffers levelled
+     - 2 slew swaps, 2 feed buffers levelled, 1 setup swap (``_22747_`` NOR3x1 RVT to LVT, setup -0.1 to +5.7 ps)
+   * - sign-off setup (SS), hold (SS, TT, FF)
+     - +18.3, +26.6, +17.9, +6.0 ps
+     - +5.7, +24.2, +17.5, +6.5 ps
+   * - slices' registers from the top's (SS / FF), after routing
+     - +4.3 to +12.3 / -6.2 to -4.2 ps
+     - +4.8 to +12.9 / -5.2 to -3.1 ps
+   * - stand-in drop, VDD
+     - 1.793% (12.6 mV at ``u_slice3``)
+     - 1.793% (12.6 mV at ``u_slice3``)
+   * - stand-in drop, VSS
+     - 1.990% (13.9 mV at ``clkfeed_u_slice3``)
+     - 1.835% (12.8 mV at ``clkbuf_leaf_43_clk_regs``)
+   * - VSS drop at the four feed buffers
+     - up to 13.9 mV
+     - 2.7, 3.0, 4.5 and 5.1 mV
+
+The whole sign-off (``make signoff-top``, 27 min) read::
+
+   figures: ... die_area_um2=87946 ... setup_slack_ns=0.005709 hold_slack_ns=0.006193 ...
+   SIGNOFF OPEN lda_top (not signed off): 27 passed; open: power, ir, levels; not applicable: frozen, antenna, rebuilt, faults
+
+open only on the ``tool:`` rows. ``grid``, ``routing`` (0 violations, 0 shorts, 0 opens) and ``lvs`` passed, and
+``drc`` ran on 184 of 918 windows with no marker outside the stock rules (53,308 markers). Worst slew 298.7 ps at
+``u_slice3/scan_in[0]`` (limit 320), port skew 22.3 ps, register clock slew 33.3 ps, the slices' clock pins 23.4 to
+26.6 ps. The stand-in (260.1 mW, each slice at 59.8 mW)::
+
+   lda_top drop/VDD: PASS 1.793 % (at most 2.25), 12.6 mV at u_slice3 (243.95, 215.635)
+   lda_top drop/VSS: PASS 1.8353 % (at most 2.25), 12.8 mV at clkbuf_leaf_43_clk_regs (207.792, 216)
+
+``make flat-sta`` passed in all three modes: setup +5.7 ps (SS), hold +23.8 ps (SS) and +6.2 ps (FF).
+
+The fix works at its cause: the feed buffers' VSS drop fell from 13.9 to 5.1 mV at most, VSS now peaks at a clock leaf
+buffer, 0.41% (2.9 mV) under the limit, and the router needs 8.6 GB less. This build's detailed route ran beside the slice's detailed route of a clean
+``make signoff`` (12 GB) on this machine.
+
+Setup margin
+~~~~~~~~~~~~
+
+The worst setup path is the product's: ``g_pipe[3].u_station/cnt_ig_drop`` to ``u_counters.ig_drop[31]``, a carry
+chain of fourteen OR gates, launched at 390.1 ps in both builds. The repair after the tree left six of its OR3 stages
+at ``x1`` drive where the product's had ``x2``; with their slower edges the chain arrives 16.8 ps later (1,210.7
+against 1,193.9 ps), and the routed path missed by 0.1 ps at the eco stage. The eco stage's new setup swap took it to
++5.7 ps. The feed buffers do not touch the path; the base stages' repair took different choices from a placement that
+changed in the clock step. The eco stage's setup aim is its margin of 5 ps, so a routed setup miss now ends at least
+there or is reported (``FLW-0981``). A larger margin for this path would come from the repair's own aim in the base
+stages, which was not changed.
+
+What was not run on this build
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The project's own checks other than ``flat-sta`` (scan shift, four-state on the layout, target checks, the march) and
+``signoff run --release``. The slice's grid keeps its full array. The drop and timing figures rest on the slice's views
+and the typical-only SRAM model, so they are estimates. A clean ``make signoff`` of commit ``9fe44ed`` is not part of
+this record.
