@@ -213,8 +213,9 @@ hold uncertainty of 8 ps, which are all the margin that the block's sign-off kee
 at 10 ns.
 
 ``clk`` enters at the north edge and drives the register tree of the top's own logic and a feed to each slice's ``clk``
-pin: a trunk buffer at the port, a hub in the spine at the height of the slices' pins, and a buffer beside each slice's
-pin, so that the pin sees a sharp edge. The feed is timed so that the slice's pin arrival plus its registers' mean
+pin: a trunk buffer at the port, a hub in the spine at the height of the slices' pins, and a buffer near each slice's
+pin (7 to 10 um, in its row, midway between a VDD and a VSS strap, since it draws the most current of any cell), so that
+the pin sees a sharp edge. The feed is timed so that the slice's pin arrival plus its registers' mean
 latency comes level with the mean of the top's registers, at the slow and the fast corner, and the register tree's
 root is delayed to centre that offset between the two. The slice's abstract stage writes that mean beside each view
 (``lda_slice_CORNER.clock``, with the earliest and latest register), since the Liberty gives only the longest and
@@ -585,3 +586,10 @@ After release 1.0 the top's eco stage also levels the slices by the flavour of t
 routed database (the run record Top: the slices levelled on the routed database). On that stage the slices' registers
 stand +4.3 to +12.3 ps from the top's mean at SS and -6.2 to -4.2 ps at FF, two branch buffers are LVT, and the
 stand-in reads 1.990% on VSS at ``clkfeed_u_slice3``. Hand-off files of that stage are not part of release 1.0.
+
+Commit ``9fe44ed`` then spaces the top's rail cuts to one every 0.18 um and places each feed buffer midway between two
+straps, and its eco stage mends a routed setup miss by faster flavours (the run record Detailed-route memory of the
+top: feed buffers between the straps). On a build of that change the top's detailed route peaked at 16.1 GB against
+24.7 GB, the stand-in read 1.793% on VDD and 1.835% on VSS, with the feed buffers at most 5.1 mV, and the top's setup
+slack was +5.7 ps (SS) on the counter path that also bounds release 1.0. These figures are estimates and are not part
+of a release.

@@ -304,8 +304,9 @@ port budgets count from their registers' mean, so the means, and not the latest 
 abstract stage measures the mean at each corner and writes it beside the view, since the Liberty gives only the
 longest and shortest branch.
 The slices' pins all face the spine, so their feed is short: a trunk buffer at the port drives a hub in the spine at
-the height of the four pins' centre, and the hub drives a buffer beside each slice's pin, so that the pin sees a sharp
-edge as the views assume. The tree builder builds the register trees of both clocks, without the macros' clock pins,
+the height of the four pins' centre, and the hub drives a buffer near each slice's pin, so that the pin sees a sharp
+edge as the views assume. That buffer stands in the pin's row midway between the nearest VDD and VSS straps that cross
+it, 7 to 10 um from the pin, since it draws the largest current of any cell from its rails. The tree builder builds the register trees of both clocks, without the macros' clock pins,
 which are taken off the clock nets before it runs. The register tree is built of SLVT buffers and the feeds of RVT
 buffers, because the views' latency scales less between the slow and the fast corner than a tree of buffers does and
 the slower feeds make up the difference. Delay buffers at the register tree's root then centre the slices' offset
