@@ -321,7 +321,7 @@ clean ``make signoff`` runs shared the machine. The clock step's lines::
      - 5, 37 min 56 s, 16.1 GB
    * - violations after each pass
      - 8,046, 685, 293, 10, 4, 4, 0
-     - 5,184, 634, 227, 1, 0
+     - 8,304, 856, 279, 1, 0
    * - eco stage
      - 2 slew swaps, 2 feed buffers levelled
      - 2 slew swaps, 2 feed buffers levelled, 1 setup swap (``_22747_`` NOR3x1 RVT to LVT, setup -0.1 to +5.7 ps)
