@@ -327,7 +327,7 @@ clean ``make signoff`` runs shared the machine. The clock step's lines::
      - 2 slew swaps, 2 feed buffers levelled, 1 setup swap (``_22747_`` NOR3x1 RVT to LVT, setup -0.1 to +5.7 ps)
    * - sign-off setup (SS), hold (SS, TT, FF)
      - +18.3, +26.6, +17.9, +6.0 ps
-     - +5.7, +24.2, +17.5, +6.5 ps
+     - +5.7, +24.2, +17.5, +6.2 ps
    * - slices' registers from the top's (SS / FF), after routing
      - +4.3 to +12.3 / -6.2 to -4.2 ps
      - +4.8 to +12.9 / -5.2 to -3.1 ps

@@ -403,7 +403,7 @@ is not kept. The macro has only a typical timing view, so every timing figure he
      - 0.18 um rail cuts with each feed buffer midway between a VDD and a VSS strap, and setup swaps in the eco stage: detailed route 16.1 GB against 24.7, stand-in VSS 1.835% (feed buffers at most 5.1 mV), whole sign-off SIGNOFF OPEN on the ``tool:`` rows, flat timing met in every mode
      - +5.7
      - 0
-     - +6.5 (FF), +24.2 (SS)
+     - +6.2 (FF), +24.2 (SS)
      - 0
      - 0 router violations, ``drc`` passes
      - 29,571 cells
