@@ -785,3 +785,13 @@ the slices levelled on the routed database), on round 3's routed top and the sli
 hold +25.5 ps at SS and +3.2 ps at FF, in all three modes, every output constrained. The hold path at SS from a
 station into slice 3 is no longer the worst; the worst at FF is still from slice 1 into its spine station. The run
 took 144 s.
+``make flat-sta`` inside the clean ``make signoff`` of release 1.1 (commit ``4af5380``, the run record Release 1.1)
+read the same figures in every mode and corner, and passed.
+
+Feed buffers between the straps
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make flat-sta`` on the build of commit ``9fe44ed``'s change (the run record Detailed-route memory of the top: feed
+buffers between the straps): setup +5.7 ps at SS, on the counter path that bounds the top's own sign-off, hold
++23.8 ps at SS and +6.2 ps at FF, in all three modes, every output constrained. The run took 146 s. It has not been
+through a clean ``make signoff``.

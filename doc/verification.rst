@@ -511,8 +511,11 @@ Not run
 - No assertion checks that an update and the sweep never use one macro port in the same cycle. The rule rests on the
   late-egress cases of ``+test=epochs`` and ``+test=model`` and on the slice testbench's last-cycle egress.
 - The slice testbench runs no BIST, and it does not count at a release.
-- ``make signoff`` from a clean checkout ran once, for release 1.0 (commit ``526051a``, the run record Release 1.0),
-  with ``make handoff`` and ``make march-netlist-fault`` after it in the same folder. The top's eco stage that levels
-  the slices, added after the release, has not been through a clean ``make signoff``.
+- ``make signoff`` from a clean checkout ran twice: for release 1.0 (commit ``526051a``, the run record Release 1.0),
+  with ``make handoff`` and ``make march-netlist-fault`` after it in the same folder, and for release 1.1 (commit
+  ``4af5380``, the run record Release 1.1), whose own checks end with ``march-netlist-fault``, with ``make handoff``
+  after it. The change that followed on ``main`` (commit ``9fe44ed``: spaced rail cuts, feed buffers between the
+  straps, setup swaps in the eco stage) has not been through a clean ``make signoff``; its build ran the top's whole
+  sign-off, the stand-in and flat timing, not the scan shift, four-state or march simulations.
 - The scan shift and four-state simulations use the PDK's zero-delay models, so they check connectivity and reset
   values, not timing. The slice's netlist stands for all four instances at the top.

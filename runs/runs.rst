@@ -407,3 +407,12 @@ is not kept. The macro has only a typical timing view, so every timing figure he
      - 0
      - 0 router violations, ``drc`` passes
      - 29,571 cells
+   * - `release_1_1 <release_1_1.rst>`_, ``make signoff`` from a clean checkout of commit ``4af5380``
+     - both
+     - both levels to GDS in 3 h 43 min with the slices levelled in the eco stage, whole sign-off SIGNOFF OPEN at both levels on the ``tool:`` rows alone, own checks pass; ``--release`` SIGNOFF FAIL on ``power``, ``ir`` (and the top's ``levels``) alone; hand-off written
+     - +50.0 (slice), +18.3 (top)
+     - 0
+     - +6.2 (slice, FF), +6.0 (top, FF)
+     - 0
+     - 0 router violations, ``drc`` passes
+     - 26,969 and 29,546 cells
