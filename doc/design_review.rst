@@ -143,7 +143,7 @@ a reachable special case or missed a target. Low means that a result could not b
      - high
      - The top has 24 chains of its own, so ``scan_in`` and ``scan_out`` are 104 bits wide, with slice ``s`` on chains
        ``24 + 20 s`` to ``43 + 20 s``.
-     - ``make scan-shift-top``: all 104 chains shift on the final netlists (round 3, commit ``6293ced``, and releases 1.0 and 1.1, commits ``526051a`` and ``4af5380``), and ``make
+     - ``make scan-shift-top``: all 104 chains shift on the final netlists (round 3, commit ``6293ced``, and releases 1.0 to 1.2, commits ``526051a``, ``4af5380`` and ``9fe44ed``), and ``make
        check-targets-top``: 24 chains of the top's own flops, at most 300 each
    * - S8
      - At the first placement a pipeline of about 317 um^2 filled its 14 um channel to 79%, the row-1 pipelines spilled
@@ -152,7 +152,7 @@ a reachable special case or missed a target. Low means that a result could not b
      - Channels of 18 um (59% full), a fence for each pipeline in its channel and for each pairing in the corridor,
        hierarchical synthesis so that the fences find their cells, and scan chains stitched within each fence.
      - ``lda_slice`` global route of the base product with no overflow and detailed route with no violation (run
-       record Slice base route, build of commit ``cdd5f10``, and releases 1.0 and 1.1, commits ``526051a`` and ``4af5380``), and the floorplan check's ``fences`` and
+       record Slice base route, build of commit ``cdd5f10``, and releases 1.0 to 1.2, commits ``526051a``, ``4af5380`` and ``9fe44ed``), and the floorplan check's ``fences`` and
        ``corridor_cells`` items in CI
 
 One finding was not taken.
@@ -171,7 +171,7 @@ One finding was not taken.
      - The limit is a ceiling on the synthesized netlist, which synthesis settings alone move by half. The planned size
        is held by ``EXPORT_QUEUE_DEPTH``, by the first synthesis count reported against the estimate, and by the
        utilization targets of the floorplan.
-     - ``signoff`` check ``size`` at both levels (the top's 23,944 cells against 45,000 on round 3 at commit ``6293ced`` and in releases 1.0 and 1.1),
+     - ``signoff`` check ``size`` at both levels (the top's 23,944 cells against 45,000 on round 3 at commit ``6293ced`` and in releases 1.0 to 1.2),
        and ``make check-targets-top``, which reads the synthesized count against the estimate of 15,000 and the
        corrected planned size of 25,000
 

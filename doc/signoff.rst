@@ -793,5 +793,6 @@ Feed buffers between the straps
 
 ``make flat-sta`` on the build of commit ``9fe44ed``'s change (the run record Detailed-route memory of the top: feed
 buffers between the straps): setup +5.7 ps at SS, on the counter path that bounds the top's own sign-off, hold
-+23.8 ps at SS and +6.2 ps at FF, in all three modes, every output constrained. The run took 146 s. It has not been
-through a clean ``make signoff``.
++23.8 ps at SS and +6.2 ps at FF, in all three modes, every output constrained. The run took 146 s. ``make
+flat-sta`` inside the clean ``make signoff`` of release 1.2 (commit ``9fe44ed``, the run record Release 1.2) read the
+same figures in every mode and corner, and passed.

@@ -259,6 +259,9 @@ ports only, so no run of it can catch these three, and no run was added for them
 The lost reset of the update stage's valid bit in a pipeline changes nothing that lasts, and the slice run proved it
 equivalent. During a reset of at least 32 cycles the bit follows its upstream valid, which is reset, so it clears one
 cycle later, and the clear after the reset overwrites every bucket.
+The mutants are drawn afresh in each run. The slice's release run of release 1.2 drew this fault again, in the logic of
+``u_pipe_ig_r0.r_valid``, and counted it as a survivor, not as proved equivalent, beside the base bit 22 stuck at 1
+(28 of 30 caught, against the bar of 85%). The reasoning above covers it; no test was added for it.
 
 Scan shift simulation
 ---------------------
@@ -511,11 +514,9 @@ Not run
 - No assertion checks that an update and the sweep never use one macro port in the same cycle. The rule rests on the
   late-egress cases of ``+test=epochs`` and ``+test=model`` and on the slice testbench's last-cycle egress.
 - The slice testbench runs no BIST, and it does not count at a release.
-- ``make signoff`` from a clean checkout ran twice: for release 1.0 (commit ``526051a``, the run record Release 1.0),
-  with ``make handoff`` and ``make march-netlist-fault`` after it in the same folder, and for release 1.1 (commit
-  ``4af5380``, the run record Release 1.1), whose own checks end with ``march-netlist-fault``, with ``make handoff``
-  after it. The change that followed on ``main`` (commit ``9fe44ed``: spaced rail cuts, feed buffers between the
-  straps, setup swaps in the eco stage) has not been through a clean ``make signoff``; its build ran the top's whole
-  sign-off, the stand-in and flat timing, not the scan shift, four-state or march simulations.
+- ``make signoff`` from a clean checkout ran three times: for release 1.0 (commit ``526051a``, the run record Release
+  1.0), with ``make handoff`` and ``make march-netlist-fault`` after it in the same folder, and for releases 1.1 and 1.2
+  (commits ``4af5380`` and ``9fe44ed``, the run records Release 1.1 and Release 1.2), whose own checks end with
+  ``march-netlist-fault``, each with ``make handoff`` after it.
 - The scan shift and four-state simulations use the PDK's zero-delay models, so they check connectivity and reset
   values, not timing. The slice's netlist stands for all four instances at the top.

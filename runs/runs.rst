@@ -416,3 +416,12 @@ is not kept. The macro has only a typical timing view, so every timing figure he
      - 0
      - 0 router violations, ``drc`` passes
      - 26,969 and 29,546 cells
+   * - `release_1_2 <release_1_2.rst>`_, ``make signoff`` from a clean checkout of commit ``9fe44ed``
+     - both
+     - both levels to GDS in 3 h 49 min with 0.18 um rail cuts and the feed buffers between the straps at the top (detailed route 16.6 GB), whole sign-off SIGNOFF OPEN at both levels on the ``tool:`` rows alone, own checks pass; ``--release`` SIGNOFF FAIL on ``power``, ``ir`` (and the top's ``levels``) alone; hand-off written
+     - +50.0 (slice), +5.7 (top)
+     - 0
+     - +6.2 (slice, FF), +6.2 (top, FF)
+     - 0
+     - 0 router violations, ``drc`` passes
+     - 26,969 and 29,571 cells
