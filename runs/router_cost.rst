@@ -377,5 +377,6 @@ What was not run on this build
 
 The project's own checks other than ``flat-sta`` (scan shift, four-state on the layout, target checks, the march) and
 ``signoff run --release``. The slice's grid keeps its full array. The drop and timing figures rest on the slice's views
-and the typical-only SRAM model, so they are estimates. A clean ``make signoff`` of commit ``9fe44ed`` is not part of
-this record.
+and the typical-only SRAM model, so they are estimates. The clean ``make signoff`` of commit ``9fe44ed`` (release 1.2,
+``runs/release_1_2.rst``) repeated this build's route, eco stage and sign-off figures, and ran the other own checks
+and the release runs.

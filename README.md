@@ -118,7 +118,7 @@ builds shared the machine (10 minutes, 599 s, at commit `659ee13` beside one).
 | `make slice-eco` | an ECO stage that routes the slice again, into the flow variant `eco` (`runs/slice_eco.rst`); no longer the product |
 | `make slice-abstract` | the routed slice's LEF and one Liberty view a corner, each in its own session |
 | `make top-place`, `top-cts`, `top-route`, `top-final` | `lda_top` by stage to GDS, with the slice as a hardened block |
-| `make top-eco` | the slices levelled with the top's registers, pins near the transition limit, setup misses (on `main` after release 1.1) and the last hold misses of the routed top mended, all by threshold swaps with no wire routed again, into the flow variant `eco`: the top's product, which sign-off and hand-off read |
+| `make top-eco` | the slices levelled with the top's registers, pins near the transition limit, setup misses (from release 1.2) and the last hold misses of the routed top mended, all by threshold swaps with no wire routed again, into the flow variant `eco`: the top's product, which sign-off and hand-off read |
 | `make signoff-power-standin` | power and drop of both levels by `signoff` with 0.001 mW in place of the limits' refused 0.0 (`-fault`: with 10 mW added, must fail) |
 | `make slice-check-grid` | the slice's grid at floorplan: no rail without a cut, no VDD-VSS overlap, a cut within 0.6 um of each rail end at a macro |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each, then the project's own checks |
