@@ -39,6 +39,8 @@ module lda_epoch_timer
   logic                 settle;
   logic                 waiting;
   logic                 markers_pending;
+  logic                 switch_decided;
+  logic                 guard_decided;
   logic [3:0]           done_fell;
 
   // time of day port register
@@ -68,19 +70,22 @@ module lda_epoch_timer
   logic                export_end;
 
   assign all_ready = &slice_ready;
+  // a switch waits for the previous guard and sweep; the previous export's end markers hold only an open and a bist start
+  // a decision to switch or to end the guard stands while it waits, whatever tod_ns does meanwhile
   assign previous_clear = !ep_late_ok && !export_active;
-  assign switch_want = ep_run && (epoch_due || !enable);
+  assign switch_want = ep_run && (epoch_due || !enable || switch_decided);
   assign switch_go = switch_want && previous_clear;
-  assign open_go = !ep_run && enable && all_ready && !settle && previous_clear && !bist_busy && !bist_request;
+  assign open_go = !ep_run && enable && all_ready && !settle && previous_clear && !markers_pending && !bist_busy
+                   && !bist_request;
   assign advance = switch_go || open_go;
   assign next_tag = ep_tag + 1'b1;
 
-  assign bist_idle = !ep_run && previous_clear && path_empty && !bist_busy;
+  assign bist_idle = !ep_run && previous_clear && !markers_pending && path_empty && !bist_busy;
   assign bist_accept = bist_request && bist_idle;
   assign bist_refuse = bist_request && !bist_idle;
 
-  assign guard_end = ep_late_ok && guard_due && !markers_pending;
-  assign export_end = export_active && (&done_fell) && (&exp_done) && !markers_pending;
+  assign guard_end = ep_late_ok && (guard_due || guard_decided) && !markers_pending;
+  assign export_end = export_active && (&done_fell) && (&exp_done);
 
   // phase state
   always_ff @(posedge clk) begin
@@ -91,6 +96,8 @@ module lda_epoch_timer
       exp_start <= 1'b0;
       export_active <= 1'b0;
       markers_pending <= 1'b0;
+      switch_decided <= 1'b0;
+      guard_decided <= 1'b0;
       done_fell <= 4'h0;
       settle <= 1'b1;
       waiting <= 1'b0;
@@ -109,6 +116,18 @@ module lda_epoch_timer
         ep_late_ok <= 1'b1;
       end else if (guard_end) begin
         ep_late_ok <= 1'b0;
+      end
+
+      if (advance) begin
+        switch_decided <= 1'b0;
+      end else if (switch_want) begin
+        switch_decided <= 1'b1;
+      end
+
+      if (guard_end) begin
+        guard_decided <= 1'b0;
+      end else if (ep_late_ok && guard_due) begin
+        guard_decided <= 1'b1;
       end
       exp_start <= guard_end;
 
