@@ -180,6 +180,7 @@ module lda_tb;
   bit core_sync1;
   bit core_sync2;
   bit core_active;
+  bit core_history [3];
   bit rst_n_seen;
   longint core_start_edge;
   longint core_release_edge;
@@ -222,6 +223,10 @@ module lda_tb;
   logic [31:0] base [2];
   int          overruns;
   bit          late_switch_allowed;
+  bit          switch_decided;
+  bit          guard_extended;
+  bit          extension_certain;
+  int          marker_seqs [$];
   longint      open_edge_of [$];
   logic [31:0] start_of [$];
   logic [1:0]  tag_of [$];
@@ -310,6 +315,9 @@ module lda_tb;
     cross_trailers.delete();
     running = 1'b0;
     guard_on = 1'b0;
+    switch_decided = 1'b0;
+    guard_extended = 1'b0;
+    marker_seqs.delete();
     epochs_opened = 0;
     overruns = 0;
     tag_last = 2'd0;
@@ -366,7 +374,15 @@ module lda_tb;
       expected_trailers.push_back({32'(seq), 32'(seq), 32'(total)});
     end
     export_records.push_back(total);
+    marker_seqs.push_back(seq);
     exports_made++;
+  endfunction
+
+  // the guard ends at once where the ports show that the timer has moved on
+  function automatic void end_guard();
+    guard_on = 1'b0;
+    guard_extended = 1'b0;
+    make_export(retired_seq, retired_tag[0]);
   endfunction
 
   // epoch_out against the timer rules, looked at after edge e so that e is the edge at which it changed
@@ -387,10 +403,11 @@ module lda_tb;
       if (running) begin
         elapsed = tod_last2 - start_open;
         timeout = (elapsed >= epoch_len_open);
-        if (guard_on) begin
+        if (guard_extended) begin
+          end_guard();
+        end else if (guard_on) begin
           fail($sformatf("switch from tag %0d while the guard of tag %0d still runs", tag_last, retired_tag));
-          guard_on = 1'b0;
-          make_export(retired_seq, retired_tag[0]);
+          end_guard();
         end
         guard_on = 1'b1;
         retired_tag = tag_last;
@@ -398,29 +415,31 @@ module lda_tb;
         retired_start = start;
         retired_guard = guard_len_open;
         running = 1'b0;
-        if (timeout) begin
-          if ((tod_last3 - start_open) >= epoch_len_open) begin
-            overruns++;
-            if (!late_switch_allowed) begin
-              fail($sformatf("switch of epoch %0d is late: %0d ns elapsed for EPOCH_NS %0d, and no export was held up",
-                             seq_open, elapsed, epoch_len_open));
-            end
+
+        // a decision taken at an earlier edge stands and counts one overrun
+        if (switch_decided) begin
+          overruns++;
+          if (!late_switch_allowed) begin
+            fail($sformatf("switch of epoch %0d is late: %0d ns elapsed for EPOCH_NS %0d, and no export was held up",
+                           seq_open, elapsed, epoch_len_open));
           end
-          if (e - enable_clear_edge < 12) begin
-            fail("bench: ENABLE was cleared within 12 cycles of a timed switch");
-          end
-          if (enable_history[0]) begin
-            open_epoch(e, tag_now, start);
-          end
-        end else if (enable_history[0] && reg_enable) begin
+        end else if (timeout && e - enable_clear_edge < 12) begin
+          fail("bench: ENABLE was cleared within 12 cycles of a timed switch");
+        end else if (!timeout && enable_history[0]) begin
           fail($sformatf("epoch %0d switched early: %0d ns elapsed for EPOCH_NS %0d with ENABLE set",
                          seq_open, elapsed, epoch_len_open));
+        end
+        switch_decided = 1'b0;
+        if (enable_history[0]) begin
+          open_epoch(e, tag_now, start);
         end
       end else begin
         if (!enable_history[0] && !enable_history[1]) begin
           fail($sformatf("epoch opened with tag %0d while CTRL.ENABLE is clear", tag_now));
         end
-        if (guard_on) begin
+        if (guard_extended) begin
+          end_guard();
+        end else if (guard_on) begin
           fail($sformatf("epoch opened with tag %0d during the guard of tag %0d", tag_now, retired_tag));
         end
         if (first_open_pending) begin
@@ -436,6 +455,8 @@ module lda_tb;
         open_epoch(e, tag_now, start);
       end
       first_open_pending = 1'b0;
+    end else if (running && ((tod_last2 - start_open) >= epoch_len_open || !enable_history[0])) begin
+      switch_decided = 1'b1;
     end
     tag_last = tag_now;
   endfunction
@@ -450,6 +471,9 @@ module lda_tb;
     if (trace && tag != epoch_out && !(guard_on && tag == retired_tag)) begin
       note($sformatf("slice %0d side %0d tag %0d discarded, epoch_out %0d, running %0d", slice, side, tag, epoch_out,
                      running));
+    end
+    if (guard_extended && tag == retired_tag && !extension_certain) begin
+      fail($sformatf("bench: digest of tag %0d sampled while its guard may be held for end markers", tag));
     end
     if (!accept) begin
       count_drop[slice][side]++;
@@ -471,9 +495,17 @@ module lda_tb;
         judge(p % 4, p / 4, sampled_flow[p], sampled_stamp[p], sampled_tag[p]);
       end
     end
-    if (guard_on && (sampled_tod - retired_start) >= retired_guard) begin
-      guard_on = 1'b0;
-      make_export(retired_seq, retired_tag[0]);
+    // a guard that is due while the previous export's trailer has not been sent may be held for its end markers,
+    // which are taken at an edge that the ports do not show. it ends here once that trailer has been seen
+    if (guard_on && !guard_extended && (sampled_tod - retired_start) >= retired_guard) begin
+      if (marker_seqs.size() > 0) begin
+        guard_extended = 1'b1;
+      end else begin
+        end_guard();
+      end
+    end
+    if (guard_extended && marker_seqs.size() == 0) begin
+      end_guard();
     end
   endfunction
 
@@ -529,6 +561,12 @@ module lda_tb;
               fail($sformatf("bench scoreboard trailer %h differs from the model case %h", scored.data, head.data));
             end
           end
+        end
+      end
+      foreach (marker_seqs[i]) begin
+        if (marker_seqs[i] == head.seq) begin
+          marker_seqs.delete(i);
+          break;
         end
       end
       trailers_seen++;
@@ -613,15 +651,18 @@ module lda_tb;
     if (areset_active) begin
       if (!was_active) begin
         areset_start_edge = e;
-        if (reg_enable) begin
-          enable_clear_edge = e;
-        end
-        register_reset();
         aw_pending.delete();
         w_pending.delete();
         b_expected.delete();
         r_expected.delete();
-      end else if (monitor_armed && e >= areset_start_edge + 4) begin
+      end else if (e == areset_start_edge + 2) begin
+        // the register block's flops take the reset at the aclk edge after it becomes active
+        if (reg_enable) begin
+          enable_clear_edge = e;
+        end
+        register_reset();
+      end
+      if (was_active && monitor_armed && e >= areset_start_edge + 4) begin
         if (s_axil_awready || s_axil_wready || s_axil_arready || s_axil_bvalid || s_axil_rvalid) begin
           fail("AXI4-Lite outputs not low while aresetn is active");
         end
@@ -634,9 +675,10 @@ module lda_tb;
     if (!monitor_armed) begin
       return;
     end
-    if (core_active && e >= core_start_edge + 6) begin
+    // closed from the edge after the core reset becomes active to the second edge after it becomes inactive
+    if (core_history[0] || core_history[2]) begin
       if (s_axil_awready || s_axil_wready || s_axil_arready) begin
-        fail("AXI4-Lite ready output high while rst_n is active");
+        fail($sformatf("AXI4-Lite ready output high in the core reset (active from edge %0d)", core_start_edge));
       end
     end
     if (s_axil_bvalid && s_axil_bready) begin
@@ -682,6 +724,9 @@ module lda_tb;
 
   function automatic void core_reset_edge(longint e);
     bit was_active;
+    core_history[2] = core_history[1];
+    core_history[1] = core_history[0];
+    core_history[0] = core_active;
     core_sync2 = core_sync1;
     core_sync1 = rst_n;
     if (!rst_n && rst_n_seen) begin
@@ -2432,6 +2477,260 @@ module lda_tb;
     return 1'b1;
   endfunction
 
+  // a BIST_START write whose address is taken before rst_n falls, with its data and a read presented just after:
+  // neither may be taken until the core reset has ended, and the start then runs
+  task automatic run_reset_port();
+    logic [31:0] status;
+    logic [1:0] response;
+    longint fall_edge;
+    longint target;
+    longint write_edge;
+    longint read_edge;
+    bit write_done;
+    bit read_done;
+    int k;
+    power_up(32'h0200_0000);
+    wait_ready();
+    for (int variant = 0; variant < 2; variant++) begin
+      // address alone
+      @(posedge aclk);
+      @(negedge clk);
+      s_axil_awaddr = REG_CTRL;
+      s_axil_awvalid = 1'b1;
+      @(posedge aclk);
+      if (!s_axil_awready) begin
+        fail("bench: the address of the BIST_START write was not taken at once");
+      end
+      @(negedge clk);
+      s_axil_awvalid = 1'b0;
+
+      // rst_n falls after an even edge, then after an odd one; data and read meet the first aclk edge 3 or more later
+      fall_edge = edge_count + 6 + ((edge_count + variant) % 2);
+      target = fall_edge + 3 + (fall_edge + 3) % 2;
+      wait_until_edge(fall_edge);
+      rst_n = 1'b0;
+      wait_until_edge(target - 1);
+      s_axil_wdata = 32'h0000_0002;
+      s_axil_wstrb = 4'h1;
+      s_axil_wvalid = 1'b1;
+      s_axil_araddr = REG_STATUS;
+      s_axil_arvalid = 1'b1;
+      s_axil_bready = 1'b1;
+      s_axil_rready = 1'b1;
+      write_edge = -1;
+      read_edge = -1;
+      write_done = 1'b0;
+      read_done = 1'b0;
+      response = 2'b11;
+      k = 0;
+      while (!(write_done && read_done) && k < 400) begin
+        @(posedge aclk);
+        if (s_axil_wvalid && s_axil_wready) begin
+          write_edge = edge_count;
+        end
+        if (s_axil_arvalid && s_axil_arready) begin
+          read_edge = edge_count;
+        end
+        if (s_axil_bvalid && s_axil_bready) begin
+          write_done = 1'b1;
+          response = s_axil_bresp;
+        end
+        if (s_axil_rvalid && s_axil_rready) begin
+          read_done = 1'b1;
+        end
+        @(negedge clk);
+        if (write_edge >= 0) begin
+          s_axil_wvalid = 1'b0;
+        end
+        if (read_edge >= 0) begin
+          s_axil_arvalid = 1'b0;
+        end
+        if (edge_count >= fall_edge + 32) begin
+          rst_n = 1'b1;
+        end
+        k++;
+      end
+      s_axil_wvalid = 1'b0;
+      s_axil_arvalid = 1'b0;
+      s_axil_bready = 1'b0;
+      s_axil_rready = 1'b0;
+      rst_n = 1'b1;
+      note($sformatf("rst_n fell after edge %0d, core reset active from %0d to %0d, write data taken at %0d, read at %0d",
+                     fall_edge, core_start_edge, core_release_edge, write_edge, read_edge));
+      if (!write_done || !read_done) begin
+        fail("the write or the read was not answered after the core reset");
+      end
+      if (write_edge <= core_release_edge + 2 || read_edge <= core_release_edge + 2) begin
+        fail($sformatf("write data taken at edge %0d and read at %0d, in the core reset (active from edge %0d)",
+                       write_edge, read_edge, core_start_edge));
+      end
+      if (response != RESP_OKAY) begin
+        fail($sformatf("the BIST_START write was answered %0d", response));
+      end
+
+      // the start taken after release runs once the slices are ready
+      wait_ready();
+      k = 0;
+      status = '0;
+      while (!status[ST_BIST_DONE] && !status[ST_BIST_REFUSED] && k < 4000) begin
+        wait_edges(100);
+        read_status(status);
+        k += 110;
+      end
+      if (!status[ST_BIST_DONE] || status[ST_BIST_FAIL] || status[ST_BIST_REFUSED]) begin
+        fail($sformatf("STATUS is 0x%02h after the BIST_START write taken across rst_n: the start was lost", status));
+      end
+    end
+  endtask
+
+  // an epoch switches at its natural edge once the previous epoch's sweeps have ended, while that export's end
+  // markers wait behind tready. its guard is held until the arbiter has taken them, and stays ended once they are,
+  // when tod_ns has stepped back into the guard meanwhile
+  task automatic run_marker_wait();
+    logic [15:0] flows [4][$];
+    logic [31:0] value;
+    longint switch_edge;
+    longint trailer_edge;
+    int trailers;
+    power_up(32'h0300_0000);
+    configure(32'd1500, 32'd40);
+    wait_ready();
+    clear_flows();
+    for (int s = 0; s < 4; s++) begin
+      for (int k = 0; k < 20; k++) begin
+        flows[s].push_back(fresh_flow(s));
+      end
+    end
+
+    // epoch A: 40 records in every slice, all held behind tready
+    set_enable(1'b1);
+    wait_opens(1);
+    tready_mode = 1;
+    for (int s = 0; s < 4; s++) begin
+      for (int k = 0; k < 20; k++) begin
+        push_schedule(s, open_edge_of[0] + 2 + k, flows[s][k], start_of[0] + 32'(2 + k), tag_of[0]);
+        push_schedule(4 + s, open_edge_of[0] + 2 + k, flows[s][k], start_of[0] + 32'(102 + k), tag_of[0]);
+      end
+    end
+    reg_write(REG_GUARD_NS, 32'd300);
+
+    // B opens at A's natural edge, and every slice ends A's sweep long before B's own edge
+    wait_opens(2);
+    wait_until_edge(open_edge_of[1] + 1300);
+    for (int s = 0; s < 4; s++) begin
+      reg_read(REG_SLICE_BASE + 12'(32 * s) + REG_EXPORT_CYCLES, value);
+      if (value != 32'd126) begin
+        fail($sformatf("EXPORT_CYCLES(%0d) is %0d after A's sweep, expected 126", s, value));
+      end
+    end
+    wait_until_edge(open_edge_of[1] + 1540);
+    if (epochs_opened < 3) begin
+      fail("epoch B did not switch at its natural edge after A's sweeps had ended");
+      wait_opens(3);
+    end
+    switch_edge = open_edge_of[2];
+
+    // B's guard is held for A's markers: a digest of B's tag after its guard time is still accepted
+    wait_until_edge(switch_edge + 380);
+    if (!guard_extended) begin
+      fail("bench: B's guard is not held for A's end markers");
+    end
+    extension_certain = 1'b1;
+    push_schedule(1, switch_edge + 400, flows[1][0], start_of[1] + 32'd50, tag_of[1]);
+    wait_until_edge(switch_edge + 402);
+    extension_certain = 1'b0;
+
+    // tod_ns steps back into B's guard time, then the markers are taken: the guard ends with them
+    tod_load_edge = switch_edge + 420;
+    tod_load_value = start_of[2] + 32'd5;
+    wait_until_edge(switch_edge + 430);
+    trailers = trailers_seen;
+    tready_mode = 0;
+    wait_trailers(trailers + 1);
+    trailer_edge = edge_count;
+    wait_edges(2);
+    if (guard_on) begin
+      fail("bench: B's guard still runs after A's trailer");
+    end
+    push_schedule(2, trailer_edge + 4, flows[2][0], start_of[1] + 32'd60, tag_of[1]);
+    wait_edges(40);
+
+    set_enable(1'b0);
+    wait_drained();
+    check_counters("marker wait");
+  endtask
+
+  // a switch decided while the previous export is held keeps its decision when tod_ns steps back, and so does a
+  // close decided by clearing ENABLE when ENABLE is set again before the switch
+  task automatic run_tod_step();
+    longint trailer_edge;
+    int seq;
+    power_up(32'h0400_0000);
+    configure(32'd2000, 32'd20);
+    wait_ready();
+    late_switch_allowed = 1'b1;
+
+    for (int round = 0; round < 2; round++) begin
+      // epoch A: every bucket that fresh flows reach, held behind tready
+      clear_flows();
+      for (int s = 0; s < 4; s++) begin
+        fresh_flows(s, 128);
+      end
+      if (round == 0) begin
+        set_enable(1'b1);
+      end
+      wait_opens(epochs_opened + 1);
+      seq = epochs_opened - 1;
+      tready_mode = 1;
+      for (int s = 0; s < 4; s++) begin
+        foreach (flow_set[s][k]) begin
+          push_schedule(s, open_edge_of[seq] + 2 + k, flow_set[s][k], start_of[seq] + 32'(2 + k), tag_of[seq]);
+          push_schedule(4 + s, open_edge_of[seq] + 2 + k, flow_set[s][k], start_of[seq] + 32'(102 + k),
+                        tag_of[seq]);
+        end
+      end
+      wait_opens(seq + 2);
+
+      if (round == 0) begin
+        // B decides at its natural edge and waits for A's export, then tod_ns steps back to B's start plus 5 ns
+        wait_until_edge(open_edge_of[seq + 1] + 2100);
+        if (epochs_opened != seq + 2) begin
+          fail("bench: B switched before A's export had finished");
+        end
+        tod_load_edge = edge_count + 2;
+        tod_load_value = start_of[seq + 1] + 32'd5;
+      end else begin
+        // B decides to close when ENABLE is cleared, waits for A's export, and ENABLE is set again
+        wait_until_edge(open_edge_of[seq + 1] + 300);
+        reg_write(REG_CTRL, 32'd0);
+        wait_edges(100);
+        reg_write(REG_CTRL, 32'd1);
+      end
+      wait_edges(100);
+      if (epochs_opened != seq + 2) begin
+        fail("bench: B switched while A's export was held");
+      end
+
+      // A's export ends: B switches with it
+      tready_mode = 0;
+      wait_trailers(seq + 1);
+      trailer_edge = edge_count;
+      while (epochs_opened < seq + 3 && edge_count < trailer_edge + 40) begin
+        @(negedge clk);
+      end
+      if (epochs_opened < seq + 3) begin
+        fail($sformatf("epoch B did not switch when A's export ended (round %0d): its decision was dropped", round));
+        wait_opens(seq + 3);
+      end
+      note($sformatf("round %0d: A's trailer at edge %0d, B switched at %0d", round, trailer_edge,
+                     open_edge_of[seq + 2]));
+    end
+
+    set_enable(1'b0);
+    wait_drained();
+    check_counters("tod step");
+  endtask
+
   task automatic run_model();
     logic [127:0] word;
     int k;
@@ -2541,6 +2840,7 @@ module lda_tb;
     core_sync1 = 1'b0;
     core_sync2 = 1'b0;
     core_active = 1'b1;
+    core_history = '{1'b1, 1'b1, 1'b1};
     rst_n_seen = 1'b0;
     core_start_edge = 0;
     core_release_edge = -1;
@@ -2574,6 +2874,7 @@ module lda_tb;
     retired_guard = '0;
     base = '{32'd0, 32'd0};
     late_switch_allowed = 1'b0;
+    extension_certain = 1'b0;
     model_mode = 1'b0;
     model_active = 1'b0;
     model_scheduled = 0;
@@ -2602,6 +2903,9 @@ module lda_tb;
       "bist_fault": run_bist_fault();
       "resets": run_resets();
       "axil": run_axil();
+      "reset_port": run_reset_port();
+      "marker_wait": run_marker_wait();
+      "tod_step": run_tod_step();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
