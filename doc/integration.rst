@@ -441,7 +441,8 @@ software runs it as follows:
    run goes on, and ``BIST_DONE`` that the march and the clear after it have finished.
 4. Read ``BIST_FAIL_LO`` for the 32 slice macros and ``BIST_FAIL_HI`` bit 0 for the DMA buffer macro.
 
-A run takes about 1,540 cycles for the march and 128 for the clear, under 2 us. The macros are zero afterwards, and
+A run takes 1,544 cycles for the march and 128 for the clear, and ``STATUS`` shows ``BIST_DONE`` 1,700 cycles after
+the write is taken (1.51 us). The macros are zero afterwards, and
 epochs can be enabled again. The ``bist`` mode of the constraints times this run, and differs from ``func`` only by the
 case analysis on the BIST enable.
 

@@ -36,26 +36,32 @@ two spine stations, the slice pipelines and the credit loop. The clock of a doma
 Reset of ``rst_n`` alone:
 
 - Digests are not counted and not accepted while the core reset is active. A digest is counted, as accepted or
-  discarded, when the core reset is inactive at the edge at which the port samples it.
+  discarded, when the core reset is inactive at the edge at which the port samples it. A digest sampled at the edge at
+  which the core reset becomes inactive is counted.
 - ``epoch_out`` is 0, which is the idle tag after reset. ``m_axis_tvalid`` is low, and beats that the stream had not
   yet delivered are lost with the export that they belong to.
 - The slices, the record path, the DMA buffer pointers, the counters, the BIST controller and its results return to
   reset. The register block keeps ``CTRL``, ``EPOCH_NS`` and ``GUARD_NS``.
-- ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` are low while the core reset is active as seen in the
-  ``aclk`` domain, so no register access is accepted while the logic behind it is in reset.
-- After release each slice writes zero to its eight macros (128 cycles) and then raises ``ready``. The epoch timer keeps
-  the idle tag on ``epoch_out`` for at least ``GUARD_NS`` ns of ``tod_ns`` after release, so that packets stamped
-  before the reset have left the switch, and opens the first epoch, with tag 1, only when ``CTRL.ENABLE`` is set and
-  every slice is ready.
+- ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` are low at every ``aclk`` edge from the first ``clk``
+  edge after the one at which the core reset becomes active up to the second ``clk`` edge after the one at which it
+  becomes inactive, so no register access is accepted while the logic behind it is in reset. A ``BIST_START`` write
+  taken at the edge at which the core reset becomes active is ended by the reset, as a run in progress is.
+- After release each slice writes zero to its eight macros (128 cycles) and then raises ``ready``. A ``STATUS`` read
+  taken 131 or more ``clk`` edges after the edge at which the core reset becomes inactive shows ``READY``. The epoch
+  timer keeps the idle tag on ``epoch_out`` until the first edge whose sampled ``tod_ns`` gives (``tod_ns`` -
+  ``tod_ns`` at release) mod 2^32 >= ``GUARD_NS``, with the ``GUARD_NS`` in force when the core reset becomes
+  inactive, so that packets stamped before the reset have left the switch. It opens the first epoch, with tag 1, only
+  when ``CTRL.ENABLE`` is set and every slice is ready.
 
 Reset of ``aresetn`` alone:
 
 - The register block returns to its reset values, ``CTRL.ENABLE`` falls, and the AXI4-Lite outputs are low.
 - The cleared enable closes an open epoch by the normal switch to the idle tag. The guard and export of the closed
   epoch run as usual with the lengths copied at its start, and its records and trailer are sent.
-- After that switch only retired digests within the guard are accepted, and every other digest is discarded. A BIST
-  request that was crossing to ``clk`` when ``aresetn`` fell is lost, and no request is seen when it rises. A BIST run
-  in progress goes on, and its results stay readable.
+- After that switch only retired digests within the guard are accepted, and every other digest is discarded. A
+  ``BIST_START`` write taken at the ``aclk`` edge at which ``aresetn`` becomes active is lost, and one taken at an
+  earlier edge is decided as usual. No request is seen when ``aresetn`` rises. A BIST run in progress goes on, and its
+  results stay readable.
 
 With both resets, each domain behaves as for its own reset.
 
@@ -284,25 +290,27 @@ Tags count 0, 1, 2, 3 and wrap. Epoch parity is bit 0 of the tag. The timer work
 edge. It has three phases: idle, open, and the guard after a switch.
 
 - **Open.** Epoch ``E`` opens when ``CTRL.ENABLE`` is set, every slice is ready, no BIST run, request or clear is in
-  progress, no guard or export is in progress, and the hold after ``rst_n`` has passed. ``epoch_out`` then changes to
-  the tag after the current one. The start time of the epoch is the ``tod_ns`` value sampled one edge before the edge
-  that loads the new tag into ``epoch_out``. ``EPOCH_NS`` and ``GUARD_NS`` are copied at that edge and serve epoch
-  ``E`` and the guard after it.
+  progress, no guard or export is in progress, the arbiter has taken the end markers of the last export, and the hold
+  after ``rst_n`` has passed. ``epoch_out`` then changes to the tag after the current one. The start time of the epoch
+  is the ``tod_ns`` value sampled one edge before the edge that loads the new tag into ``epoch_out``. ``EPOCH_NS`` and
+  ``GUARD_NS`` are copied at that edge and serve epoch ``E`` and the guard after it.
 - **Switch.** At the first edge whose sampled ``tod_ns`` gives ``(tod_ns - start) mod 2^32 >= EPOCH_NS`` (the copied
-  value), the timer decides to switch, and the next edge loads the next tag. That tag opens epoch ``E+1`` if
-  ``CTRL.ENABLE`` is still set and is the idle tag otherwise. Clearing ``CTRL.ENABLE`` switches to the idle tag in the
-  same way without waiting for ``EPOCH_NS``. A switch waits until the guard and export of the previous epoch are done
-  in every slice, and a switch that waits counts one overrun (``OVERRUN_COUNT``).
+  value), the timer decides to switch, and the next edge loads the next tag. The edge that loads a tag is the first
+  that can decide its switch. That tag opens epoch ``E+1`` if ``CTRL.ENABLE`` is still set and is the idle tag
+  otherwise. Clearing ``CTRL.ENABLE`` switches to the idle tag in the same way without waiting for ``EPOCH_NS``. A
+  ``CTRL.ENABLE`` write taken at an ``aclk`` edge acts as a decision at that edge, and the next ``clk`` edge loads the
+  new tag. A switch waits until the guard and export of the previous epoch are done in every slice, but not for the
+  arbiter to take that export's end markers, and a switch that waits counts one overrun (``OVERRUN_COUNT``). A
+  decision stands while the switch waits, whatever ``tod_ns`` and ``CTRL.ENABLE`` do meanwhile.
 - **Guard.** After each switch that closes a real epoch, the retired tag is still accepted up to and including the first
   edge whose sampled ``tod_ns`` gives ``(tod_ns - switch start) mod 2^32 >= GUARD_NS`` (the copied value), where the
   switch start is the start time recorded at the switch. If the arbiter has not yet taken all four end markers of the
-  previous export by then, the guard is extended until it has. At the end of the guard the export of the retired epoch
-  starts.
+  previous export by then, the guard is extended until it has, and it then ends even if ``tod_ns`` has stepped back
+  meanwhile. At the end of the guard the export of the retired epoch starts.
 - **Idle.** With the idle tag on ``epoch_out`` no digest is accepted except retired ones during a guard. Setting
   ``CTRL.ENABLE`` again opens the tag after the idle one, never the idle tag itself.
 
-After ``rst_n`` the idle tag is 0 and the first epoch opens tag 1, no sooner than ``GUARD_NS`` ns of ``tod_ns`` after
-release.
+After ``rst_n`` the idle tag is 0, and the first epoch opens tag 1 after the hold given in Clocks and resets.
 
 Acceptance
 ~~~~~~~~~~
@@ -385,7 +393,8 @@ flow. Its fields are:
      - ``(G.sum - I.sum) mod 2^30``, in units of 4 ns
 
 A flow that stands alone in both rows gives two equal records. The sweep reads all four retired macros of a slice in
-one cycle and takes about 132 cycles, plus one cycle for each cycle that the export queue is full.
+one cycle. ``exp_done`` is low for 132 cycles plus one for each ``exp_stall`` pulse, so ``EXPORT_CYCLES`` reads 126
+after every sweep.
 
 Record stream
 -------------
@@ -502,7 +511,7 @@ AXI4-Lite on ``aclk``, with 12-bit byte addresses and 32-bit data.
      - ``OVERRUN_COUNT``
      - RO
      - 0
-     - switches that waited for an export, wrapping
+     - switches that waited for the previous epoch's guard or export, wrapping
    * - 0x01C
      - ``EPOCH_SEQ``
      - RO
@@ -594,17 +603,19 @@ sweep of slice ``s`` ends.
 BIST
 ----
 
-Writing ``CTRL.BIST_START`` requests a march of all 33 macros. The request is accepted only when no BIST run or clear
-is in progress, no epoch is open, no guard or export is in progress, and the receive buffers, the divider, the DMA
-buffer and the output register are empty. Otherwise ``STATUS.BIST_REFUSED`` is set and nothing else changes. An
-accepted run clears ``BIST_REFUSED``, ``BIST_DONE`` and the fail bits and sets ``BIST_BUSY``. A run accepted while a
-slice is still clearing its macros starts its march once every slice is ready.
+Writing ``CTRL.BIST_START`` requests a march of all 33 macros. The request is accepted only when no BIST run or the
+clear after one is in progress, no epoch is open, no guard or export is in progress, the arbiter has taken the end
+markers of the last export, and the receive buffers, the divider, the DMA buffer and the output register are empty.
+Otherwise ``STATUS.BIST_REFUSED`` is set and nothing else changes. An accepted run clears ``BIST_REFUSED``,
+``BIST_DONE`` and the fail bits and sets ``BIST_BUSY``. A run accepted while a slice is still clearing its macros starts
+its march once every slice is ready.
 
 The run is March C- with all-zero and all-one words: up (w0); up (r0, w1); up (r1, w0); down (r0, w1); down (r1, w0);
 up (r0). The two parities of the slice macros are marched in turn, each with its own comparisons. When the march and
 the clear that follows it have finished in every slice, ``BIST_BUSY`` falls, ``BIST_DONE`` rises and the fail bits
 show the run. A macro whose read differs from the expected word sets its fail bit. Digests that arrive during the run
-are discarded and counted.
+are discarded and counted. From an idle block whose slices are ready, a ``STATUS`` read taken 1,700 or more ``clk``
+edges after the edge that takes the ``BIST_START`` write shows ``BIST_DONE``, and an earlier one ``BIST_BUSY``.
 
 Slice ports
 -----------
@@ -812,8 +823,8 @@ Requests that meet
      - the open epoch stays open and accepts its digests until that export has finished in every slice, then closes
        by the switch to the idle tag with its own guard and export. The wait counts one overrun
    * - ``ENABLE`` cleared and set again before the closing switch has taken place
-     - the epoch stays open. The overrun counted for the wait stays counted, and a later wait of that epoch's switch
-       counts no second one
+     - the decision stands. Once that export has finished in every slice the switch loads the next tag, which opens the
+       next epoch because ``ENABLE`` is set. The wait counts one overrun
    * - ``ENABLE`` set during the guard or export of a closed epoch
      - the next epoch opens when that export has finished in every slice and its end markers have been taken
    * - ``m_axis_tready`` low across an epoch switch

@@ -122,7 +122,7 @@ Export engine
 that register to W, so that every accepted digest of the retired epoch has been written. It reads index ``i`` of the
 four retired macros in one cycle, for ``i`` from 0 to 127, and writes zero to the four words one edge after each read.
 The pairing registers of each row compare the ingress and the egress word and form at most one record per row and index
-by the rule of the interface specification. The sweep takes 128 cycles plus its pipeline, about 132, and stalls in any
+by the rule of the interface specification. The sweep takes 128 cycles plus its pipeline, 132 in all, and stalls in any
 cycle in which the export queue lacks room for two records of every index in flight and of the next one. Each stalled
 cycle gives one pulse on ``exp_stall``.
 
@@ -189,7 +189,9 @@ epoch that starts, drives ``epoch_out`` and ``ep_tag``, and raises ``ep_late_ok`
 pulses ``exp_start`` and lowers ``ep_late_ok``, but not before the arbiter has taken all four end markers of the
 previous export. The records of two epochs therefore never interleave. A switch waits until the guard and export of the
 previous epoch have finished in every slice, because the new epoch reuses that export's macros, and a switch that waits
-is counted as an overrun.
+is counted as an overrun. It does not wait for the end markers, which hold only the guard's end, an open after the idle
+tag and a BIST start. A decision to switch or to end a guard is kept in a flag while it waits, so a step of ``tod_ns``
+or a change of ``CTRL.ENABLE`` meanwhile does not undo it.
 
 Clearing ``CTRL.ENABLE`` closes the open epoch by a normal switch to an idle tag that no slice accepts, with its guard
 and export as usual. Setting it again opens the tag after the idle one. After the core reset the idle tag is held for at
@@ -230,8 +232,9 @@ timed synchronous path as one snapshot taken at the ``aclk`` edge that accepts t
 slices' one-cycle pulses in the ``clk`` domain, because an ``aclk`` counter would miss every other pulse at full rate.
 ``EXPORT_CYCLES`` is measured from ``exp_done`` and ``exp_stall`` by the rule of the interface specification.
 
-``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` stay low while the core reset is active as seen in the
-``aclk`` domain, so that no access reaches logic that is in reset.
+``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` are gated by the core reset over the timed synchronous
+path and by its copy registered on ``aclk``. They fall at the first ``aclk`` edge after the core reset becomes active
+and rise one ``aclk`` edge after it ends, so that no access reaches logic that is in reset.
 
 BIST controller
 ~~~~~~~~~~~~~~~
@@ -247,7 +250,7 @@ write (such as ``r0, w1``) takes one address a cycle, with the write trailing th
 four read data registers for its eight macros, and the march therefore runs twice, once for each parity. The parity bit
 of ``bist_cmd`` steers each pipeline's forwarding select to that parity's macro and enables only its comparisons, so
 every one of the eight macros is observed. The DMA buffer macro has a collar in the top and is marched with them.
-A run takes six elements of 128 addresses for each parity, about 1,540 cycles, and the clear of 128 cycles follows.
+A run takes six elements of 128 addresses for each parity, 1,544 cycles, and the clear of 128 cycles follows.
 ``BIST_DONE`` and the fail bits are read over AXI4-Lite.
 
 Clocking
@@ -325,8 +328,7 @@ therefore run during its reset. Datapath registers have no reset and are qualifi
 
 The core reset reaches the four slices through the spine stations, with the same number of stages as the digests. The
 slices therefore enter and leave reset at the same edge, a fixed number of edges after the top's own core logic. The
-``aclk`` domain sees the core reset as a level held for at least the core reset's minimum length, and holds the
-AXI4-Lite ready outputs low while it is active.
+``aclk`` domain reads the core reset as a level held for at least the core reset's minimum length.
 
 The minimum lengths follow from what each reset must clear.
 
