@@ -76,9 +76,7 @@
       "+test=bist_fault +macro_fault",
       "+test=resets",
       "+test=axil",
-      "+test=reset_port",
-      "+test=marker_wait",
-      "+test=tod_step",
+      "+test=waits",
       "+test=bist_fault +macro_fault=u_bank_p1"
     ],
     "timescale": "1ns/1ps"

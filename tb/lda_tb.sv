@@ -2664,8 +2664,10 @@ module lda_tb;
   // close decided by clearing ENABLE when ENABLE is set again before the switch
   task automatic run_tod_step();
     longint trailer_edge;
+    int trailers_before;
     int seq;
     power_up(32'h0400_0000);
+    trailers_before = trailers_seen;
     configure(32'd2000, 32'd20);
     wait_ready();
     late_switch_allowed = 1'b1;
@@ -2713,7 +2715,7 @@ module lda_tb;
 
       // A's export ends: B switches with it
       tready_mode = 0;
-      wait_trailers(seq + 1);
+      wait_trailers(trailers_before + seq + 1);
       trailer_edge = edge_count;
       while (epochs_opened < seq + 3 && edge_count < trailer_edge + 40) begin
         @(negedge clk);
@@ -2901,11 +2903,15 @@ module lda_tb;
       "backpressure": run_backpressure();
       "bist": run_bist();
       "bist_fault": run_bist_fault();
-      "resets": run_resets();
+      "resets": begin
+        run_resets();
+        run_reset_port();
+      end
       "axil": run_axil();
-      "reset_port": run_reset_port();
-      "marker_wait": run_marker_wait();
-      "tod_step": run_tod_step();
+      "waits": begin
+        run_marker_wait();
+        run_tod_step();
+      end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
