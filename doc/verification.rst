@@ -45,22 +45,20 @@ Each run is one plusarg set of ``design.json``.
    * - ``+test=resets``
      - each reset alone in mid-traffic at its minimum length, both together from a random state, a reset in each cycle
        of a register transfer between the clocks, an access in the first cycle after each reset, and old-tag egress
-       during the idle hold after ``rst_n``
+       during the idle hold after ``rst_n``. Then a ``BIST_START`` write whose address is taken before ``rst_n`` falls
+       and whose data, with a ``STATUS`` read, meets the first ``aclk`` edge three or more edges after the fall (after
+       an even and an odd edge): neither is taken before the core reset has ended, and the start then runs to
+       ``BIST_DONE``. The readies are checked low at every ``aclk`` edge that the interface specification closes
    * - ``+test=axil``
      - every register, read and write of one register taken at one edge with the read 0 to 3 ``aclk`` cycles later,
        unmapped addresses, byte strobes, writes to read-only registers, and a register write meeting a switch
-   * - ``+test=reset_port``
-     - a ``BIST_START`` write whose address is taken before ``rst_n`` falls and whose data, with a ``STATUS`` read,
-       meets the first ``aclk`` edge three or more edges after the fall (after an even and an odd edge): neither is
-       taken before the core reset has ended, and the start then runs to ``BIST_DONE``
-   * - ``+test=marker_wait``
+   * - ``+test=waits``
      - 160 records of one epoch held behind ``m_axis_tready``: the next epoch switches at its natural edge with no
        overrun once every sweep has ended, ``EXPORT_CYCLES`` reads 126, its guard accepts a retired digest while held
-       for the end markers, and ends with them after ``tod_ns`` has stepped back into it
-   * - ``+test=tod_step``
-     - a switch decided while the previous export is held, with ``tod_ns`` stepped back to the epoch's start plus 5
-       ns during the wait, and a close decided by clearing ``ENABLE`` that is set again during the wait: each switch
-       follows the end of the held export
+       for the end markers, and ends with them after ``tod_ns`` has stepped back into it. Then a switch decided while
+       the previous export is held, with ``tod_ns`` stepped back to the epoch's start plus 5 ns during the wait, and a
+       close decided by clearing ``ENABLE`` that is set again during the wait: each switch follows the end of the held
+       export
 
 ``signoff run signoff/lda_top.toml --only bench -j 2`` on the RTL and testbench of commit ``f0b6870`` passed all
 eleven runs in 1.6 s of simulation (54 s with compilation). The slice's configuration (``signoff/lda_slice.toml``)
@@ -114,8 +112,9 @@ passed the same eleven runs there.
      - 4
      - 4
 
-``signoff run signoff/lda_top.toml --only bench,mutants,coverage -j 8`` on the RTL and testbench of commit ``49ce516``
-passed all fourteen runs, with the three runs above checking 0, 162 and 2,040 records and 0, 3 and 6 trailers.
+``signoff run signoff/lda_top.toml --only design,bench,mutants,coverage -j 8`` on the RTL and testbench of commit
+``b181ba6`` passed all twelve runs. ``waits`` checked 2,208 records and 9 trailers, and ``resets`` the figures of the
+table below, since its phase on the register port makes no export.
 
 The workload run printed ``FIGURE digests_per_cycle 8.00`` and ``FIGURE export_cycles 126``, against the targets of 8
 and at most 136. In ``resets`` the scoreboard predicted 20 exports and saw 18 trailers, because a core reset in
@@ -192,9 +191,9 @@ Coverage and mutants
    * - ``lda_top``
      - ``lda_tb``
      - 29 of 30
-     - 18 of 20
+     - 19 of 20
      - 99.7% and 99.7%
-     - ``49ce516``
+     - ``b181ba6``
    * - ``lda_slice``
      - ``lda_tb`` and the slice testbench
      - 30 of 30, one more proved equivalent
