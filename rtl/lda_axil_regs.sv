@@ -46,16 +46,10 @@ module lda_axil_regs (
   localparam logic [31:0] EPOCH_NS_RESET = 32'd1000000;
   localparam logic [31:0] GUARD_NS_RESET = 32'd2000;
 
-  // core reset, a timed synchronous path from clk: the port closes at the first aclk edge after the core reset has
-  // become active, and opens one aclk edge after the core reset has become inactive
-  logic core_seen_n;
+  // the core reset is registered on aclk: the port closes at the first aclk edge after it becomes active
   logic port_open;
 
-  always_ff @(posedge aclk) begin
-    core_seen_n <= core_rst_n;
-  end
-
-  assign port_open = areset_n && core_seen_n && core_rst_n;
+  assign port_open = areset_n && core_rst_n;
 
   // address map
   function automatic logic mapped(input logic [11:2] word);

@@ -45,9 +45,13 @@ module lda_bist_ctrl
   logic [3:0] ready_fell;
   logic       start_copy;
 
-  // the clk side follows the toggle and sees a request while both domains are out of reset
+  // the clk side follows the toggle and sees a request while both domains are out of reset. The copy holds during
+  // the core reset alone, so that a start taken at the aclk edge at which the core reset becomes active is decided
+  // after it ends
   always_ff @(posedge clk) begin
-    start_copy <= start_toggle;
+    if (rst_n || !register_rst_n) begin
+      start_copy <= start_toggle;
+    end
   end
 
   assign request = (start_toggle != start_copy) && register_rst_n && rst_n;

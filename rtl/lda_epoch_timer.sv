@@ -70,8 +70,8 @@ module lda_epoch_timer
   logic                export_end;
 
   assign all_ready = &slice_ready;
-  // a switch waits for the previous guard and sweep; the previous export's end markers hold only an open and a bist start
-  // a decision to switch or to end the guard stands while it waits, whatever tod_ns does meanwhile
+  // a switch waits for the previous guard and sweep. The previous export's end markers hold only an open and a bist
+  // start, and a decision to switch or to end the guard stands while it waits, whatever tod_ns does meanwhile
   assign previous_clear = !ep_late_ok && !export_active;
   assign switch_want = ep_run && (epoch_due || !enable || switch_decided);
   assign switch_go = switch_want && previous_clear;

@@ -77,14 +77,22 @@ module lda_top
 );
 
   // reset synchronizers
+  logic core_rst_sync_n;
   logic core_rst_n;
   logic register_rst_n;
 
   lda_sync #(.STAGES(2)) u_rst_sync (
     .clk      (clk),
     .async_in (rst_n),
-    .sync_out (core_rst_n)
+    .sync_out (core_rst_sync_n)
   );
+
+  // the core reset changes only at aclk edges, so that the register port can close at the first aclk edge after it
+  // becomes active over a path of a whole aclk cycle. A clk register there would leave the port's ready outputs a
+  // half cycle less their 800 ps budget
+  always_ff @(posedge aclk) begin
+    core_rst_n <= core_rst_sync_n;
+  end
 
   lda_sync #(.STAGES(2)) u_aresetn_sync (
     .clk      (aclk),

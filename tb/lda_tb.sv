@@ -675,8 +675,9 @@ module lda_tb;
     if (!monitor_armed) begin
       return;
     end
-    // closed from the edge after the core reset becomes active to the second edge after it becomes inactive
-    if (core_history[0] || core_history[2]) begin
+    // closed at every aclk edge after the one at which the core reset becomes active, up to the one at which it
+    // becomes inactive
+    if (core_history[1]) begin
       if (s_axil_awready || s_axil_wready || s_axil_arready) begin
         fail($sformatf("AXI4-Lite ready output high in the core reset (active from edge %0d)", core_start_edge));
       end
@@ -727,14 +728,18 @@ module lda_tb;
     core_history[2] = core_history[1];
     core_history[1] = core_history[0];
     core_history[0] = core_active;
+    was_active = core_active;
+
+    // the synchronizer's output is registered on aclk, so the core reset changes only at aclk edges
+    if (e % 2 == 0) begin
+      core_active = !core_sync2;
+    end
     core_sync2 = core_sync1;
     core_sync1 = rst_n;
     if (!rst_n && rst_n_seen) begin
       stream_ignore = 1'b1;
     end
     rst_n_seen = rst_n;
-    was_active = core_active;
-    core_active = !core_sync2;
     if (core_active && !was_active) begin
       core_start_edge = e;
       model_flush();
@@ -2478,7 +2483,8 @@ module lda_tb;
   endfunction
 
   // a BIST_START write whose address is taken before rst_n falls, with its data and a read presented just after:
-  // neither may be taken until the core reset has ended, and the start then runs
+  // neither may be taken while the core reset is active, and the start then runs. After an odd edge the core reset
+  // becomes active at the edge that they meet, which still takes them
   task automatic run_reset_port();
     logic [31:0] status;
     logic [1:0] response;
@@ -2560,9 +2566,10 @@ module lda_tb;
       if (!write_done || !read_done) begin
         fail("the write or the read was not answered after the core reset");
       end
-      if (write_edge <= core_release_edge + 2 || read_edge <= core_release_edge + 2) begin
-        fail($sformatf("write data taken at edge %0d and read at %0d, in the core reset (active from edge %0d)",
-                       write_edge, read_edge, core_start_edge));
+      if ((write_edge > core_start_edge && write_edge <= core_release_edge)
+          || (read_edge > core_start_edge && read_edge <= core_release_edge)) begin
+        fail($sformatf("write data taken at edge %0d and read at %0d, in the core reset (active from edge %0d to %0d)",
+                       write_edge, read_edge, core_start_edge, core_release_edge));
       end
       if (response != RESP_OKAY) begin
         fail($sformatf("the BIST_START write was answered %0d", response));
