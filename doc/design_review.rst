@@ -134,9 +134,11 @@ a reachable special case or missed a target. Low means that a result could not b
    * - S6
      - The register port accepted a BIST start while the core domain was in reset, and the request was lost.
      - medium
-     - ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` stay low while the core reset is active as seen on
-       ``aclk``.
-     - ``+test=resets`` with a read waiting on ``rst_n`` and an access in the first cycle after each reset
+     - The core reset is registered on ``aclk`` and holds ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready``
+       low at every ``aclk`` edge after the one at which it becomes active. A start taken at that edge is held until
+       the reset ends.
+     - ``+test=resets`` with a read waiting on ``rst_n``, an access in the first cycle after each reset, and a
+       ``BIST_START`` write meeting the core reset after an even and an odd edge
    * - S7
      - The first synthesis of the top gave 6,165 flops in its own logic, and the plan's 16 chains of at most 300 flops
        hold 4,800.

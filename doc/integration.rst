@@ -237,9 +237,10 @@ Resets
 
 ``rst_n`` and ``aresetn`` are asynchronous and active low. Each reaches only its own two-stage synchronizer
 (``u_rst_sync`` in the ``clk`` domain, ``u_aresetn_sync`` in the ``aclk`` domain), and the path from the pin to the
-first stage is held to 889 ps, with no hold requirement. Both assertion and release take effect at the second edge of
-the domain's clock after the pin changes, and every functional register then resets synchronously, so the clock of a
-domain must run throughout its reset. The core reset reaches the slices through the spine stations as a synchronous
+first stage is held to 889 ps, with no hold requirement. ``aresetn`` takes effect at the second ``aclk`` edge after the
+pin changes. The output of ``u_rst_sync`` is registered on ``aclk``, so ``rst_n`` takes effect at the first ``aclk``
+edge after the second ``clk`` edge after the pin changes. Every functional register then resets synchronously, so
+``aclk`` must run throughout either reset and ``clk`` throughout ``rst_n``. The core reset reaches the slices through the spine stations as a synchronous
 signal on their ``rst_n`` pins, which are timed like any other slice input.
 
 .. list-table::

@@ -22,16 +22,18 @@ with every other rising edge of ``clk``. Every transfer between the two is a tim
    * - ``rst_n``
      - ``clk``: slices, spine, epoch timer, record path, counters, BIST controller
      - 32 ``clk`` cycles
-     - second ``clk`` edge after ``rst_n`` falls
-     - second ``clk`` edge after ``rst_n`` rises
+     - first ``aclk`` edge after the second ``clk`` edge after ``rst_n`` falls
+     - first ``aclk`` edge after the second ``clk`` edge after ``rst_n`` rises
    * - ``aresetn``
      - ``aclk``: register block
      - 8 ``aclk`` cycles
      - second ``aclk`` edge after ``aresetn`` falls
      - second ``aclk`` edge after ``aresetn`` rises
 
-Both inputs are asynchronous and pass through two-stage synchronizers. The minimum lengths cover the synchronizer, the
-two spine stations, the slice pipelines and the credit loop. The clock of a domain must run during its reset.
+Both inputs are asynchronous and pass through two-stage synchronizers. The output of the ``rst_n`` synchronizer is
+registered on ``aclk``, so the core reset changes only at ``aclk`` edges. The minimum lengths cover the synchronizer,
+the two spine stations, the slice pipelines and the credit loop. Both clocks must run during ``rst_n``, and ``aclk``
+during ``aresetn``.
 
 Reset of ``rst_n`` alone:
 
@@ -42,10 +44,10 @@ Reset of ``rst_n`` alone:
   yet delivered are lost with the export that they belong to.
 - The slices, the record path, the DMA buffer pointers, the counters, the BIST controller and its results return to
   reset. The register block keeps ``CTRL``, ``EPOCH_NS`` and ``GUARD_NS``.
-- ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` are low at every ``aclk`` edge from the first ``clk``
-  edge after the one at which the core reset becomes active up to the second ``clk`` edge after the one at which it
-  becomes inactive, so no register access is accepted while the logic behind it is in reset. A ``BIST_START`` write
-  taken at the edge at which the core reset becomes active is ended by the reset, as a run in progress is.
+- ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` are low at every ``aclk`` edge after the one at which
+  the core reset becomes active, up to and including the one at which it becomes inactive, so no register access is
+  accepted while the logic behind it is in reset. A ``BIST_START`` write taken at the edge at which the core reset
+  becomes active is decided when it has ended, by the usual rule.
 - After release each slice writes zero to its eight macros (128 cycles) and then raises ``ready``. A ``STATUS`` read
   taken 131 or more ``clk`` edges after the edge at which the core reset becomes inactive shows ``READY``. The epoch
   timer keeps the idle tag on ``epoch_out`` until the first edge whose sampled ``tod_ns`` gives (``tod_ns`` -
@@ -467,7 +469,8 @@ AXI4-Lite on ``aclk``, with 12-bit byte addresses and 32-bit data.
    * - read-only register
      - a write is ignored and answered OKAY
    * - core reset
-     - ``awready``, ``wready`` and ``arready`` are low while the core reset is active as seen in the ``aclk`` domain
+     - ``awready``, ``wready`` and ``arready`` are low while the core reset is active, at the edges given in Clocks and
+       resets
 
 .. list-table:: Register map
    :header-rows: 1

@@ -232,9 +232,10 @@ timed synchronous path as one snapshot taken at the ``aclk`` edge that accepts t
 slices' one-cycle pulses in the ``clk`` domain, because an ``aclk`` counter would miss every other pulse at full rate.
 ``EXPORT_CYCLES`` is measured from ``exp_done`` and ``exp_stall`` by the rule of the interface specification.
 
-``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` are gated by the core reset over the timed synchronous
-path and by its copy registered on ``aclk``. They fall at the first ``aclk`` edge after the core reset becomes active
-and rise one ``aclk`` edge after it ends, so that no access reaches logic that is in reset.
+``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` are gated by the core reset, which is registered on
+``aclk``, so they are low at every ``aclk`` edge after the one at which it becomes active and no access reaches logic
+that is in reset. A ``clk`` register in that path would leave the ready outputs half an ``aclk`` cycle less their 800
+ps budget, 89 ps.
 
 BIST controller
 ~~~~~~~~~~~~~~~
@@ -324,7 +325,9 @@ Resets
 ``rst_n`` resets the ``clk`` domain and ``aresetn`` the ``aclk`` domain. What each does alone and together, and each
 minimum low time, are given in the interface specification (Clocks and resets). Functional registers take a synchronous
 reset from the synchronizer's output, because the ASAP7 scan flops have no asynchronous reset. A domain's clock must
-therefore run during its reset. Datapath registers have no reset and are qualified by valid bits that are reset.
+therefore run during its reset. The core reset is the ``rst_n`` synchronizer's output registered on ``aclk``
+(``core_rst_n``), so that it changes only at ``aclk`` edges and the register port can close at the next one, and
+``aclk`` must run during ``rst_n`` as well. Datapath registers have no reset and are qualified by valid bits that are reset.
 
 The core reset reaches the four slices through the spine stations, with the same number of stages as the digests. The
 slices therefore enter and leave reset at the same edge, a fixed number of edges after the top's own core logic. The
@@ -340,10 +343,10 @@ The minimum lengths follow from what each reset must clear.
      - Edges
      - Minimum given
    * - ``rst_n``
-     - its synchronizer (2), the two register stages to the slices (2), the slice pipeline from the port register to W
-       that the export waits for (6), and the credit loop (about 7), so that a beat or credit in flight when the reset
-       began is flushed at both ends
-     - 17 ``clk``
+     - its synchronizer (2) and the ``aclk`` register after it (up to 2), the two register stages to the slices (2),
+       the slice pipeline from the port register to W that the export waits for (6), and the credit loop (about 7), so
+       that a beat or credit in flight when the reset began is flushed at both ends
+     - 19 ``clk``
      - 32 ``clk`` cycles
    * - ``aresetn``
      - its synchronizer (2), one edge to clear the channel registers, and one cycle for the crossing values (the enable

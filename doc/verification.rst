@@ -47,8 +47,9 @@ Each run is one plusarg set of ``design.json``.
        of a register transfer between the clocks, an access in the first cycle after each reset, and old-tag egress
        during the idle hold after ``rst_n``. Then a ``BIST_START`` write whose address is taken before ``rst_n`` falls
        and whose data, with a ``STATUS`` read, meets the first ``aclk`` edge three or more edges after the fall (after
-       an even and an odd edge): neither is taken before the core reset has ended, and the start then runs to
-       ``BIST_DONE``. The readies are checked low at every ``aclk`` edge that the interface specification closes
+       an even and an odd edge, so that the core reset becomes active at that edge): neither is taken while the
+       core reset is active, and the start then runs to ``BIST_DONE``. The readies are checked low at every ``aclk``
+       edge that the interface specification closes
    * - ``+test=axil``
      - every register, read and write of one register taken at one edge with the read 0 to 3 ``aclk`` cycles later,
        unmapped addresses, byte strobes, writes to read-only registers, and a register write meeting a switch
@@ -112,9 +113,9 @@ passed the same eleven runs there.
      - 4
      - 4
 
-``signoff run signoff/lda_top.toml --only design,bench,mutants,coverage -j 8`` on the RTL and testbench of commit
-``b181ba6`` passed all twelve runs. ``waits`` checked 2,208 records and 9 trailers, and ``resets`` the figures of the
-table below, since its phase on the register port makes no export.
+``signoff run signoff/lda_top.toml --only design,bench,mutants,coverage -j 6`` on the RTL and testbench of commit
+``2378b69`` passed all twelve runs. ``waits`` checked 2,208 records and 9 trailers, and ``resets`` 2,004 records and
+18 trailers of 21 predicted exports, since the core reset there changes only at ``aclk`` edges.
 
 The workload run printed ``FIGURE digests_per_cycle 8.00`` and ``FIGURE export_cycles 126``, against the targets of 8
 and at most 136. In ``resets`` the scoreboard predicted 20 exports and saw 18 trailers, because a core reset in
@@ -193,7 +194,7 @@ Coverage and mutants
      - 29 of 30
      - 19 of 20
      - 99.7% and 99.7%
-     - ``b181ba6``
+     - ``2378b69``
    * - ``lda_slice``
      - ``lda_tb`` and the slice testbench
      - 30 of 30, one more proved equivalent
