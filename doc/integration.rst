@@ -240,8 +240,8 @@ Resets
 first stage is held to 889 ps, with no hold requirement. ``aresetn`` takes effect at the second ``aclk`` edge after the
 pin changes. The output of ``u_rst_sync`` is registered on ``aclk``, so ``rst_n`` takes effect at the first ``aclk``
 edge after the second ``clk`` edge after the pin changes. Every functional register then resets synchronously, so
-``aclk`` must run throughout either reset and ``clk`` throughout ``rst_n``. The core reset reaches the slices through the spine stations as a synchronous
-signal on their ``rst_n`` pins, which are timed like any other slice input.
+``aclk`` must run throughout either reset and ``clk`` throughout ``rst_n``. The core reset reaches the slices through
+the spine stations as a synchronous signal on their ``rst_n`` pins, which are timed like any other slice input.
 
 .. list-table::
    :header-rows: 1

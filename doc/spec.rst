@@ -327,7 +327,8 @@ minimum low time, are given in the interface specification (Clocks and resets). 
 reset from the synchronizer's output, because the ASAP7 scan flops have no asynchronous reset. A domain's clock must
 therefore run during its reset. The core reset is the ``rst_n`` synchronizer's output registered on ``aclk``
 (``core_rst_n``), so that it changes only at ``aclk`` edges and the register port can close at the next one, and
-``aclk`` must run during ``rst_n`` as well. Datapath registers have no reset and are qualified by valid bits that are reset.
+``aclk`` must run during ``rst_n`` as well. Datapath registers have no reset and are qualified by valid bits that are
+reset.
 
 The core reset reaches the four slices through the spine stations, with the same number of stages as the digests. The
 slices therefore enter and leave reset at the same edge, a fixed number of edges after the top's own core logic. The
