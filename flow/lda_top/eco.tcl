@@ -219,12 +219,24 @@ utl::info FLW 983 [format "eco: %d cells swapped for setup, worst setup slack %.
 # a new buffer would need its nets routed again, and the router then goes over the whole die for an hour, so the last
 # hold misses are mended by moving cells of the failing path to a slower flavour of the same footprint (SLVT to LVT,
 # LVT to RVT), the one with the largest stage delay first, while setup keeps its margin
-# the drivers sped up for slew or setup stay as they are
+# the drivers sped up for slew or setup stay as they are. A path with no such cell left is passed over, so that it
+# does not stop the paths behind it. The hold paths are timed with sign-off's 5% OCV, since a path within 2 ps of
+# the margin without it missed by 1.5 ps at sign-off
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
 set swapped 0
 set refused [concat $slew_cells $setup_cells]
+set passed_over {}
 set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
 for {set round 1} {$round <= 200} {incr round} {
-  set path [lindex [find_timing_paths -path_delay min -group_path_count 1 -sort_by_slack] 0]
+  set path ""
+  foreach candidate [find_timing_paths -path_delay min -group_path_count [expr {[llength $passed_over] + 1}] \
+                       -endpoint_path_count 1 -sort_by_slack] {
+    if {[lsearch -exact $passed_over [get_full_name [get_property $candidate endpoint]]] < 0} {
+      set path $candidate
+      break
+    }
+  }
   if {$path eq "" || [get_property $path slack] >= $hold_margin} {
     break
   }
@@ -254,7 +266,8 @@ for {set round 1} {$round <= 200} {incr round} {
   if {$best eq ""} {
     utl::warn FLW 984 [format "eco: no cell with a slower flavour left on the path to %s (hold slack %.1f ps)" \
       $endpoint $slack]
-    break
+    lappend passed_over $endpoint
+    continue
   }
   set master [get_property [get_lib_cells -of_objects $best] name]
   regexp {^(.*_ASAP7_75t_)(L|SL)$} $master -> stem flavour
