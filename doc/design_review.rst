@@ -145,7 +145,8 @@ a reachable special case or missed a target. Low means that a result could not b
      - high
      - The top has 24 chains of its own, so ``scan_in`` and ``scan_out`` are 104 bits wide, with slice ``s`` on chains
        ``24 + 20 s`` to ``43 + 20 s``.
-     - ``make scan-shift-top``: all 104 chains shift on the final netlists (round 3, commit ``6293ced``, and releases 1.0 to 1.2, commits ``526051a``, ``4af5380`` and ``9fe44ed``), and ``make
+     - ``make scan-shift-top``: all 104 chains shift on the final netlists (round 3, commit ``6293ced``, releases 1.0
+       to 1.2, commits ``526051a``, ``4af5380`` and ``9fe44ed``, and the build of ``cd123ec``), and ``make
        check-targets-top``: 24 chains of the top's own flops, at most 300 each
    * - S8
      - At the first placement a pipeline of about 317 um^2 filled its 14 um channel to 79%, the row-1 pipelines spilled
@@ -154,8 +155,9 @@ a reachable special case or missed a target. Low means that a result could not b
      - Channels of 18 um (59% full), a fence for each pipeline in its channel and for each pairing in the corridor,
        hierarchical synthesis so that the fences find their cells, and scan chains stitched within each fence.
      - ``lda_slice`` global route of the base product with no overflow and detailed route with no violation (run
-       record Slice base route, build of commit ``cdd5f10``, and releases 1.0 to 1.2, commits ``526051a``, ``4af5380`` and ``9fe44ed``), and the floorplan check's ``fences`` and
-       ``corridor_cells`` items in CI
+       record Slice base route, build of commit ``cdd5f10``, releases 1.0 to 1.2, commits ``526051a``, ``4af5380`` and
+       ``9fe44ed``, and the clean run of ``8ce3311``), and the floorplan check's ``fences`` and ``corridor_cells`` items
+       in CI
 
 One finding was not taken.
 

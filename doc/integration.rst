@@ -230,7 +230,7 @@ Every port budget counts from the mean clock arrival at the block's registers, n
 therefore see the block's registers at the pin's edge plus the block's insertion delay. A parent that times the block by
 its Liberty views gets this from the views, whose arcs carry the block's own clock latency. A parent that works from the
 budgets alone must clock the registers that face the block at the block's mean register arrival, or move the budgets by
-the difference. The insertion delay of the current build is given under Figures of release 1.2.
+the difference. The insertion delay of the current build is given under Figures of the current build.
 
 Resets
 ------
@@ -395,7 +395,7 @@ points on the straps under each pad, one every 4 um. The list is generated from 
 drop again.
 
 The static drop limit of 3% is shared out as 0.75% in the slice and 2.25% at the top, because the drops of the two
-levels add at every slice cell. The measured drops are given under Figures of release 1.2.
+levels add at every slice cell. The measured drops are given under Figures of the current build.
 
 Scan
 ----
@@ -419,14 +419,16 @@ one.
      - 116
    * - 1 to 23
      - the top's ``clk`` flops
-     - 246 to 258
+     - 269 to 270
    * - 24 + 20 s to 43 + 20 s
      - chains 0 to 19 of slice ``s``, with a buffer at each top port and at each slice ``scan_out`` pin
      - 201 to 217
 
-The chains of both levels are stitched by the flow after global placement, by location and clock domain. In the RTL of
-each level the scan outputs of its own chains are tied low and its scan inputs are unread, so scan patterns apply only
-to the netlists of the hand-off.
+The table gives the chains of the hand-off netlists. The slice's chains are stitched by the flow after global
+placement, by location. The top's are stitched by location after global placement and again after the clock tree,
+domain by domain in the order of the tree's leaves, and that order is the one in the netlist. In the RTL of each level
+the scan outputs of its own chains are tied low and its scan inputs are unread, so scan patterns apply only to the
+netlists of the hand-off.
 
 BIST
 ----
@@ -504,16 +506,15 @@ sign-off also rest on the slice's views, and are estimates for that reason as we
 extractions of both levels, and only the macro's view makes its figures estimates. The GDS, LEF, netlists, SPEF and SDC
 are not estimates.
 
-Figures of release 1.2
-----------------------
+Figures of the current build
+----------------------------
 
-The figures in this section are measured on the products of release 1.2 (commit ``9fe44ed``), built by one clean ``make
-signoff`` (the run record Release 1.2), from which ``make handoff`` wrote the hand-off files. Every stage of that run
-gave the same result as the builds recorded in the run records Slice base route and Detailed-route memory of the top
-(feed buffers between the straps). Release 1.1 (commit ``4af5380``, the run record Release 1.1) had the full rail-cut
-array and its feed buffers at the spine rows' end, and release 1.0 (commit ``526051a``) also lacked the eco stage's
-levelling; their figures are given beside where they differ. Sign-off cannot run
-power and drop on the current limits, so the design is not signed off.
+The figures in this section are measured on the build of commit ``cd123ec`` (the run record Register port, switch and
+guard repairs), from which ``make handoff`` wrote the hand-off files. Its slice is that of the clean ``make signoff`` of
+commit ``8ce3311``, which repeated releases 1.1 and 1.2, and its top was built from synthesis with the RTL repairs.
+Release 1.2 (commit ``9fe44ed``, the run record Release 1.2) is the last clean ``make signoff`` of both levels, and its
+figures are given beside where they differ. Sign-off cannot run power and drop on the current limits, so the design is
+not signed off.
 
 .. list-table:: Clock of the top (the final clock report on the flow's extraction)
    :header-rows: 1
@@ -522,28 +523,29 @@ power and drop on the current limits, so the design is not signed off.
      - Slow (ps)
      - Fast (ps)
    * - ``clk`` mean insertion at the top's registers
-     - 346.6
-     - 234.4
+     - 356.6
+     - 240.7
    * - ``clk`` skew at the top's registers
-     - 45.4
-     - 42.8
+     - 59.8
+     - 53.0
    * - ``aclk`` mean less ``clk`` mean
-     - +5.5
-     - -4.2
+     - -6.9
+     - -13.3
    * - the slice's registers' mean latency from its ``clk`` pin (``lda_slice_CORNER.clock``)
      - 192.8
      - 129.2
    * - slices' registers (pin arrival plus that mean) against the top's mean
-     - +4.8 to +12.9 (+4.3 to +12.3 in release 1.1, +11.8 to +17.2 in release 1.0)
-     - -5.2 to -3.1 (-6.2 to -4.2 in release 1.1, -4.5 to -0.1 in release 1.0)
+     - -2.1 to +3.3 (+4.8 to +12.9 in release 1.2)
+     - -12.7 to -8.2 (-5.2 to -3.1 in release 1.2)
    * - DMA buffer macro's clock pins against the top's mean
-     - -10.1 to -9.2
-     - -7.2 to -6.4
+     - -10.7 to -9.8
+     - -7.3 to -6.5
 
-The slices' ``clk`` pins see edges of 23 to 27 ps from their feed buffers 7 to 10 um away (21 to 23 ps from beside
-them in release 1.1) and the DMA buffer macro's clock pins 33 ps, at the worst corner. The
-worst register clock slew is 36.6 ps in the flow's report (33.3 ps at TT in sign-off, against 60 ps) and the worst port skew 22.3 ps against 44.5 ps. The slices' pins arrive at 158.6 to 166.7 ps at SS
-and 99.9 to 102.1 ps at FF; the upper two are fed by LVT branch buffers, the lower two by RVT.
+The slices' ``clk`` pins see edges of 24 to 27 ps from their feed buffers between the straps, and the DMA buffer
+macro's clock pins 32 ps, at the worst corner. The worst register clock slew is 44.2 ps in the flow's report (41.6 ps
+at TT in sign-off, at the ``aclk`` register ``core_rst_n``, against 60 ps) and the worst port skew 30.6 ps against
+44.5 ps. The slices' pins arrive at 161.8 to 167.1 ps at SS and 98.8 to 103.3 ps at FF, and the eco stage swapped no
+feed buffer.
 
 .. list-table:: Timing of the top
    :header-rows: 1
@@ -551,15 +553,15 @@ and 99.9 to 102.1 ps at FF; the upper two are fed by LVT branch buffers, the low
    * - Check
      - Result
    * - sign-off, ``func`` and ``bist``
-     - setup +5.7 ps (SS, +18.3 ps in release 1.1 on the same counter path); hold +24.2 ps (SS), +17.5 ps (TT) and
-       +6.2 ps (FF)
+     - setup +19.4 ps (SS, +5.7 ps in release 1.2); hold +28.4 ps (SS), +17.7 ps (TT) and +3.4 ps (FF)
    * - sign-off, ``shift``
-     - setup +740.3 ps (SS); hold as in ``func``
+     - setup +752.0 ps (SS); hold as in ``func``
    * - flat timing, every mode
-     - setup +5.7 ps (SS); hold +23.8 ps (SS) and +6.2 ps (FF); every output constrained in every mode
+     - setup +19.4 ps (SS); hold +25.2 ps (SS) and +2.9 ps (FF, ``shift``; +3.4 ps in ``func`` and ``bist``); every
+       output constrained in every mode
    * - slice input pins
-     - every pin within the design's 320 ps limit, which the top's SDC sets since the views give none (worst
-       ``u_slice3/scan_in[0]``, 298.7 ps at SS)
+     - every pin within the design's 320 ps limit, which the top's SDC sets since the views give none (worst pin of the
+       top 295.1 ps at SS)
 
 Sign-off cannot run its power and drop checks on the current limits, which set the macro's added power to 0.0 and
 which sign-off refuses. ``make signoff-power-standin`` measures both with sign-off itself and 0.001 mW in its place.
@@ -578,17 +580,17 @@ which sign-off refuses. ``make signoff-power-standin`` measures both with sign-o
      - 0.467% (3.27 mV at a clock leaf buffer)
      - 0.75%
    * - ``lda_top``, eco stage, each slice at 59.8 mW
-     - 260.1 mW
+     - 260.0 mW
      - 1.793% (12.6 mV at ``u_slice3``)
-     - 1.835% (12.8 mV at a clock leaf buffer; 1.990% at ``clkfeed_u_slice3`` in release 1.1, 1.917% in release 1.0)
+     - 2.158% (15.1 mV at a clock leaf buffer; 1.835% in release 1.2, at another one)
      - 2.25%
 
 Both rows are estimates, since the macro has only a typical view and the slices count at their own run's power.
 
 The march test over AXI4-Lite passes on all 33 macros in the simulation of the whole design's final netlists (``make
 march-netlist``), and ``make handoff`` wrote the ten files of each level from these products, with the slice's three
-``.clock`` files besides (3 min 25 s in release 1.2's folder).
+``.clock`` files besides (in 3 min).
 
-Release 1.2's top routes with one V1 rail cut every 0.18 um, with the feed buffers between two straps; its detailed
-route peaked at 16.6 GB against 24.5 GB in release 1.1, and the feed buffers' VSS drop is at most 5.1 mV against
-13.9 mV (the run record Detailed-route memory of the top).
+The top routes with one V1 rail cut every 0.18 um, with the feed buffers between two straps. Its detailed route
+peaked at 16.3 GB in this build and 16.6 GB in release 1.2, against 24.5 GB in release 1.1, and release 1.2's feed
+buffers read at most 5.1 mV of VSS drop against 13.9 mV (the run record Detailed-route memory of the top).

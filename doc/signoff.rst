@@ -796,3 +796,11 @@ buffers between the straps): setup +5.7 ps at SS, on the counter path that bound
 +23.8 ps at SS and +6.2 ps at FF, in all three modes, every output constrained. The run took 146 s. ``make
 flat-sta`` inside the clean ``make signoff`` of release 1.2 (commit ``9fe44ed``, the run record Release 1.2) read the
 same figures in every mode and corner, and passed.
+
+RTL repairs
+~~~~~~~~~~~
+
+``make flat-sta`` on the build of commit ``cd123ec`` (the run record Register port, switch and guard repairs): setup
++19.4 ps at SS on the counter path, hold +25.2 ps at SS in all three modes, and +3.4 ps at FF in ``func`` and
+``bist`` (``u_axil_regs.guard_ns[1]`` into ``u_epoch_timer.guard_length[1]``) and +2.9 ps in ``shift``
+(``scan_in[10]`` into ``u_divider.loss[5][5]``), every output constrained. The run took 133 s.

@@ -532,6 +532,9 @@ Not run
 - ``make signoff`` from a clean checkout ran three times: for release 1.0 (commit ``526051a``, the run record Release
   1.0), with ``make handoff`` and ``make march-netlist-fault`` after it in the same folder, and for releases 1.1 and 1.2
   (commits ``4af5380`` and ``9fe44ed``, the run records Release 1.1 and Release 1.2), whose own checks end with
-  ``march-netlist-fault``, each with ``make handoff`` after it.
+  ``march-netlist-fault``, each with ``make handoff`` after it. The build of commit ``cd123ec`` (the run record
+  Register port, switch and guard repairs) took its slice from a clean ``make signoff`` of ``8ce3311`` and built the
+  top from synthesis on it, then ran the whole sign-off of both levels, the own checks and ``make handoff``. No clean
+  ``make signoff`` of that commit was run.
 - The scan shift and four-state simulations use the PDK's zero-delay models, so they check connectivity and reset
   values, not timing. The slice's netlist stands for all four instances at the top.

@@ -8,52 +8,51 @@ records to the telemetry DMA on AXI4-Stream. The block has four mirrored slice p
 128 x 64 macros each) around a spine in the top (`lda_top`, one more macro for the DMA buffer), memory BIST and full
 scan, and targets ASAP7 at 1.125 GHz with OpenROAD-flow-scripts.
 
-![lda_top, release 1.2](runs/images/lda_top_release_1_2.png)
+![lda_top, build of the RTL repairs](runs/images/lda_top_rtl_repair.png)
 
-**Release 1.2 is commit `9fe44ed`.** One `make signoff NUM_CORES=6` on a fresh clone of it, with `build/` linked to an
-empty folder and an empty HOME, built both levels to GDS, ran the whole sign-off of each, the power stand-in and the
-project's own checks in 3 h 49 min; `signoff run --release` then ran at both levels and `make handoff` wrote the
-hand-off files (`runs/release_1_2.rst`). Release 1.2 is release 1.1 (commit `4af5380`, `runs/release_1_1.rst`) with
-the top's rail cuts spaced to one every 0.18 um and each slice's feed buffer placed midway between two straps, which
-brings the top's detailed route from 24.5 to 16.6 GB and its stand-in VSS drop from 1.990% to 1.835%, and with the eco
-stage mending a routed setup miss by faster flavours (`runs/router_cost.rst`). Release 1.1 levelled the slices with
-the top's registers in the eco stage (`runs/top_slice_levelling.rst`), and release 1.0 (commit `526051a`,
-`runs/release_1_0.rst`) was the first clean run.
+**The figures come from the build of commit `cd123ec` (`runs/rtl_repair.rst`).** It carries the RTL repairs of commits
+`8ce3311` and `2378b69` and the eco stage's hold swaps of `cd123ec`. The slice was built by `make signoff NUM_CORES=6`
+on a fresh clone of `8ce3311`, with `build/` linked to an empty folder and an empty HOME; its synthesis on the RTL of
+`2378b69` gives a byte-identical netlist. On that clone, moved to the later commits, the top was built from synthesis
+with `TOP_ONLY=1` on that slice's views (1 h 2 min, and 5 min for the eco stage again), and the whole sign-off of both
+levels, the power stand-in, the project's own checks and `make handoff` ran on the result. `signoff run --release` was
+not run on it. Release 1.2 (commit `9fe44ed`, `runs/release_1_2.rst`) is the last clean `make signoff` of every stage;
+release 1.1 (`4af5380`) and release 1.0 (`526051a`) came before it.
 
 **The design is not signed off.** Sign-off refuses the locked macro power of 0.0 at both levels, so its `power` and
-`ir` checks cannot run (`tool:` rows in `signoff/pending`). The whole sign-off of release 1.2 is `SIGNOFF OPEN
+`ir` checks cannot run (`tool:` rows in `signoff/pending`). The whole sign-off of this build is `SIGNOFF OPEN
 lda_slice` with 28 checks passed and `SIGNOFF OPEN lda_top` with 27 passed, open only on those rows and on the top's
-`levels`, which reads the slice's open run. The release runs end in `SIGNOFF FAIL` on the same checks alone, since a
-release admits no open row. A stand-in run of sign-off with 0.001 mW in place of 0.0 measures power and drop, and
-passes. Flat timing across both levels meets setup and hold in every mode at both corners, and every own check passes.
+`levels`, which reads the slice's open run. A stand-in run of sign-off with 0.001 mW in place of 0.0 measures power
+and drop, and passes. Flat timing across both levels meets setup and hold in every mode at both corners, and every own
+check passes.
 
-The top's setup slack in release 1.2 is +5.7 ps against +18.3 ps in release 1.1, on the same counter path: the base
-stages' repair sized its chain differently, the routed path missed by 0.1 ps, and the eco stage's swap took it to its
-margin of 5 ps (`runs/router_cost.rst`, setup margin).
-
-The RTL is frozen at commit `9fa6093`. A later RTL change needs a reason from a report, a review or a failing test.
+The RTL was frozen at commit `9fa6093`, and a later change needs a reason from a report, a review or a failing test.
+Commits `8ce3311` and `2378b69` change it for three faults that tests at the top's ports showed: the register port took
+a transfer while the core reset was active, so a BIST start could be lost; a switch waited for the arbiter to take the
+previous export's end markers; and a switch or guard end that had to wait lost its decision when `tod_ns` stepped back.
+The core reset is now registered on `aclk`, so it becomes active and inactive one or two `clk` edges later than before
+and only at `aclk` edges (`doc/interface.rst`, Clocks and resets).
 
 ## Targets and results
 
-Figures come from release 1.2: the clean `make signoff` run of commit `9fe44ed` and its release runs
-(`runs/release_1_2.rst`). Every build stage of that run gave the same result as the builds recorded in
-`runs/slice_base_route.rst` and `runs/router_cost.rst` (feed buffers between the straps), which hold the detail. Every figure that rests on the macro's
-typical-only timing view or on a slice view is an estimate.
+Figures come from the build of commit `cd123ec` (`runs/rtl_repair.rst`), whose slice is that of the clean `make
+signoff` of `8ce3311` and gave the same result as releases 1.1 and 1.2 (`runs/slice_base_route.rst` holds its detail).
+Every figure that rests on the macro's typical-only timing view or on a slice view is an estimate.
 
 | target | requirement | result | from |
 |---|---|---|---|
 | throughput | 8 digests per cycle | 8.00 | bench `+test=workload` (`FIGURE digests_per_cycle`) |
 | export sweep | at most 136 cycles, stalls excluded | 126 | bench `+test=workload` (`FIGURE export_cycles`) |
 | march test over AXI4-Lite on all 33 macros | passes in netlist simulation | passes on the whole design's final netlists, the top's with each slice's (`make march-netlist`, 33 of 33 macros), and the fault run fails on its one bit | `make march-netlist`, sign-off `gatesim` |
-| coverage | 90% of lines and branches | top 99.7% and 99.3%, slice 100% and 100% | sign-off `coverage` |
-| slice setup and hold, all modes, SS/TT/FF, extracted | no violation | setup +50.0 ps (SS), hold +6.2 ps (FF), +14.7 ps (TT), +16.6 ps (SS), in `func`, `bist` and `shift`; no pin over the slew limit (worst 301.2 ps at SS) | [runs/slice_base_route.rst](runs/slice_base_route.rst) |
-| top setup and hold, all modes, extracted | no violation | setup +5.7 ps (SS, after the eco stage's one setup swap), hold +24.2 ps (SS), +17.5 ps (TT) and +6.2 ps (FF) in `func`, `bist` and `shift`; no pin over the 320 ps limit, the slices' input pins included (worst `u_slice3/scan_in[0]`, 298.7 ps at SS, after the eco stage's two driver swaps) | [runs/release_1_2.rst](runs/release_1_2.rst), [runs/router_cost.rst](runs/router_cost.rst) |
-| flat timing across both levels | all modes, slow and fast, no violation | setup +5.7 ps (SS), hold +23.8 ps (SS) and +6.2 ps (FF) in every mode; every output constrained in every mode | `make flat-sta`, [runs/release_1_2.rst](runs/release_1_2.rst) |
-| slice routing | no global-route overflow, no DRC | global route 0 overflow with its repairs kept; 0 router violations after 10 passes (1 h 12 min, 12.2 GB, in release 1.2's run); `routing`, `lvs` and `drc` pass | [runs/release_1_2.rst](runs/release_1_2.rst), [runs/slice_base_route.rst](runs/slice_base_route.rst) |
-| top routing | no overflow, no DRC | global route 0 overflow (7.25% used); 0 router violations after 5 passes (46 min, 16.6 GB, in release 1.2's run, against 7 passes and 24.5 GB with the full rail-cut array in release 1.1's); `routing`, `lvs` and `drc` pass, with no marker beyond the classes that stock blocks show | [runs/release_1_2.rst](runs/release_1_2.rst), [runs/router_cost.rst](runs/router_cost.rst) |
-| IR drop | 0.75% slice, 2.25% top | sign-off refuses the limits' macro power of 0.0 (**open**, a `tool:` row); the stand-in with 0.001 mW reads the slice at 0.570% VDD and 0.467% VSS (59.8 mW) and the top at 1.79% VDD and 1.84% VSS (260.1 mW, each slice at 59.8 mW; 1.99% VSS in release 1.1, at a feed buffer) | `make signoff-power-standin` |
+| coverage | 90% of lines and branches | top 99.7% and 99.7%, slice 100% and 100% | sign-off `coverage` |
+| slice setup and hold, all modes, SS/TT/FF, extracted | no violation | setup +50.0 ps (SS), hold +6.2 ps (FF), +14.7 ps (TT), +16.6 ps (SS), in `func`, `bist` and `shift`; no pin over the slew limit (worst 301.2 ps at SS) | [runs/rtl_repair.rst](runs/rtl_repair.rst), [runs/slice_base_route.rst](runs/slice_base_route.rst) |
+| top setup and hold, all modes, extracted | no violation | setup +19.4 ps (SS), hold +28.4 ps (SS), +17.7 ps (TT) and +3.4 ps (FF) in `func`, `bist` and `shift`, after the eco stage's 100 hold swaps; no pin over the 320 ps limit, the slices' input pins included (worst 295.1 ps at SS) | [runs/rtl_repair.rst](runs/rtl_repair.rst) |
+| flat timing across both levels | all modes, slow and fast, no violation | setup +19.4 ps (SS), hold +25.2 ps (SS) and +2.9 ps (FF, `shift`; +3.4 ps in `func` and `bist`); every output constrained in every mode | `make flat-sta`, [runs/rtl_repair.rst](runs/rtl_repair.rst) |
+| slice routing | no global-route overflow, no DRC | global route 0 overflow with its repairs kept; 0 router violations after 10 passes (1 h 8 min, 12.5 GB); `routing`, `lvs` and `drc` pass | [runs/rtl_repair.rst](runs/rtl_repair.rst), [runs/slice_base_route.rst](runs/slice_base_route.rst) |
+| top routing | no overflow, no DRC | global route 0 overflow (7.24% used); 0 router violations after 5 passes (38 min, 16.3 GB, against 7 passes and 24.5 GB with the full rail-cut array in release 1.1); `routing`, `lvs` and `drc` pass, with no marker beyond the classes that stock blocks show | [runs/rtl_repair.rst](runs/rtl_repair.rst), [runs/router_cost.rst](runs/router_cost.rst) |
+| IR drop | 0.75% slice, 2.25% top | sign-off refuses the limits' macro power of 0.0 (**open**, a `tool:` row); the stand-in with 0.001 mW reads the slice at 0.570% VDD and 0.467% VSS (59.8 mW) and the top at 1.79% VDD and 2.16% VSS (260.0 mW, each slice at 59.8 mW; 1.84% VSS in release 1.2, at another clock leaf buffer) | `make signoff-power-standin` |
 | slice cells | estimate 22,000, ceiling 44,000 | 22,355 at synthesis, 26,969 after routing | `make check-targets-slice` |
-| top's own cells | estimate 15,000, corrected planned size 25,000, ceiling 30,000 | 25,462 at synthesis (the stations kept as modules), 29,571 after routing | `make check-targets-top` |
+| top's own cells | estimate 15,000, corrected planned size 25,000, ceiling 30,000 | 25,479 at synthesis (the stations kept as modules), 30,121 after routing | `make check-targets-top` |
 | slice outline | 1.5:1, start utilization 54%, die at most 10,180 um^2 | outline 1.490:1 (core 1.500:1), 54.4%, 10,172 um^2 | `make check-targets-slice`, sign-off `goals` |
 | top outline | 1.3:1, start utilization 52%, die at most 88,000 um^2 | outline 1.295:1 (core 1.300:1), 52.7%, 87,946 um^2 | `make check-targets-top`, sign-off `goals` |
 | channel between stacked slices | at most 12 um | 3.78 um | `make check-targets-top` |
@@ -61,12 +60,12 @@ typical-only timing view or on a slice view is an estimate.
 | scan chains | at most 300 flops | slice 20 of 201 to 217; top 24 of 116 to 270, with 80 through the slices; all 104 top chains and all 20 slice chains shift in simulation | `make check-targets-*`, `make scan-shift-*` |
 | control outputs after reset | never unknown | none unknown on RTL and on the routed netlists of both levels | `make four-state*` |
 | slice clock tree | balanced, macros on the register tree | mean insertion 251 ps and skew 66 ps (SS); worst register clock slew 40.2 ps against 60 ps (TT); port skew 38.4 ps against 44.5 ps | sign-off `clocks`, [runs/slice_base_route.rst](runs/slice_base_route.rst) |
-| top clock trees | `clk` and `aclk` balanced, slices level with the top's registers | `clk` insertion 347 ps and skew 45.4 ps (SS); slices' registers, in their mean, +4.8 to +12.9 ps from the top's mean at SS and -5.2 to -3.1 ps at FF after the eco stage's levelling (final clock report); slices' clock pins at 23 to 27 ps of slew from feed buffers 7 to 10 um away, the DMA macro's at 33 ps; `aclk` +5.5 ps (SS) and -4.2 ps (FF) from `clk`; worst register clock slew 33.3 ps at TT; port skew 22.3 ps against 44.5 ps | [runs/release_1_2.rst](runs/release_1_2.rst), [runs/router_cost.rst](runs/router_cost.rst), [runs/top_round3.rst](runs/top_round3.rst) |
+| top clock trees | `clk` and `aclk` balanced, slices level with the top's registers | `clk` insertion 357 ps and skew 59.8 ps (SS); slices' registers, in their mean, -2.1 to +3.3 ps from the top's mean at SS and -12.7 to -8.2 ps at FF (final clock report, no levelling swap needed); slices' clock pins at 24 to 27 ps of slew from feed buffers between the straps, the DMA macro's at 32 ps; `aclk` -6.9 ps (SS) and -13.3 ps (FF) from `clk`; worst register clock slew 41.6 ps at TT; port skew 30.6 ps against 44.5 ps | [runs/rtl_repair.rst](runs/rtl_repair.rst), [runs/router_cost.rst](runs/router_cost.rst), [runs/top_round3.rst](runs/top_round3.rst) |
 
 ## Closed and open
 
 Closed: the specification, interface, integration notes and review table (`doc/`), the reference model with its case
-files, the RTL of both levels at full size, the top-level testbench (eleven runs) and the slice testbench (two runs)
+files, the RTL of both levels at full size, the top-level testbench (twelve runs) and the slice testbench (two runs)
 with coverage and mutants at both levels, scan at both levels (shifted in simulation), the four-state check, the march
 test on the whole design's netlists, the slice's base route as its product with no ECO stage (global route without
 overflow and with its repairs, M5 kept off the macros' pin edges, repair's wire estimate fitted to extraction on M2 and
@@ -81,18 +80,24 @@ hand-off scripts, the power stand-in, and the project's target and floorplan che
 input (`doc/signoff.rst`, `doc/verification.rst`), three clean `make signoff` runs of both levels, 3 h 51 min (release 1.0), 3 h 43 min (release 1.1) and
 3 h 49 min (release 1.2), each with its wall time by stage, release runs at both levels and hand-off files
 (`runs/release_1_0.rst`, `runs/release_1_1.rst`, `runs/release_1_2.rst`), the slices levelled within 13 ps of the
-top's registers at both corners by the eco stage (from release 1.1), and the top's detailed route brought from 24.5 to
+top's registers at both corners by the eco stage (from release 1.1), the top's detailed route brought from 24.5 to
 16.6 GB by spaced rail cuts with the feed buffers between the straps, so that the top's route runs beside the slice's
-(release 1.2, `runs/router_cost.rst`).
+(release 1.2, `runs/router_cost.rst`), and the three RTL repairs with their tests, their documents and a build of both
+levels through the whole sign-off, the stand-in, the own checks and the hand-off (`runs/rtl_repair.rst`).
 
 Open (each with its figure in `signoff/pending` where sign-off or a project check reports it):
 - power and drop: sign-off refuses the limits' `macro_mw` of 0.0 at both levels (`tool:` rows), so `power` and `ir`
   cannot run and the top's `levels` reads the slice's open run; the stand-in measures power and drop with sign-off
   itself;
-- the top's setup slack is +5.7 ps, at the eco stage's margin, where release 1.1 had +18.3 ps on the same counter path
-  (`runs/router_cost.rst`, setup margin); a larger margin would come from the base stages' repair aim, which was not
-  changed;
-- the slice's grid keeps the full rail-cut array, and its detailed route takes 1 h 12 min at 12.2 GB; spaced cuts were
+- the build of `cd123ec` reuses the slice of the clean `make signoff` of `8ce3311` (same netlist, same layout inputs),
+  and no `signoff run --release` ran on it; a fresh `make signoff` of the final commit was not run;
+- the register port takes a transfer at the `aclk` edge at which the core reset becomes active (a `BIST_START` there
+  runs after the reset), and the core reset now takes effect one or two `clk` edges later than the frozen design's:
+  closing the port one `clk` cycle after the core reset's synchronizer would leave the ready outputs 89 ps of the
+  cycle beside their locked 800 ps budget, which the trial of `8ce3311` missed by 122 ps (`runs/rtl_repair.rst`);
+- the top's fast-corner hold margin is +3.4 ps (+2.9 ps in flat timing), and its stand-in VSS drop 2.16% against the
+  2.25% limit (1.84% in release 1.2), both read on this build and not looked into further;
+- the slice's grid keeps the full rail-cut array, and its detailed route takes 1 h 8 min at 12.5 GB; spaced cuts were
   not tried on the slice;
 - three surviving mutants at the top, which pass the bars and which no test at the top's ports can catch: a repeated
   comparison finds no output of `lda_top` that differs in any cycle (`doc/verification.rst`); the epoch-base fault
@@ -115,10 +120,10 @@ builds shared the machine (10 minutes, 599 s, at commit `659ee13` beside one).
 | command | what it does |
 |---|---|
 | `make slice-place`, `slice-cts`, `slice-route`, `slice-final` | `lda_slice` by stage to GDS under `build/lda_slice`; the final stage is the slice's product, which sign-off, its views and hand-off read |
-| `make slice-eco` | an ECO stage that routes the slice again, into the flow variant `eco` (`runs/slice_eco.rst`); no longer the product |
+| `make slice-eco` | an ECO stage that routes the slice again, into the flow variant `eco` (`runs/slice_eco.rst`); no longer the product, outside the build and CI, and last run as the product at commit `37699d5` |
 | `make slice-abstract` | the routed slice's LEF and one Liberty view a corner, each in its own session |
 | `make top-place`, `top-cts`, `top-route`, `top-final` | `lda_top` by stage to GDS, with the slice as a hardened block |
-| `make top-eco` | the slices levelled with the top's registers, pins near the transition limit, setup misses (from release 1.2) and the last hold misses of the routed top mended, all by threshold swaps with no wire routed again, into the flow variant `eco`: the top's product, which sign-off and hand-off read |
+| `make top-eco` | the slices levelled with the top's registers, pins near the transition limit, setup misses (from release 1.2) and the last hold misses of the routed top mended (timed with sign-off's 5% OCV, from `cd123ec`), all by threshold swaps with no wire routed again, into the flow variant `eco`: the top's product, which sign-off and hand-off read |
 | `make signoff-power-standin` | power and drop of both levels by `signoff` with 0.001 mW in place of the limits' refused 0.0 (`-fault`: with 10 mW added, must fail) |
 | `make slice-check-grid` | the slice's grid at floorplan: no rail without a cut, no VDD-VSS overlap, a cut within 0.6 um of each rail end at a macro |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each, then the project's own checks |
