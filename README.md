@@ -114,8 +114,8 @@ Icarus Verilog, KLayout and Python 3 with pytest (`.ci/run` installs pytest).
 The test command is `make ci`, which `.ci/run` calls after installing what it needs. It runs `signoff run --only
 lock,design,bench,mutants,coverage` at both levels, the model's tests, the slice through global placement with its
 floorplan check, and `signoff run --early` on the placed slice and on the top synthesized over the placed slice's views.
-It took 15 minutes (912 s) on this machine at commit `5c43acd`, from a clean clone with an empty HOME, while two
-builds shared the machine (10 minutes, 599 s, at commit `659ee13` beside one).
+It took 12 minutes (694 s) on this machine at commit `cd123ec`, from a clean clone with an empty HOME, while two
+sign-off runs shared the machine.
 
 | command | what it does |
 |---|---|
