@@ -427,7 +427,7 @@ is not kept. The macro has only a typical timing view, so every timing figure he
      - 26,969 and 29,571 cells
    * - `rtl_repair <rtl_repair.rst>`_, top rebuilt at commits ``2378b69`` and ``cd123ec`` on the slice of the clean ``make signoff`` of ``8ce3311``
      - both
-     - the register port closed by the core reset registered on ``aclk``, the switch no longer waiting for end markers, decisions kept while they wait; the trial of ``8ce3311`` missed the ready outputs' budget by 122 ps and was stopped; the eco stage's hold swaps pass over stuck paths and time with OCV; whole sign-off SIGNOFF OPEN at both levels on the ``tool:`` rows alone, own checks pass, hand-off written
+     - the register port closed by the core reset registered on ``aclk``, the switch no longer waiting for end markers, decisions kept while they wait; the trial of ``8ce3311`` missed the ready outputs' budget by 122 ps and was stopped; the eco stage's hold swaps pass over stuck paths and time with OCV; whole sign-off SIGNOFF OPEN at both levels on the ``tool:`` rows alone, own checks pass; ``--release`` SIGNOFF FAIL on ``power``, ``ir`` (and the top's ``levels``) alone; hand-off written
      - +50.0 (slice), +19.4 (top)
      - 0
      - +6.2 (slice, FF), +3.4 (top, FF)

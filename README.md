@@ -15,8 +15,8 @@ scan, and targets ASAP7 at 1.125 GHz with OpenROAD-flow-scripts.
 on a fresh clone of `8ce3311`, with `build/` linked to an empty folder and an empty HOME; its synthesis on the RTL of
 `2378b69` gives a byte-identical netlist. On that clone, moved to the later commits, the top was built from synthesis
 with `TOP_ONLY=1` on that slice's views (1 h 2 min, and 5 min for the eco stage again), and the whole sign-off of both
-levels, the power stand-in, the project's own checks and `make handoff` ran on the result. `signoff run --release` was
-not run on it. Release 1.2 (commit `9fe44ed`, `runs/release_1_2.rst`) is the last clean `make signoff` of every stage;
+levels, the power stand-in, the project's own checks and `make handoff` ran on the result; `signoff run --release`
+then failed at both levels on the `tool:` rows alone, as at every release. Release 1.2 (commit `9fe44ed`, `runs/release_1_2.rst`) is the last clean `make signoff` of every stage;
 release 1.1 (`4af5380`) and release 1.0 (`526051a`) came before it.
 
 **The design is not signed off.** Sign-off refuses the locked macro power of 0.0 at both levels, so its `power` and
@@ -90,7 +90,7 @@ Open (each with its figure in `signoff/pending` where sign-off or a project chec
   cannot run and the top's `levels` reads the slice's open run; the stand-in measures power and drop with sign-off
   itself;
 - the build of `cd123ec` reuses the slice of the clean `make signoff` of `8ce3311` (same netlist, same layout inputs),
-  and no `signoff run --release` ran on it; a fresh `make signoff` of the final commit was not run;
+  and a fresh `make signoff` of the final commit was not run;
 - the register port takes a transfer at the `aclk` edge at which the core reset becomes active (a `BIST_START` there
   runs after the reset), and the core reset now takes effect one or two `clk` edges later than the frozen design's:
   closing the port one `clk` cycle after the core reset's synchronizer would leave the ready outputs 89 ps of the
