@@ -77,21 +77,20 @@ module lda_top
 );
 
   // reset synchronizers
-  logic core_rst_sync_n;
+  logic core_rst_sync_first_n;
   logic core_rst_n;
   logic register_rst_n;
 
-  lda_sync #(.STAGES(2)) u_rst_sync (
-    .clk      (clk),
-    .async_in (rst_n),
-    .sync_out (core_rst_sync_n)
-  );
+  // rst_n is synchronized by a clk register and an aclk register, so the core reset changes only at aclk edges: at
+  // the first aclk edge after the clk edge that first samples the change. The second register has at least one clk
+  // cycle to resolve, as in a two-stage clk synchronizer, and the register port closes from that aclk edge over a
+  // path of a whole aclk cycle, inside its ready outputs' 800 ps budget
+  always_ff @(posedge clk) begin
+    core_rst_sync_first_n <= rst_n;
+  end
 
-  // the core reset changes only at aclk edges, so that the register port can close at the first aclk edge after it
-  // becomes active over a path of a whole aclk cycle. A clk register there would leave the port's ready outputs a
-  // half cycle less their 800 ps budget
   always_ff @(posedge aclk) begin
-    core_rst_n <= core_rst_sync_n;
+    core_rst_n <= core_rst_sync_first_n;
   end
 
   lda_sync #(.STAGES(2)) u_aresetn_sync (

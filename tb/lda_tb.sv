@@ -178,7 +178,6 @@ module lda_tb;
 
   // reset synchronizers as the reset table states them
   bit core_sync1;
-  bit core_sync2;
   bit core_active;
   bit core_history [3];
   bit rst_n_seen;
@@ -730,11 +729,11 @@ module lda_tb;
     core_history[0] = core_active;
     was_active = core_active;
 
-    // the synchronizer's output is registered on aclk, so the core reset changes only at aclk edges
+    // rst_n is sampled at every clk edge and that sample is registered on aclk, so the core reset changes only at
+    // aclk edges: at the first one after the clk edge that first samples the change
     if (e % 2 == 0) begin
-      core_active = !core_sync2;
+      core_active = !core_sync1;
     end
-    core_sync2 = core_sync1;
     core_sync1 = rst_n;
     if (!rst_n && rst_n_seen) begin
       stream_ignore = 1'b1;
@@ -2561,13 +2560,19 @@ module lda_tb;
       s_axil_bready = 1'b0;
       s_axil_rready = 1'b0;
       rst_n = 1'b1;
-      note($sformatf("rst_n fell after edge %0d, core reset active from %0d to %0d, write data taken at %0d, read at %0d",
-                     fall_edge, core_start_edge, core_release_edge, write_edge, read_edge));
+      note($sformatf("rst_n fell after edge %0d, core reset active from %0d, write data taken at %0d, read at %0d",
+                     fall_edge, core_start_edge, write_edge, read_edge));
       if (!write_done || !read_done) begin
         fail("the write or the read was not answered after the core reset");
       end
-      if ((write_edge > core_start_edge && write_edge <= core_release_edge)
-          || (read_edge > core_start_edge && read_edge <= core_release_edge)) begin
+      // the reset table: active at the first aclk edge after the clk edge that first samples rst_n low
+      if (core_start_edge != fall_edge + 2 + fall_edge % 2) begin
+        fail($sformatf("core reset active from edge %0d, the reset table gives %0d", core_start_edge,
+                       fall_edge + 2 + fall_edge % 2));
+      end
+      if ((write_edge > core_start_edge && (core_release_edge < core_start_edge || write_edge <= core_release_edge))
+          || (read_edge > core_start_edge && (core_release_edge < core_start_edge || read_edge <= core_release_edge)))
+      begin
         fail($sformatf("write data taken at edge %0d and read at %0d, in the core reset (active from edge %0d to %0d)",
                        write_edge, read_edge, core_start_edge, core_release_edge));
       end
@@ -2847,7 +2852,6 @@ module lda_tb;
     axil_abort = 1'b1;
     write_lag = 0;
     core_sync1 = 1'b0;
-    core_sync2 = 1'b0;
     core_active = 1'b1;
     core_history = '{1'b1, 1'b1, 1'b1};
     rst_n_seen = 1'b0;

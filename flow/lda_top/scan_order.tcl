@@ -332,6 +332,11 @@ dict for {domain chains} $domains {
     if {$flop_count > $::env(SCAN_CHAIN_LIMIT)} {
       utl::error FLW 950 "scan order: chain $chain would hold $flop_count flops"
     }
+    # a first stage whose next stage is clocked in another domain (the core reset's, named *_sync_first) starts its
+    # chain instead of ending it
+    if {[llength $segment] > 1 && [regexp {_sync_first} [[lindex $segment end 0 end] getName]]} {
+      set segment [concat [list [lindex $segment end]] [lrange $segment 0 end-1]]
+    }
     set previous $start_net
     set previous_data {}
     foreach data $segment {

@@ -203,6 +203,11 @@ foreach domain [lsort [dict keys $chain_counts]] {
       }
       unset -nocomplain sync stage
     }
+    # a first stage whose next stage is clocked in another domain (the core reset's, named *_sync_first) has no
+    # follower in this chain: it starts the chain instead of ending it
+    if {[llength $order] > 1 && [regexp {_sync_first} [[lindex $order end] getName]]} {
+      set order [concat [list [lindex $order end]] [lrange $order 0 end-1]]
+    }
     if {[llength $order] > $chain_limit} {
       utl::error FLW 943 "scan stitch: chain $chain has [llength $order] flops, more than $chain_limit"
     }
