@@ -134,8 +134,8 @@ a reachable special case or missed a target. Low means that a result could not b
    * - S6
      - The register port accepted a BIST start while the core domain was in reset, and the request was lost.
      - medium
-     - The core reset is registered on ``aclk`` and holds ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready``
-       low at every ``aclk`` edge after the one at which it becomes active. A start taken at that edge is held until
+     - The core reset's last synchronizer stage is clocked by ``aclk``, and the core reset holds ``s_axil_awready``,
+       ``s_axil_wready`` and ``s_axil_arready`` low at every ``aclk`` edge after the one at which it becomes active. A start taken at that edge is held until
        the reset ends.
      - ``+test=resets`` with a read waiting on ``rst_n``, an access in the first cycle after each reset, and a
        ``BIST_START`` write meeting the core reset after an even and an odd edge

@@ -235,11 +235,13 @@ the difference. The insertion delay of the current build is given under Figures 
 Resets
 ------
 
-``rst_n`` and ``aresetn`` are asynchronous and active low. Each reaches only its own two-stage synchronizer
-(``u_rst_sync`` in the ``clk`` domain, ``u_aresetn_sync`` in the ``aclk`` domain), and the path from the pin to the
-first stage is held to 889 ps, with no hold requirement. ``aresetn`` takes effect at the second ``aclk`` edge after the
-pin changes. The output of ``u_rst_sync`` is registered on ``aclk``, so ``rst_n`` takes effect at the first ``aclk``
-edge after the second ``clk`` edge after the pin changes. Every functional register then resets synchronously, so
+``rst_n`` and ``aresetn`` are asynchronous and active low. Each reaches only its own two-stage synchronizer: for
+``rst_n`` a ``clk`` register (``core_rst_sync_first_n``) followed by an ``aclk`` register (``core_rst_n``), for
+``aresetn`` two ``aclk`` registers (``u_aresetn_sync``). The path from the pin to the first stage is held to 889 ps,
+with no hold requirement, and the second stage has at least one ``clk`` cycle to resolve. ``aresetn`` takes effect at
+the second ``aclk`` edge after the pin changes, and ``rst_n`` at the first ``aclk`` edge after the first ``clk`` edge
+after the pin changes. No ``clk`` scan chain ends on the first stage of ``rst_n`` (where it would come last, it is
+moved to the start of its chain), since its next stage is in the ``aclk`` domain. Every functional register then resets synchronously, so
 ``aclk`` must run throughout either reset and ``clk`` throughout ``rst_n``. The core reset reaches the slices through
 the spine stations as a synchronous signal on their ``rst_n`` pins, which are timed like any other slice input.
 

@@ -22,16 +22,18 @@ with every other rising edge of ``clk``. Every transfer between the two is a tim
    * - ``rst_n``
      - ``clk``: slices, spine, epoch timer, record path, counters, BIST controller
      - 32 ``clk`` cycles
-     - first ``aclk`` edge after the second ``clk`` edge after ``rst_n`` falls
-     - first ``aclk`` edge after the second ``clk`` edge after ``rst_n`` rises
+     - first ``aclk`` edge after the first ``clk`` edge after ``rst_n`` falls
+     - first ``aclk`` edge after the first ``clk`` edge after ``rst_n`` rises
    * - ``aresetn``
      - ``aclk``: register block
      - 8 ``aclk`` cycles
      - second ``aclk`` edge after ``aresetn`` falls
      - second ``aclk`` edge after ``aresetn`` rises
 
-Both inputs are asynchronous and pass through two-stage synchronizers. The output of the ``rst_n`` synchronizer is
-registered on ``aclk``, so the core reset changes only at ``aclk`` edges. The minimum lengths cover the synchronizer,
+Both inputs are asynchronous and pass through two-stage synchronizers. ``rst_n`` is sampled by a ``clk`` register whose
+output is registered on ``aclk``, so the core reset changes only at ``aclk`` edges: with ``rst_n`` falling after
+``clk`` edge e, it becomes active at edge e + 2 when e is even (an ``aclk`` edge) and at e + 3 when e is odd, and it
+becomes inactive by the same count after ``rst_n`` rises. ``aresetn`` passes through two ``aclk`` registers. The minimum lengths cover the synchronizer,
 the two spine stations, the slice pipelines and the credit loop. Both clocks must run during ``rst_n``, and ``aclk``
 during ``aresetn``.
 
@@ -46,8 +48,10 @@ Reset of ``rst_n`` alone:
   reset. The register block keeps ``CTRL``, ``EPOCH_NS`` and ``GUARD_NS``.
 - ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` are low at every ``aclk`` edge after the one at which
   the core reset becomes active, up to and including the one at which it becomes inactive, so no register access is
-  accepted while the logic behind it is in reset. A ``BIST_START`` write taken at the edge at which the core reset
-  becomes active is decided when it has ended, by the usual rule.
+  accepted while the logic behind it is in reset: with ``rst_n`` falling after edge e, nothing is taken from edge
+  e + 4 (e even) or e + 5 (e odd) until the edge after the one at which the core reset becomes inactive. A transfer
+  taken at the edge at which the core reset becomes active is completed, and a ``BIST_START`` write taken there is
+  decided when the core reset has ended, by the usual rule.
 - After release each slice writes zero to its eight macros (128 cycles) and then raises ``ready``. A ``STATUS`` read
   taken 131 or more ``clk`` edges after the edge at which the core reset becomes inactive shows ``READY``. The epoch
   timer keeps the idle tag on ``epoch_out`` until the first edge whose sampled ``tod_ns`` gives (``tod_ns`` -

@@ -232,10 +232,10 @@ timed synchronous path as one snapshot taken at the ``aclk`` edge that accepts t
 slices' one-cycle pulses in the ``clk`` domain, because an ``aclk`` counter would miss every other pulse at full rate.
 ``EXPORT_CYCLES`` is measured from ``exp_done`` and ``exp_stall`` by the rule of the interface specification.
 
-``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` are gated by the core reset, which is registered on
-``aclk``, so they are low at every ``aclk`` edge after the one at which it becomes active and no access reaches logic
-that is in reset. A ``clk`` register in that path would leave the ready outputs half an ``aclk`` cycle less their 800
-ps budget, 89 ps.
+``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` are gated by the core reset, whose last register is
+clocked by ``aclk``, so they are low at every ``aclk`` edge after the one at which it becomes active and no access
+reaches logic that is in reset. A ``clk`` register in that path would leave the ready outputs half an ``aclk`` cycle
+less their 800 ps budget, 89 ps.
 
 BIST controller
 ~~~~~~~~~~~~~~~
@@ -287,8 +287,10 @@ No one-cycle pulse crosses between the domains. A value that crosses is held for
 receiver acts on a change of the value. The BIST start request crosses as a toggle, ``CTRL.ENABLE``, ``EPOCH_NS`` and
 ``GUARD_NS`` as levels, and counters and status as values sampled at the accepting ``aclk`` edge.
 
-The only asynchronous inputs are ``rst_n`` and ``aresetn``. Each enters a two-stage synchronizer (``lda_sync``) on its
-own clock, bounded by a maximum delay of 889 ps. There is no asynchronous clock domain.
+The only asynchronous inputs are ``rst_n`` and ``aresetn``, each bounded by a maximum delay of 889 ps into a two-stage
+synchronizer. ``aresetn`` enters ``lda_sync`` on ``aclk``. ``rst_n`` is sampled on ``clk`` and that sample is registered
+on ``aclk``, so the core reset changes only at ``aclk`` edges and the register port closes from the edge at which it
+becomes active. There is no asynchronous clock domain.
 
 Clock gates are ``ICGx1_ASAP7_75t_R`` cells behind the wrapper ``lda_clock_gate``. The test enable of every gate is tied
 to ``test_mode``, which is high throughout shift and capture, and every gate is then open.
@@ -325,9 +327,11 @@ Resets
 ``rst_n`` resets the ``clk`` domain and ``aresetn`` the ``aclk`` domain. What each does alone and together, and each
 minimum low time, are given in the interface specification (Clocks and resets). Functional registers take a synchronous
 reset from the synchronizer's output, because the ASAP7 scan flops have no asynchronous reset. A domain's clock must
-therefore run during its reset. The core reset is the ``rst_n`` synchronizer's output registered on ``aclk``
-(``core_rst_n``), so that it changes only at ``aclk`` edges and the register port can close at the next one, and
-``aclk`` must run during ``rst_n`` as well. Datapath registers have no reset and are qualified by valid bits that are
+therefore run during its reset. The ``rst_n`` synchronizer is a ``clk`` register (``core_rst_sync_first_n``) followed
+by an ``aclk`` register (``core_rst_n``, the core reset), so that the core reset changes only at ``aclk`` edges, at the
+first one after the ``clk`` edge that first samples the pin, and the register port can close at the next one. The
+second stage has at least one ``clk`` cycle to resolve, as in a ``clk`` synchronizer, and ``aclk`` must run during
+``rst_n`` as well. Datapath registers have no reset and are qualified by valid bits that are
 reset.
 
 The core reset reaches the four slices through the spine stations, with the same number of stages as the digests. The
@@ -344,10 +348,11 @@ The minimum lengths follow from what each reset must clear.
      - Edges
      - Minimum given
    * - ``rst_n``
-     - its synchronizer (2) and the ``aclk`` register after it (up to 2), the two register stages to the slices (2),
+     - its synchronizer (a ``clk`` register, then the ``aclk`` register: up to 3), the two register stages to the
+       slices (2),
        the slice pipeline from the port register to W that the export waits for (6), and the credit loop (about 7), so
        that a beat or credit in flight when the reset began is flushed at both ends
-     - 19 ``clk``
+     - 18 ``clk``
      - 32 ``clk`` cycles
    * - ``aresetn``
      - its synchronizer (2), one edge to clear the channel registers, and one cycle for the crossing values (the enable
@@ -360,7 +365,8 @@ Test
 
 Every register is on a scan chain of ASAP7 scan flops. The chains have at most 300 flops each, and each chain is in one
 clock domain. A synchronizer's first stage never ends a chain, because its captured value comes from an asynchronous pin
-and would reach a ``scan_out`` port with no retiming. Chains are stitched within each floorplan region, and only the
+and would reach a ``scan_out`` port with no retiming. The first stage of ``rst_n``, whose next stage is in the ``aclk``
+domain, is moved to the start of its ``clk`` chain where it would come last. Chains are stitched within each floorplan region, and only the
 ends of the pipelines' chains cross the slice's corridor.
 
 .. list-table::

@@ -46,9 +46,10 @@ Each run is one plusarg set of ``design.json``.
      - each reset alone in mid-traffic at its minimum length, both together from a random state, a reset in each cycle
        of a register transfer between the clocks, an access in the first cycle after each reset, and old-tag egress
        during the idle hold after ``rst_n``. Then a ``BIST_START`` write whose address is taken before ``rst_n`` falls
-       and whose data, with a ``STATUS`` read, meets the first ``aclk`` edge three or more edges after the fall (after
-       an even and an odd edge, so that the core reset becomes active at that edge): neither is taken while the
-       core reset is active, and the start then runs to ``BIST_DONE``. The readies are checked low at every ``aclk``
+       and whose data, with a ``STATUS`` read, meets the first ``aclk`` edge three or more edges after the fall
+       (after an even edge, one ``aclk`` edge after the core reset becomes active, and after an odd one, at the edge
+       at which it becomes active): the core reset becomes active at the reset table's edge, neither is taken while
+       it is active, and the start then runs to ``BIST_DONE``. The readies are checked low at every ``aclk``
        edge that the interface specification closes
    * - ``+test=axil``
      - every register, read and write of one register taken at one edge with the read 0 to 3 ``aclk`` cycles later,

@@ -42,7 +42,7 @@ reason = "registers are 32-bit words, and address bits 1:0 are ignored (interfac
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "aresetn"]
-reason = "outside reset pins, each taken through a two-stage synchronizer of its own domain"
+reason = "outside reset pins, each taken through a two-stage synchronizer: rst_n a clk register then an aclk register (the core reset changes at aclk edges), aresetn two aclk registers"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
