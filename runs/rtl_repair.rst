@@ -36,14 +36,15 @@ A ``clk`` edge between two ``aclk`` edges leaves 889 ps to the next ``aclk`` edg
 800 ps to the outside, and the scan flop's clock-to-output alone took 75.7 ps. No placement mends that, so the build
 was stopped during the top's detailed route.
 
-The repair that stands (``2378b69``) registers the synchronizer's output on ``aclk`` (``core_rst_n`` in ``lda_top``),
-which drives the core as before and closes the port directly. The core reset now becomes active and inactive at the
-first ``aclk`` edge after the second ``clk`` edge after ``rst_n`` changes, one or two edges later than before, and the
-ready outputs are low at every ``aclk`` edge after the one at which it becomes active, up to and including the one at
-which it becomes inactive. A transfer can still meet the edge at which the core reset becomes active. The BIST
-controller's copy of the toggle now holds during the core reset alone, so a start taken there runs after release. In
-the case above the core reset becomes active at 202, the write taken there starts the BIST after release, and nothing
-is taken from 204 until the reset ends.
+The second repair (``2378b69``) registered the synchronizer's output on ``aclk`` (``core_rst_n`` in ``lda_top``),
+which drives the core as before and closes the port directly. The core reset then became active and inactive at the
+first ``aclk`` edge after the second ``clk`` edge after ``rst_n`` changes, and the ready outputs were low at every
+``aclk`` edge after the one at which it became active, up to and including the one at which it became inactive. The
+BIST controller's copy of the toggle holds during the core reset alone, so a start taken at the edge at which the core
+reset becomes active runs after release. In the case above the core reset became active at 202 and the write was taken
+there, so nothing was taken from 204 until the reset ended. Commit ``b6e12de`` replaced the synchronizer's second
+``clk`` stage by the ``aclk`` register, so that the core reset becomes active at 200 in that case and nothing is taken
+from 202 (``runs/core_reset.rst``); the build in this record is of the earlier form.
 
 **Switch waiting for end markers.** ``lda_epoch_timer`` required ``!markers_pending`` for the end of an export, so a
 switch waited until the arbiter had taken the previous export's end markers, although its sweeps had ended. With 160

@@ -60,6 +60,11 @@ set register_clock [at_mean_arrival aclk]
 # On the rebuilt top two such paths lost 27 and 28 ps of hold between the global route and sign-off. Sign-off's
 # modes keep the specification's 0
 set input_min [expr {$mode eq "flow" ? -20 : 0}]
+# scan inputs get 50 ps: a chain's first register may hang on a late leaf, 150 um or more from its pin, and the
+# route took 34 ps of hold from scan_in[4] into u_divider.remainder[0][126] (clocked 68 ps after the reference
+# register) after the repair had left it the 30 ps above. Shift runs at 10 ns, so setup gives nothing up. The eco
+# stage, which routes nothing, times them like the other inputs (eco_timing), so that they do not take its swaps
+set scan_input_min [expr {$mode ne "flow" ? 0 : ([info exists ::eco_timing] ? $input_min : -50)}]
 
 # functional inputs are timed in func and bist only: shift holds them still
 if {$mode ne "shift"} {
@@ -101,7 +106,7 @@ if {$mode eq "shift"} {
   # the flow times the chains at the core clock, with the shift mode's hold budget, so that hold repair covers
   # every scan path
   set_input_delay {*}$core_clock -max 200 [get_ports scan_in*]
-  set_input_delay {*}$core_clock -min $input_min [get_ports scan_in*]
+  set_input_delay {*}$core_clock -min $scan_input_min [get_ports scan_in*]
   set_output_delay {*}$core_clock -max 200 [get_ports scan_out*]
   set_output_delay {*}$core_clock -min 0 [get_ports scan_out*]
 } else {
