@@ -62,16 +62,21 @@ set register_clock [at_mean_arrival aclk]
 set input_min [expr {$mode eq "flow" ? -20 : 0}]
 # scan inputs get 50 ps: a chain's first register may hang on a late leaf, 150 um or more from its pin, and the
 # route took 34 ps of hold from scan_in[4] into u_divider.remainder[0][126] (clocked 68 ps after the reference
-# register) after the repair had left it the 30 ps above. Shift runs at 10 ns, so setup gives nothing up. The eco
-# stage, which routes nothing, times them like the other inputs (eco_timing), so that they do not take its swaps
+# register) after the repair had left it the 30 ps above. Shift runs at 10 ns, so setup gives nothing up. The
+# digests get 40 ps: their registers stand up to 160 um from the south edge, and in the build of 92ec8f1 the route
+# took about 27 ps from ig3_time[24] into its register after the repair, and flat timing missed it by 0.5 ps at FF.
+# A digest's register is the first on its path, so a hold buffer there costs no setup that the 400 ps budget needs.
+# The eco stage, which routes nothing, times both like the other
+# inputs (eco_timing), so that their paths do not take its swaps
 set scan_input_min [expr {$mode ne "flow" ? 0 : ([info exists ::eco_timing] ? $input_min : -50)}]
+set digest_input_min [expr {$mode ne "flow" ? 0 : ([info exists ::eco_timing] ? $input_min : -40)}]
 
 # functional inputs are timed in func and bist only: shift holds them still
 if {$mode ne "shift"} {
   # clk: digests from the pipe cluster
   set digests [get_ports {ig* eg*}]
   set_input_delay {*}$core_clock -max 400 $digests
-  set_input_delay {*}$core_clock -min $input_min $digests
+  set_input_delay {*}$core_clock -min $digest_input_min $digests
 
   # clk: time of day, stream ready
   set_input_delay {*}$core_clock -max 445 [get_ports tod_ns*]

@@ -11,7 +11,7 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $source_dir/6_final.spef
 }
 set ::clock_tree_built 1
-# scan inputs with the flow's margin of the other inputs (constraints/lda_top/lda_top.tcl)
+# scan and digest inputs with the flow's margin of the other inputs (constraints/lda_top/lda_top.tcl)
 set ::eco_timing 1
 source $::env(TOP_FLOW_SDC)
 set_propagated_clock [all_clocks]
