@@ -511,9 +511,10 @@ are not estimates.
 Figures of the current build
 ----------------------------
 
-The figures in this section are measured on the build of commit ``cd123ec`` (the run record Register port, switch and
-guard repairs), from which ``make handoff`` wrote the hand-off files. Its slice is that of the clean ``make signoff`` of
-commit ``8ce3311``, which repeated releases 1.1 and 1.2, and its top was built from synthesis with the RTL repairs.
+The figures in this section are measured on the build of commit ``0b4962e`` (the run record Core reset at the first
+aclk edge, and input hold margins), from which ``make handoff`` wrote the hand-off files. Its slice is that of the
+clean ``make signoff`` of commit ``b6e12de``, which repeated releases 1.1 and 1.2, and its top was built from synthesis
+with the RTL repairs and the flow's hold margins on the scan and digest inputs.
 Release 1.2 (commit ``9fe44ed``, the run record Release 1.2) is the last clean ``make signoff`` of both levels, and its
 figures are given beside where they differ. Sign-off cannot run power and drop on the current limits, so the design is
 not signed off.
@@ -525,29 +526,29 @@ not signed off.
      - Slow (ps)
      - Fast (ps)
    * - ``clk`` mean insertion at the top's registers
-     - 356.6
-     - 240.7
+     - 347.8
+     - 235.1
    * - ``clk`` skew at the top's registers
-     - 59.8
-     - 53.0
+     - 38.6
+     - 33.2
    * - ``aclk`` mean less ``clk`` mean
-     - -6.9
-     - -13.3
+     - +0.2
+     - -9.9
    * - the slice's registers' mean latency from its ``clk`` pin (``lda_slice_CORNER.clock``)
      - 192.8
      - 129.2
    * - slices' registers (pin arrival plus that mean) against the top's mean
-     - -2.1 to +3.3 (+4.8 to +12.9 in release 1.2)
-     - -12.7 to -8.2 (-5.2 to -3.1 in release 1.2)
+     - +3.3 to +14.6 (+4.8 to +12.9 in release 1.2)
+     - -6.5 to -1.1 (-5.2 to -3.1 in release 1.2)
    * - DMA buffer macro's clock pins against the top's mean
-     - -10.7 to -9.8
-     - -7.3 to -6.5
+     - -3.8 to -3.7
+     - -0.7 to -0.6
 
 The slices' ``clk`` pins see edges of 24 to 27 ps from their feed buffers between the straps, and the DMA buffer
-macro's clock pins 32 ps, at the worst corner. The worst register clock slew is 44.2 ps in the flow's report (41.6 ps
-at TT in sign-off, at the ``aclk`` register ``core_rst_n``, against 60 ps) and the worst port skew 30.6 ps against
-44.5 ps. The slices' pins arrive at 161.8 to 167.1 ps at SS and 98.8 to 103.3 ps at FF, and the eco stage swapped no
-feed buffer.
+macro's clock pins 32 ps, at the worst corner. The worst register clock slew is 40.5 ps in the flow's report (34.2 ps
+at TT in sign-off, at the ``aclk`` register ``core_rst_n``, against 60 ps) and the worst port skew 21.0 ps against
+44.5 ps. The slices' pins arrive at 158.3 to 169.6 ps at SS and 99.4 to 104.8 ps at FF, and the eco stage swapped the
+feed buffer of ``u_slice3`` to a faster flavour (from +15.1 to +2.9 ps at SS in its own timing).
 
 .. list-table:: Timing of the top
    :header-rows: 1
@@ -555,15 +556,15 @@ feed buffer.
    * - Check
      - Result
    * - sign-off, ``func`` and ``bist``
-     - setup +19.4 ps (SS, +5.7 ps in release 1.2); hold +28.4 ps (SS), +17.7 ps (TT) and +3.4 ps (FF)
+     - setup +27.8 ps (SS, +5.7 ps in release 1.2); hold +26.1 ps (SS), +14.2 ps (TT) and +3.2 ps (FF)
    * - sign-off, ``shift``
-     - setup +752.0 ps (SS); hold as in ``func``
+     - setup +751.1 ps (SS); hold as in ``func``
    * - flat timing, every mode
-     - setup +19.4 ps (SS); hold +25.2 ps (SS) and +2.9 ps (FF, ``shift``; +3.4 ps in ``func`` and ``bist``); every
-       output constrained in every mode
+     - setup +19.7 ps (SS); hold +18.8 ps (SS) and +1.3 ps (FF, from ``u_slice0`` into its spine station); every output
+       constrained in every mode
    * - slice input pins
      - every pin within the design's 320 ps limit, which the top's SDC sets since the views give none (worst pin of the
-       top 295.1 ps at SS)
+       top 301.3 ps at SS, ``u_slice3/scan_in[1]``)
 
 Sign-off cannot run its power and drop checks on the current limits, which set the macro's added power to 0.0 and
 which sign-off refuses. ``make signoff-power-standin`` measures both with sign-off itself and 0.001 mW in its place.
@@ -584,7 +585,7 @@ which sign-off refuses. ``make signoff-power-standin`` measures both with sign-o
    * - ``lda_top``, eco stage, each slice at 59.8 mW
      - 260.0 mW
      - 1.793% (12.6 mV at ``u_slice3``)
-     - 2.158% (15.1 mV at a clock leaf buffer; 1.835% in release 1.2, at another one)
+     - 2.018% (14.1 mV at a clock leaf buffer; 1.835% in release 1.2, at another one)
      - 2.25%
 
 Both rows are estimates, since the macro has only a typical view and the slices count at their own run's power.
@@ -594,5 +595,5 @@ march-netlist``), and ``make handoff`` wrote the ten files of each level from th
 ``.clock`` files besides (in 3 min).
 
 The top routes with one V1 rail cut every 0.18 um, with the feed buffers between two straps. Its detailed route
-peaked at 16.3 GB in this build and 16.6 GB in release 1.2, against 24.5 GB in release 1.1, and release 1.2's feed
+peaked at 16.0 GB in this build and 16.6 GB in release 1.2, against 24.5 GB in release 1.1, and release 1.2's feed
 buffers read at most 5.1 mV of VSS drop against 13.9 mV (the run record Detailed-route memory of the top).

@@ -804,3 +804,13 @@ RTL repairs
 +19.4 ps at SS on the counter path, hold +25.2 ps at SS in all three modes, and +3.4 ps at FF in ``func`` and
 ``bist`` (``u_axil_regs.guard_ns[1]`` into ``u_epoch_timer.guard_length[1]``) and +2.9 ps in ``shift``
 (``scan_in[10]`` into ``u_divider.loss[5][5]``), every output constrained. The run took 133 s.
+
+Core reset and input margins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make flat-sta`` on the build of commit ``92ec8f1`` (the run record Core reset at the first aclk edge, and
+input hold margins) missed hold by 0.5 ps at FF in ``func`` and ``bist``, from ``ig3_time[24]`` into
+``g_pipe[3].u_ig_input.out_time[24]``, where sign-off read +3.2 ps; the flow's margin on the digest inputs was then
+widened. On the build of commit ``0b4962e``: setup +19.7 ps at SS (``m_axis_tready`` into ``u_stream_out``), hold
++18.8 ps at SS and +1.3 ps at FF in all three modes (``u_slice0``'s ``cnt_ok`` into its spine station), every output
+constrained.

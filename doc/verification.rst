@@ -114,9 +114,9 @@ passed the same eleven runs there.
      - 4
      - 4
 
-``signoff run signoff/lda_top.toml --only design,bench,mutants,coverage -j 6`` on the RTL and testbench of commit
-``2378b69`` passed all twelve runs. ``waits`` checked 2,208 records and 9 trailers, and ``resets`` 2,004 records and
-18 trailers of 21 predicted exports, since the core reset there changes only at ``aclk`` edges.
+The whole sign-off of the top in the ``make signoff`` of commit ``92ec8f1`` (the run record Core reset at the first
+aclk edge, and input hold margins), whose RTL and testbench are those of ``b6e12de``, passed all twelve runs. ``waits`` checked 2,208 records
+and 9 trailers, and ``resets`` 1,786 records and 17 trailers of 19 predicted exports.
 
 The workload run printed ``FIGURE digests_per_cycle 8.00`` and ``FIGURE export_cycles 126``, against the targets of 8
 and at most 136. In ``resets`` the scoreboard predicted 20 exports and saw 18 trailers, because a core reset in
@@ -193,9 +193,9 @@ Coverage and mutants
    * - ``lda_top``
      - ``lda_tb``
      - 29 of 30
-     - 19 of 20
+     - 18 of 20
      - 99.7% and 99.7%
-     - ``2378b69``
+     - ``b6e12de`` (sign-off of the build of ``92ec8f1``)
    * - ``lda_slice``
      - ``lda_tb`` and the slice testbench
      - 30 of 30, one more proved equivalent
@@ -533,9 +533,10 @@ Not run
 - ``make signoff`` from a clean checkout ran three times: for release 1.0 (commit ``526051a``, the run record Release
   1.0), with ``make handoff`` and ``make march-netlist-fault`` after it in the same folder, and for releases 1.1 and 1.2
   (commits ``4af5380`` and ``9fe44ed``, the run records Release 1.1 and Release 1.2), whose own checks end with
-  ``march-netlist-fault``, each with ``make handoff`` after it. The build of commit ``cd123ec`` (the run record
-  Register port, switch and guard repairs) took its slice from a clean ``make signoff`` of ``8ce3311`` and built the
-  top from synthesis on it, then ran the whole sign-off of both levels, the own checks and ``make handoff``. No clean
-  ``make signoff`` of that commit was run.
+  ``march-netlist-fault``, each with ``make handoff`` after it. A clean ``make signoff`` of ``b6e12de``, continued at
+  ``92ec8f1`` in the same folder, built both levels and ran their whole sign-off and the own checks (the run record
+  Core reset at the first aclk edge, and input hold margins). The build of ``0b4962e``, the current product,
+  rebuilt the top from synthesis on a slice equal to that run's, then ran the whole sign-off of both levels, the own
+  checks and ``make handoff``. No single ``make signoff`` of ``0b4962e`` was run.
 - The scan shift and four-state simulations use the PDK's zero-delay models, so they check connectivity and reset
   values, not timing. The slice's netlist stands for all four instances at the top.

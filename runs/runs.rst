@@ -434,3 +434,12 @@ is not kept. The macro has only a typical timing view, so every timing figure he
      - 0
      - 0 router violations, ``drc`` passes
      - 26,969 and 30,121 cells
+   * - `core_reset <core_reset.rst>`_, clean ``make signoff`` of ``b6e12de`` continued at ``92ec8f1``, then the top rebuilt at ``0b4962e`` on an equal slice
+     - both
+     - the core reset at the first ``aclk`` edge after the first sample of ``rst_n``; the first top of ``b6e12de`` missed hold by 3.8 ps on a scan input and the build of ``92ec8f1`` missed flat timing by 0.5 ps on a digest input, each mended by the flow's margin on those inputs; whole sign-off of ``0b4962e`` SIGNOFF OPEN at both levels on the ``tool:`` rows alone, own checks pass, hand-off written
+     - +50.0 (slice), +27.8 (top)
+     - 0
+     - +6.2 (slice, FF), +3.2 (top, FF)
+     - 0
+     - 0 router violations, ``drc`` passes
+     - 26,969 and 29,989 cells

@@ -8,16 +8,17 @@ records to the telemetry DMA on AXI4-Stream. The block has four mirrored slice p
 128 x 64 macros each) around a spine in the top (`lda_top`, one more macro for the DMA buffer), memory BIST and full
 scan, and targets ASAP7 at 1.125 GHz with OpenROAD-flow-scripts.
 
-![lda_top, build of the RTL repairs](runs/images/lda_top_rtl_repair.png)
+![lda_top, build of commit 0b4962e](runs/images/lda_top_core_reset.png)
 
-**The figures come from the build of commit `cd123ec` (`runs/rtl_repair.rst`).** It carries the RTL repairs of commits
-`8ce3311` and `2378b69` and the eco stage's hold swaps of `cd123ec`. The slice was built by `make signoff NUM_CORES=6`
-on a fresh clone of `8ce3311`, with `build/` linked to an empty folder and an empty HOME; its synthesis on the RTL of
-`2378b69` gives a byte-identical netlist. On that clone, moved to the later commits, the top was built from synthesis
-with `TOP_ONLY=1` on that slice's views (1 h 2 min, and 5 min for the eco stage again), and the whole sign-off of both
-levels, the power stand-in, the project's own checks and `make handoff` ran on the result; `signoff run --release`
-then failed at both levels on the `tool:` rows alone, as at every release. Release 1.2 (commit `9fe44ed`, `runs/release_1_2.rst`) is the last clean `make signoff` of every stage;
-release 1.1 (`4af5380`) and release 1.0 (`526051a`) came before it.
+**The figures come from the build of commit `0b4962e` (`runs/core_reset.rst`).** It carries the RTL repairs of
+commits `8ce3311`, `2378b69` and `b6e12de` and the flow's hold margins of `92ec8f1` and `0b4962e`. The slice's
+stages ran in a `make signoff NUM_CORES=6` on a fresh clone of `b6e12de`, with `build/` linked to an empty folder; the
+same folder, moved to `92ec8f1`, ran `make signoff` again, which found the slice up to date and built and signed off
+both levels of that commit. The top of `0b4962e` was then built from synthesis with `TOP_ONLY=1` on a slice whose
+netlist and DEF are byte for byte those of that clean run, and the whole sign-off of both levels, the power stand-in,
+the project's own checks and `make handoff` ran on the result. No single `make signoff` ran every stage at
+`0b4962e`. Release 1.2 (commit `9fe44ed`, `runs/release_1_2.rst`) is the last clean `make signoff` of every stage of a
+release; release 1.1 (`4af5380`) and release 1.0 (`526051a`) came before it.
 
 **The design is not signed off.** Sign-off refuses the locked macro power of 0.0 at both levels, so its `power` and
 `ir` checks cannot run (`tool:` rows in `signoff/pending`). The whole sign-off of this build is `SIGNOFF OPEN
@@ -27,16 +28,18 @@ and drop, and passes. Flat timing across both levels meets setup and hold in eve
 check passes.
 
 The RTL was frozen at commit `9fa6093`, and a later change needs a reason from a report, a review or a failing test.
-Commits `8ce3311` and `2378b69` change it for three faults that tests at the top's ports showed: the register port took
-a transfer while the core reset was active, so a BIST start could be lost; a switch waited for the arbiter to take the
-previous export's end markers; and a switch or guard end that had to wait lost its decision when `tod_ns` stepped back.
-The core reset is now registered on `aclk`, so it becomes active and inactive one or two `clk` edges later than before
-and only at `aclk` edges (`doc/interface.rst`, Clocks and resets).
+Commits `8ce3311`, `2378b69` and `b6e12de` change it for three faults that tests at the top's ports showed: the
+register port took a transfer while the core reset was active, so a BIST start could be lost; a switch waited for the
+arbiter to take the previous export's end markers; and a switch or guard end that had to wait lost its decision when
+`tod_ns` stepped back. The core reset's synchronizer is now a `clk` register followed by an `aclk` register, so the core
+reset changes only at `aclk` edges: with `rst_n` falling after `clk` edge e it becomes active at e + 2 (e even) or
+e + 3 (e odd), and the register port takes nothing from the next `aclk` edge until the reset has ended
+(`doc/interface.rst`, Clocks and resets).
 
 ## Targets and results
 
-Figures come from the build of commit `cd123ec` (`runs/rtl_repair.rst`), whose slice is that of the clean `make
-signoff` of `8ce3311` and gave the same result as releases 1.1 and 1.2 (`runs/slice_base_route.rst` holds its detail).
+Figures come from the build of commit `0b4962e` (`runs/core_reset.rst`), whose slice is that of the clean `make
+signoff` of `b6e12de` and gave the same result as releases 1.1 and 1.2 (`runs/slice_base_route.rst` holds its detail).
 Every figure that rests on the macro's typical-only timing view or on a slice view is an estimate.
 
 | target | requirement | result | from |
@@ -45,22 +48,22 @@ Every figure that rests on the macro's typical-only timing view or on a slice vi
 | export sweep | at most 136 cycles, stalls excluded | 126 | bench `+test=workload` (`FIGURE export_cycles`) |
 | march test over AXI4-Lite on all 33 macros | passes in netlist simulation | passes on the whole design's final netlists, the top's with each slice's (`make march-netlist`, 33 of 33 macros), and the fault run fails on its one bit | `make march-netlist`, sign-off `gatesim` |
 | coverage | 90% of lines and branches | top 99.7% and 99.7%, slice 100% and 100% | sign-off `coverage` |
-| slice setup and hold, all modes, SS/TT/FF, extracted | no violation | setup +50.0 ps (SS), hold +6.2 ps (FF), +14.7 ps (TT), +16.6 ps (SS), in `func`, `bist` and `shift`; no pin over the slew limit (worst 301.2 ps at SS) | [runs/rtl_repair.rst](runs/rtl_repair.rst), [runs/slice_base_route.rst](runs/slice_base_route.rst) |
-| top setup and hold, all modes, extracted | no violation | setup +19.4 ps (SS), hold +28.4 ps (SS), +17.7 ps (TT) and +3.4 ps (FF) in `func`, `bist` and `shift`, after the eco stage's 100 hold swaps; no pin over the 320 ps limit, the slices' input pins included (worst 295.1 ps at SS) | [runs/rtl_repair.rst](runs/rtl_repair.rst) |
-| flat timing across both levels | all modes, slow and fast, no violation | setup +19.4 ps (SS), hold +25.2 ps (SS) and +2.9 ps (FF, `shift`; +3.4 ps in `func` and `bist`); every output constrained in every mode | `make flat-sta`, [runs/rtl_repair.rst](runs/rtl_repair.rst) |
-| slice routing | no global-route overflow, no DRC | global route 0 overflow with its repairs kept; 0 router violations after 10 passes (1 h 8 min, 12.5 GB); `routing`, `lvs` and `drc` pass | [runs/rtl_repair.rst](runs/rtl_repair.rst), [runs/slice_base_route.rst](runs/slice_base_route.rst) |
-| top routing | no overflow, no DRC | global route 0 overflow (7.24% used); 0 router violations after 5 passes (38 min, 16.3 GB, against 7 passes and 24.5 GB with the full rail-cut array in release 1.1); `routing`, `lvs` and `drc` pass, with no marker beyond the classes that stock blocks show | [runs/rtl_repair.rst](runs/rtl_repair.rst), [runs/router_cost.rst](runs/router_cost.rst) |
-| IR drop | 0.75% slice, 2.25% top | sign-off refuses the limits' macro power of 0.0 (**open**, a `tool:` row); the stand-in with 0.001 mW reads the slice at 0.570% VDD and 0.467% VSS (59.8 mW) and the top at 1.79% VDD and 2.16% VSS (260.0 mW, each slice at 59.8 mW; 1.84% VSS in release 1.2, at another clock leaf buffer) | `make signoff-power-standin` |
+| slice setup and hold, all modes, SS/TT/FF, extracted | no violation | setup +50.0 ps (SS), hold +6.2 ps (FF), +14.7 ps (TT), +16.6 ps (SS), in `func`, `bist` and `shift`; no pin over the slew limit (worst 301.2 ps at SS) | [runs/core_reset.rst](runs/core_reset.rst), [runs/slice_base_route.rst](runs/slice_base_route.rst) |
+| top setup and hold, all modes, extracted | no violation | setup +27.8 ps (SS), hold +26.1 ps (SS), +14.2 ps (TT) and +3.2 ps (FF) in `func`, `bist` and `shift`, after the eco stage's 35 hold swaps; no pin over the 320 ps limit, the slices' input pins included (worst 301.3 ps at SS) | [runs/core_reset.rst](runs/core_reset.rst) |
+| flat timing across both levels | all modes, slow and fast, no violation | setup +19.7 ps (SS), hold +18.8 ps (SS) and +1.3 ps (FF, `u_slice0` into its spine station); every output constrained in every mode | `make flat-sta`, [runs/core_reset.rst](runs/core_reset.rst) |
+| slice routing | no global-route overflow, no DRC | global route 0 overflow with its repairs kept; 0 router violations after 10 passes (1 h 15 min, 12.5 GB); `routing`, `lvs` and `drc` pass | [runs/core_reset.rst](runs/core_reset.rst), [runs/slice_base_route.rst](runs/slice_base_route.rst) |
+| top routing | no overflow, no DRC | global route 0 overflow (7.26% used); 0 router violations after 5 passes (38 min, 16.0 GB, against 7 passes and 24.5 GB with the full rail-cut array in release 1.1); `routing`, `lvs` and `drc` pass, with no marker beyond the classes that stock blocks show | [runs/core_reset.rst](runs/core_reset.rst), [runs/router_cost.rst](runs/router_cost.rst) |
+| IR drop | 0.75% slice, 2.25% top | sign-off refuses the limits' macro power of 0.0 (**open**, a `tool:` row); the stand-in with 0.001 mW reads the slice at 0.570% VDD and 0.467% VSS (59.8 mW) and the top at 1.79% VDD and 2.02% VSS (260.0 mW, each slice at 59.8 mW; 1.84% VSS in release 1.2, at another clock leaf buffer) | `make signoff-power-standin` |
 | slice cells | estimate 22,000, ceiling 44,000 | 22,355 at synthesis, 26,969 after routing | `make check-targets-slice` |
-| top's own cells | estimate 15,000, corrected planned size 25,000, ceiling 30,000 | 25,479 at synthesis (the stations kept as modules), 30,121 after routing | `make check-targets-top` |
+| top's own cells | estimate 15,000, corrected planned size 25,000, ceiling 30,000 | 25,674 at synthesis (the stations kept as modules), 29,989 after routing | `make check-targets-top` |
 | slice outline | 1.5:1, start utilization 54%, die at most 10,180 um^2 | outline 1.490:1 (core 1.500:1), 54.4%, 10,172 um^2 | `make check-targets-slice`, sign-off `goals` |
 | top outline | 1.3:1, start utilization 52%, die at most 88,000 um^2 | outline 1.295:1 (core 1.300:1), 52.7%, 87,946 um^2 | `make check-targets-top`, sign-off `goals` |
 | channel between stacked slices | at most 12 um | 3.78 um | `make check-targets-top` |
-| SLVT share | at most 35% at each level | slice 21.2%, top 14.2% | `make check-targets-*` |
+| SLVT share | at most 35% at each level | slice 21.2%, top 13.2% | `make check-targets-*` |
 | scan chains | at most 300 flops | slice 20 of 201 to 217; top 24 of 116 to 270, with 80 through the slices; all 104 top chains and all 20 slice chains shift in simulation | `make check-targets-*`, `make scan-shift-*` |
 | control outputs after reset | never unknown | none unknown on RTL and on the routed netlists of both levels | `make four-state*` |
 | slice clock tree | balanced, macros on the register tree | mean insertion 251 ps and skew 66 ps (SS); worst register clock slew 40.2 ps against 60 ps (TT); port skew 38.4 ps against 44.5 ps | sign-off `clocks`, [runs/slice_base_route.rst](runs/slice_base_route.rst) |
-| top clock trees | `clk` and `aclk` balanced, slices level with the top's registers | `clk` insertion 357 ps and skew 59.8 ps (SS); slices' registers, in their mean, -2.1 to +3.3 ps from the top's mean at SS and -12.7 to -8.2 ps at FF (final clock report, no levelling swap needed); slices' clock pins at 24 to 27 ps of slew from feed buffers between the straps, the DMA macro's at 32 ps; `aclk` -6.9 ps (SS) and -13.3 ps (FF) from `clk`; worst register clock slew 41.6 ps at TT; port skew 30.6 ps against 44.5 ps | [runs/rtl_repair.rst](runs/rtl_repair.rst), [runs/router_cost.rst](runs/router_cost.rst), [runs/top_round3.rst](runs/top_round3.rst) |
+| top clock trees | `clk` and `aclk` balanced, slices level with the top's registers | `clk` insertion 348 ps and skew 38.6 ps (SS); slices' registers, in their mean, +3.3 to +14.6 ps from the top's mean at SS and -6.5 to -1.1 ps at FF (final clock report, after the eco stage's one feed-buffer swap); slices' clock pins at 24 to 27 ps of slew from feed buffers between the straps, the DMA macro's at 32 ps; `aclk` +0.2 ps (SS) and -9.9 ps (FF) from `clk`; worst register clock slew 34.2 ps at TT; port skew 21.0 ps against 44.5 ps | [runs/core_reset.rst](runs/core_reset.rst), [runs/router_cost.rst](runs/router_cost.rst), [runs/top_round3.rst](runs/top_round3.rst) |
 
 ## Closed and open
 
@@ -82,26 +85,25 @@ input (`doc/signoff.rst`, `doc/verification.rst`), three clean `make signoff` ru
 (`runs/release_1_0.rst`, `runs/release_1_1.rst`, `runs/release_1_2.rst`), the slices levelled within 13 ps of the
 top's registers at both corners by the eco stage (from release 1.1), the top's detailed route brought from 24.5 to
 16.6 GB by spaced rail cuts with the feed buffers between the straps, so that the top's route runs beside the slice's
-(release 1.2, `runs/router_cost.rst`), and the three RTL repairs with their tests, their documents and a build of both
-levels through the whole sign-off, the stand-in, the own checks and the hand-off (`runs/rtl_repair.rst`).
+(release 1.2, `runs/router_cost.rst`), the three RTL repairs with their tests and documents (`runs/rtl_repair.rst`),
+the core reset at the first `aclk` edge after the first sample of `rst_n`, the flow's wider hold margin on the scan and
+digest inputs, and a build of both levels through the whole sign-off, the stand-in, the own checks and the hand-off
+(`runs/core_reset.rst`).
 
 Open (each with its figure in `signoff/pending` where sign-off or a project check reports it):
 - power and drop: sign-off refuses the limits' `macro_mw` of 0.0 at both levels (`tool:` rows), so `power` and `ir`
   cannot run and the top's `levels` reads the slice's open run; the stand-in measures power and drop with sign-off
   itself;
-- the build of `cd123ec` reuses the slice of the clean `make signoff` of `8ce3311` (same netlist, same layout inputs),
-  and a fresh `make signoff` of the final commit was not run;
-- the register port takes a transfer at the `aclk` edge at which the core reset becomes active (a `BIST_START` there
-  runs after the reset), and the core reset now takes effect one or two `clk` edges later than the frozen design's:
-  closing the port one `clk` cycle after the core reset's synchronizer would leave the ready outputs 89 ps of the
-  cycle beside their locked 800 ps budget, which the trial of `8ce3311` missed by 122 ps (`runs/rtl_repair.rst`);
-- the top's fast-corner hold margin is +3.4 ps (+2.9 ps in flat timing), and its stand-in VSS drop 2.16% against the
-  2.25% limit (1.84% in release 1.2), both read on this build and not looked into further;
-- the slice's grid keeps the full rail-cut array, and its detailed route takes 1 h 8 min at 12.5 GB; spaced cuts were
+- the build of `0b4962e` took its top from a `TOP_ONLY=1` run on a slice equal byte for byte to that of the clean
+  `make signoff` of `b6e12de`; no single `make signoff` of `0b4962e` was run;
+- the top's fast-corner hold margin is +3.2 ps at sign-off and +1.3 ps in flat timing (from `u_slice0` into its spine
+  station), read on this build and not looked into further;
+- the slice's grid keeps the full rail-cut array, and its detailed route takes 1 h 15 min at 12.5 GB; spaced cuts were
   not tried on the slice;
-- three surviving mutants at the top, which pass the bars and which no test at the top's ports can catch: a repeated
-  comparison finds no output of `lda_top` that differs in any cycle (`doc/verification.rst`); the epoch-base fault
-  among them is caught at the slice's own ports by the slice testbench.
+- three known surviving mutants at the top (two of them in this build's sign-off, all three in the sign-off of
+  `92ec8f1` on the same RTL and testbench), which pass the bars and which no test at the top's ports can catch: a
+  repeated comparison finds no output of `lda_top` that differs in any cycle (`doc/verification.rst`); the epoch-base
+  fault among them is caught at the slice's own ports by the slice testbench.
 
 ## Tools
 
@@ -114,8 +116,8 @@ Icarus Verilog, KLayout and Python 3 with pytest (`.ci/run` installs pytest).
 The test command is `make ci`, which `.ci/run` calls after installing what it needs. It runs `signoff run --only
 lock,design,bench,mutants,coverage` at both levels, the model's tests, the slice through global placement with its
 floorplan check, and `signoff run --early` on the placed slice and on the top synthesized over the placed slice's views.
-It took 12 minutes (694 s) on this machine at commit `cd123ec`, from a clean clone with an empty HOME, while two
-sign-off runs shared the machine.
+It took 14 minutes (811 s) on this machine at commit `0b4962e`, from a clean clone with an empty HOME, while the
+top's flow and the slice's sign-off shared the machine.
 
 | command | what it does |
 |---|---|
