@@ -199,7 +199,8 @@ Power stand-in and own checks
    * - ``march-netlist``, ``march-netlist-fault``
      - 33 of 33 macros pass; the fault run reads fail bit 22 alone
 
-The stand-in and the own checks ran side by side after the top's sign-off, 17:29 to 17:55.
+The stand-in and the own checks ran side by side after the top's sign-off, 17:29 to 17:55, and ``make handoff``
+wrote the ten files of each level and the slice's three ``.clock`` files by 17:58.
 
 What was not run
 ----------------
