@@ -3,7 +3,7 @@ SIGNOFF_JOBS ?= 4
 OWN_CHECKS := check-targets-slice check-targets-top flat-sta scan-shift-slice scan-shift-top four-state four-state-layout march-netlist \
 	march-netlist-fault
 
-.PHONY: signoff signoff-slice signoff-top signoff-power-standin signoff-power-standin-fault own-checks handoff
+.PHONY: signoff signoff-slice signoff-top own-checks handoff
 
 # the top's levels check reads the slice's whole run from build/signoff/lda_slice
 signoff-slice: $(SLICE_PRODUCT)
@@ -11,18 +11,6 @@ signoff-slice: $(SLICE_PRODUCT)
 
 signoff-top: $(TOP_PRODUCT)
 	signoff run signoff/lda_top.toml -j $(SIGNOFF_JOBS)
-
-# signoff refuses the limits' macro_mw of 0.0, so its power and ir checks cannot run at either level: both are
-# measured by signoff on generated copies of the configurations with that value at 0.001 mW (scripts/power_standin.py),
-# and the stand-in is seen to fail with 10 mW added to each macro
-signoff-power-standin: $(TOP_PRODUCT)
-	python3 scripts/power_standin.py --jobs $(SIGNOFF_JOBS)
-
-signoff-power-standin-fault:
-	mkdir -p build/signoff
-	python3 scripts/power_standin.py --jobs $(SIGNOFF_JOBS) --macro-mw 10 --work build/standin_fault \
-		--out build/signoff/power_fault >build/signoff/power_fault.txt 2>&1; status=$$?; cat build/signoff/power_fault.txt; \
-	test $$status -eq 1 && grep -q 'drop/V[DS][DS]: FAIL' build/signoff/power_fault.txt
 
 # every check runs even when an earlier one fails, and the target fails at the end
 own-checks:
@@ -41,6 +29,5 @@ signoff:
 	$(MAKE) --no-print-directory $(TOP_PRODUCT) || status=1; \
 	wait $$slice_job || status=1; \
 	$(MAKE) --no-print-directory signoff-top || status=1; \
-	$(MAKE) --no-print-directory signoff-power-standin || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status

@@ -6,9 +6,9 @@ import re
 import subprocess
 import sys
 
-# signoff refuses the limits' macro_mw of 0.0 ("must be a macro of the layout, with a power above zero"), so the
-# power and drop of both levels are measured by signoff itself on generated copies of the configurations in which
-# that one value is a token 0.001 mW, next to nothing added to the macro model's own power
+# not part of the build: measures power and drop by signoff on generated copies of the configurations, with a
+# limits entry macro_mw.fakeregfile_128x64 = 0.0 replaced by a token 0.001 mW. the locked limits set no [power]
+# table, so on them it stops at its first check; sign-off's own power and ir checks measure both levels
 LOCKED_SETTING = re.compile(r"^(macro_mw\.fakeregfile_128x64\s*=\s*)0\.0(\s)", re.MULTILINE)
 
 

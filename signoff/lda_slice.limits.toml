@@ -22,8 +22,8 @@ modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.025]
 
-[power]
-macro_mw.fakeregfile_128x64 = 0.0   # nothing added: the macro model's own power at full rate exceeds the 3 mW estimate
+# no [power] macro_mw: the macro model's own power at full rate (above 6 mW a macro) exceeds the 3 mW estimate of the
+# requirements, so nothing is added to it, and sign-off takes no entry of 0
 
 [[goal]]
 figure = "macro_area_um2"

@@ -126,7 +126,6 @@ top's flow and the slice's sign-off shared the machine.
 | `make slice-abstract` | the routed slice's LEF and one Liberty view a corner, each in its own session |
 | `make top-place`, `top-cts`, `top-route`, `top-final` | `lda_top` by stage to GDS, with the slice as a hardened block |
 | `make top-eco` | the slices levelled with the top's registers, pins near the transition limit, setup misses (from release 1.2) and the last hold misses of the routed top mended (timed with sign-off's 5% OCV, from `cd123ec`), all by threshold swaps with no wire routed again, into the flow variant `eco`: the top's product, which sign-off and hand-off read |
-| `make signoff-power-standin` | power and drop of both levels by `signoff` with 0.001 mW in place of the limits' refused 0.0 (`-fault`: with 10 mW added, must fail) |
 | `make slice-check-grid` | the slice's grid at floorplan: no rail without a cut, no VDD-VSS overlap, a cut within 0.6 um of each rail end at a macro |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each, then the project's own checks |
 | `make handoff` | GDS, LEF, Liberty (slow, typical, fast), netlist, SPEF and one SDC a mode of each level, in `build/handoff` |
