@@ -69,7 +69,8 @@ Reset of ``aresetn`` alone:
   earlier edge is decided as usual. No request is seen when ``aresetn`` rises. A BIST run in progress goes on, and its
   results stay readable.
 
-With both resets, each domain behaves as for its own reset.
+With both resets, each domain behaves as for its own reset. A ``BIST_START`` write that the core reset holds is lost
+if ``aresetn`` becomes active at or before the edge at which the core reset becomes inactive.
 
 Top ports
 ---------

@@ -27,14 +27,7 @@ lda_slice` with 28 checks passed and `SIGNOFF OPEN lda_top` with 27 passed, open
 and drop, and passes. Flat timing across both levels meets setup and hold in every mode at both corners, and every own
 check passes.
 
-The RTL was frozen at commit `9fa6093`, and a later change needs a reason from a report, a review or a failing test.
-Commits `8ce3311`, `2378b69` and `b6e12de` change it for three faults that tests at the top's ports showed: the
-register port took a transfer while the core reset was active, so a BIST start could be lost; a switch waited for the
-arbiter to take the previous export's end markers; and a switch or guard end that had to wait lost its decision when
-`tod_ns` stepped back. The core reset's synchronizer is now a `clk` register followed by an `aclk` register, so the core
-reset changes only at `aclk` edges: with `rst_n` falling after `clk` edge e it becomes active at e + 2 (e even) or
-e + 3 (e odd), and the register port takes nothing from the next `aclk` edge until the reset has ended
-(`doc/interface.rst`, Clocks and resets).
+The RTL is frozen at commit `b6e12de`: a change needs a reason from a report, a review or a failing test.
 
 ## Targets and results
 
