@@ -511,13 +511,11 @@ are not estimates.
 Figures of the current build
 ----------------------------
 
-The figures in this section are measured on the build of commit ``0b4962e`` (the run record Core reset at the first
-aclk edge, and input hold margins), from which ``make handoff`` wrote the hand-off files. Its slice is that of the
-clean ``make signoff`` of commit ``b6e12de``, which repeated releases 1.1 and 1.2, and its top was built from synthesis
-with the RTL repairs and the flow's hold margins on the scan and digest inputs.
-Release 1.2 (commit ``9fe44ed``, the run record Release 1.2) is the last clean ``make signoff`` of both levels, and its
-figures are given beside where they differ. Sign-off cannot run power and drop on the current limits, so the design is
-not signed off.
+The figures in this section are measured on the clean ``make signoff`` of commit ``0b09df4`` (the run record One
+clean make signoff with power and drop), whose sign-off passed at both levels. Its netlists and DEF of both levels are
+byte for byte those of the earlier build of commit ``0b4962e`` (the run record Core reset at the first aclk edge, and
+input hold margins). ``make handoff`` wrote the hand-off files from this build. Release 1.2 (commit ``9fe44ed``, the run
+record Release 1.2) is an earlier clean build, and its figures are given beside where they differ.
 
 .. list-table:: Clock of the top (the final clock report on the flow's extraction)
    :header-rows: 1
@@ -566,29 +564,30 @@ feed buffer of ``u_slice3`` to a faster flavour (from +15.1 to +2.9 ps at SS in 
      - every pin within the design's 320 ps limit, which the top's SDC sets since the views give none (worst pin of the
        top 301.3 ps at SS, ``u_slice3/scan_in[1]``)
 
-Sign-off cannot run its power and drop checks on the current limits, which set the macro's added power to 0.0 and
-which sign-off refuses. ``make signoff-power-standin`` measures both with sign-off itself and 0.001 mW in its place.
+Sign-off measures power on its workload run at TT, and the static drop (``ir``) from the bumps at the top and from the
+slice's supply pins in the slice:
 
-.. list-table:: Static drop, stand-in runs
+.. list-table:: Power and static drop (sign-off)
    :header-rows: 1
 
-   * - Level and run
+   * - Level
      - Power
      - VDD
      - VSS
      - Limit
-   * - ``lda_slice``, base route
-     - 59.8 mW
+   * - ``lda_slice``
+     - 59.8 mW (49.6 mW in the macros)
      - 0.570% (3.99 mV at a clock buffer)
      - 0.467% (3.27 mV at a clock leaf buffer)
      - 0.75%
-   * - ``lda_top``, eco stage, each slice at 59.8 mW
+   * - ``lda_top``, each slice at its own run's 59.8 mW
      - 260.0 mW
-     - 1.793% (12.6 mV at ``u_slice3``)
+     - 1.793% (12.5 mV at ``u_slice3``)
      - 2.018% (14.1 mV at a clock leaf buffer; 1.835% in release 1.2, at another one)
      - 2.25%
 
-Both rows are estimates, since the macro has only a typical view and the slices count at their own run's power.
+Both rows are estimates, since the macro's power is only what its typical model states and the workload run has no
+cell delays, so glitch power is left out.
 
 The march test over AXI4-Lite passes on all 33 macros in the simulation of the whole design's final netlists (``make
 march-netlist``), and ``make handoff`` wrote the ten files of each level from these products, with the slice's three

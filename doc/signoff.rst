@@ -147,13 +147,10 @@ time with a changing value, so none of them widens what sign-off accepts.
 Power and drop
 --------------
 
-Sign-off refuses the limits' ``macro_mw.fakeregfile_128x64 = 0.0`` (``power.macro_mw: fakeregfile_128x64 must be a
-macro of the layout, with a power above zero``), so its ``power`` and ``ir`` checks cannot run at either level, and
-rows starting with ``tool:`` in ``signoff/pending`` hold them open. ``make signoff-power-standin``
-(``scripts/power_standin.py``) writes copies of both configurations under ``build/standin`` in which that one value
-is 0.001 mW, runs ``signoff run --only power,ir`` on the slice and then on the top with each slice at the slice run's
-power, and fails unless both drops pass. ``make signoff-power-standin-fault`` runs it with 10 mW added to each macro
-and must fail on the drop.
+Sign-off's own ``power`` and ``ir`` checks measure both levels; the project adds no check of its own. The limits
+set no ``[power]`` table: the macro model's own power at full rate, above 6 mW a macro, already exceeds the 3 mW a
+macro that the requirements take for the drop, so nothing is added to it. At the top each slice counts with its own
+sign-off run's power. The figures are in the integration notes, section Figures of the current build.
 
 Fault runs
 ----------
@@ -813,4 +810,5 @@ input hold margins) missed hold by 0.5 ps at FF in ``func`` and ``bist``, from `
 ``g_pipe[3].u_ig_input.out_time[24]``, where sign-off read +3.2 ps; the flow's margin on the digest inputs was then
 widened. On the build of commit ``0b4962e``: setup +19.7 ps at SS (``m_axis_tready`` into ``u_stream_out``), hold
 +18.8 ps at SS and +1.3 ps at FF in all three modes (``u_slice0``'s ``cnt_ok`` into its spine station), every output
-constrained.
+constrained. The clean ``make signoff`` of commit ``0b09df4`` (the run record One clean make signoff with power and drop),
+whose netlists are those of that build, read the same figures.

@@ -530,13 +530,9 @@ Not run
 - No assertion checks that an update and the sweep never use one macro port in the same cycle. The rule rests on the
   late-egress cases of ``+test=epochs`` and ``+test=model`` and on the slice testbench's last-cycle egress.
 - The slice testbench runs no BIST, and it does not count at a release.
-- ``make signoff`` from a clean checkout ran three times: for release 1.0 (commit ``526051a``, the run record Release
-  1.0), with ``make handoff`` and ``make march-netlist-fault`` after it in the same folder, and for releases 1.1 and 1.2
-  (commits ``4af5380`` and ``9fe44ed``, the run records Release 1.1 and Release 1.2), whose own checks end with
-  ``march-netlist-fault``, each with ``make handoff`` after it. A clean ``make signoff`` of ``b6e12de``, continued at
-  ``92ec8f1`` in the same folder, built both levels and ran their whole sign-off and the own checks (the run record
-  Core reset at the first aclk edge, and input hold margins). The build of ``0b4962e``, the current product,
-  rebuilt the top from synthesis on a slice equal to that run's, then ran the whole sign-off of both levels, the own
-  checks and ``make handoff``. No single ``make signoff`` of ``0b4962e`` was run.
+- ``make signoff`` from a clean checkout of commit ``0b09df4`` (the run record One clean make signoff with power and
+  drop) built both levels, gave ``SIGNOFF PASS`` at both and passed every own check, and ``make handoff`` ran after it
+  in the same folder. Releases 1.0, 1.1 and 1.2 (commits ``526051a``, ``4af5380`` and ``9fe44ed``) are earlier clean
+  runs, each with ``make handoff`` after it.
 - The scan shift and four-state simulations use the PDK's zero-delay models, so they check connectivity and reset
   values, not timing. The slice's netlist stands for all four instances at the top.

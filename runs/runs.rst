@@ -443,3 +443,12 @@ is not kept. The macro has only a typical timing view, so every timing figure he
      - 0
      - 0 router violations, ``drc`` passes
      - 26,969 and 29,989 cells
+   * - `clean_signoff <clean_signoff.rst>`_, ``make signoff`` from a clean checkout of commit ``0b09df4``
+     - both
+     - both levels to GDS with the limits that set no ``[power]`` table, byte for byte the build of ``0b4962e``; whole sign-off SIGNOFF PASS at both levels, power 59.8 mW a slice and 260.0 mW in all, drop 0.570% (slice) and 2.018% (top, VSS), own checks pass; hand-off written
+     - +50.0 (slice), +27.8 (top)
+     - 0
+     - +6.2 (slice, FF), +3.2 (top, FF)
+     - 0
+     - 0 router violations, ``drc`` passes
+     - 26,969 and 29,989 cells

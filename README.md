@@ -8,32 +8,26 @@ records to the telemetry DMA on AXI4-Stream. The block has four mirrored slice p
 128 x 64 macros each) around a spine in the top (`lda_top`, one more macro for the DMA buffer), memory BIST and full
 scan, and targets ASAP7 at 1.125 GHz with OpenROAD-flow-scripts.
 
-![lda_top, build of commit 0b4962e](runs/images/lda_top_core_reset.png)
+![lda_top, clean make signoff of commit 0b09df4](runs/images/lda_top_clean_signoff.png)
 
-**The figures come from the build of commit `0b4962e` (`runs/core_reset.rst`).** It carries the RTL repairs of
-commits `8ce3311`, `2378b69` and `b6e12de` and the flow's hold margins of `92ec8f1` and `0b4962e`. The slice's
-stages ran in a `make signoff NUM_CORES=6` on a fresh clone of `b6e12de`, with `build/` linked to an empty folder; the
-same folder, moved to `92ec8f1`, ran `make signoff` again, which found the slice up to date and built and signed off
-both levels of that commit. The top of `0b4962e` was then built from synthesis with `TOP_ONLY=1` on a slice whose
-netlist and DEF are byte for byte those of that clean run, and the whole sign-off of both levels, the power stand-in,
-the project's own checks and `make handoff` ran on the result. No single `make signoff` ran every stage at
-`0b4962e`. Release 1.2 (commit `9fe44ed`, `runs/release_1_2.rst`) is the last clean `make signoff` of every stage of a
-release; release 1.1 (`4af5380`) and release 1.0 (`526051a`) came before it.
+**The figures come from one `make signoff NUM_CORES=6` of commit `0b09df4` from a fresh clone, with `build/` linked
+to an empty folder and an empty HOME (`runs/clean_signoff.rst`).** `make handoff` wrote the hand-off files from
+that build. Later commits change only documents.
 
-**The design is not signed off.** Sign-off refuses the locked macro power of 0.0 at both levels, so its `power` and
-`ir` checks cannot run (`tool:` rows in `signoff/pending`). The whole sign-off of this build is `SIGNOFF OPEN
-lda_slice` with 28 checks passed and `SIGNOFF OPEN lda_top` with 27 passed, open only on those rows and on the top's
-`levels`, which reads the slice's open run. A stand-in run of sign-off with 0.001 mW in place of 0.0 measures power
-and drop, and passes. Flat timing across both levels meets setup and hold in every mode at both corners, and every own
-check passes.
+**The design is signed off.** That one run gave `SIGNOFF PASS lda_slice` (30 checks passed) and `SIGNOFF PASS
+lda_top` (30 passed), power and static drop included, and every own check passed; flat timing across both levels
+meets setup and hold in every mode at both corners. Power and drop rest on the macro's typical-only model and are
+estimates: 59.8 mW a slice and 260.0 mW for the whole block on the workload at TT, drop 0.570% (VDD) and 0.467% (VSS)
+in the slice against 0.75%, and 1.793% (VDD) and 2.018% (VSS) at the top against 2.25%.
 
 The RTL is frozen at commit `b6e12de`: a change needs a reason from a report, a review or a failing test.
 
 ## Targets and results
 
-Figures come from the build of commit `0b4962e` (`runs/core_reset.rst`), whose slice is that of the clean `make
-signoff` of `b6e12de` and gave the same result as releases 1.1 and 1.2 (`runs/slice_base_route.rst` holds its detail).
-Every figure that rests on the macro's typical-only timing view or on a slice view is an estimate.
+Figures come from the clean `make signoff` of commit `0b09df4` (`runs/clean_signoff.rst`). Its netlists and DEF of
+both levels are byte for byte those of the earlier build of `0b4962e` (`runs/core_reset.rst`), and the slice's those of
+releases 1.1 and 1.2 (`runs/slice_base_route.rst` holds its detail). Every figure that rests on the macro's
+typical-only model or on a slice view is an estimate.
 
 | target | requirement | result | from |
 |---|---|---|---|
@@ -41,12 +35,12 @@ Every figure that rests on the macro's typical-only timing view or on a slice vi
 | export sweep | at most 136 cycles, stalls excluded | 126 | bench `+test=workload` (`FIGURE export_cycles`) |
 | march test over AXI4-Lite on all 33 macros | passes in netlist simulation | passes on the whole design's final netlists, the top's with each slice's (`make march-netlist`, 33 of 33 macros), and the fault run fails on its one bit | `make march-netlist`, sign-off `gatesim` |
 | coverage | 90% of lines and branches | top 99.7% and 99.7%, slice 100% and 100% | sign-off `coverage` |
-| slice setup and hold, all modes, SS/TT/FF, extracted | no violation | setup +50.0 ps (SS), hold +6.2 ps (FF), +14.7 ps (TT), +16.6 ps (SS), in `func`, `bist` and `shift`; no pin over the slew limit (worst 301.2 ps at SS) | [runs/core_reset.rst](runs/core_reset.rst), [runs/slice_base_route.rst](runs/slice_base_route.rst) |
-| top setup and hold, all modes, extracted | no violation | setup +27.8 ps (SS), hold +26.1 ps (SS), +14.2 ps (TT) and +3.2 ps (FF) in `func`, `bist` and `shift`, after the eco stage's 35 hold swaps; no pin over the 320 ps limit, the slices' input pins included (worst 301.3 ps at SS) | [runs/core_reset.rst](runs/core_reset.rst) |
-| flat timing across both levels | all modes, slow and fast, no violation | setup +19.7 ps (SS), hold +18.8 ps (SS) and +1.3 ps (FF, `u_slice0` into its spine station); every output constrained in every mode | `make flat-sta`, [runs/core_reset.rst](runs/core_reset.rst) |
-| slice routing | no global-route overflow, no DRC | global route 0 overflow with its repairs kept; 0 router violations after 10 passes (1 h 15 min, 12.5 GB); `routing`, `lvs` and `drc` pass | [runs/core_reset.rst](runs/core_reset.rst), [runs/slice_base_route.rst](runs/slice_base_route.rst) |
-| top routing | no overflow, no DRC | global route 0 overflow (7.26% used); 0 router violations after 5 passes (38 min, 16.0 GB, against 7 passes and 24.5 GB with the full rail-cut array in release 1.1); `routing`, `lvs` and `drc` pass, with no marker beyond the classes that stock blocks show | [runs/core_reset.rst](runs/core_reset.rst), [runs/router_cost.rst](runs/router_cost.rst) |
-| IR drop | 0.75% slice, 2.25% top | sign-off refuses the limits' macro power of 0.0 (**open**, a `tool:` row); the stand-in with 0.001 mW reads the slice at 0.570% VDD and 0.467% VSS (59.8 mW) and the top at 1.79% VDD and 2.02% VSS (260.0 mW, each slice at 59.8 mW; 1.84% VSS in release 1.2, at another clock leaf buffer) | `make signoff-power-standin` |
+| slice setup and hold, all modes, SS/TT/FF, extracted | no violation | setup +50.0 ps (SS), hold +6.2 ps (FF), +14.7 ps (TT), +16.6 ps (SS), in `func`, `bist` and `shift`; no pin over the slew limit (worst 301.2 ps at SS) | [runs/clean_signoff.rst](runs/clean_signoff.rst), [runs/slice_base_route.rst](runs/slice_base_route.rst) |
+| top setup and hold, all modes, extracted | no violation | setup +27.8 ps (SS), hold +26.1 ps (SS), +14.2 ps (TT) and +3.2 ps (FF) in `func`, `bist` and `shift`, after the eco stage's 35 hold swaps; no pin over the 320 ps limit, the slices' input pins included (worst 301.3 ps at SS) | [runs/clean_signoff.rst](runs/clean_signoff.rst) |
+| flat timing across both levels | all modes, slow and fast, no violation | setup +19.7 ps (SS), hold +18.8 ps (SS) and +1.3 ps (FF, `u_slice0` into its spine station); every output constrained in every mode | `make flat-sta`, [runs/clean_signoff.rst](runs/clean_signoff.rst) |
+| slice routing | no global-route overflow, no DRC | global route 0 overflow with its repairs kept; 0 router violations after 10 passes (1 h 5 min, 12.1 GB); `routing`, `lvs` and `drc` pass | [runs/clean_signoff.rst](runs/clean_signoff.rst), [runs/slice_base_route.rst](runs/slice_base_route.rst) |
+| top routing | no overflow, no DRC | global route 0 overflow (7.26% used); 0 router violations after 5 passes (44 min, 16.1 GB, against 7 passes and 24.5 GB with the full rail-cut array in release 1.1); `routing`, `lvs` and `drc` pass, with no marker beyond the classes that stock blocks show | [runs/clean_signoff.rst](runs/clean_signoff.rst), [runs/router_cost.rst](runs/router_cost.rst) |
+| IR drop | 0.75% slice, 2.25% top | slice 0.570% VDD and 0.467% VSS (59.8 mW); top 1.793% VDD and 2.018% VSS (260.0 mW, each slice at its own run's 59.8 mW); estimates on the macro's typical-only model | sign-off `power` and `ir` |
 | slice cells | estimate 22,000, ceiling 44,000 | 22,355 at synthesis, 26,969 after routing | `make check-targets-slice` |
 | top's own cells | estimate 15,000, corrected planned size 25,000, ceiling 30,000 | 25,674 at synthesis (the stations kept as modules), 29,989 after routing | `make check-targets-top` |
 | slice outline | 1.5:1, start utilization 54%, die at most 10,180 um^2 | outline 1.490:1 (core 1.500:1), 54.4%, 10,172 um^2 | `make check-targets-slice`, sign-off `goals` |
@@ -56,47 +50,39 @@ Every figure that rests on the macro's typical-only timing view or on a slice vi
 | scan chains | at most 300 flops | slice 20 of 201 to 217; top 24 of 116 to 270, with 80 through the slices; all 104 top chains and all 20 slice chains shift in simulation | `make check-targets-*`, `make scan-shift-*` |
 | control outputs after reset | never unknown | none unknown on RTL and on the routed netlists of both levels | `make four-state*` |
 | slice clock tree | balanced, macros on the register tree | mean insertion 251 ps and skew 66 ps (SS); worst register clock slew 40.2 ps against 60 ps (TT); port skew 38.4 ps against 44.5 ps | sign-off `clocks`, [runs/slice_base_route.rst](runs/slice_base_route.rst) |
-| top clock trees | `clk` and `aclk` balanced, slices level with the top's registers | `clk` insertion 348 ps and skew 38.6 ps (SS); slices' registers, in their mean, +3.3 to +14.6 ps from the top's mean at SS and -6.5 to -1.1 ps at FF (final clock report, after the eco stage's one feed-buffer swap); slices' clock pins at 24 to 27 ps of slew from feed buffers between the straps, the DMA macro's at 32 ps; `aclk` +0.2 ps (SS) and -9.9 ps (FF) from `clk`; worst register clock slew 34.2 ps at TT; port skew 21.0 ps against 44.5 ps | [runs/core_reset.rst](runs/core_reset.rst), [runs/router_cost.rst](runs/router_cost.rst), [runs/top_round3.rst](runs/top_round3.rst) |
+| top clock trees | `clk` and `aclk` balanced, slices level with the top's registers | `clk` insertion 348 ps and skew 38.6 ps (SS); slices' registers, in their mean, +3.3 to +14.6 ps from the top's mean at SS and -6.5 to -1.1 ps at FF (final clock report, after the eco stage's one feed-buffer swap); slices' clock pins at 24 to 27 ps of slew from feed buffers between the straps, the DMA macro's at 32 ps; `aclk` +0.2 ps (SS) and -9.9 ps (FF) from `clk`; worst register clock slew 34.2 ps at TT; port skew 21.0 ps against 44.5 ps | [runs/clean_signoff.rst](runs/clean_signoff.rst), [runs/router_cost.rst](runs/router_cost.rst), [runs/top_round3.rst](runs/top_round3.rst) |
 
 ## Closed and open
 
 Closed: the specification, interface, integration notes and review table (`doc/`), the reference model with its case
 files, the RTL of both levels at full size, the top-level testbench (twelve runs) and the slice testbench (two runs)
 with coverage and mutants at both levels, scan at both levels (shifted in simulation), the four-state check, the march
-test on the whole design's netlists, the slice's base route as its product with no ECO stage (global route without
-overflow and with its repairs, M5 kept off the macros' pin edges, repair's wire estimate fitted to extraction on M2 and
-M3), the slice's grid and routed abstract with its registers' mean clock latency beside each view, the top's clock
-designed from the floorplan (one feed structure for the slices, levelled by their registers' mean, an SLVT register
+test on the whole design's netlists, the slice's base route as its product (global route without overflow and with
+its repairs, M5 kept off the macros' pin edges, repair's wire estimate fitted to extraction on M2 and M3), the slice's
+grid and routed abstract with its registers' mean clock latency beside each view, the top's clock designed from the
+floorplan (one feed structure for the slices between the straps, levelled by their registers' mean, an SLVT register
 tree, the DMA macro's clock buffer beside it, `aclk` balanced to `clk` by a chain of the trees' own flavour), a driver
 in each spine station for its own slice, the design's transition limit at the slices' input pins, scan chains stitched
 leaf by leaf after the tree with a check that no functional load moves, the inputs' hold repaired with a margin for the
-global route's estimate, the top's outline fixed at the limits, every top output budgeted in every mode, every timing
-exception listed with its reason (`doc/signoff.rst`), a single top ECO stage of threshold swaps with no routing, the
-hand-off scripts, the power stand-in, and the project's target and floorplan checks, each seen failing once on a bad
-input (`doc/signoff.rst`, `doc/verification.rst`), three clean `make signoff` runs of both levels, 3 h 51 min (release 1.0), 3 h 43 min (release 1.1) and
-3 h 49 min (release 1.2), each with its wall time by stage, release runs at both levels and hand-off files
-(`runs/release_1_0.rst`, `runs/release_1_1.rst`, `runs/release_1_2.rst`), the slices levelled within 13 ps of the
-top's registers at both corners by the eco stage (from release 1.1), the top's detailed route brought from 24.5 to
-16.6 GB by spaced rail cuts with the feed buffers between the straps, so that the top's route runs beside the slice's
-(release 1.2, `runs/router_cost.rst`), the three RTL repairs with their tests and documents (`runs/rtl_repair.rst`),
-the core reset at the first `aclk` edge after the first sample of `rst_n`, the flow's wider hold margin on the scan and
-digest inputs, and a build of both levels through the whole sign-off, the stand-in, the own checks and the hand-off
-(`runs/core_reset.rst`).
+global route's estimate (wider on the scan and digest inputs), the top's outline fixed at the limits, every top output
+budgeted in every mode, every timing exception listed with its reason (`doc/signoff.rst`), a single top ECO stage of
+threshold swaps with no routing, the hand-off scripts, and the project's target and floorplan checks, each seen
+failing once on a bad input (`doc/signoff.rst`, `doc/verification.rst`); power and static drop measured by sign-off at
+both levels; one clean `make signoff` of both levels to `SIGNOFF PASS`, with every own check passing
+(`runs/clean_signoff.rst`). Releases 1.0 to 1.2 (`runs/release_1_0.rst`, `runs/release_1_1.rst`,
+`runs/release_1_2.rst`) are earlier clean builds of both levels.
 
-Open (each with its figure in `signoff/pending` where sign-off or a project check reports it):
-- power and drop: sign-off refuses the limits' `macro_mw` of 0.0 at both levels (`tool:` rows), so `power` and `ir`
-  cannot run and the top's `levels` reads the slice's open run; the stand-in measures power and drop with sign-off
-  itself;
-- the build of `0b4962e` took its top from a `TOP_ONLY=1` run on a slice equal byte for byte to that of the clean
-  `make signoff` of `b6e12de`; no single `make signoff` of `0b4962e` was run;
+Open (nothing is listed in `signoff/pending`):
+- `signoff run --release` was not run on this build (nothing is pending, and no fault is marked for releases only);
 - the top's fast-corner hold margin is +3.2 ps at sign-off and +1.3 ps in flat timing (from `u_slice0` into its spine
-  station), read on this build and not looked into further;
-- the slice's grid keeps the full rail-cut array, and its detailed route takes 1 h 15 min at 12.5 GB; spaced cuts were
-  not tried on the slice;
-- three known surviving mutants at the top (two of them in this build's sign-off, all three in the sign-off of
-  `92ec8f1` on the same RTL and testbench), which pass the bars and which no test at the top's ports can catch: a
-  repeated comparison finds no output of `lda_top` that differs in any cycle (`doc/verification.rst`); the epoch-base
-  fault among them is caught at the slice's own ports by the slice testbench.
+  station), read and not looked into further;
+- the slice's grid keeps the full rail-cut array, and its detailed route takes over an hour at 12.1 GB; spaced cuts
+  were not tried on the slice;
+- three known surviving mutants at the top (sign-off draws some of them in each run), which pass the bars and which no
+  test at the top's ports can catch: a repeated comparison finds no output of `lda_top` that differs in any cycle
+  (`doc/verification.rst`); the epoch-base fault among them is caught at the slice's own ports by the slice testbench;
+- power comes from a workload run without cell delays, so glitch power is left out (sign-off's note), and the macro's
+  power is only what its typical model states.
 
 ## Tools
 
@@ -109,8 +95,8 @@ Icarus Verilog, KLayout and Python 3 with pytest (`.ci/run` installs pytest).
 The test command is `make ci`, which `.ci/run` calls after installing what it needs. It runs `signoff run --only
 lock,design,bench,mutants,coverage` at both levels, the model's tests, the slice through global placement with its
 floorplan check, and `signoff run --early` on the placed slice and on the top synthesized over the placed slice's views.
-It took 14 minutes (811 s) on this machine at commit `0b4962e`, from a clean clone with an empty HOME, while the
-top's flow and the slice's sign-off shared the machine.
+It took 11 minutes (634 s) on this machine at commit `0b09df4`, from a clean clone with an empty HOME, while
+the slice's detailed route of `make signoff` shared the machine.
 
 | command | what it does |
 |---|---|
@@ -130,6 +116,10 @@ top's flow and the slice's sign-off shared the machine.
 | `make slice-check-floorplan` | the slice's floorplan and scan targets on the placed database (CI) |
 | `make top-check-floorplan`, `top-check-floorplan-fault` | the top's floorplan, pin and scan targets on the placed database, and the same on a copy with one chain cut, which must fail |
 | `make test` | the model's tests |
+
+`scripts/power_standin.py` is outside the build and CI: it runs sign-off's power and drop on copies of the
+configurations whose limits carry a macro power entry of 0.0, which the locked limits no longer have, and it last ran
+at commit `0b4962e`.
 
 Each stage reruns when the content of its inputs or its command line changes, the thread count included, so give
 every target the same `NUM_CORES` (6, the default). `build/` may be a link to a cache folder.
