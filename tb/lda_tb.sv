@@ -1957,6 +1957,36 @@ module lda_tb;
     end
   endtask
 
+  // From an idle block whose slices are ready, a STATUS read taken 1,700 or more clk edges after the edge that takes
+  // the BIST_START write shows BIST_DONE, and an earlier one BIST_BUSY. One run, one STATUS read taken at the write's
+  // edge plus offset; the run is then waited out
+  task automatic bist_status_at(int offset);
+    logic [31:0] status;
+    logic [1:0] response;
+    longint write_edge;
+    longint read_edge;
+    axil_write(REG_CTRL, 32'd2, 4'hf, response, write_edge);
+    if (response != RESP_OKAY || write_edge < 0) begin
+      fail($sformatf("BIST_START write answered %0d, taken at edge %0d", response, write_edge));
+      return;
+    end
+    wait_until_edge(write_edge + offset - 1);
+    axil_read(REG_STATUS, status, response, read_edge, 0, 1'b0);
+    if (read_edge != write_edge + longint'(offset)) begin
+      fail($sformatf("bench: the STATUS read was taken at edge %0d, %0d after the BIST_START write, not %0d",
+                     read_edge, read_edge - write_edge, offset));
+    end else if (offset >= 1700 && status[5:0] != 6'b000011) begin
+      fail($sformatf("STATUS read %0d edges after the BIST_START write is 0x%02h, expected READY and BIST_DONE",
+                     offset, status));
+    end else if (offset < 1700 && (status[5:0] & 6'b011110) != 6'b010000) begin
+      fail($sformatf("STATUS read %0d edges after the BIST_START write is 0x%02h, expected BIST_BUSY alone",
+                     offset, status));
+    end
+    note($sformatf("BIST_START write taken at edge %0d, STATUS read at %0d (+%0d): 0x%02h", write_edge, read_edge,
+                   read_edge - write_edge, status));
+    wait_bist_done(status);
+  endtask
+
   task automatic run_bist();
     logic [31:0] status;
     logic [31:0] value;
@@ -2036,6 +2066,11 @@ module lda_tb;
     if (value != 0) begin
       fail($sformatf("BIST_FAIL_HI is 0x%08h after a march on good macros", value));
     end
+
+    // the edge at which BIST_DONE shows: a read at the last aclk edge before 1,700 clk edges after the write, and one
+    // at 1,700, each in a run of its own
+    bist_status_at(1698);
+    bist_status_at(1700);
 
     // ENABLE and BIST_START together: the march first, then the epoch
     opened = epochs_opened;
