@@ -37,7 +37,8 @@ Each run is one plusarg set of ``design.json``.
        slice, and a lone slice streaming one record a cycle
    * - ``+test=bist``
      - the march over AXI4-Lite on all 33 macros, refusals during an epoch, during an export and with records held in
-       the DMA buffer, digests arriving during the march, and ``ENABLE`` and ``BIST_START`` written together
+       the DMA buffer, digests arriving during the march, the edge at which ``BIST_DONE`` shows (see Mutants), and
+       ``ENABLE`` and ``BIST_START`` written together
    * - ``+test=bist_fault +macro_fault``
      - one stuck read bit in every macro, with all 33 fail bits expected
    * - ``+test=bist_fault +macro_fault=u_bank_p1``
@@ -196,6 +197,18 @@ Coverage and mutants
      - 18 of 20
      - 99.7% and 99.7%
      - ``b6e12de`` (sign-off of the build of ``92ec8f1``)
+   * - ``lda_top``
+     - ``lda_tb``
+     - 29 of 30 in each of two runs
+     - 19 of 20 (CI) and 18 of 20
+     - 99.7% and 99.7%
+     - ``355dcb9`` (CI, and one ``signoff run --only`` of the same commit)
+   * - ``lda_slice``
+     - ``lda_tb`` and the slice testbench
+     - 29 of 30 in each of two runs
+     - 20 of 20
+     - 100% and 100%
+     - ``355dcb9`` (CI, and one ``signoff run --only`` of the same commit)
    * - ``lda_slice``
      - ``lda_tb`` and the slice testbench
      - 30 of 30, one more proved equivalent
@@ -229,6 +242,18 @@ buffer. The other 22 stay in the export queue, which then has room for every lat
 127 with the stream still blocked. 1,500 cycles after the guard, ``EXPORT_CYCLES`` of every slice, zero since
 ``rst_n``, must read 120 to 136. The correct design reads 126. The check was seen to fail on a copy of the engine with
 that bit forced, which read 0, and in the slice's mutant run, where ``test=backpressure`` catches the mutant.
+
+The edge at which ``BIST_DONE`` shows is checked in ``+test=bist``. The interface specification's BIST section states
+that, from an idle block whose slices are ready, a ``STATUS`` read taken 1,700 or more ``clk`` edges after the edge
+that takes the ``BIST_START`` write shows ``BIST_DONE``, and an earlier one ``BIST_BUSY``. After the first march, the
+run starts two more, each from that state and each with one ``STATUS`` read whose address meets a chosen ``aclk`` edge:
+1,698 edges after the edge that takes the write (the last ``aclk`` edge before the bound), where ``BIST_BUSY`` alone of
+bits 1 to 4 must be set, and 1,700 edges after it, where ``STATUS`` must read ``READY`` and ``BIST_DONE`` alone
+(0x03). The bench also fails if the read is not taken at the chosen edge. The RTL reads 0x10 and 0x03. The check was
+seen to fail on a copy of the RTL whose BIST controller ends its lead count when the count is all ones in place of zero
+(``rtl/lda_bist_ctrl.sv``, state ``LEAD``): the march then starts one cycle late and ``BIST_DONE`` shows one ``clk``
+edge later, and sign-off's ``bench`` failed ``+test=bist`` with ``STATUS read 1700 edges after the BIST_START write is
+0x11`` (commit ``355dcb9``).
 
 Survivors at the top
 ~~~~~~~~~~~~~~~~~~~~
@@ -278,6 +303,12 @@ cycle later, and the clear after the reset overwrites every bucket.
 The mutants are drawn afresh in each run. The slice's release run of release 1.2 drew this fault again, in the logic of
 ``u_pipe_ig_r0.r_valid``, and counted it as a survivor, not as proved equivalent, beside the base bit 22 stuck at 1
 (28 of 30 caught, against the bar of 85%). The reasoning above covers it; no test was added for it.
+
+The two runs of commit ``355dcb9`` drew the same 50 faults at the slice, where the lost reset of
+``u_pipe_ig_r0.r_valid`` survived alone, counted as a survivor. At the top they drew 49 faults alike. Both left the
+epoch-base fault (``u_slice1.u_port.ep_base1_q[21]`` inverted) and ``!trailer_pending`` stuck at 1. The fiftieth
+control fault was ``&ready_fell`` stuck at 1 in the ``signoff run --only`` run, which survived, and in CI a stuck
+``sweep_write`` in a bucket bank of ``u_slice3``, which ``+test=axil`` caught.
 
 Scan shift simulation
 ---------------------

@@ -12,7 +12,10 @@ scan, and targets ASAP7 at 1.125 GHz with OpenROAD-flow-scripts.
 
 **The figures come from one `make signoff NUM_CORES=6` of commit `0b09df4` from a fresh clone, with `build/` linked
 to an empty folder and an empty HOME (`runs/clean_signoff.rst`).** `make handoff` wrote the hand-off files from
-that build. Later commits change only documents.
+that build. Commit `355dcb9` adds one check to the testbench's `+test=bist` run, the edge at which `BIST_DONE`
+shows (`doc/verification.rst`, Mutants); it changes no RTL, constraint or flow file, and later commits change only
+documents. `make ci` (bench, mutants and coverage at both levels) passed on `355dcb9`; the whole sign-off has not
+been run with that testbench (see Open).
 
 **The design is signed off.** That one run gave `SIGNOFF PASS lda_slice` (30 checks passed) and `SIGNOFF PASS
 lda_top` (30 passed), power and static drop included, and every own check passed; flat timing across both levels
@@ -73,6 +76,9 @@ both levels; one clean `make signoff` of both levels to `SIGNOFF PASS`, with eve
 `runs/release_1_2.rst`) are earlier clean builds of both levels.
 
 Open (nothing is listed in `signoff/pending`):
+- the whole sign-off has not been run with the testbench of `355dcb9`: sign-off `gatesim` on the netlists of both
+  levels and `make march-netlist` last ran with the testbench of `0b09df4`, which lacks the `BIST_DONE` edge check;
+  `bench`, `mutants` and `coverage` of both levels passed with it in CI;
 - `signoff run --release` was not run on this build (nothing is pending, and no fault is marked for releases only);
 - the top's fast-corner hold margin is +3.2 ps at sign-off and +1.3 ps in flat timing (from `u_slice0` into its spine
   station), read and not looked into further;
@@ -95,8 +101,8 @@ Icarus Verilog, KLayout and Python 3 with pytest (`.ci/run` installs pytest).
 The test command is `make ci`, which `.ci/run` calls after installing what it needs. It runs `signoff run --only
 lock,design,bench,mutants,coverage` at both levels, the model's tests, the slice through global placement with its
 floorplan check, and `signoff run --early` on the placed slice and on the top synthesized over the placed slice's views.
-It took 11 minutes (634 s) on this machine at commit `0b09df4`, from a clean clone with an empty HOME, while
-the slice's detailed route of `make signoff` shared the machine.
+It took 22 minutes (1345 s) on this machine at commit `355dcb9`, from a clean clone with an empty HOME, while
+`make signoff` shared the machine.
 
 | command | what it does |
 |---|---|
