@@ -203,12 +203,24 @@ Coverage and mutants
      - 19 of 20 (CI) and 18 of 20
      - 99.7% and 99.7%
      - ``355dcb9`` (CI, and one ``signoff run --only`` of the same commit)
+   * - ``lda_top``
+     - ``lda_tb``
+     - 29 of 30
+     - 19 of 20
+     - 99.7% and 99.7%
+     - ``355dcb9`` (clean ``make signoff``, ``runs/bist_edge_signoff.rst``)
    * - ``lda_slice``
      - ``lda_tb`` and the slice testbench
      - 29 of 30 in each of two runs
      - 20 of 20
      - 100% and 100%
      - ``355dcb9`` (CI, and one ``signoff run --only`` of the same commit)
+   * - ``lda_slice``
+     - ``lda_tb`` and the slice testbench
+     - 30 of 30, one more proved equivalent
+     - 20 of 20
+     - 100% and 100%
+     - ``355dcb9`` (clean ``make signoff``, ``runs/bist_edge_signoff.rst``)
    * - ``lda_slice``
      - ``lda_tb`` and the slice testbench
      - 30 of 30, one more proved equivalent
@@ -249,7 +261,9 @@ that takes the ``BIST_START`` write shows ``BIST_DONE``, and an earlier one ``BI
 run starts two more, each from that state and each with one ``STATUS`` read whose address meets a chosen ``aclk`` edge:
 1,698 edges after the edge that takes the write (the last ``aclk`` edge before the bound), where ``BIST_BUSY`` alone of
 bits 1 to 4 must be set, and 1,700 edges after it, where ``STATUS`` must read ``READY`` and ``BIST_DONE`` alone
-(0x03). The bench also fails if the read is not taken at the chosen edge. The RTL reads 0x10 and 0x03. The check was
+(0x03). The bench also fails if the read is not taken at the chosen edge. The RTL reads 0x10 and 0x03, and so do
+the top's synthesized and final netlists in sign-off's ``gatesim`` and the whole design's final netlists in ``make
+march-netlist`` (``runs/bist_edge_signoff.rst``). The check was
 seen to fail on a copy of the RTL whose BIST controller ends its lead count when the count is all ones in place of zero
 (``rtl/lda_bist_ctrl.sv``, state ``LEAD``): the march then starts one cycle late and ``BIST_DONE`` shows one ``clk``
 edge later, and sign-off's ``bench`` failed ``+test=bist`` with ``STATUS read 1700 edges after the BIST_START write is
@@ -309,6 +323,9 @@ The two runs of commit ``355dcb9`` drew the same 50 faults at the slice, where t
 epoch-base fault (``u_slice1.u_port.ep_base1_q[21]`` inverted) and ``!trailer_pending`` stuck at 1. The fiftieth
 control fault was ``&ready_fell`` stuck at 1 in the ``signoff run --only`` run, which survived, and in CI a stuck
 ``sweep_write`` in a bucket bank of ``u_slice3``, which ``+test=axil`` caught.
+The clean ``make signoff`` of the same commit left the same two faults at the top (29 of 30 and 19 of 20). At the
+slice it drew the lost reset of ``u_pipe_ig_r0.r_valid`` as well, and there sign-off proved it equivalent, so none
+survived (30 of 30, one more proved equivalent).
 
 Scan shift simulation
 ---------------------

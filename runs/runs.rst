@@ -452,3 +452,12 @@ is not kept. The macro has only a typical timing view, so every timing figure he
      - 0
      - 0 router violations, ``drc`` passes
      - 26,969 and 29,989 cells
+   * - `bist_edge_signoff <bist_edge_signoff.rst>`_, ``make signoff`` from a clean checkout of commit ``355dcb9``
+     - both
+     - both levels to GDS with the testbench's ``BIST_DONE`` edge check; whole sign-off SIGNOFF PASS at both levels, every figure on sign-off's figures line that of ``0b09df4``, the new check passing on the netlists in ``gatesim`` and ``make march-netlist``, own checks pass; hand-off not written
+     - +50.0 (slice), +27.8 (top)
+     - 0
+     - +6.2 (slice, FF), +3.2 (top, FF)
+     - 0
+     - 0 router violations, ``drc`` passes
+     - 26,969 and 29,989 cells

@@ -14,10 +14,11 @@ scan, and targets ASAP7 at 1.125 GHz with OpenROAD-flow-scripts.
 to an empty folder and an empty HOME (`runs/clean_signoff.rst`).** `make handoff` wrote the hand-off files from
 that build. Commit `355dcb9` adds one check to the testbench's `+test=bist` run, the edge at which `BIST_DONE`
 shows (`doc/verification.rst`, Mutants); it changes no RTL, constraint or flow file, and later commits change only
-documents. `make ci` (bench, mutants and coverage at both levels) passed on `355dcb9`; the whole sign-off has not
-been run with that testbench (see Open).
+documents. One clean `make signoff NUM_CORES=6` of `355dcb9` (`runs/bist_edge_signoff.rst`) gave `SIGNOFF PASS` at
+both levels with every own check passing, the new check passing on the netlists, and every figure on sign-off's
+figures line equal to that of `0b09df4`; `make handoff` was not run on it.
 
-**The design is signed off.** That one run gave `SIGNOFF PASS lda_slice` (30 checks passed) and `SIGNOFF PASS
+**The design is signed off.** Each of these two runs gave `SIGNOFF PASS lda_slice` (30 checks passed) and `SIGNOFF PASS
 lda_top` (30 passed), power and static drop included, and every own check passed; flat timing across both levels
 meets setup and hold in every mode at both corners. Power and drop rest on the macro's typical-only model and are
 estimates: 59.8 mW a slice and 260.0 mW for the whole block on the workload at TT, drop 0.570% (VDD) and 0.467% (VSS)
@@ -76,10 +77,7 @@ both levels; one clean `make signoff` of both levels to `SIGNOFF PASS`, with eve
 `runs/release_1_2.rst`) are earlier clean builds of both levels.
 
 Open (nothing is listed in `signoff/pending`):
-- the whole sign-off has not been run with the testbench of `355dcb9`: sign-off `gatesim` on the netlists of both
-  levels and `make march-netlist` last ran with the testbench of `0b09df4`, which lacks the `BIST_DONE` edge check;
-  `bench`, `mutants` and `coverage` of both levels passed with it in CI;
-- `signoff run --release` was not run on this build (nothing is pending, and no fault is marked for releases only);
+- `signoff run --release` was not run on either build (nothing is pending, and no fault is marked for releases only);
 - the top's fast-corner hold margin is +3.2 ps at sign-off and +1.3 ps in flat timing (from `u_slice0` into its spine
   station), read and not looked into further;
 - the slice's grid keeps the full rail-cut array, and its detailed route takes over an hour at 12.1 GB; spaced cuts
