@@ -99,8 +99,8 @@ Icarus Verilog, KLayout and Python 3 with pytest (`.ci/run` installs pytest).
 The test command is `make ci`, which `.ci/run` calls after installing what it needs. It runs `signoff run --only
 lock,design,bench,mutants,coverage` at both levels, the model's tests, the slice through global placement with its
 floorplan check, and `signoff run --early` on the placed slice and on the top synthesized over the placed slice's views.
-It took 22 minutes (1345 s) on this machine at commit `355dcb9`, from a clean clone with an empty HOME, while
-`make signoff` shared the machine.
+It took 15 minutes (913 s) on this machine at commit `0763540`, from a clean clone with an empty HOME, with
+nothing else running.
 
 | command | what it does |
 |---|---|
